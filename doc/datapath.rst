@@ -1,0 +1,265 @@
+Data path
+=========
+
+This chapter defines the arithmetic of every unit exactly. The reference model
+(``model/cpnc_model.py``) implements it, and the RTL must match it bit for bit
+on every valid output word.
+
+Notation
+--------
+
+Samples are 8-bit two's complement. ``>>>`` is an arithmetic right shift
+(floor division by a power of two). ``sat8(v)`` clamps ``v`` to -128 .. 127,
+``sat10(v)`` clamps to -512 .. 511. ``wrap16(v)`` is ``v`` modulo 2^16 read as a
+signed 16-bit value. Overall sample ``k`` comes from bank ``k mod 4``. In core
+cycle ``c`` and lane ``p`` (0 to 7) bank ``b`` holds overall sample
+``k = 32c + 4p + b``. The word of bank ``b`` in cycle ``c`` is ``W[b][c]``, and
+``W[b][c][p]`` is its lane ``p`` (bits ``8p+7:8p``).
+
+Training word
+-------------
+
+The ADC training word has the value ``64'h807F_807F_807F_807F`` (lanes
+alternate between +127 and -128, lane 0 is +127). Only a valid word with exactly
+this value counts as the training word.
+
+Capture
+-------
+
+Each partition registers ``adc_data`` and ``adc_valid`` on ``bank_clk``. The
+elastic buffer has eight entries. Its write pointer advances on every
+``bank_clk`` cycle outside the bank reset, and the entry it points to takes the
+valid bit of the registered word. The entry's data flops are written only when
+the word is valid, so an idle bank clocks only its valid and pointer flops. The
+write pointer crosses to ``core_clk`` in Gray code through a two-flop
+synchronizer.
+
+The read side runs on the free ``core_clk``. After a core reset or a reset of
+its bank it reads nothing until the synchronized write pointer is two entries
+ahead of the read pointer. From then on it reads one entry in every cycle.
+Because both clocks have the same frequency, the fill stays at two entries
+apart from phase drift, and the latency of the buffer is fixed until the next
+reset. A read that sees a fill (synchronized write pointer less read pointer,
+modulo 8) of 0, 6 or 7 sets the bank's slip flag, which stays set until the
+next core or bank reset.
+
+The read register presents one entry per core cycle. The data of an invalid
+entry is presented as zero. The entry goes to the deskew as the raw word
+(``raw_data``, ``raw_valid``) and to the estimator. ``raw_train`` is set with a
+valid training word.
+
+Estimator
+---------
+
+The reference tone lies at a quarter of each bank's sample rate, so lane ``p``
+of a bank sees it with the phase ``p * pi/2 + phi``. Each valid word
+contributes
+
+.. code-block:: none
+
+   a = (x0 - x2) + (x4 - x6)
+   s = (x3 - x1) + (x7 - x5)
+
+where ``xp`` is lane ``p``. Invalid words contribute nothing and are not
+counted. A window is ``N = 2^n`` valid words, with ``n`` taken from the
+``WINDOW`` register at the first word of the window. The sums are ``SC`` (of
+``a``) and ``SS`` (of ``s``); with a tone of amplitude ``A`` they approach
+``4NA cos(phi)`` and ``4NA sin(phi)``.
+
+A valid training word restarts the window: the sums and the word count are
+cleared, and the training word itself is not counted. The first window after it
+holds the next ``N`` valid words. Windows then follow one another without a gap.
+
+At the end of a window the estimator forms
+
+.. code-block:: none
+
+   tone_c = sat8(SC >>> (n + 2))
+   tone_s = sat8(SS >>> (n + 2))
+   x      = SC >>> (n - 4)
+   y      = SS >>> (n - 4)
+
+and the phase ``phase = atan2(y, x)`` as a 16-bit binary angle (2^16 is one
+turn) by the following CORDIC, in 16-bit two's complement for ``x``, ``y`` and
+``z``:
+
+.. code-block:: none
+
+   if x < 0:  x, y, z = -x, -y, 0x8000
+   else:      z = 0
+   for i in 0 .. 13:
+       if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN[i]
+       else:       x, y, z = x - (y >>> i), y + (x >>> i), z - ATAN[i]
+   phase = z modulo 2^16
+
+   ATAN = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
+
+``ATAN[i]`` is ``atan(2^-i)`` in the same binary angle, rounded to the nearest
+integer. The new values of a step use the old ``x`` and ``y`` on both sides.
+
+The tone has a period of 16 overall sample periods ``T`` (2.25 GHz against
+36 GS/s), so one binary angle unit is exactly ``T/4096``. The phase is
+therefore already the bank's sampling instant in units of ``T/4096``, which
+includes the nominal offset ``b * T`` of bank ``b`` and the unknown phase of
+the tone. The estimator publishes ``phase``, ``tone_c`` and ``tone_s`` as one
+estimate, after a fixed number of cycles.
+
+Deskew
+------
+
+Each bank's raw words are written into its SRAM at a write pointer shared by
+the four banks, and read again ``D_b + M`` cycles later, where ``D_b`` is the
+bank's alignment delay (``DELAY`` register, 0 to 63) and ``M`` a fixed match for
+the estimator and interpolator latency. A valid bit per entry is kept in flops
+beside each SRAM. The read address is always at least one entry behind the
+write address, so a read never meets a write on one address. Bank 0 is read one
+cycle early and held for one cycle, so that bank 3 can have bank 0's next word.
+
+Training. When a valid training word is written for bank ``b``, the write
+pointer is recorded as its arrival. Once all four banks have arrived, the
+delays are ``D_b = L - arrival_b`` modulo 128, where ``L`` is the latest
+arrival. If the arrivals spread over more than 63 cycles, or the fourth arrival
+does not come within 64 cycles of the first, the measurement fails: the
+``skew_error`` status bit is set and no delay is changed. A good measurement
+clears ``skew_error``, sets every bank's ``trained`` bit, stores the delays in
+the ``MEASURED`` registers and, with ``auto_align`` set, writes them to the
+``DELAY`` registers. New delays are in force before the training word of the
+latest bank reaches its read, so with correct delays the four training words
+are read in the same cycle.
+
+Alignment. The aligned state is set in the cycle in which all four delayed
+reads present a valid training word. It is cleared by a core reset, by a reset
+of any bank, by any change of a ``DELAY`` value (by a packet or by training),
+and by a read cycle in which one to three of the four reads present a valid
+training word. The aligned state is kept on the free ``core_clk``, so a reset
+clears it even while the data path clock is stopped. An output word is valid
+when it was read in the aligned state (the cycle that sets the state included)
+and all four of its bank words are valid. After any reset the output therefore
+stays invalid until the training pattern has passed through the delays
+aligned.
+
+Neighbor words. The samples of an invalid word are taken as zero. For output
+cycle ``c`` the top forms, for each bank ``b`` and lane ``p``, the samples
+``k-3``, ``k-1`` and ``k+1`` of the lane's own sample ``k``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sample
+     - bank 0
+     - bank 1 and 2
+     - bank 3
+   * - k-1
+     - ``W[3][c][p-1]``, for ``p = 0``: ``W[3][c-1][7]``
+     - ``W[b-1][c][p]``
+     - ``W[2][c][p]``
+   * - k+1
+     - ``W[1][c][p]``
+     - ``W[b+1][c][p]``
+     - ``W[0][c][p+1]``, for ``p = 7``: ``W[0][c+1][0]``
+   * - k-3
+     - ``W[1][c][p-1]``, for ``p = 0``: ``W[1][c-1][7]``
+     - ``W[b+1][c][p-1]``, for ``p = 0``: ``W[b+1][c-1][7]``
+     - ``W[0][c][p]``
+
+Here ``c-1`` and ``c+1`` are the previous and next entries of the deskewed
+stream. Only the samples that the filter uses (see Corrector) are sent to the
+partitions.
+
+Estimate delay. Each estimate passes through the same delay ``D_b`` as its
+bank's samples, taken from the same write pointer and switched in the same
+cycle as the SRAM read. The net effect, which the model follows, is stated on
+words: an estimate from the window whose last word is ``w`` starts its ramp at
+the next entry ``w + 1`` of the bank's stream (valid or not).
+
+Interpolator
+------------
+
+The interpolator keeps, for each bank, the latest delayed phase ``phase_b``,
+a flag that the bank has an estimate, the ramp's start value ``e_prev_b`` and
+end value ``e_new_b``, the ramp index ``j_b``, the window exponent ``n_b`` and
+the tone values. All start at zero.
+
+Restart. When bank ``b``'s delayed read presents a valid training word, that
+bank's state is cleared (``e_prev``, ``e_new``, ``j``, tone values and the flag
+all zero) and this applies to the training word itself. A delayed estimate that
+would start its ramp at the same word is discarded.
+
+Ramp start. When bank ``b``'s delayed estimate starts its ramp, the phase,
+flag and tone values are replaced by the estimate's, ``e_prev_b`` takes the old
+``e_new_b``, ``j_b`` is cleared and ``n_b`` is taken from the ``WINDOW``
+register. ``e_new_b`` is then computed from the phases in force for all four
+banks, those that start in the same cycle included. If any bank has no
+estimate, ``e_new_b = 0``. Otherwise
+
+.. code-block:: none
+
+   r_i = phase_i - 4096 * i                      (i = 0 .. 3)
+   u_i = wrap16(r_i - r_0)                        (u_0 = 0)
+   m   = (u_0 + u_1 + u_2 + u_3) >>> 2
+   e_new_b = sat10((u_b - m) >>> 2)
+
+``e_new_b`` is the bank's timing error in units of ``T/1024`` against the mean
+of the four banks (positive: sampled late).
+
+Corrections. For a word of bank ``b`` at ramp index ``j`` the correction of
+lane ``p`` is
+
+.. code-block:: none
+
+   t = min(8j + p, 8N)          with N = 2^n_b
+   corr = e_prev + (((e_new - e_prev) * t) >>> (n_b + 3))
+
+The ramp index counts valid words: it is 0 at the ramp's first word and rises
+by one after each valid word. The word that starts a ramp is corrected with
+the new ramp. The tone values in force for a word are sent with its
+corrections.
+
+Corrector
+---------
+
+Each lane ``p`` of a partition filters its own sample ``x[k]`` and the neighbor
+samples from the top with a Lagrange fractional-delay filter. The correction
+``corr`` (``T/1024``) gives the offset ``v = -corr`` (so ``u = v / 1024`` sample
+periods). With ``sq = (v * v) >>> 10`` and ``cu = (sq * v) >>> 10`` the
+coefficients, scaled by 1024, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - samples
+     - coefficients
+   * - 2
+     - k, k+1
+     - ``h0 = 1024 - v``, ``hp = v``
+   * - 3
+     - k-1, k, k+1
+     - ``hm = (sq - v) >>> 1``, ``h0 = 1024 - sq``, ``hp = (sq + v) >>> 1``
+   * - 4
+     - k-3, k-1, k, k+1
+     - ``hb = ((v - cu) * 1365) >>> 15``,
+       ``hm = (cu + 2*sq - 3*v) >>> 2``,
+       ``h0 = ((3072 + v - 3*sq - cu) * 10923) >>> 15``,
+       ``hp = (cu + 4*sq + 3*v) >>> 3``
+
+The filtered sample is ``y = sat8((sum of h * x + 512) >>> 10)``. With
+``corr = 0`` every filter passes ``x[k]`` unchanged.
+
+Tone removal. With ``tone_enable`` set, the tone is subtracted from the
+filtered sample:
+
+.. code-block:: none
+
+   tone = +tone_c, -tone_s, -tone_c, +tone_s    for p mod 4 = 0, 1, 2, 3
+   z    = sat8(y - tone)
+
+otherwise ``z = y``. The tone values are the bank's own, from the estimate in
+force for the word.
+
+Output
+------
+
+The output register places sample ``j`` of the cycle (bank ``j mod 4``, lane
+``j div 4``) in ``eq_data[8j+7:8j]``. ``eq_valid`` is the word's valid bit from
+the deskew. ``eq_data`` is zero in every cycle in which ``eq_valid`` is low.

@@ -1,0 +1,357 @@
+Interface
+=========
+
+Cantilever-PNC has one ADC interface per bank, an equalizer output, a
+configuration stream in each direction and scan ports. All core-side ports are
+timed by ``core_clk``; each bank's ports by its own ``bank_clkb``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 14 50
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``bank_clk0`` .. ``bank_clk3``
+     - in
+     - 1
+     -
+     - bank clocks, 1.125 GHz, forwarded by the ADC banks
+   * - ``bank_rst_n0`` .. ``bank_rst_n3``
+     - in
+     - 1
+     - asynchronous
+     - bank resets, active low
+   * - ``adc_data0`` .. ``adc_data3``
+     - in
+     - 64
+     - ``bank_clkb``
+     - eight samples of bank ``b``, oldest in bits 7:0
+   * - ``adc_valid0`` .. ``adc_valid3``
+     - in
+     - 1
+     - ``bank_clkb``
+     - the word of this cycle is valid
+   * - ``eq_data``
+     - out
+     - 256
+     - ``core_clk``
+     - 32 corrected samples in time order, sample ``j`` in bits ``8j+7:8j``;
+       zero while ``eq_valid`` is low
+   * - ``eq_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - ``eq_data`` holds a valid aligned word
+   * - ``cfg_in_data``
+     - in
+     - 32
+     - ``core_clk``
+     - configuration packet word
+   * - ``cfg_in_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - ``cfg_in_data`` is valid
+   * - ``cfg_in_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - the parser accepts a word in this cycle
+   * - ``cfg_out_data``
+     - out
+     - 32
+     - ``core_clk``
+     - response word
+   * - ``cfg_out_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - ``cfg_out_data`` is valid
+   * - ``cfg_out_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - the receiver accepts the response word
+   * - ``scan_en``
+     - in
+     - 1
+     - shift clocks
+     - scan shift enable; also opens the root clock gates
+   * - ``scan_in``
+     - in
+     - 20
+     - shift clocks
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 20
+     - shift clocks
+     - scan chain outputs
+
+A word moves on a configuration stream in each cycle in which valid and ready
+are both high. ``cfg_out_valid`` stays high and ``cfg_out_data`` stays unchanged
+until the word is accepted.
+
+Scan chains 0 to 15 belong to the partitions (chains ``4b`` to ``4b+3`` to bank
+``b``: the first on ``bank_clkb``, the others on the core clocks); chains 16 to
+19 are the top's own, on the core clocks. In the functional mode ``scan_en`` is
+0.
+
+Configuration packets
+---------------------
+
+Packets arrive on ``cfg_in``. A packet is a header word, for a write the
+payload words, and a CRC word.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:24
+     - marker
+     - ``0xA5``
+   * - 23:22
+     - op
+     - ``01`` read, ``10`` write; ``00`` and ``11`` are refused
+   * - 21:16
+     - address
+     - first register
+   * - 15:8
+     - length
+     - number of registers, 1 to 16
+   * - 7:0
+     - check
+     - ``0xA5 ^ header[23:16] ^ header[15:8]``
+
+A header is good when its marker and its check are right. A write carries
+``length`` payload words, one for each register from ``address`` upwards. A read
+or a refused op carries none. The last word of a packet is the CRC-32 of the
+header and payload words, taken as bytes with bits 7:0 of each word first. The
+CRC is the Ethernet one (polynomial ``0x04C11DB7``, reflected input and output,
+initial value all ones, final inversion), as defined for the Ethernet frame
+check sequence in the SGMII interface thesis, section 3.4. It equals Python's
+``zlib.crc32`` of those bytes.
+
+Framing. The parser starts by hunting: it takes every word and tests whether it
+is a good header. A word that is not a good header is dropped with no response.
+A good header with a length of 0 or more than 16 is answered with
+``BAD_LENGTH`` and the parser hunts again from the next word. Otherwise the
+parser takes the payload and the CRC word, answers, and hunts again from the
+next word. A truncated packet therefore takes the following words as its own,
+fails its CRC and loses only the packets that it overlaps. A header with a
+corrupted length fails its check and loses only its own packet.
+
+Checks, in this order, after the CRC word: the CRC (``BAD_CRC``), the op
+(``BAD_OP``), the range ``address + length <= 16`` (``BAD_ADDRESS``), a write
+to a read-only register (``READ_ONLY``), and written values out of range
+(``BAD_VALUE``). A packet that fails any check changes no register. A good
+write takes effect on every register of the packet in the cycle after its CRC
+word is accepted. A good read returns the values that the registers hold when
+its CRC word is accepted.
+
+.. list-table:: Response header word
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:24
+     - marker
+     - ``0xA5``
+   * - 23:22
+     - op
+     - the request's op
+   * - 21:16
+     - address
+     - the request's address
+   * - 15:8
+     - length
+     - number of data words that follow: the request's length for a good
+       read, else 0
+   * - 7:0
+     - status
+     - see below
+
+The data words follow the header, and a CRC word, made as for a request, ends
+the response.
+
+.. list-table:: Status codes
+   :header-rows: 1
+
+   * - code
+     - name
+     - cause
+   * - ``0x00``
+     - ``OK``
+     - the request was carried out
+   * - ``0x01``
+     - ``BAD_CRC``
+     - the CRC word differs from the CRC of the packet
+   * - ``0x02``
+     - ``BAD_OP``
+     - op ``00`` or ``11``
+   * - ``0x03``
+     - ``BAD_ADDRESS``
+     - ``address + length`` is more than 16
+   * - ``0x04``
+     - ``BAD_VALUE``
+     - a ``DELAY`` value above 63 or a ``WINDOW`` value outside 6 to 10
+   * - ``0x05``
+     - ``READ_ONLY``
+     - a write to a read-only register
+   * - ``0x06``
+     - ``BAD_LENGTH``
+     - a good header with a length of 0 or above 16
+
+Flow control. ``cfg_in_ready`` is low during the core reset, and from the cycle
+after a packet's last word (or a ``BAD_LENGTH`` header) is accepted until the
+last word of its response has been accepted. One packet is handled at a time,
+so a response held back by ``cfg_out_ready`` holds back the next request.
+
+Registers
+---------
+
+All registers are 32 bits. Bits not listed read as zero and are ignored on
+write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 6 10 62
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0
+     - ``ID``
+     - RO
+     - ``0x43504E43``
+     - block identifier
+   * - 1
+     - ``CONTROL``
+     - RW
+     - ``0x3``
+     - bit 0 ``auto_align``: training writes the delays; bit 1
+       ``tone_enable``: tone removal on
+   * - 2
+     - ``WINDOW``
+     - RW
+     - 6
+     - bits 3:0 ``n``: window of ``2^n`` valid words, 6 to 10
+   * - 3
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 ``aligned``; bits 7:4 ``trained`` per bank; bits 11:8 ``slip`` per
+       bank; bit 12 ``skew_error``
+   * - 4 .. 7
+     - ``DELAY0`` .. ``DELAY3``
+     - RW
+     - 0
+     - bits 5:0 alignment delay ``D_b`` in core cycles, 0 to 63
+   * - 8 .. 11
+     - ``MEASURED0`` .. ``MEASURED3``
+     - RO
+     - 0
+     - bits 5:0 delay found by the last good training
+   * - 12 .. 15
+     - ``PHASE0`` .. ``PHASE3``
+     - RO
+     - 0
+     - bits 15:0 the bank's latest delayed phase estimate
+
+``trained`` bit ``b`` is set by a good training measurement and cleared by a
+reset of bank ``b`` or the core. ``slip`` bit ``b`` follows the bank's slip
+flag. ``skew_error`` is set by a failed measurement and cleared by a good one or
+a core reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a packet write and a training result on the same ``DELAY`` register in
+       one cycle
+     - the packet's value is kept; either change clears the aligned state
+   * - a ``DELAY`` write in mid-traffic
+     - the new value is used by the SRAM read and by the estimate delay from
+       the next cycle; the aligned state is cleared, so the output stays
+       invalid until the training pattern passes aligned
+   * - a ``DELAY`` write of the value it already holds
+     - no change: the aligned state is kept
+   * - a ``WINDOW`` write in mid-traffic
+     - each estimator takes the new ``n`` at the start of its next window, and
+       the interpolator at its next ramp start
+   * - an SRAM read and write of one address
+     - cannot occur: the read lags the write by ``D_b + M`` with ``M >= 2``;
+       the macro model returns the old word
+   * - a training word while aligned with unchanged delays
+     - the output stays valid; each bank's estimator and interpolator restart
+       at the training word
+   * - a read packet and a training result in one cycle
+     - the read returns the values held before that cycle's update
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop reset
+synchronizer on its own clock. All other flops are reset synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``core_rst_n``
+     - clears the configuration parser, the registers, the deskew and
+       interpolator state, the estimators and correctors, and holds every
+       elastic buffer's read side empty. The root clock gates are open during
+       the reset and for the reset pipeline's depth after it, so gated logic is
+       reset on a dark channel too. ``cfg_in_ready``, ``cfg_out_valid`` and
+       ``eq_valid`` are low.
+   * - ``bank_rst_nb``
+     - flushes bank ``b``'s elastic buffer on both sides and clears its slip
+       flag; ADC words of that bank are dropped while it lasts. In the top it
+       clears the aligned state and the bank's ``trained`` bit. The other banks
+       go on, but the output stays invalid until the training pattern passes
+       aligned again.
+
+The core reset is synchronized once in the top and reaches every core flop,
+in the top and in the partitions, through the same number of registers, so all
+leave reset in the same cycle. A packet may be sent in the first cycle in which
+``cfg_in_ready`` is high after a core reset. An ADC word in the first
+``bank_clk`` cycle after a bank reset has been released through its
+synchronizer is captured.
+
+Activity and idle
+-----------------
+
+The channel is dark when every bank's ``adc_valid`` is low. Each partition
+reports activity from its bank-side valid. The root clock gates open before the
+first valid word reaches gated logic, and close once no valid word has been
+seen for 128 core cycles, which is longer than the path from a bank input to
+``eq_data`` with the largest delay. While the channel is dark only the elastic
+buffers' pointers and valid bits, the activity and reset logic, and the
+configuration unit are clocked.
