@@ -1,0 +1,18 @@
+# tool names and command lines, kept apart so the flow can move to other tools
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+VIEWER ?= openroad
+SIMULATOR ?= poppy
+EQUIV ?= eqcheck
+
+# synthesis: run the script with SYNTH_* settings in the environment
+synth_run = $(SYNTH) tools/synth.tcl
+synth_version = $(SYNTH) --version
+
+# place and route: one Tcl script a stage, without the start-up file
+pnr_run = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
+pnr_version = $(PNR) -version
+
+# pictures come from the open tool, which the router cannot draw
+viewer_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
