@@ -1,0 +1,135 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDARY:
+
+BUILD ?= build
+THREADS ?= 4
+PNR_THREADS ?= 4
+PYTHON ?= python3
+
+# platform
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+VTS := RVT LVT SLVT
+LIB_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+  SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
+LIBS_SS := $(foreach vt,$(VTS),$(foreach group,$(LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(group))))
+LIBS_SS += $(LIB_DIR)/fakeregfile_128x64.lib
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef
+DONT_USE := DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*
+export FLOW_HOME
+
+# design
+BLOCKS := cpnc_bank cpnc
+RTL_FILES ?= rtl/cpnc_pkg.sv $(filter-out rtl/cpnc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_cpnc_bank ?= constraints/cpnc_bank.sdc
+SDC_cpnc ?= constraints/cpnc.sdc
+BLACKBOXES_cpnc_bank :=
+BLACKBOXES_cpnc := cpnc_bank
+BANK_VIEWS := $(BUILD)/cpnc_bank/views/cpnc_bank.lef $(BUILD)/cpnc_bank/views/cpnc_bank_ss.lib
+
+FLOW_COMMON := flow/setup.tcl flow/checks.tcl
+FLOW_BLOCK_FILES = flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl
+
+.PHONY: all synth place views image clean-flow FORCE
+all: place
+
+synth: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/synth.v)
+place: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/4_place.odb)
+views: $(BANK_VIEWS)
+image: doc/images/cpnc_placed.png
+
+# per level: synth-cpnc_bank, floorplan-cpnc, place-cpnc_bank and so on
+synth-%: $(BUILD)/%/synth.v ;
+floorplan-%: $(BUILD)/%/1_floorplan.odb ;
+scan-%: $(BUILD)/%/2_scan.odb ;
+global_place-%: $(BUILD)/%/3_global_place.odb ;
+place-%: $(BUILD)/%/4_place.odb ;
+
+# the flow that every landing runs
+flow-ci: $(BUILD)/cpnc_bank/3_global_place.odb
+
+# run one stage of a level ($(1)) with its log and run time
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(2) $(1)"
+	@start=$$(date +%s); \
+	$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1; status=$$?; \
+	echo "$(2) $$(( $$(date +%s) - start )) s status $$status" >> $(BUILD)/$(1)/logs/runtimes.txt; \
+	if [ $$status -ne 0 ]; then tail -20 $(BUILD)/$(1)/logs/$(2).log; exit $$status; fi
+endef
+
+layout_env = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$(SDC_$(1)) FLOW_LIBS="$(LIBS_SS)" \
+  FLOW_TECH_LEF=$(TECH_LEF) FLOW_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" FLOW_DONT_USE="$(DONT_USE)" \
+  FLOW_BANK_VIEWS="$(BANK_VIEWS)"
+
+# synthesis
+$(BUILD)/%/synth.inputs: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(RTL_FILES) $(SDC_$*) tools/synth.tcl $(LIBS_SS) \
+	  --value "blackboxes $(BLACKBOXES_$*)" --value "dont_use $(DONT_USE) SDF*" --value "threads $(THREADS)"
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
+	@mkdir -p $(BUILD)/$*
+	$(call run_stage,$*,synth,SYNTH_TOP=$* SYNTH_OUT=$(BUILD)/$* SYNTH_SDC=$(SDC_$*) SYNTH_LIBS="$(LIBS_SS)" \
+	  SYNTH_FILES="$(RTL_FILES)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_DONT_USE="$(DONT_USE) SDF*" \
+	  THREADS=$(THREADS) $(synth_run))
+	$(PYTHON) scripts/cell_report.py --netlist $@ $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+	  $(addprefix --blackbox ,$(BLACKBOXES_$*)) --output $(BUILD)/$*/synth_cells.rpt > /dev/null
+
+# floorplan, pins, taps and power grid
+$(BUILD)/%/1_floorplan.inputs: $(BUILD)/%/synth.v FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_$*) $(FLOW_COMMON) flow/floorplan.tcl $(FLOW_BLOCK_FILES) \
+	  $(if $(filter cpnc,$*),$(BANK_VIEWS)) --value "$(DONT_USE)"
+
+$(BUILD)/cpnc/1_floorplan.inputs: $(BANK_VIEWS)
+
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.inputs
+	$(call run_stage,$*,floorplan,$(call layout_env,$*) $(pnr_run) flow/floorplan.tcl)
+
+# scan flops in place of plain ones
+$(BUILD)/%/2_scan.inputs: $(BUILD)/%/1_floorplan.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< flow/setup.tcl flow/scan.tcl
+
+$(BUILD)/%/2_scan.odb: $(BUILD)/%/2_scan.inputs
+	$(call run_stage,$*,scan,$(call layout_env,$*) $(pnr_run) flow/scan.tcl)
+
+# timing-driven global placement, with the checks that stop the flow
+$(BUILD)/%/3_global_place.inputs: $(BUILD)/%/2_scan.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/global_place.tcl \
+	  $(if $(filter cpnc,$*),$(BANK_VIEWS))
+
+$(BUILD)/%/3_global_place.odb: $(BUILD)/%/3_global_place.inputs
+	$(call run_stage,$*,global_place,$(call layout_env,$*) $(pnr_run) flow/global_place.tcl)
+
+# repair, detailed placement and the placed timing
+$(BUILD)/%/4_place.inputs: $(BUILD)/%/3_global_place.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/place.tcl \
+	  $(if $(filter cpnc,$*),$(BANK_VIEWS))
+
+$(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.inputs
+	$(call run_stage,$*,place,$(call layout_env,$*) $(pnr_run) flow/place.tcl)
+
+# the partition as a block of the top: abstract and slow-corner timing model
+$(BUILD)/cpnc_bank/views.inputs: $(BUILD)/cpnc_bank/4_place.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_cpnc_bank) flow/setup.tcl flow/views.tcl
+
+$(BANK_VIEWS) &: $(BUILD)/cpnc_bank/views.inputs
+	$(call run_stage,cpnc_bank,views,$(call layout_env,cpnc_bank) $(pnr_run) flow/views.tcl)
+
+# picture of the placed top
+doc/images/cpnc_placed.png: $(BUILD)/cpnc/4_place.odb flow/image.tcl
+	@mkdir -p $(dir $@)
+	FLOW_DEF=$(BUILD)/cpnc/4_place.def FLOW_IMAGE=$@ FLOW_TECH_LEF=$(TECH_LEF) \
+	  FLOW_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(BUILD)/cpnc_bank/views/cpnc_bank.lef" \
+	  $(viewer_run) flow/image.tcl > $(BUILD)/cpnc/logs/image.log 2>&1
+
+clean-flow:
+	rm -rf $(addprefix $(BUILD)/,$(BLOCKS))
+
+FORCE:

@@ -1,0 +1,26 @@
+# outline from the synthesized area at 58% utilization (runs/floorplan_sizing.rst)
+set die_width 62.208
+set die_height 106.92
+set core_margin {1.08 1.08 0.432 0.432}
+set target_utilization 58
+
+set signal_layers M2-M5
+set clock_layers M4-M5
+set pin_layers {M3 M5}
+set extra_lefs {}
+
+# pin plan: edge, stretch along the edge in um, ports
+# the north stretches follow the SRAM above the partition (write data over x 29 to 38, read data over 39 to 48)
+set pin_plan {
+  bottom {0.5 61.7} {adc_data* adc_valid bank_clk bank_rst_n}
+  top {0.5 13.5} {out_data* out_valid}
+  top {13.5 26.5} {cor_data* cor_tone_c* cor_tone_s* est_* ctl_* sts_* act}
+  top {26.5 29.5} {core_clk core_gclk core_rst_n scan_*}
+  top {29.5 38.5} {raw_*}
+  top {38.5 61.7} {smp_*}
+}
+
+set block_halo_x 2
+set block_halo_y 2
+set macro_orientation {}
+set placement_density 0.65

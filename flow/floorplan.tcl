@@ -1,0 +1,34 @@
+source flow/setup.tcl
+source flow/checks.tcl
+
+read_lef $::env(FLOW_TECH_LEF)
+foreach lef [concat $::env(FLOW_LEFS) $extra_lefs] {
+  read_lef $lef
+}
+read_verilog $build_dir/synth.v
+link_design $block
+read_constraints $sdc_file
+set_dont_use $::env(FLOW_DONT_USE)
+
+# die and rows
+lassign $core_margin bottom top left right
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $left $bottom [expr {$die_width - $right}] [expr {$die_height - $top}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+source flow/$block/floorplan.tcl
+
+# taps by the platform's rule: every 25 um, a tap at each row end, rows cut 2 um around blocks
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $block_halo_x -halo_width_y $block_halo_y
+
+source flow/$block/pdn.tcl
+pdngen
+
+check_macros
+check_supplies -floorplanning
+report_floorplan_utilization
+
+write_db $build_dir/1_floorplan.odb
+write_def $build_dir/1_floorplan.def

@@ -1,0 +1,27 @@
+source flow/setup.tcl
+source flow/checks.tcl
+
+read_db $build_dir/3_global_place.odb
+read_constraints $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+check_macros
+check_supplies
+write_db $build_dir/4_place.odb
+write_def $build_dir/4_place.def
+
+# placed timing at the slow corner, ideal clocks, wires estimated from the placement
+estimate_parasitics -placement
+set reports $build_dir/reports
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -unique_paths_to_endpoint -format end > $reports/place_setup_ends.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -unique_paths_to_endpoint -fields {slew capacitance fanout} -digits 1 > $reports/place_setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/place_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
+report_summary place

@@ -1,0 +1,88 @@
+source flow/setup.tcl
+
+read_db $build_dir/1_floorplan.odb
+
+# chain plan: scan port bit, clock domain and the share of that domain's flops.
+# A chain never mixes bank and core clocks, and no chain may end on the first stage of a synchronizer.
+# The partition's chains 0 to 3 are the top's chains 4b to 4b+3 for bank b; the top's own are 16 to 19.
+set chain_plan {
+  cpnc_bank {
+    0 {domain bank share 1/1}
+    1 {domain core share 1/3}
+    2 {domain core share 1/3}
+    3 {domain core share 1/3}
+  }
+  cpnc {
+    16 {domain core share 1/4}
+    17 {domain core share 1/4}
+    18 {domain core share 1/4}
+    19 {domain core share 1/4}
+  }
+}
+
+set db_block [ord::get_db_block]
+set scan_enable [[$db_block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  error "scan_en has no net"
+}
+
+# every plain flop becomes the scan flop of the same drive and threshold voltage.
+# ASAP7's SDFH has QN only, like DFFHQN, so data keep their polarity; the chain inverts at each stage.
+# The reset synchronizers' flops have an asynchronous reset that no scan flop has, and stay as they are.
+set swapped 0
+set kept {}
+set domains {}
+foreach inst [$db_block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+    if {[string match "DFF*" $master_name]} {
+      lappend kept "[$inst getName] ($master_name)"
+    }
+    continue
+  }
+  set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  if {$scan_master eq "NULL"} {
+    error "no scan flop for $master_name"
+  }
+
+  # the master has two more pins, so the flop is made anew under its own name with its own nets
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $db_block $scan_master $name]
+  if {[dict get $nets QN] eq "NULL"} {
+    dict set nets QN [odb::dbNet_create $db_block "${name}_scan_qn"]
+  }
+  foreach pin {CLK D QN} {
+    [$inst findITerm $pin] connect [dict get $nets $pin]
+  }
+  [$inst findITerm SE] connect $scan_enable
+
+  # each flop's output loops to its own scan input until the chains are stitched
+  [$inst findITerm SI] connect [dict get $nets QN]
+
+  set clock [[[$inst findITerm CLK] getNet] getName]
+  dict incr domains $clock
+  incr swapped
+}
+
+global_connect
+
+puts "scan flops: $swapped"
+foreach {clock count} $domains {
+  puts "  on $clock: $count"
+}
+puts "flops kept without scan: [llength $kept]"
+foreach name $kept {
+  puts "  $name"
+}
+puts "chain plan for $block:"
+dict for {chain plan} [dict get $chain_plan $block] {
+  puts "  scan_in\[$chain\] to scan_out\[$chain\]: [dict get $plan domain] clocks, [dict get $plan share] of their flops"
+}
+
+write_db $build_dir/2_scan.odb
+write_def $build_dir/2_scan.def
