@@ -446,9 +446,9 @@ def check_case(directory, taps):
     starts = [sum(len(earlier) for earlier in segments[:number]) for number in range(len(segments))]
     mismatches = []
     if len(segments) != segment_count or read_hex(directory / "segments.hex") != starts:
-        mismatches.append("segments")
+        mismatches.append("segments differ")
     if len(words) != word_count or read_hex(directory / "expect.hex") != words:
-        mismatches.append("expected words")
+        mismatches.append("expected words differ")
     return mismatches
 
 
@@ -460,8 +460,11 @@ def main():
     taps = check_taps(arguments.taps) if arguments.taps is not None else package_taps()
     failed = False
     for directory in arguments.cases:
-        mismatches = check_case(directory, taps)
-        print(f"{directory}: {'mismatch in ' + ', '.join(mismatches) if mismatches else 'matches'}")
+        try:
+            mismatches = check_case(directory, taps)
+        except (OSError, ValueError) as error:
+            mismatches = [str(error)]
+        print(f"{directory}: {'; '.join(mismatches) if mismatches else 'matches'}")
         failed |= bool(mismatches)
     return 1 if failed else 0
 
