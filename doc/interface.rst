@@ -229,8 +229,10 @@ so a response held back by ``cfg_out_ready`` holds back the next request.
 Registers
 ---------
 
-All registers are 32 bits. Bits not listed read as zero and are ignored on
-write.
+All registers are 32 bits. Bits not listed read as zero. A write to
+``DELAY`` or ``WINDOW`` is checked on the whole 32-bit value (a ``DELAY`` value
+above 63, or a ``WINDOW`` value outside 6 to 10, is refused with
+``BAD_VALUE``); on ``CONTROL`` the bits not listed are ignored.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,117 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by working
+concrete cases through it. Each row gives the failing case, its severity, the
+fix now in the design (or the reason for none) and the testbench run or flow
+run that covers it. Testbench runs are named by their plusargs (see
+``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Banks 0, 1 and 3 arrive 32 cycles before bank 2. The samples meet after
+       the SRAMs, but estimates that skip the delay correct 24 of 32 samples
+       with an estimate 32 cycles early.
+     - serious
+     - Each estimate is delayed by its bank's ``D_b`` from the SRAM's write
+       pointer and switched with the SRAM read.
+     - ``test=deskew``: skews 32, 0, 17 and 5, changing jitter, 40,000
+       cycles bit exact
+   * - 2
+     - Sample 31 of a cycle needs bank 0's first sample of the next word. A
+       partition holding only the current word gets one sample per cycle
+       wrong.
+     - serious
+     - The top builds the neighbor words for every partition, reads bank 0
+       one cycle ahead and holds bank 3's last sample.
+     - ``test=wrap``: distinct values across the wrap; ``test=workload``
+   * - 3
+     - After power-up or a dark period the first reads return unwritten
+       entries, and ``eq_valid`` is unknown.
+     - minor
+     - A valid bit per SRAM entry in flops beside the SRAM.
+     - ``test=dark``; the four-state simulation after reset
+   * - 4
+     - On a dark channel at power-up every root gate stays closed, so flops
+       with synchronous resets behind them are never reset.
+     - serious
+     - Each gate enable is the OR of activity and the core reset term, held
+       for the reset pipeline's depth.
+     - ``test=dark``: core reset on a dark channel, then light, bit exact
+   * - 5
+     - A bit error turns a length of 1 into 129, and the parser loses framing
+       for good; a truncated packet does the same.
+     - serious
+     - Header marker and check, length capped at 16, word-by-word hunt for
+       the next good header after any error.
+     - ``test=config``: truncated packet, corrupted length and bad CRC, each
+       followed by good packets
+   * - 6
+     - A core reset alone restarts the elastic buffers, each may move its
+       bank by one cycle, and the output stays valid but misaligned.
+     - serious
+     - After any reset the output stays invalid until the training pattern
+       has passed the delays aligned.
+     - ``test=resets``: each reset alone in mid-traffic, and an access in the
+       first cycle after it
+   * - 7
+     - ``D_b = 120`` reads the address being written, and larger values wrap
+       to short delays. A change in mid-traffic had no defined cycle.
+     - minor
+     - ``D_b`` is 0 to 63, a larger write is refused with ``BAD_VALUE``, and
+       a change takes effect on the read and the estimate delay in the next
+       cycle.
+     - ``test=delay``
+   * - 8
+     - Point bumps 50 um apart read 2.0 to 2.4% at the top against a top
+       share of 2.0%.
+     - serious
+     - Limits split 2.5% top and 0.5% partition; bumps modelled by their pad
+       footprints, a VDD and VSS bump near each SRAM, an M5 macro grid on each
+       SRAM.
+     - sign-off ``ir`` at both levels (not yet run)
+   * - 9
+     - The cell limits are twice the estimates, so the size check allows far
+       more than planned.
+     - serious as raised
+     - No change. The counts are estimates; area is held by the utilization
+       targets, by ``TAPS`` and by the outline fixed at RTL freeze.
+     - first synthesis of each level (``runs/``)
+   * - 10
+     - A 257 x 22 um strip cannot hold the SRAMs and 16,000 cells at 52%.
+     - minor
+     - Utilization is taken over each region less SRAMs and halos; the strip
+       is sized from its content.
+     - the utilization script on the first placement of each level
+   * - 11
+     - Bank 1 alone is reset and restarts one cycle later, so ``D_1`` should
+       fall by one. The training pattern on all four banks would raise
+       ``eq_valid`` although bank 1 is still one cycle late.
+     - serious
+     - The aligned state is set only when the training word leaves all four
+       delayed reads in the same cycle, and is cleared by any reset and any
+       change of a delay.
+     - ``test=resets``, ``test=delay``
+   * - 12
+     - The channel is dark, so the data path gate is closed, and a bank reset
+       cannot clear alignment state behind it. When light returns, the
+       output is valid on misaligned data.
+     - serious
+     - The aligned state is kept on the free ``core_clk``.
+     - ``test=dark``: a bank reset on a dark channel
+   * - 13
+     - Integration windows counted from the core reset start at a different
+       word when the elastic buffer's latency differs by one cycle, so the
+       estimates depend on the bank clock phase.
+     - serious
+     - Each bank's window restarts at its training word and counts valid
+       words, so windows are tied to the data.
+     - ``test=deskew`` at two sets of bank clock phases, both bit exact
