@@ -1,0 +1,1172 @@
+// verilator lint_off ZERODLY
+module cpnc_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import cpnc_tb_pkg::*;
+
+  localparam int BANK_COUNT = 4;
+  localparam int STREAM_DEPTH = 65536;
+  localparam int EXPECT_DEPTH = 65536;
+  localparam int SEGMENT_DEPTH = 256;
+  localparam int CONFIG_DEPTH = 4096;
+  localparam int PARAMETER_COUNT = 9;
+  localparam int WINDOW_RESET = 6;
+  localparam int DRAIN_CYCLES = 400;
+  localparam int RESPONSE_TIMEOUT = 4000;
+  localparam int ERROR_LIMIT = 20;
+
+  // The core reset is asserted asynchronously but reaches the flops through
+  // synchronous stages, so its effects are judged only after these edges.
+  localparam int RESET_GRACE = 6;
+  localparam int RELEASE_GRACE = 16;
+
+  // a reset or delay change must stop eq_valid within this many core cycles
+  localparam int DROP_LIMIT = 32;
+
+  // ports
+  logic                 core_clk = 1'b0;
+  logic                 core_rst_n = 1'b0;
+  logic                 bank_clk [BANK_COUNT] = '{default: 1'b0};
+  logic                 bank_rst_n [BANK_COUNT] = '{default: 1'b0};
+  logic [63:0]          adc_data [BANK_COUNT] = '{default: '0};
+  logic                 adc_valid [BANK_COUNT] = '{default: 1'b0};
+  logic [255:0]         eq_data;
+  logic                 eq_valid;
+  logic [31:0]          cfg_in_data = '0;
+  logic                 cfg_in_valid = 1'b0;
+  logic                 cfg_in_ready;
+  logic [31:0]          cfg_out_data;
+  logic                 cfg_out_valid;
+  logic                 cfg_out_ready = 1'b0;
+  logic                 scan_en = 1'b0;
+  logic [19:0]          scan_in = '0;
+  logic [19:0]          scan_out;
+
+  cpnc dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .bank_clk0     (bank_clk[0]),
+    .bank_clk1     (bank_clk[1]),
+    .bank_clk2     (bank_clk[2]),
+    .bank_clk3     (bank_clk[3]),
+    .bank_rst_n0   (bank_rst_n[0]),
+    .bank_rst_n1   (bank_rst_n[1]),
+    .bank_rst_n2   (bank_rst_n[2]),
+    .bank_rst_n3   (bank_rst_n[3]),
+    .adc_data0     (adc_data[0]),
+    .adc_data1     (adc_data[1]),
+    .adc_data2     (adc_data[2]),
+    .adc_data3     (adc_data[3]),
+    .adc_valid0    (adc_valid[0]),
+    .adc_valid1    (adc_valid[1]),
+    .adc_valid2    (adc_valid[2]),
+    .adc_valid3    (adc_valid[3]),
+    .eq_data       (eq_data),
+    .eq_valid      (eq_valid),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_in_valid  (cfg_in_valid),
+    .cfg_in_ready  (cfg_in_ready),
+    .cfg_out_data  (cfg_out_data),
+    .cfg_out_valid (cfg_out_valid),
+    .cfg_out_ready (cfg_out_ready),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run settings
+  string test_name = "";
+  real period = 0.8889;
+  real phase [BANK_COUNT] = '{0.0, 0.310, 0.555, 0.777};
+  real drift_amplitude = 0.0;
+  int drift_cycles [BANK_COUNT] = '{6000, 7700, 9100, 11300};
+  real drift_offset [BANK_COUNT] = '{0.0, 0.25, 0.5, 0.75};
+  real drive_delay = 0.1;
+  int seed = 1;
+  bit setup_done = 1'b0;
+
+  // case data
+  logic [32:0] parameter_memory [PARAMETER_COUNT + 1];
+  logic [67:0] stream_memory [BANK_COUNT * STREAM_DEPTH];
+  logic [256:0] expect_memory [EXPECT_DEPTH];
+  logic [32:0] segment_memory [SEGMENT_DEPTH];
+  logic [32:0] config_in_memory [CONFIG_DEPTH];
+  logic [32:0] config_out_memory [CONFIG_DEPTH];
+  string case_name = "";
+  int stream_lines = 0;
+  int skew [BANK_COUNT] = '{default: 0};
+  int window_log2 = WINDOW_RESET;
+  int expect_count = 0;
+  int segment_count = 0;
+  int segment_start [SEGMENT_DEPTH] = '{default: 0};
+  int config_in_count = 0;
+  int config_out_count = 0;
+
+  // stream playback
+  bit stream_run = 1'b0;
+  int line_index [BANK_COUNT] = '{default: 0};
+  real training_launch [BANK_COUNT] = '{default: -1.0};
+
+  // output checking
+  longint cycle = 0;
+  longint watchdog_limit = 20000;
+  bit checking = 1'b0;
+  bit case_loaded = 1'b0;
+  int pointer = 0;
+  bit previous_valid = 1'b0;
+  bit need_segment = 1'b1;
+  bit drop_pending = 1'b0;
+  longint drop_deadline = 0;
+  string drop_reason = "";
+  int excused_words = 0;
+  int valid_words = 0;
+  longint first_valid_cycle = -1;
+  longint last_valid_cycle = -1;
+  real first_output_time = -1.0;
+  real previous_edge_time = 0.0;
+  int reset_edges = 0;
+  int release_edges = 0;
+  int error_count = 0;
+
+  // configuration streams
+  logic [31:0] transmit_queue [$];
+  int transmit_gap_percent = 0;
+  int receive_ready_percent = 100;
+  logic [31:0] in_random = 32'h1;
+  logic [31:0] out_random = 32'h1;
+  int request_state = 0;
+  int request_remaining = 0;
+  bit response_pending = 1'b0;
+  int response_remaining = 0;
+  logic [31:0] response_frame [$];
+  logic [31:0] received_words [$];
+  int responses_completed = 0;
+  bit compare_config_file = 1'b0;
+  int config_out_index = 0;
+  bit in_transfer = 1'b0;
+  bit out_transfer = 1'b0;
+  bit hold_pending = 1'b0;
+  logic [31:0] hold_data = '0;
+  logic [7:0] response_status = '0;
+  logic [31:0] response_data [$];
+  logic [31:0] no_payload [$];
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= ERROR_LIMIT) begin
+      $error("cycle %0d: %s", cycle, message);
+    end
+    if (error_count == ERROR_LIMIT) begin
+      $display("stopped after %0d errors", ERROR_LIMIT);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic real triangle(real position);
+    real fraction;
+    fraction = position - $floor(position);
+    if (fraction < 0.25) begin
+      return 4.0 * fraction;
+    end
+    if (fraction < 0.75) begin
+      return 2.0 - 4.0 * fraction;
+    end
+    return 4.0 * fraction - 4.0;
+  endfunction
+
+  function automatic real bank_edge_time(int bank, longint edge_count);
+    real drift;
+    drift = drift_amplitude * triangle(real'(edge_count) / real'(drift_cycles[bank]) + drift_offset[bank]);
+    return real'(edge_count + 1) * period + phase[bank] + drift;
+  endfunction
+
+  // clocks
+  initial begin : core_clock_generator
+    longint edge_count;
+    edge_count = 0;
+    wait (setup_done);
+    forever begin
+      edge_count++;
+      #(real'(edge_count) * period - $realtime);
+      core_clk = 1'b1;
+      #(real'(edge_count) * period + period / 2.0 - $realtime);
+      core_clk = 1'b0;
+    end
+  end
+
+  for (genvar b = 0; b < BANK_COUNT; b++) begin : bank
+
+    initial begin : clock_generator
+      longint edge_count;
+      real edge_time;
+      edge_count = 0;
+      wait (setup_done);
+      forever begin
+        edge_time = bank_edge_time(b, edge_count);
+        #(edge_time - $realtime);
+        bank_clk[b] = 1'b1;
+        #(edge_time + period / 2.0 - $realtime);
+        bank_clk[b] = 1'b0;
+        edge_count++;
+      end
+    end
+
+    // adc words change shortly after the bank clock, well inside the input budget
+    initial begin : adc_driver
+      logic [31:0] junk_random;
+      logic [67:0] line;
+      real edge_time;
+      wait (setup_done);
+      junk_random = seed_state(seed, 10 + b);
+      forever begin
+        @(posedge bank_clk[b]);
+        edge_time = $realtime;
+        #(drive_delay);
+        if (stream_run && line_index[b] < stream_lines) begin
+          line = stream_memory[b * STREAM_DEPTH + line_index[b]];
+          line_index[b]++;
+          adc_valid[b] = line[64];
+          adc_data[b] = line[63:0];
+          if (line[64] && line[63:0] == TRAINING_WORD && training_launch[b] < 0.0) begin
+            training_launch[b] = edge_time;
+          end
+        end else begin
+          // the data of an invalid word is never used, so it carries noise
+          adc_valid[b] = 1'b0;
+          adc_data[b] = {next_random(junk_random), next_random(junk_random)};
+        end
+      end
+    end
+
+  end
+
+  // output checking
+
+  function automatic int next_segment(int index);
+    for (int s = 0; s < segment_count; s++) begin
+      if (segment_start[s] >= index) begin
+        return segment_start[s];
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string word_difference(int index);
+    logic [255:0] expected;
+    expected = expect_memory[index][255:0];
+    for (int sample = 0; sample < 32; sample++) begin
+      if (eq_data[8 * sample +: 8] !== expected[8 * sample +: 8]) begin
+        return $sformatf("first differing sample %0d (bank %0d lane %0d): expected %02h, seen %02h",
+                         sample, sample % 4, sample / 4, expected[8 * sample +: 8], eq_data[8 * sample +: 8]);
+      end
+    end
+    return "no difference";
+  endfunction
+
+  function automatic void compare_word();
+    int target;
+    if (!case_loaded) begin
+      fail("eq_valid high with no traffic");
+      return;
+    end
+
+    // rising eq_valid: continuation, or the start of a later segment
+    if (!previous_valid) begin
+      target = -1;
+      if (need_segment) begin
+        target = next_segment(pointer);
+        if (target < 0) begin
+          fail($sformatf("eq_valid rose after %s with no training word left in case %s", drop_reason, case_name));
+          target = pointer;
+        end else if (eq_data !== expect_memory[target][255:0]) begin
+          fail($sformatf("eq_valid rose after %s before training: word is not expect[%0d] of case %s, %s",
+                         drop_reason, target, case_name, word_difference(target)));
+        end
+        excused_words += target - pointer;
+        need_segment = 1'b0;
+      end else if (pointer < expect_count && eq_data === expect_memory[pointer][255:0]) begin
+        target = pointer;
+      end else begin
+        for (int s = 0; s < segment_count; s++) begin
+          if (target < 0 && segment_start[s] > pointer && eq_data === expect_memory[segment_start[s]][255:0]) begin
+            target = segment_start[s];
+          end
+        end
+        if (target > pointer) begin
+          fail($sformatf("words %0d to %0d of case %s never appeared", pointer, target - 1, case_name));
+        end else begin
+          target = pointer;
+        end
+      end
+      pointer = target;
+      if (first_output_time < 0.0) begin
+        first_output_time = previous_edge_time;
+      end
+    end
+
+    if (pointer >= expect_count) begin
+      fail($sformatf("valid word beyond the %0d expected words of case %s", expect_count, case_name));
+    end else if (eq_data !== expect_memory[pointer][255:0]) begin
+      fail($sformatf("word %0d of case %s differs: expected %064h, seen %064h, %s",
+                     pointer, case_name, expect_memory[pointer][255:0], eq_data, word_difference(pointer)));
+    end
+    pointer++;
+    valid_words++;
+    if (first_valid_cycle < 0) begin
+      first_valid_cycle = cycle;
+    end
+    last_valid_cycle = cycle;
+  endfunction
+
+  function automatic void check_output();
+    if (eq_valid === 1'b1) begin
+      compare_word();
+    end
+    if (drop_pending) begin
+      if (eq_valid !== 1'b1) begin
+        drop_pending = 1'b0;
+      end else if (cycle > drop_deadline) begin
+        fail($sformatf("eq_valid still high %0d cycles after %s", DROP_LIMIT, drop_reason));
+        drop_pending = 1'b0;
+      end
+    end
+    previous_valid = eq_valid === 1'b1;
+  endfunction
+
+  // configuration streams
+
+  function automatic void reset_framing();
+    request_state = 0;
+    request_remaining = 0;
+    response_pending = 1'b0;
+    response_remaining = 0;
+    response_frame.delete();
+    hold_pending = 1'b0;
+  endfunction
+
+  function automatic void frame_request(logic [31:0] word);
+    int length;
+    case (request_state)
+      0: begin
+        if (good_header(word)) begin
+          length = int'(word[15:8]);
+          if (length == 0 || length > REGISTER_COUNT) begin
+            response_pending = 1'b1;
+          end else if (word[23:22] == OP_WRITE) begin
+            request_state = 1;
+            request_remaining = length;
+          end else begin
+            request_state = 2;
+          end
+        end
+      end
+      1: begin
+        request_remaining--;
+        if (request_remaining == 0) begin
+          request_state = 2;
+        end
+      end
+      default: begin
+        request_state = 0;
+        response_pending = 1'b1;
+      end
+    endcase
+  endfunction
+
+  function automatic void frame_response(logic [31:0] word);
+    logic [31:0] body [$];
+    if (compare_config_file) begin
+      if (config_out_index >= config_out_count) begin
+        fail($sformatf("response word %08h beyond the %0d expected", word, config_out_count));
+      end else if (word !== config_out_memory[config_out_index][31:0]) begin
+        fail($sformatf("response word %0d: expected %08h, seen %08h",
+                       config_out_index, config_out_memory[config_out_index][31:0], word));
+      end
+      config_out_index++;
+    end
+    if (!response_pending) begin
+      fail($sformatf("response word %08h with no request outstanding", word));
+    end
+    response_frame.push_back(word);
+    if (response_remaining == 0) begin
+      if (word[31:24] != MARKER || word[7:0] > STATUS_BAD_LENGTH) begin
+        fail($sformatf("bad response header %08h", word));
+      end
+      response_remaining = int'(word[15:8]) + 1;
+    end else begin
+      response_remaining--;
+      if (response_remaining == 0) begin
+        for (int i = 0; i < response_frame.size() - 1; i++) begin
+          body.push_back(response_frame[i]);
+        end
+        if (crc32(body) !== word) begin
+          fail($sformatf("response CRC %08h, expected %08h", word, crc32(body)));
+        end
+        foreach (response_frame[i]) begin
+          received_words.push_back(response_frame[i]);
+        end
+        response_frame.delete();
+        responses_completed++;
+        response_pending = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void check_configuration();
+    if (reset_edges > 0) begin
+      reset_framing();
+      return;
+    end
+
+    // ready rules
+    if (response_pending && cfg_in_ready === 1'b1) begin
+      fail("cfg_in_ready high while a response is outstanding");
+    end
+    if (!response_pending && release_edges > RELEASE_GRACE && cfg_in_ready !== 1'b1) begin
+      fail("cfg_in_ready low with no response outstanding");
+    end
+
+    // a response word holds until it is accepted
+    if (hold_pending && (cfg_out_valid !== 1'b1 || cfg_out_data !== hold_data)) begin
+      fail($sformatf("cfg_out changed from %08h before it was accepted", hold_data));
+    end
+    hold_pending = cfg_out_valid === 1'b1 && !cfg_out_ready;
+    hold_data = cfg_out_data;
+
+    if (out_transfer) begin
+      frame_response(cfg_out_data);
+    end
+    if (in_transfer) begin
+      frame_request(cfg_in_data);
+    end
+  endfunction
+
+  function automatic void check_cycle();
+    if (core_rst_n === 1'b0) begin
+      reset_edges++;
+      release_edges = 0;
+    end else begin
+      reset_edges = 0;
+      if (release_edges < 1000000) begin
+        release_edges++;
+      end
+    end
+    if (cycle > watchdog_limit) begin
+      fail($sformatf("watchdog: run %s did not finish", test_name));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (!checking) begin
+      return;
+    end
+
+    if ($isunknown(eq_valid) || $isunknown(cfg_in_ready) || $isunknown(cfg_out_valid)) begin
+      fail($sformatf("unknown control output: eq_valid %b, cfg_in_ready %b, cfg_out_valid %b",
+                     eq_valid, cfg_in_ready, cfg_out_valid));
+    end
+    if (eq_valid !== 1'b1 && eq_data !== '0) begin
+      fail("eq_data is not zero while eq_valid is low");
+    end
+    if (cfg_out_valid === 1'b1 && $isunknown(cfg_out_data)) begin
+      fail("cfg_out_data unknown while cfg_out_valid is high");
+    end
+    if (reset_edges > RESET_GRACE && (eq_valid !== 1'b0 || cfg_in_ready !== 1'b0 || cfg_out_valid !== 1'b0)) begin
+      fail($sformatf("during the core reset: eq_valid %b, cfg_in_ready %b, cfg_out_valid %b",
+                     eq_valid, cfg_in_ready, cfg_out_valid));
+    end
+
+    check_configuration();
+    check_output();
+  endfunction
+
+  // every output is sampled on the core clock edge, inputs change just after it
+  initial begin : core_port_monitor
+    int draw;
+    wait (setup_done);
+    in_random = seed_state(seed, 1);
+    out_random = seed_state(seed, 2);
+    forever begin
+      @(posedge core_clk);
+      cycle++;
+      in_transfer = cfg_in_valid && cfg_in_ready === 1'b1;
+      out_transfer = cfg_out_valid === 1'b1 && cfg_out_ready;
+      check_cycle();
+      previous_edge_time = $realtime;
+      if (in_transfer) begin
+        void'(transmit_queue.pop_front());
+      end
+      #(drive_delay);
+
+      // an offered word stays until it is taken
+      if (!cfg_in_valid || in_transfer) begin
+        draw = int'(next_random(in_random) % 100);
+        if (transmit_queue.size() > 0 && draw >= transmit_gap_percent) begin
+          cfg_in_valid = 1'b1;
+          cfg_in_data = transmit_queue[0];
+        end else begin
+          cfg_in_valid = 1'b0;
+          cfg_in_data = next_random(in_random);
+        end
+      end
+      draw = int'(next_random(out_random) % 100);
+      cfg_out_ready = draw < receive_ready_percent;
+    end
+  end
+
+  // case files
+
+  function automatic bit file_present(string name);
+    int descriptor;
+    descriptor = $fopen(name, "r");
+    if (descriptor == 0) begin
+      fail($sformatf("cannot read %s", name));
+      return 1'b0;
+    end
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(string name);
+    string directory;
+    int count;
+    int first;
+    directory = {"tests/cases/", name, "/"};
+    case_name = name;
+    if (!file_present({directory, "params.hex"}) || !file_present({directory, "expect.hex"}) ||
+        !file_present({directory, "segments.hex"})) begin
+      return;
+    end
+
+    foreach (parameter_memory[i]) begin
+      parameter_memory[i] = '1;
+    end
+    $readmemh({directory, "params.hex"}, parameter_memory);
+    for (int i = 0; i < PARAMETER_COUNT; i++) begin
+      if (parameter_memory[i][32]) begin
+        fail($sformatf("%sparams.hex has fewer than %0d lines", directory, PARAMETER_COUNT));
+        return;
+      end
+    end
+    if (!parameter_memory[PARAMETER_COUNT][32]) begin
+      fail($sformatf("%sparams.hex has more than %0d lines", directory, PARAMETER_COUNT));
+    end
+    stream_lines = int'(parameter_memory[0][31:0]);
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      skew[b] = int'(parameter_memory[1 + b][31:0]);
+    end
+    window_log2 = int'(parameter_memory[5][31:0]);
+    segment_count = int'(parameter_memory[7][31:0]);
+    expect_count = int'(parameter_memory[8][31:0]);
+    if (int'(parameter_memory[6][31:0]) != cpnc_pkg::TAPS) begin
+      fail($sformatf("case %s was made for TAPS = %0d, the design has %0d", name, parameter_memory[6][31:0], cpnc_pkg::TAPS));
+    end
+    if (stream_lines >= STREAM_DEPTH || expect_count >= EXPECT_DEPTH || segment_count < 1 || segment_count >= SEGMENT_DEPTH) begin
+      fail($sformatf("case %s is larger than the bench holds", name));
+      return;
+    end
+
+    foreach (stream_memory[i]) begin
+      stream_memory[i] = '1;
+    end
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      if (!file_present($sformatf("%sbank%0d.hex", directory, b))) begin
+        return;
+      end
+      $readmemh($sformatf("%sbank%0d.hex", directory, b), stream_memory, b * STREAM_DEPTH);
+      if (stream_memory[b * STREAM_DEPTH + stream_lines - 1][67:65] != 3'b000 ||
+          stream_memory[b * STREAM_DEPTH + stream_lines][67:65] != 3'b111) begin
+        fail($sformatf("bank%0d.hex of case %s does not have %0d lines", b, name, stream_lines));
+      end
+    end
+
+    foreach (expect_memory[i]) begin
+      expect_memory[i] = '1;
+    end
+    $readmemh({directory, "expect.hex"}, expect_memory);
+    if ((expect_count > 0 && expect_memory[expect_count - 1][256]) || !expect_memory[expect_count][256]) begin
+      fail($sformatf("expect.hex of case %s does not have %0d lines", name, expect_count));
+    end
+
+    foreach (segment_memory[i]) begin
+      segment_memory[i] = '1;
+    end
+    $readmemh({directory, "segments.hex"}, segment_memory);
+    count = 0;
+    while (count < SEGMENT_DEPTH && !segment_memory[count][32]) begin
+      segment_start[count] = int'(segment_memory[count][31:0]);
+      count++;
+    end
+    if (count != segment_count) begin
+      fail($sformatf("segments.hex of case %s has %0d lines, params.hex says %0d", name, count, segment_count));
+    end
+    first = -1;
+    for (int s = 0; s < segment_count; s++) begin
+      if (segment_start[s] <= first || segment_start[s] >= expect_count) begin
+        fail($sformatf("segment %0d of case %s starts at %0d", s, name, segment_start[s]));
+      end
+      first = segment_start[s];
+    end
+
+    pointer = 0;
+    need_segment = 1'b1;
+    drop_reason = "the start";
+    excused_words = 0;
+    valid_words = 0;
+    first_valid_cycle = -1;
+    last_valid_cycle = -1;
+    first_output_time = -1.0;
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      training_launch[b] = -1.0;
+    end
+    case_loaded = 1'b1;
+  endtask
+
+  task automatic load_config_files();
+    string directory;
+    directory = "tests/cases/config/";
+    if (!file_present({directory, "cfg_in.hex"}) || !file_present({directory, "cfg_out.hex"})) begin
+      return;
+    end
+    foreach (config_in_memory[i]) begin
+      config_in_memory[i] = '1;
+      config_out_memory[i] = '1;
+    end
+    $readmemh({directory, "cfg_in.hex"}, config_in_memory);
+    $readmemh({directory, "cfg_out.hex"}, config_out_memory);
+    config_in_count = 0;
+    while (config_in_count < CONFIG_DEPTH && !config_in_memory[config_in_count][32]) begin
+      config_in_count++;
+    end
+    config_out_count = 0;
+    while (config_out_count < CONFIG_DEPTH && !config_out_memory[config_out_count][32]) begin
+      config_out_count++;
+    end
+    if (config_in_count == 0 || config_out_count == 0 || config_in_count == CONFIG_DEPTH || config_out_count == CONFIG_DEPTH) begin
+      fail($sformatf("configuration case has %0d request and %0d response words", config_in_count, config_out_count));
+    end
+  endtask
+
+  // stimulus steps
+
+  function automatic void note_invalidation(string reason);
+    need_segment = 1'b1;
+    drop_reason = reason;
+    if (!drop_pending) begin
+      drop_pending = 1'b1;
+      drop_deadline = cycle + longint'(DROP_LIMIT);
+    end
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_bank_edge(int index, bit rising);
+    case (index)
+      0: if (rising) @(posedge bank_clk[0]); else @(negedge bank_clk[0]);
+      1: if (rising) @(posedge bank_clk[1]); else @(negedge bank_clk[1]);
+      2: if (rising) @(posedge bank_clk[2]); else @(negedge bank_clk[2]);
+      default: if (rising) @(posedge bank_clk[3]); else @(negedge bank_clk[3]);
+    endcase
+  endtask
+
+  task automatic power_up(bit offer_config_file);
+    core_rst_n = 1'b0;
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      bank_rst_n[b] = 1'b0;
+    end
+    wait_cycles(RESET_GRACE + 4);
+    checking = 1'b1;
+    if (offer_config_file) begin
+      for (int i = 0; i < config_in_count; i++) begin
+        transmit_queue.push_back(config_in_memory[i][31:0]);
+      end
+    end
+    wait_cycles(8);
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      wait_bank_edge(b, 1'b0);
+      bank_rst_n[b] = 1'b1;
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_cycles(40);
+  endtask
+
+  task automatic assert_core_reset();
+    @(posedge core_clk);
+    #(0.37 * period);
+    core_rst_n = 1'b0;
+    note_invalidation("the core reset");
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_bank_reset(int index, int cycles);
+    wait_bank_edge(index, 1'b1);
+    #(0.41 * period);
+    bank_rst_n[index] = 1'b0;
+    note_invalidation($sformatf("the reset of bank %0d", index));
+    repeat (cycles) begin
+      wait_bank_edge(index, 1'b1);
+    end
+    wait_bank_edge(index, 1'b0);
+    bank_rst_n[index] = 1'b1;
+  endtask
+
+  function automatic bit streams_finished();
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      if (line_index[b] < stream_lines) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic play_streams();
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      line_index[b] = 0;
+    end
+    watchdog_limit = cycle + longint'(stream_lines) + 64'd8000;
+    @(negedge core_clk);
+    stream_run = 1'b1;
+    while (!streams_finished()) begin
+      @(posedge core_clk);
+    end
+    stream_run = 1'b0;
+  endtask
+
+  task automatic wait_output(int index, string what);
+    while (pointer < index && !streams_finished()) begin
+      @(posedge core_clk);
+    end
+    if (pointer < index) begin
+      fail($sformatf("output of case %s never reached word %0d (%s)", case_name, index, what));
+    end
+  endtask
+
+  task automatic finish_case();
+    int next;
+    watchdog_limit = cycle + longint'(DRAIN_CYCLES) + 64'd8000;
+    wait_cycles(DRAIN_CYCLES);
+    if (pointer < expect_count) begin
+      next = next_segment(pointer);
+      if (need_segment && next < 0) begin
+        excused_words += expect_count - pointer;
+      end else begin
+        fail($sformatf("%0d of the %0d words of case %s never appeared, the first is word %0d",
+                       expect_count - pointer, expect_count, case_name, pointer));
+      end
+    end
+    $display("case %s: %0d words compared, %0d excused by resets", case_name, valid_words, excused_words);
+    case_loaded = 1'b0;
+  endtask
+
+  // configuration packets
+
+  task automatic send_request(logic [1:0] op, int address, int length, logic [31:0] payload [$]);
+    logic [31:0] words [$];
+    words.push_back(header_word(op, address, length));
+    foreach (payload[i]) begin
+      words.push_back(payload[i]);
+    end
+    words.push_back(crc32(words));
+    received_words.delete();
+    foreach (words[i]) begin
+      transmit_queue.push_back(words[i]);
+    end
+  endtask
+
+  task automatic receive_response(logic [1:0] op, int address, int length, int awaited);
+    longint limit;
+    int expected_length;
+    logic [31:0] header;
+    limit = cycle + longint'(RESPONSE_TIMEOUT);
+    response_data.delete();
+    response_status = 8'hFF;
+    while (responses_completed < awaited && cycle < limit) begin
+      @(posedge core_clk);
+    end
+    if (responses_completed < awaited) begin
+      fail($sformatf("no response to the request at address %0d", address));
+      return;
+    end
+    header = received_words[0];
+    response_status = header[7:0];
+    expected_length = (response_status == STATUS_OK && op == OP_READ) ? length : 0;
+    if (header[23:16] != {op, 6'(address)} || int'(header[15:8]) != expected_length) begin
+      fail($sformatf("response header %08h to op %0b address %0d length %0d", header, op, address, length));
+    end
+    for (int i = 1; i < received_words.size() - 1; i++) begin
+      response_data.push_back(received_words[i]);
+    end
+    received_words.delete();
+  endtask
+
+  task automatic read_registers(int address, int length);
+    int awaited;
+    awaited = responses_completed + 1;
+    send_request(OP_READ, address, length, no_payload);
+    receive_response(OP_READ, address, length, awaited);
+    if (response_status != STATUS_OK) begin
+      fail($sformatf("read of %0d registers at %0d answered with status %0d", length, address, response_status));
+    end
+    while (response_data.size() < length) begin
+      response_data.push_back('x);
+    end
+  endtask
+
+  task automatic write_register(int address, logic [31:0] value, logic [7:0] expected_status);
+    int awaited;
+    logic [31:0] payload [$];
+    payload.push_back(value);
+    awaited = responses_completed + 1;
+    send_request(OP_WRITE, address, 1, payload);
+    receive_response(OP_WRITE, address, 1, awaited);
+    if (response_status != expected_status) begin
+      fail($sformatf("write of %0h to register %0d answered with status %0d, expected %0d",
+                     value, address, response_status, expected_status));
+    end
+  endtask
+
+  task automatic set_window();
+    if (window_log2 != WINDOW_RESET) begin
+      write_register(REG_WINDOW, window_log2, STATUS_OK);
+    end
+  endtask
+
+  task automatic check_status(bit aligned, logic [3:0] trained);
+    logic [31:0] value;
+    read_registers(REG_STATUS, 1);
+    value = response_data[0];
+    if (value !== {19'h0, 1'b0, 4'h0, trained, 3'h0, aligned}) begin
+      fail($sformatf("STATUS %08h: expected aligned %0b, trained %04b, no slip and no skew error", value, aligned, trained));
+    end
+  endtask
+
+  // a bank's delay follows its skew, give or take the phases of the bank clocks
+  task automatic check_measured();
+    int latest;
+    int expected;
+    latest = 0;
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      if (skew[b] > latest) begin
+        latest = skew[b];
+      end
+    end
+    read_registers(REG_MEASURED, BANK_COUNT);
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      expected = latest - skew[b];
+      if (response_data[b] > 63 || int'(response_data[b]) < expected - 2 || int'(response_data[b]) > expected + 2) begin
+        fail($sformatf("MEASURED%0d is %0d for a skew of %0d cycles behind the latest bank", b, response_data[b], expected));
+      end
+    end
+  endtask
+
+  // runs
+
+  task automatic run_traffic(string name);
+    load_case(name);
+    power_up(1'b0);
+    set_window();
+    play_streams();
+    finish_case();
+    check_status(1'b1, 4'hF);
+    check_measured();
+  endtask
+
+  task automatic report_figures();
+    real latest;
+    longint span;
+    latest = -1.0;
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      if (training_launch[b] > latest) begin
+        latest = training_launch[b];
+      end
+    end
+    if (latest < 0.0 || first_output_time < 0.0 || first_valid_cycle < 0) begin
+      fail("no training word or no valid output, so no figures");
+      return;
+    end
+    span = last_valid_cycle - first_valid_cycle + 1;
+    $display("FIGURE samples_per_cycle %0d", (longint'(valid_words) * 32) / span);
+    $display("FIGURE latency_cycles %0d", int'($ceil((first_output_time - latest) / period - 0.001)));
+  endtask
+
+  task automatic run_resets();
+    int middle;
+    int awaited;
+    load_case("resets");
+    if (segment_count < 6) begin
+      fail("the resets case needs six segments");
+      return;
+    end
+    power_up(1'b0);
+    set_window();
+    fork
+      play_streams();
+      begin
+        for (int step = 0; step < 5; step++) begin
+          middle = (segment_start[step] + segment_start[step + 1]) / 2;
+          wait_output(middle, "a reset in mid-traffic");
+          if (step == 0) begin
+            // an access waits for the first cycle in which the reset lets it in
+            assert_core_reset();
+            wait_cycles(RESET_GRACE + 2);
+            awaited = responses_completed + 1;
+            send_request(OP_READ, REG_ID, 1, no_payload);
+            wait_cycles(8);
+            release_core_reset();
+            receive_response(OP_READ, REG_ID, 1, awaited);
+            if (response_status != STATUS_OK || response_data.size() != 1 || response_data[0] !== ID_VALUE) begin
+              fail("ID read after the core reset");
+            end
+            read_registers(REG_CONTROL, 11);
+            if (response_data[0] !== 32'h3 || response_data[1] !== WINDOW_RESET || response_data[2] !== 32'h0) begin
+              fail($sformatf("after the core reset CONTROL %08h, WINDOW %08h, STATUS %08h",
+                             response_data[0], response_data[1], response_data[2]));
+            end
+            for (int i = 3; i < 11; i++) begin
+              if (response_data[i] !== 32'h0) begin
+                fail($sformatf("register %0d is %08h after the core reset", i + 1, response_data[i]));
+              end
+            end
+            set_window();
+          end else begin
+            pulse_bank_reset(step - 1, 6);
+            check_status(1'b0, 4'hF & ~(4'h1 << (step - 1)));
+          end
+          wait_output(segment_start[step + 1] + 100, "recovery at the next training word");
+          check_status(1'b1, 4'hF);
+        end
+      end
+    join
+    finish_case();
+    check_status(1'b1, 4'hF);
+  endtask
+
+  task automatic run_dark();
+    int start;
+    int length;
+    int run_count;
+    int reset_line;
+    bit dark;
+    load_case("dark");
+
+    // the second stretch in which every bank is dark takes a bank reset
+    run_count = 0;
+    reset_line = -1;
+    start = -1;
+    for (int i = 1; i < stream_lines; i++) begin
+      dark = 1'b1;
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        if (stream_memory[b * STREAM_DEPTH + i][64]) begin
+          dark = 1'b0;
+        end
+      end
+      if (dark && start < 0) begin
+        start = i;
+      end
+      if (!dark && start >= 0) begin
+        length = i - start;
+        run_count++;
+        if (run_count == 2 && length >= 64) begin
+          reset_line = length > 240 ? start + 200 : start + length / 2 - 10;
+        end
+        start = -1;
+      end
+    end
+    if (reset_line < 0) begin
+      fail("the dark case has no second dark stretch of 64 cycles");
+      return;
+    end
+
+    power_up(1'b0);
+    set_window();
+    fork
+      play_streams();
+      begin
+        while (line_index[0] < reset_line) begin
+          @(posedge core_clk);
+        end
+        pulse_bank_reset(1, 6);
+        check_status(1'b0, 4'b1101);
+      end
+    join
+    finish_case();
+    check_status(1'b0, 4'b1101);
+
+    // a core reset while the channel is dark, then light with training
+    load_case("dark_train");
+    assert_core_reset();
+    wait_cycles(10);
+    release_core_reset();
+    wait_cycles(40);
+    set_window();
+    play_streams();
+    finish_case();
+    check_status(1'b1, 4'hF);
+  endtask
+
+  task automatic run_config();
+    int awaited;
+    load_config_files();
+    transmit_gap_percent = 30;
+    receive_ready_percent = 60;
+    compare_config_file = 1'b1;
+    watchdog_limit = 40 * config_in_count + 4000;
+    power_up(1'b1);
+    while ((transmit_queue.size() > 0 || config_out_index < config_out_count) && cycle < watchdog_limit - 1000) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(100);
+    if (config_out_index != config_out_count || transmit_queue.size() > 0) begin
+      fail($sformatf("%0d of %0d response words seen, %0d request words not accepted",
+                     config_out_index, config_out_count, transmit_queue.size()));
+    end
+    compare_config_file = 1'b0;
+    $display("configuration case: %0d request and %0d response words", config_in_count, config_out_index);
+
+    // requests offered through a core reset are taken only after it
+    assert_core_reset();
+    wait_cycles(RESET_GRACE + 2);
+    awaited = responses_completed + 1;
+    send_request(OP_READ, REG_ID, 1, no_payload);
+    wait_cycles(20);
+    release_core_reset();
+    receive_response(OP_READ, REG_ID, 1, awaited);
+    if (response_status != STATUS_OK || response_data.size() != 1 || response_data[0] !== ID_VALUE) begin
+      fail("ID read after the core reset");
+    end
+  endtask
+
+  task automatic run_delay();
+    logic [31:0] measured [BANK_COUNT];
+    logic [31:0] changed;
+    load_case("resets");
+    if (segment_count < 4) begin
+      fail("the delay run needs four segments");
+      return;
+    end
+    power_up(1'b0);
+    set_window();
+    fork
+      play_streams();
+      begin
+        wait_output(segment_start[1] + 100, "traffic aligned");
+        check_status(1'b1, 4'hF);
+        read_registers(REG_MEASURED, BANK_COUNT);
+        for (int b = 0; b < BANK_COUNT; b++) begin
+          measured[b] = response_data[b];
+        end
+        read_registers(REG_DELAY, BANK_COUNT);
+        for (int b = 0; b < BANK_COUNT; b++) begin
+          if (response_data[b] !== measured[b]) begin
+            fail($sformatf("DELAY%0d is %0d, MEASURED%0d is %0d with auto_align set", b, response_data[b], b, measured[b]));
+          end
+        end
+
+        // a changed delay moves bank 1 by a cycle
+        changed = measured[1] < 63 ? measured[1] + 1 : measured[1] - 1;
+        write_register(REG_DELAY + 1, changed, STATUS_OK);
+        note_invalidation("a change of DELAY1");
+        wait_cycles(150);
+        check_status(1'b0, 4'hF);
+        write_register(REG_DELAY + 1, measured[1], STATUS_OK);
+        note_invalidation("a change of DELAY1");
+        read_registers(REG_DELAY + 1, 1);
+        if (response_data[0] !== measured[1]) begin
+          fail($sformatf("DELAY1 reads %0d after writing %0d", response_data[0], measured[1]));
+        end
+
+        // refused and unchanged writes keep the output going
+        wait_output(segment_start[2] + 200, "recovery at the next training word");
+        write_register(REG_DELAY, 64, STATUS_BAD_VALUE);
+        read_registers(REG_MEASURED, BANK_COUNT);
+        for (int b = 0; b < BANK_COUNT; b++) begin
+          measured[b] = response_data[b];
+        end
+        read_registers(REG_DELAY, BANK_COUNT);
+        for (int b = 0; b < BANK_COUNT; b++) begin
+          if (response_data[b] !== measured[b]) begin
+            fail($sformatf("DELAY%0d is %0d after a refused write, MEASURED%0d is %0d", b, response_data[b], b, measured[b]));
+          end
+        end
+        write_register(REG_DELAY + 2, measured[2], STATUS_OK);
+        wait_cycles(100);
+        check_status(1'b1, 4'hF);
+        wait_output(segment_start[3] + 100, "the following segment");
+      end
+    join
+    finish_case();
+    check_status(1'b1, 4'hF);
+  endtask
+
+  initial begin : control
+    int value;
+    real period_value;
+    logic [31:0] check_words [$];
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+    end
+    if ($value$plusargs("period_ns=%f", period_value)) begin
+      period = period_value;
+    end
+    if ($value$plusargs("phase0=%d", value)) begin
+      phase[0] = real'(value) / 1000.0;
+    end
+    if ($value$plusargs("phase1=%d", value)) begin
+      phase[1] = real'(value) / 1000.0;
+    end
+    if ($value$plusargs("phase2=%d", value)) begin
+      phase[2] = real'(value) / 1000.0;
+    end
+    if ($value$plusargs("phase3=%d", value)) begin
+      phase[3] = real'(value) / 1000.0;
+    end
+    drift_amplitude = period / 4.0;
+    if ($value$plusargs("drift_ps=%d", value)) begin
+      drift_amplitude = real'(value) / 1000.0;
+    end
+    if ($value$plusargs("seed=%d", value)) begin
+      seed = value;
+    end
+    $display("run %s: period %0.4f ns, bank phases %0.3f %0.3f %0.3f %0.3f ns, drift %0.3f ns, seed %0d",
+             test_name, period, phase[0], phase[1], phase[2], phase[3], drift_amplitude, seed);
+
+    // the packet CRC against a known value
+    check_words = {32'h3433_3231, 32'h3837_3635};
+    if (crc32(check_words) !== 32'h9AE0_DAAF) begin
+      fail("the bench's CRC-32 is wrong");
+    end
+    setup_done = 1'b1;
+
+    case (test_name)
+      "workload": begin
+        run_traffic("workload");
+        report_figures();
+      end
+      "deskew": run_traffic("deskew");
+      "wrap": run_traffic("wrap");
+      "resets": run_resets();
+      "dark": run_dark();
+      "config": run_config();
+      "delay": run_delay();
+      default: fail($sformatf("unknown run '%s'", test_name));
+    endcase
+
+    wait_cycles(10);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
