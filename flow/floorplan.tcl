@@ -17,11 +17,8 @@ initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_heigh
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# blocks, pins and taps
 source flow/$block/floorplan.tcl
-
-# taps by the platform's rule: every 25 um, a tap at each row end, rows cut 2 um around blocks
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $block_halo_x -halo_width_y $block_halo_y
 
 source flow/$block/pdn.tcl
 pdngen

@@ -20,7 +20,5 @@ set pin_plan {
   top {38.5 61.7} {smp_*}
 }
 
-set block_halo_x 2
-set block_halo_y 2
 set macro_orientation {}
 set placement_density 0.65

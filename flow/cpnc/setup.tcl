@@ -1,0 +1,33 @@
+# outline about 2:1, the partitions in a row on the south edge and the strip above them (runs/floorplan_sizing.rst)
+set bank_width 62.208
+set bank_height 106.92
+set channel 4.32
+set side_margin 1.296
+set south_margin 2.16
+set die_width [expr {2 * $side_margin + 4 * $bank_width + 3 * $channel}]
+set die_height [expr {$die_width / 2}]
+set core_margin {0.54 1.08 0.432 0.432}
+set target_utilization 52
+
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# rows are cut this far around every block
+set block_halo_x [expr {$channel / 2}]
+set block_halo_y $south_margin
+
+# each SRAM turned so that its pins, on one long edge, face south to its partition
+set macro_orientation {fakeregfile_128x64 R90 cpnc_bank R0}
+set sram_width 33.6
+set sram_height 8.36
+# the SRAM's write data pins stand over the partition's raw_ pins
+set sram_offset 14.688
+
+# the configuration unit at the west end, the root clock gates at the north centre
+set config_pattern {u_config*}
+set config_width 30.24
+
+set placement_density 0.6
+
+set extra_lefs [lindex $::env(FLOW_BANK_VIEWS) 0]
+read_liberty [lindex $::env(FLOW_BANK_VIEWS) 1]

@@ -1,0 +1,32 @@
+source flow/setup.tcl
+source flow/checks.tcl
+
+read_db $build_dir/4_place.odb
+file mkdir $build_dir/views
+
+# the timing model counts the clock port's driving cell into every arc, so it is written
+# from a copy of the constraints without set_driving_cell
+set handle [open $sdc_file]
+set text [read $handle]
+close $handle
+set kept {}
+set command ""
+foreach line [split $text "\n"] {
+  append command $line "\n"
+  if {[string index [string trimright $line] end] eq "\\"} continue
+  if {![regexp {^\s*set_driving_cell\s} $command]} {
+    append kept $command
+  }
+  set command ""
+}
+set model_sdc $build_dir/views/model.sdc
+set handle [open $model_sdc w]
+puts -nonewline $handle $kept
+close $handle
+
+read_constraints $model_sdc
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+write_abstract_lef -bloat_occupied_layers $build_dir/views/$block.lef
+write_timing_model -library_name ${block}_ss -cell_name $block $build_dir/views/${block}_ss.lib
