@@ -18,19 +18,22 @@
     {"port": "core_gclk", "period_ns": 0.8889, "target_ns": 0.8889}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [
-    {"port": "bank_rst_n", "active": "low", "sync": false}
-  ],
+  "more_resets": [{"port": "bank_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "cpnc_tb",
     "files": [
       "rtl/cpnc_clock_gate.sv",
-      "rtl/cpnc_sram.sv",
-      "rtl/macro/fakeregfile_128x64.sv",
-      "rtl/cpnc_crc32.sv",
-      "rtl/cpnc_register_file.sv",
-      "rtl/cpnc_config_parser.sv",
+      "rtl/cpnc_clock_root.sv",
       "rtl/cpnc_config.sv",
+      "rtl/cpnc_config_parser.sv",
+      "rtl/cpnc_crc32.sv",
+      "rtl/cpnc_deskew.sv",
+      "rtl/cpnc_interpolator.sv",
+      "rtl/cpnc_neighbors.sv",
+      "rtl/cpnc_output.sv",
+      "rtl/cpnc_register_file.sv",
+      "rtl/cpnc_sram.sv",
+      "rtl/cpnc_training.sv",
       "rtl/cpnc.sv",
       "tb/cpnc_tb_pkg.sv",
       "tb/cpnc_tb.sv"
@@ -54,7 +57,10 @@
   "model": "model/cpnc_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/cpnc_bank/setup.tcl", "sdc": ["constraints/cpnc_bank.sdc"]},
+  "flow": {
+    "config": "flow/cpnc_bank/setup.tcl",
+    "sdc": ["constraints/cpnc_bank.sdc"]
+  },
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
