@@ -38,6 +38,11 @@ from = ["core_rst_n"]
 modes = ["shift"]
 reason = "the reset synchronizer stays out of the scan chains, so shift keeps the functional structure"
 
+[[crossing]]
+scheme = "other"
+from = ["bank_rst_n*"]
+reason = "raw bank resets go straight to the partition pins; each partition synchronizes its own on bank_clk and core_clk, and its sign-off checks that structure as a reset crossing"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
