@@ -17,7 +17,10 @@ proc read_constraints {file} {
   }
 }
 
-# every endpoint timed; a port that only a tie cell drives has no path and is left out
+# every endpoint timed. An output that a tie cell drives, or a block pin that the block's model
+# gives no arc (a scan output tied low until the chains are stitched), has no path and is left out.
+# check_setup also lists a block pin that only a set_max_delay reaches, which is timed: such a pin
+# counts as constrained when report_checks finds a path to it.
 proc check_unconstrained {} {
   set report $::build_dir/reports/check_setup.rpt
   check_setup -verbose > $report
@@ -27,6 +30,7 @@ proc check_unconstrained {} {
   set listing 0
   set untimed {}
   set constant {}
+  set bounded {}
   foreach line $lines {
     if {[string match "Warning:*" $line]} {
       set listing [string match "*unconstrained endpoint*" $line]
@@ -35,8 +39,10 @@ proc check_unconstrained {} {
     set name [string trim $line]
     if {!$listing || $name eq ""} continue
     set bterm [[ord::get_db_block] findBTerm $name]
-    if {$bterm ne "NULL" && [driven_by_tie $bterm]} {
+    if {$bterm ne "NULL" && [driven_by_constant $bterm]} {
       lappend constant $name
+    } elseif {$bterm eq "NULL" && [has_timed_path $name]} {
+      lappend bounded $name
     } else {
       lappend untimed $name
     }
@@ -44,20 +50,40 @@ proc check_unconstrained {} {
   if {[llength $constant]} {
     puts "constant outputs without a timed path: [llength $constant] ([lrange $constant 0 7])"
   }
+  if {[llength $bounded]} {
+    puts "block pins timed by a path delay alone: [llength $bounded] ([lrange $bounded 0 7])"
+  }
   if {[llength $untimed]} {
     error "[llength $untimed] unconstrained endpoints, such as [lrange $untimed 0 9] (see $report)"
   }
   puts "unconstrained endpoints: 0"
 }
 
-proc driven_by_tie {bterm} {
+proc has_timed_path {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return 0
+  }
+  sta::with_output_to_variable paths {
+    report_checks -to $pin -path_delay max -format end
+  }
+  return [regexp {\(MET\)|\(VIOLATED\)} $paths]
+}
+
+proc driven_by_constant {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     return 0
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match "TIE*" [[[$iterm getInst] getMaster] getName]]} {
+    if {![$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match "TIE*" [$master getName]]} {
       return 1
+    }
+    if {[$master isBlock]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      return [expr {$pin ne "" && [llength [get_timing_edges -to $pin]] == 0}]
     }
   }
   return 0
