@@ -1,0 +1,144 @@
+module cpnc_capture
+  import cpnc_pkg::*;
+(
+  input  logic                 bank_clk,
+  input  logic                 bank_rst_n,
+  input  logic [WORD_BITS-1:0] adc_data,
+  input  logic                 adc_valid,
+
+  input  logic                 core_clk,
+  input  logic                 core_rst_n,
+  input  logic                 bank_core_rst_n,
+
+  output logic [WORD_BITS-1:0] raw_data,
+  output logic                 raw_valid,
+  output logic                 raw_train,
+  output logic                 act,
+  output logic                 slip
+);
+
+  localparam int ENTRIES = 8;
+  localparam int POINTER_BITS = 3;
+
+  // input register
+  logic [WORD_BITS-1:0] input_data;
+  logic                 input_valid;
+
+  always_ff @(posedge bank_clk) begin
+    input_valid <= adc_valid & bank_rst_n;
+    if (adc_valid) begin
+      input_data <= adc_data;
+    end
+  end
+
+  // activity, stretched to two bank cycles so that the synchronizer sees every word
+  logic activity;
+
+  always_ff @(posedge bank_clk) begin
+    activity <= (adc_valid | input_valid) & bank_rst_n;
+  end
+
+  // write side
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] write_pointer_next;
+  logic [POINTER_BITS-1:0] write_gray;
+
+  assign write_pointer_next = write_pointer + 1'b1;
+
+  always_ff @(posedge bank_clk) begin
+    if (!bank_rst_n) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else begin
+      write_pointer <= write_pointer_next;
+      write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+    end
+  end
+
+  logic [WORD_BITS-1:0] entry_data [ENTRIES];
+  logic [ENTRIES-1:0]   entry_valid;
+
+  always_ff @(posedge bank_clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (write_pointer == POINTER_BITS'(i)) begin
+        entry_valid[i] <= input_valid;
+        if (input_valid) begin
+          entry_data[i] <= input_data;
+        end
+      end
+    end
+  end
+
+  // pointer and activity crossings
+  logic [POINTER_BITS-1:0] write_gray_sync;
+  logic                    activity_sync;
+
+  cpnc_sync #(.WIDTH(POINTER_BITS)) u_write_gray_sync (
+    .clk      (core_clk),
+    .async_in (write_gray),
+    .sync_out (write_gray_sync)
+  );
+
+  cpnc_sync #(.WIDTH(1)) u_activity_sync (
+    .clk      (core_clk),
+    .async_in (activity),
+    .sync_out (activity_sync)
+  );
+
+  always_ff @(posedge core_clk) begin
+    act <= activity_sync;
+  end
+
+  // read side
+  logic                    hold;
+  logic [POINTER_BITS-1:0] write_sync_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] fill;
+  logic                    running;
+  logic                    reading;
+
+  assign hold = !core_rst_n | !bank_core_rst_n;
+
+  assign write_sync_pointer[2] = write_gray_sync[2];
+  assign write_sync_pointer[1] = write_gray_sync[2] ^ write_gray_sync[1];
+  assign write_sync_pointer[0] = write_gray_sync[2] ^ write_gray_sync[1] ^ write_gray_sync[0];
+
+  assign fill = write_sync_pointer - read_pointer;
+  assign reading = !hold & (running | (fill >= 3'd2));
+
+  // while held, the read pointer follows the write pointer so that the buffer restarts empty
+  always_ff @(posedge core_clk) begin
+    if (hold) begin
+      running <= 1'b0;
+      read_pointer <= write_sync_pointer;
+      slip <= 1'b0;
+    end else if (reading) begin
+      running <= 1'b1;
+      read_pointer <= read_pointer + 1'b1;
+      if (fill == 3'd0 || fill >= 3'd6) begin
+        slip <= 1'b1;
+      end
+    end
+  end
+
+  // read register, data zero when invalid
+  logic [WORD_BITS-1:0] read_data;
+  logic                 read_valid;
+
+  always_ff @(posedge core_clk) begin
+    read_valid <= reading & entry_valid[read_pointer];
+    if (reading & entry_valid[read_pointer]) begin
+      read_data <= entry_data[read_pointer];
+    end else begin
+      read_data <= '0;
+    end
+  end
+
+  // raw word port registers
+  always_ff @(posedge core_clk) begin
+    raw_data <= read_data;
+    raw_valid <= read_valid;
+    raw_train <= read_data == TRAIN_WORD;
+  end
+
+endmodule
