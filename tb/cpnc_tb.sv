@@ -862,7 +862,8 @@ module cpnc_tb;
     for (int b = 0; b < BANK_COUNT; b++) begin
       expected = latest - skew[b];
       if (response_data[b] > 63 || int'(response_data[b]) < expected - 2 || int'(response_data[b]) > expected + 2) begin
-        fail($sformatf("MEASURED%0d is %0d for a skew of %0d cycles behind the latest bank", b, response_data[b], expected));
+        fail($sformatf("MEASURED%0d is %0d for a skew of %0d cycles behind the latest bank (MEASURED0 to 3: %0d %0d %0d %0d)",
+                       b, response_data[b], expected, response_data[0], response_data[1], response_data[2], response_data[3]));
       end
     end
   endtask
