@@ -6,8 +6,10 @@ read_constraints $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 
+# slew, load and fanout first, then setup on the placement's wires; hold waits for the clock tree
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose

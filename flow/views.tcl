@@ -4,8 +4,10 @@ source flow/checks.tcl
 read_db $build_dir/4_place.odb
 file mkdir $build_dir/views
 
-# the timing model counts the clock port's driving cell into every arc, so it is written
-# from a copy of the constraints without set_driving_cell
+# the model is written in the functional mode, where scan_en is held low, so that the top is not
+# held to the partition's own scan_en budget. It counts the clock port's driving cell into every
+# arc, so it is written from a copy of the constraints without set_driving_cell.
+set ::env(SIGNOFF_MODE) func
 set handle [open $sdc_file]
 set text [read $handle]
 close $handle
