@@ -45,14 +45,18 @@ foreach inst [$db_block getInsts] {
     error "no scan flop for $master_name"
   }
 
-  # the master has two more pins, so the flop is made anew under its own name with its own nets
+  # the master has two more pins, so the flop is made anew under its own name, nets and group
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $db_block $scan_master $name]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
   if {[dict get $nets QN] eq "NULL"} {
     dict set nets QN [odb::dbNet_create $db_block "${name}_scan_qn"]
   }

@@ -27,6 +27,12 @@ proc driver_of {net} {
   return NULL
 }
 
+# the partition's abstract must have the outline that the die was sized for
+set bank_master [[ord::get_db] findMaster cpnc_bank]
+if {abs([$bank_master getWidth] - $bank_width * $dbu) > 1 || abs([$bank_master getHeight] - $bank_height * $dbu) > 1} {
+  error "the partition's abstract is [expr {[$bank_master getWidth] / double($dbu)}] x [expr {[$bank_master getHeight] / double($dbu)}] um, the top expects $bank_width x $bank_height"
+}
+
 # partitions by the bank clock port that reaches them
 set banks {}
 foreach inst [$db_block getInsts] {

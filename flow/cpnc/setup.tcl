@@ -1,6 +1,6 @@
 # outline about 2:1, the partitions in a row on the south edge and the strip above them (runs/floorplan_sizing.rst)
-set bank_width 62.208
-set bank_height 106.92
+set bank_width 63.504
+set bank_height 103.14
 set channel 4.32
 set side_margin 1.296
 set south_margin 2.16

@@ -1,6 +1,6 @@
-# outline from the synthesized area at 58% utilization (runs/floorplan_sizing.rst)
-set die_width 62.208
-set die_height 106.92
+# outline from the placed cell area at 58% utilization (runs/floorplan_sizing.rst)
+set die_width 63.504
+set die_height 103.14
 set core_margin {1.08 1.08 0.432 0.432}
 set target_utilization 58
 
@@ -12,12 +12,12 @@ set extra_lefs {}
 # pin plan: edge, stretch along the edge in um, ports
 # the north stretches follow the SRAM above the partition (write data over x 29 to 38, read data over 39 to 48)
 set pin_plan {
-  bottom {0.5 61.7} {adc_data* adc_valid bank_clk bank_rst_n}
+  bottom {0.5 63.0} {adc_data* adc_valid bank_clk bank_rst_n}
   top {0.5 13.5} {out_data* out_valid}
   top {13.5 26.5} {cor_data* cor_tone_c* cor_tone_s* est_* ctl_* sts_* act}
   top {26.5 29.5} {core_clk core_gclk core_rst_n scan_*}
   top {29.5 38.5} {raw_*}
-  top {38.5 61.7} {smp_*}
+  top {38.5 63.0} {smp_*}
 }
 
 set macro_orientation {}
