@@ -100,6 +100,8 @@ module cpnc_tb;
   int expect_count = 0;
   int segment_count = 0;
   int segment_start [SEGMENT_DEPTH] = '{default: 0};
+  int training_line [BANK_COUNT][SEGMENT_DEPTH];
+  int training_count [BANK_COUNT] = '{default: 0};
   int config_in_count = 0;
   int config_out_count = 0;
 
@@ -116,6 +118,7 @@ module cpnc_tb;
   int pointer = 0;
   bit previous_valid = 1'b0;
   bit need_segment = 1'b1;
+  int resume_floor = 0;
   bit drop_pending = 1'b0;
   longint drop_deadline = 0;
   string drop_reason = "";
@@ -276,7 +279,7 @@ module cpnc_tb;
     if (!previous_valid) begin
       target = -1;
       if (need_segment) begin
-        target = next_segment(pointer);
+        target = next_segment(pointer > resume_floor ? pointer : resume_floor);
         if (target < 0) begin
           fail($sformatf("eq_valid rose after %s with no training word left in case %s", drop_reason, case_name));
           target = pointer;
@@ -579,6 +582,13 @@ module cpnc_tb;
           stream_memory[b * STREAM_DEPTH + stream_lines][67:65] != 3'b111) begin
         fail($sformatf("bank%0d.hex of case %s does not have %0d lines", b, name, stream_lines));
       end
+      training_count[b] = 0;
+      for (int i = 0; i < stream_lines; i++) begin
+        if (stream_memory[b * STREAM_DEPTH + i][64:0] == {1'b1, TRAINING_WORD} && training_count[b] < SEGMENT_DEPTH) begin
+          training_line[b][training_count[b]] = i;
+          training_count[b]++;
+        end
+      end
     end
 
     foreach (expect_memory[i]) begin
@@ -610,6 +620,7 @@ module cpnc_tb;
     end
 
     pointer = 0;
+    resume_floor = 0;
     need_segment = 1'b1;
     drop_reason = "the start";
     excused_words = 0;
@@ -754,7 +765,7 @@ module cpnc_tb;
     watchdog_limit = cycle + longint'(DRAIN_CYCLES) + 64'd8000;
     wait_cycles(DRAIN_CYCLES);
     if (pointer < expect_count) begin
-      next = next_segment(pointer);
+      next = next_segment(pointer > resume_floor ? pointer : resume_floor);
       if (need_segment && next < 0) begin
         excused_words += expect_count - pointer;
       end else begin
@@ -839,14 +850,32 @@ module cpnc_tb;
     end
   endtask
 
-  task automatic check_status(bit aligned, logic [3:0] trained);
+  task automatic check_status(bit aligned, logic [3:0] trained, bit skew_error = 1'b0);
     logic [31:0] value;
     read_registers(REG_STATUS, 1);
     value = response_data[0];
-    if (value !== {19'h0, 1'b0, 4'h0, trained, 3'h0, aligned}) begin
-      fail($sformatf("STATUS %08h: expected aligned %0b, trained %04b, no slip and no skew error", value, aligned, trained));
+    if (value !== {19'h0, skew_error, 4'h0, trained, 3'h0, aligned}) begin
+      fail($sformatf("STATUS %08h: expected aligned %0b, trained %04b, skew error %0b and no slip",
+                     value, aligned, trained, skew_error));
     end
   endtask
+
+  task automatic wait_line(int bank_index, int line);
+    while (line_index[bank_index] < line && !streams_finished()) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  function automatic int latest_training_line(int number);
+    int latest;
+    latest = 0;
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      if (training_line[b][number] > latest) begin
+        latest = training_line[b][number];
+      end
+    end
+    return latest;
+  endfunction
 
   // a bank's delay follows its skew, give or take the phases of the bank clocks
   task automatic check_measured();
@@ -878,6 +907,19 @@ module cpnc_tb;
     finish_case();
     check_status(1'b1, 4'hF);
     check_measured();
+  endtask
+
+  // every bank's phase holds its nominal offset of b * T, 4096 units apart
+  task automatic check_phases();
+    logic [15:0] offset;
+    read_registers(REG_PHASE, BANK_COUNT);
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      offset = response_data[b][15:0] - response_data[0][15:0] - 16'(4096 * b);
+      if (response_data[b][31:16] != 0 || (offset > 16'd3072 && offset < 16'hF400)) begin
+        fail($sformatf("PHASE0 to 3 are %04h %04h %04h %04h, not a quarter turn apart within 0.75 T",
+                       response_data[0], response_data[1], response_data[2], response_data[3]));
+      end
+    end
   endtask
 
   task automatic report_figures();
@@ -1031,6 +1073,7 @@ module cpnc_tb;
     end
     compare_config_file = 1'b0;
     $display("configuration case: %0d request and %0d response words", config_in_count, config_out_index);
+    watchdog_limit = cycle + 64'd4000;
 
     // requests offered through a core reset are taken only after it
     assert_core_reset();
@@ -1049,8 +1092,8 @@ module cpnc_tb;
     logic [31:0] measured [BANK_COUNT];
     logic [31:0] changed;
     load_case("resets");
-    if (segment_count < 4) begin
-      fail("the delay run needs four segments");
+    if (segment_count < 6 || training_count[0] < 6 || training_count[1] < 6 || training_count[2] < 6 || training_count[3] < 6) begin
+      fail("the delay run needs six segments");
       return;
     end
     power_up(1'b0);
@@ -1100,7 +1143,40 @@ module cpnc_tb;
         write_register(REG_DELAY + 2, measured[2], STATUS_OK);
         wait_cycles(100);
         check_status(1'b1, 4'hF);
-        wait_output(segment_start[3] + 100, "the following segment");
+
+        // with auto_align clear, training measures but leaves the delays alone
+        write_register(REG_CONTROL, 32'h2, STATUS_OK);
+        read_registers(REG_CONTROL, 1);
+        if (response_data[0] !== 32'h2) begin
+          fail($sformatf("CONTROL reads %08h after writing 2", response_data[0]));
+        end
+        write_register(REG_DELAY + 1, changed, STATUS_OK);
+        note_invalidation("a change of DELAY1 with auto_align clear");
+        resume_floor = segment_start[4];
+        wait_line(0, latest_training_line(3) + 150);
+        check_status(1'b0, 4'hF);
+        read_registers(REG_DELAY, 2 * BANK_COUNT);
+        if (response_data[1] !== changed || response_data[BANK_COUNT + 1] !== measured[1]) begin
+          fail($sformatf("with auto_align clear DELAY1 is %0d and MEASURED1 %0d, expected %0d and %0d",
+                         response_data[1], response_data[BANK_COUNT + 1], changed, measured[1]));
+        end
+        write_register(REG_DELAY + 1, measured[1], STATUS_OK);
+        write_register(REG_CONTROL, 32'h3, STATUS_OK);
+
+        // a bank that misses its training word fails the measurement
+        wait_line(2, training_line[2][4] - 60);
+        pulse_bank_reset(2, 120);
+        resume_floor = segment_start[5];
+        wait_line(0, latest_training_line(4) + 150);
+        check_status(1'b0, 4'b1011, 1'b1);
+        read_registers(REG_DELAY, BANK_COUNT);
+        for (int b = 0; b < BANK_COUNT; b++) begin
+          if (response_data[b] !== measured[b]) begin
+            fail($sformatf("DELAY%0d is %0d after a failed measurement, expected %0d", b, response_data[b], measured[b]));
+          end
+        end
+        wait_output(segment_start[5] + 100, "training after a failed measurement");
+        check_status(1'b1, 4'hF);
       end
     join
     finish_case();
@@ -1150,6 +1226,7 @@ module cpnc_tb;
     case (test_name)
       "workload": begin
         run_traffic("workload");
+        check_phases();
         report_figures();
       end
       "deskew": run_traffic("deskew");
