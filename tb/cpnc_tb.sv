@@ -82,6 +82,7 @@ module cpnc_tb;
   real drift_amplitude = 0.0;
   int drift_cycles [BANK_COUNT] = '{6000, 7700, 9100, 11300};
   real drift_offset [BANK_COUNT] = '{0.0, 0.25, 0.5, 0.75};
+  real phase_step [BANK_COUNT] = '{default: 0.0};
   real drive_delay = 0.1;
   int seed = 1;
   bit setup_done = 1'b0;
@@ -118,6 +119,7 @@ module cpnc_tb;
   int pointer = 0;
   bit previous_valid = 1'b0;
   bit need_segment = 1'b1;
+  bit suspend_compare = 1'b0;
   int resume_floor = 0;
   bit drop_pending = 1'b0;
   longint drop_deadline = 0;
@@ -182,7 +184,7 @@ module cpnc_tb;
   function automatic real bank_edge_time(int bank, longint edge_count);
     real drift;
     drift = drift_amplitude * triangle(real'(edge_count) / real'(drift_cycles[bank]) + drift_offset[bank]);
-    return real'(edge_count + 1) * period + phase[bank] + drift;
+    return real'(edge_count + 1) * period + phase[bank] + phase_step[bank] + drift;
   endfunction
 
   // clocks
@@ -275,6 +277,11 @@ module cpnc_tb;
       return;
     end
 
+    // words after a buffer slip are not defined until eq_valid drops
+    if (suspend_compare) begin
+      return;
+    end
+
     // rising eq_valid: continuation, or the start of a later segment
     if (!previous_valid) begin
       target = -1;
@@ -326,6 +333,9 @@ module cpnc_tb;
   function automatic void check_output();
     if (eq_valid === 1'b1) begin
       compare_word();
+    end
+    if (eq_valid !== 1'b1) begin
+      suspend_compare = 1'b0;
     end
     if (drop_pending) begin
       if (eq_valid !== 1'b1) begin
@@ -850,13 +860,13 @@ module cpnc_tb;
     end
   endtask
 
-  task automatic check_status(bit aligned, logic [3:0] trained, bit skew_error = 1'b0);
+  task automatic check_status(bit aligned, logic [3:0] trained, bit skew_error = 1'b0, logic [3:0] slip = 4'h0);
     logic [31:0] value;
     read_registers(REG_STATUS, 1);
     value = response_data[0];
-    if (value !== {19'h0, skew_error, 4'h0, trained, 3'h0, aligned}) begin
-      fail($sformatf("STATUS %08h: expected aligned %0b, trained %04b, skew error %0b and no slip",
-                     value, aligned, trained, skew_error));
+    if (value !== {19'h0, skew_error, slip, trained, 3'h0, aligned}) begin
+      fail($sformatf("STATUS %08h: expected aligned %0b, trained %04b, slip %04b, skew error %0b",
+                     value, aligned, trained, slip, skew_error));
     end
   endtask
 
@@ -980,6 +990,13 @@ module cpnc_tb;
             end
             set_window();
           end else begin
+            if (step == 4) begin
+              // a pause of four cycles on bank 3's clock empties its buffer
+              suspend_compare = 1'b1;
+              phase_step[3] = 4.0 * period;
+              wait_cycles(40);
+              check_status(1'b1, 4'hF, 1'b0, 4'b1000);
+            end
             pulse_bank_reset(step - 1, 6);
             check_status(1'b0, 4'hF & ~(4'h1 << (step - 1)));
           end
