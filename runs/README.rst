@@ -80,6 +80,22 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      - 2,144.5
+   * - `synthesis_counts.rst`_: top as committed
+     - synthesis
+     - -2 (estimate)
+     -
+     -
+     -
+     -
+     - 2,059.7
+   * - `placement_timing.rst`_: top as committed
+     - placement
+     - +41.6
+     - 0
+     - +28.6
+     -
+     -
+     - 2,567.0
 
 .. _synthesis_counts.rst: synthesis_counts.rst
 .. _taps_choice.rst: taps_choice.rst

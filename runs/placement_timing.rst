@@ -63,13 +63,19 @@ written in the functional mode, with ``scan_en`` held low.
      - +20.2
      - 47.3%
      - 10.5%
+   * - top as committed (a4074d6), TAPS 3
+     - +41.6
+     - 0
+     - +28.6
+     - 47.2%
+     - 9.5%
 
-The TAPS 4 and top runs used the committed flow of c378812 with the design
-package copied at ``TAPS`` = 4 and the top's uncommitted RTL, so their figures
-are estimates until that RTL lands. Hold is read with ideal clocks and is left
-to the clock tree stage. The worst setup ends of the last top run are the
-configuration registers (+30 ps) and the interpolator's correction outputs
-(+33 ps). No slew, capacitance or fanout limit is broken at either level.
+The TAPS 4 runs and the top's working copy used the committed flow of c378812
+with the design package copied at ``TAPS`` = 4 and the top's RTL before it was
+committed. The last row is the committed design on commit a4074d6. Hold is read
+with ideal clocks and is left to the clock tree stage. The worst setup ends of
+the committed top are the interpolator's stage registers (+41.6 ps) and the
+configuration registers (+42.1 ps). No slew, capacitance or fanout limit is broken at either level.
 
 Each layout stage takes 1 to 10 s on 4 threads, and a level from synthesis to
 placement under 40 s.

@@ -37,9 +37,48 @@ synthesis meets 888.9 ps by its own estimate with 1 ps to spare.
 A gate counts with the nearest register that it feeds, since synthesis flattens
 the design and names only the registers by module (``scripts/cell_report.py``).
 
-The top's RTL was not committed at the time of this run. Its working copy gave
-15,119 cells (interpolator 6,586, deskew 4,933, configuration 1,724, output 515,
-training 352, clock root 58, the rest in the top's own logic), close to the
-estimate of 16,000. These figures are from uncommitted files and change with them.
+The top's first synthesis from committed RTL (commit 266cd1a, run on commit
+a4074d6) gives 14,682 cells, against the estimate of 16,000, with the partitions
+and SRAMs as black boxes. The library mix is 78.8% RVT, 12.2% LVT and 9.0% SLVT.
+
+.. list-table:: Top, TAPS = 3
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+     - area (um2)
+   * - interpolator
+     - 6,084
+     - 1,121
+     - 871.1
+   * - deskew
+     - 4,973
+     - 1,420
+     - 740.0
+   * - configuration
+     - 1,750
+     - 320
+     - 238.4
+   * - output
+     - 516
+     - 257
+     - 97.7
+   * - training
+     - 352
+     - 96
+     - 51.3
+   * - clock root
+     - 56
+     - 16
+     - 9.2
+   * - top's own
+     - 951
+     - 8
+     - 52.1
+   * - total
+     - 14,682
+     - 3,238
+     - 2,059.7
 
 Each synthesis takes 5 to 11 s on 4 threads.
