@@ -71,7 +71,7 @@ layout_env = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$(SDC_$(1)) FLOW_
 
 # synthesis
 $(BUILD)/%/synth.inputs: FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(RTL_FILES) $(SDC_$*) tools/synth.tcl $(LIBS_SS) \
+	@$(PYTHON) scripts/stamp.py $@ $(RTL_FILES) $(SDC_$*) tools/synth.tcl tools/tools.mk scripts/cell_report.py $(LIBS_SS) \
 	  --value "blackboxes $(BLACKBOXES_$*)" --value "dont_use $(DONT_USE) SDF*" --value "threads $(THREADS)"
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
@@ -117,7 +117,7 @@ $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.inputs
 
 # the partition as a block of the top: abstract and slow-corner timing model
 $(BUILD)/cpnc_bank/views.inputs: $(BUILD)/cpnc_bank/4_place.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_cpnc_bank) flow/setup.tcl flow/views.tcl
+	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_cpnc_bank) $(FLOW_COMMON) flow/views.tcl
 
 $(BANK_VIEWS) &: $(BUILD)/cpnc_bank/views.inputs
 	$(call run_stage,cpnc_bank,views,$(call layout_env,cpnc_bank) $(pnr_run) flow/views.tcl)
