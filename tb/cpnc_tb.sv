@@ -991,9 +991,9 @@ module cpnc_tb;
             set_window();
           end else begin
             if (step == 4) begin
-              // a pause of four cycles on bank 3's clock empties its buffer
+              // a pause of two cycles on bank 3's clock empties its buffer
               suspend_compare = 1'b1;
-              phase_step[3] = 4.0 * period;
+              phase_step[3] = 2.0 * period;
               wait_cycles(40);
               check_status(1'b1, 4'hF, 1'b0, 4'b1000);
             end
@@ -1161,23 +1161,32 @@ module cpnc_tb;
         wait_cycles(100);
         check_status(1'b1, 4'hF);
 
-        // with auto_align clear, training measures but leaves the delays alone
+        // A pause of eight cycles on bank 2's clock laps its elastic buffer once,
+        // so the bank falls exactly eight words behind and sets its slip flag.
+        // With auto_align clear the next training word is then read on three
+        // banks only and must end the alignment.
         write_register(REG_CONTROL, 32'h2, STATUS_OK);
         read_registers(REG_CONTROL, 1);
         if (response_data[0] !== 32'h2) begin
           fail($sformatf("CONTROL reads %08h after writing 2", response_data[0]));
         end
-        write_register(REG_DELAY + 1, changed, STATUS_OK);
-        note_invalidation("a change of DELAY1 with auto_align clear");
+        suspend_compare = 1'b1;
+        need_segment = 1'b1;
+        drop_reason = "a pause of bank 2's clock";
         resume_floor = segment_start[4];
+        phase_step[2] = phase_step[2] + 8.0 * period;
         wait_line(0, latest_training_line(3) + 150);
-        check_status(1'b0, 4'hF);
-        read_registers(REG_DELAY, 2 * BANK_COUNT);
-        if (response_data[1] !== changed || response_data[BANK_COUNT + 1] !== measured[1]) begin
-          fail($sformatf("with auto_align clear DELAY1 is %0d and MEASURED1 %0d, expected %0d and %0d",
-                         response_data[1], response_data[BANK_COUNT + 1], changed, measured[1]));
+        if (suspend_compare) begin
+          fail("eq_valid stayed high through a training word that bank 2 presented eight cycles late");
         end
-        write_register(REG_DELAY + 1, measured[1], STATUS_OK);
+        check_status(1'b0, 4'hF, 1'b0, 4'b0100);
+        read_registers(REG_DELAY, 2 * BANK_COUNT);
+        for (int b = 0; b < BANK_COUNT; b++) begin
+          if (response_data[b] !== measured[b] || response_data[BANK_COUNT + b] !== measured[b] - (b == 2 ? 8 : 0)) begin
+            fail($sformatf("with auto_align clear DELAY%0d is %0d and MEASURED%0d %0d, expected %0d and %0d", b,
+                           response_data[b], b, response_data[BANK_COUNT + b], measured[b], measured[b] - (b == 2 ? 8 : 0)));
+          end
+        end
         write_register(REG_CONTROL, 32'h3, STATUS_OK);
 
         // a bank that misses its training word fails the measurement
