@@ -16,3 +16,6 @@ pnr_version = $(PNR) -version
 
 # pictures come from the open tool, which the router cannot draw
 viewer_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+
+# equivalence of a layout netlist with the RTL
+equiv_run = bash tools/equiv.sh
