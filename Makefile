@@ -55,6 +55,16 @@ place-%: $(BUILD)/%/4_place.odb ;
 # the flow that every landing runs
 flow-ci: $(BUILD)/cpnc_bank/3_global_place.odb
 
+# equivalence of the global placement's netlist with the RTL, scan held off
+EQUIV_CLOCKS_cpnc_bank := bank_clk core_clk core_gclk
+EQUIV_CLOCKS_cpnc := core_clk bank_clk0 bank_clk1 bank_clk2 bank_clk3
+EQUIV_BOXES_cpnc_bank :=
+EQUIV_BOXES_cpnc := cpnc_bank fakeregfile_128x64
+
+equiv-%: $(BUILD)/%/3_global_place.odb
+	$(call run_stage,$*,equiv,$(equiv_run) $* $(BUILD)/$*/3_global_place.v $(BUILD)/$*/stages $(BUILD)/$*/equiv \
+	  "$(EQUIV_CLOCKS_$*)" "$(EQUIV_BOXES_$*)" "$(LIBS_SS)" $(RTL_FILES))
+
 # run one stage of a level ($(1)) with its log and run time
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs

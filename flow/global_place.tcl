@@ -14,3 +14,4 @@ global_placement -timing_driven -virtual_cts -density $placement_density
 check_supplies -floorplanning
 write_db $build_dir/3_global_place.odb
 write_def $build_dir/3_global_place.def
+write_verilog $build_dir/3_global_place.v

@@ -18,6 +18,7 @@ check_macros
 check_supplies
 write_db $build_dir/4_place.odb
 write_def $build_dir/4_place.def
+write_verilog $build_dir/4_place.v
 
 # placed timing at the slow corner, ideal clocks, wires estimated from the placement
 estimate_parasitics -placement

@@ -90,3 +90,4 @@ dict for {chain plan} [dict get $chain_plan $block] {
 
 write_db $build_dir/2_scan.odb
 write_def $build_dir/2_scan.def
+write_verilog $build_dir/2_scan.v
