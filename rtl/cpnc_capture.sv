@@ -121,24 +121,26 @@ module cpnc_capture
     end
   end
 
-  // read register, data zero when invalid
+  // read register, which is also the raw word port register; data zero when invalid
   logic [WORD_BITS-1:0] read_data;
   logic                 read_valid;
+  logic                 read_train;
+  logic                 read_entry;
+
+  assign read_entry = reading & entry_valid[read_pointer];
 
   always_ff @(posedge core_clk) begin
-    read_valid <= reading & entry_valid[read_pointer];
-    if (reading & entry_valid[read_pointer]) begin
+    read_valid <= read_entry;
+    read_train <= read_entry & (entry_data[read_pointer] == TRAIN_WORD);
+    if (read_entry) begin
       read_data <= entry_data[read_pointer];
     end else begin
       read_data <= '0;
     end
   end
 
-  // raw word port registers
-  always_ff @(posedge core_clk) begin
-    raw_data <= read_data;
-    raw_valid <= read_valid;
-    raw_train <= read_data == TRAIN_WORD;
-  end
+  assign raw_data = read_data;
+  assign raw_valid = read_valid;
+  assign raw_train = read_train;
 
 endmodule
