@@ -1,7 +1,7 @@
 package cpnc_pkg;
 
   // filter taps per sample (2 to 4), chosen from the first synthesis
-  localparam int TAPS = 3;
+  localparam int TAPS = 4;
 
   localparam int BANKS = 4;
   localparam int LANES = 8;
