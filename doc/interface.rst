@@ -298,16 +298,17 @@ Where requests meet
        one cycle
      - the packet's value is kept; either change clears the aligned state
    * - a ``DELAY`` write in mid-traffic
-     - the new value is used by the SRAM read and by the estimate delay from
-       the next cycle; the aligned state is cleared, so the output stays
-       invalid until the training pattern passes aligned
+     - the new value selects the entries read from the next cycle on, and
+       each entry's valid and training flags, estimate release and SRAM word
+       are taken with the same delay; the aligned state is cleared, so the
+       output stays invalid until the training pattern passes aligned
    * - a ``DELAY`` write of the value it already holds
      - no change: the aligned state is kept
    * - a ``WINDOW`` write in mid-traffic
      - each estimator takes the new ``n`` at the start of its next window, and
        the interpolator at its next ramp start
    * - an SRAM read and write of one address
-     - cannot occur: the read lags the write by ``D_b + M`` with ``M >= 2``;
+     - cannot occur: the read lags the write by ``D_b + M`` with ``M = 11``;
        the macro model returns the old word
    * - a training word while aligned with unchanged delays
      - the output stays valid; each bank's estimator and interpolator restart

@@ -164,8 +164,9 @@ The project has its own model of the macro (``rtl/macro``) with the LEF's pins,
 because the platform's model has other ports. The macro's Liberty has one
 typical view, so sign-off derates it by 10%, and every figure that rests on it
 is an estimate. The deskew writes one raw word per cycle at the shared write
-pointer and reads at the write pointer less ``D_b + M``, which is at least 2,
-so a read never meets a write on one address. The depth of 128 covers ``M``,
+pointer and reads at the write pointer less ``D_b + M`` (``M = 11``), so a
+read never meets a write on one address. A valid bit and a training flag per
+entry are kept in flops beside each SRAM. The depth of 128 covers ``M``,
 the 63 cycles of the largest alignment delay and the elastic buffers' phase
 spread. The SRAMs are clocked by the top's gated data path clock.
 
@@ -182,22 +183,25 @@ testbench's workload run measures the latency and prints it as
 
    * - stage
      - cycles
-   * - input register on ``bank_clk``
-     - 1
-   * - elastic buffer (write, two-flop Gray synchronizer, fill of two, read register)
+   * - bank input to the raw word port (input register, elastic buffer at a
+       fill of two, read register)
      - 6
-   * - raw word to SRAM write
+   * - SRAM write and delay line (``M = 11``)
+     - 12
+   * - deskewed word to the partition's input register
      - 1
-   * - SRAM delay ``M`` (estimator and interpolator match)
-     - 8
-   * - SRAM read to partition input register
-     - 1
-   * - corrector
+   * - corrector with ``TAPS = 4``, after its input register
      - 4
    * - output register
      - 1
    * - total
-     - 22
+     - 24
+
+``M`` covers the estimator's latency (8 cycles from a window's last raw word
+to its estimate) and the interpolator's three stages, so that a window's
+estimate starts its ramp at the word after the window. The elastic buffer's
+share depends on the bank clock's phase by up to one cycle. ``TAPS = 4``
+uses the whole budget, and ``TAPS = 3`` one cycle less.
 
 Timing budgets
 --------------
