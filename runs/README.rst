@@ -97,6 +97,23 @@ DRC are empty. Area is standard-cell area with taps.
      -
      - 2,567.0
 
+   * - `placement_timing.rst`_: partition as committed, TAPS 4
+     - placement
+     - +19.1
+     - 0
+     - -5.5
+     -
+     -
+     - 3,408.5
+   * - `placement_timing.rst`_: top as committed, TAPS 4
+     - placement
+     - +33.6
+     - 0
+     - +20.1
+     -
+     -
+     - 2,573.4
+
 .. _synthesis_counts.rst: synthesis_counts.rst
 .. _taps_choice.rst: taps_choice.rst
 .. _placement_timing.rst: placement_timing.rst

@@ -63,6 +63,5 @@ partitions came out a little wider and lower, and the strip 5 um higher, since
 the top's cells (about 0.15 um2 each) and the SRAM halos take more room than the
 estimate allowed.
 
-With ``TAPS`` = 3, as the package holds now, the same partition is 34% full.
-The same script then gives a partition of 53.568 x 78.3 um on a die of
-229.824 x 114.912 um, with a strip 33 um high, because the top keeps its size.
+The design as committed with ``TAPS`` = 4 (commit 26aad76) fills 53.9% of the
+partition's rows and 47.3% of the strip's rows on this floorplan.

@@ -69,13 +69,28 @@ written in the functional mode, with ``scan_en`` held low.
      - +28.6
      - 47.2%
      - 9.5%
+   * - partition as committed (26aad76), TAPS 4
+     - +19.1
+     - 0
+     - -5.5
+     - 53.9%
+     - 24.0%
+   * - top as committed (26aad76), TAPS 4
+     - +33.6
+     - 0
+     - +20.1
+     - 47.3%
+     - 9.9%
 
-The TAPS 4 runs and the top's working copy used the committed flow of c378812
-with the design package copied at ``TAPS`` = 4 and the top's RTL before it was
-committed. The last row is the committed design on commit a4074d6. Hold is read
-with ideal clocks and is left to the clock tree stage. The worst setup ends of
-the committed top are the interpolator's stage registers (+41.6 ps) and the
-configuration registers (+42.1 ps). No slew, capacitance or fanout limit is broken at either level.
+The first TAPS 4 runs and the top's working copy used the committed flow of
+c378812 with the design package copied at ``TAPS`` = 4 and the top's RTL before
+it was committed. The last two rows are the design as committed on commit
+26aad76, which sets ``TAPS`` = 4. Hold is read with ideal clocks and is left to
+the clock tree stage. The worst setup ends there are lane 7's centre-tap term in
+the partition (+19.1 ps) and the configuration's delay registers at the top
+(+33.6 ps). The netlists of both levels after global placement were proved equal
+to their RTL with ``scan_en`` held low (``make equiv-cpnc_bank``,
+``make equiv-cpnc``). No slew, capacitance or fanout limit is broken at either level.
 
 Each layout stage takes 1 to 10 s on 4 threads, and a level from synthesis to
 placement under 40 s.

@@ -81,4 +81,8 @@ and SRAMs as black boxes. The library mix is 78.8% RVT, 12.2% LVT and 9.0% SLVT.
      - 3,238
      - 2,059.7
 
+With ``TAPS`` = 4 in the package (commit 26aad76) the partition has 23,503
+cells (corrector 16,275, estimator 4,712, capture 2,406) and 2,943 registers,
+with 48.9% RVT, 26.9% LVT and 24.2% SLVT. The top has 14,735 cells.
+
 Each synthesis takes 5 to 11 s on 4 threads.

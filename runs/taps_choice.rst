@@ -34,5 +34,6 @@ as committed.
 under 3% between the three values (14,735 to 15,119 cells in its working copy),
 since only the neighbor words and the partition ports change there.
 
-The package still holds ``TAPS`` = 3. The floorplan is sized for 4
-(``floorplan_sizing.rst``), so a placement with 3 fills the partition to 34%.
+The package was set to ``TAPS`` = 4 at commit fe9c913. Synthesized as committed
+(commit 26aad76) the partition has 23,503 cells, 2% under the estimate, and the
+floorplan was sized for it (``floorplan_sizing.rst``).
