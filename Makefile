@@ -19,6 +19,9 @@ LIB_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_
   SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
 LIBS_SS := $(foreach vt,$(VTS),$(foreach group,$(LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(group))))
 LIBS_SS += $(LIB_DIR)/fakeregfile_128x64.lib
+# typical and fast corners, for the partition's other timing views; the SRAM has a typical view alone
+LIBS_TT := $(subst _SS_,_TT_,$(LIBS_SS))
+LIBS_FF := $(subst _SS_,_FF_,$(LIBS_SS))
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef
@@ -33,6 +36,7 @@ SDC_cpnc ?= constraints/cpnc.sdc
 BLACKBOXES_cpnc_bank :=
 BLACKBOXES_cpnc := cpnc_bank
 BANK_VIEWS := $(BUILD)/cpnc_bank/views/cpnc_bank.lef $(BUILD)/cpnc_bank/views/cpnc_bank_ss.lib
+BANK_CORNER_VIEWS := $(BUILD)/cpnc_bank/views/cpnc_bank_tt.lib $(BUILD)/cpnc_bank/views/cpnc_bank_ff.lib
 
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl
 FLOW_BLOCK_FILES = flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl
@@ -42,7 +46,7 @@ all: place
 
 synth: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/synth.v)
 place: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/4_place.odb)
-views: $(BANK_VIEWS)
+views: $(BANK_VIEWS) $(BANK_CORNER_VIEWS)
 image: doc/images/cpnc_placed.png
 
 # per level: synth-cpnc_bank, floorplan-cpnc, place-cpnc_bank and so on
@@ -129,8 +133,17 @@ $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.inputs
 $(BUILD)/cpnc_bank/views.inputs: $(BUILD)/cpnc_bank/4_place.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_cpnc_bank) $(FLOW_COMMON) flow/views.tcl
 
+# one corner a session, or the model of one corner takes the slow corner's clock to output
 $(BANK_VIEWS) &: $(BUILD)/cpnc_bank/views.inputs
-	$(call run_stage,cpnc_bank,views,$(call layout_env,cpnc_bank) $(pnr_run) flow/views.tcl)
+	$(call run_stage,cpnc_bank,views,$(call layout_env,cpnc_bank) FLOW_CORNER=ss $(pnr_run) flow/views.tcl)
+
+$(BUILD)/cpnc_bank/views/cpnc_bank_tt.lib: $(BUILD)/cpnc_bank/views.inputs
+	$(call run_stage,cpnc_bank,views_tt,$(call layout_env,cpnc_bank) FLOW_LIBS="$(LIBS_TT)" FLOW_CORNER=tt \
+	  $(pnr_run) flow/views.tcl)
+
+$(BUILD)/cpnc_bank/views/cpnc_bank_ff.lib: $(BUILD)/cpnc_bank/views.inputs
+	$(call run_stage,cpnc_bank,views_ff,$(call layout_env,cpnc_bank) FLOW_LIBS="$(LIBS_FF)" FLOW_CORNER=ff \
+	  $(pnr_run) flow/views.tcl)
 
 # picture of the placed top
 doc/images/cpnc_placed.png: $(BUILD)/cpnc/4_place.odb flow/image.tcl

@@ -30,5 +30,8 @@ read_constraints $model_sdc
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers $build_dir/views/$block.lef
-write_timing_model -library_name ${block}_ss -cell_name $block $build_dir/views/${block}_ss.lib
+set corner $::env(FLOW_CORNER)
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/views/$block.lef
+}
+write_timing_model -library_name ${block}_$corner -cell_name $block $build_dir/views/${block}_$corner.lib
