@@ -41,7 +41,7 @@ BANK_CORNER_VIEWS := $(BUILD)/cpnc_bank/views/cpnc_bank_tt.lib $(BUILD)/cpnc_ban
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl
 FLOW_BLOCK_FILES = flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl
 
-.PHONY: all synth place views image clean-flow FORCE
+.PHONY: all synth place views image flow-ci clean-flow FORCE
 all: place
 
 synth: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/synth.v)
@@ -129,7 +129,7 @@ $(BUILD)/%/4_place.inputs: $(BUILD)/%/3_global_place.odb FORCE
 $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.inputs
 	$(call run_stage,$*,place,$(call layout_env,$*) $(pnr_run) flow/place.tcl)
 
-# the partition as a block of the top: abstract and slow-corner timing model
+# the partition as a block of the top: abstract and timing models
 $(BUILD)/cpnc_bank/views.inputs: $(BUILD)/cpnc_bank/4_place.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_cpnc_bank) $(FLOW_COMMON) flow/views.tcl
 
