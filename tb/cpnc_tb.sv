@@ -109,6 +109,7 @@ module cpnc_tb;
   // stream playback
   bit stream_run = 1'b0;
   int line_index [BANK_COUNT] = '{default: 0};
+  int stream_hold [BANK_COUNT] = '{default: 0};
   real training_launch [BANK_COUNT] = '{default: -1.0};
 
   // output checking
@@ -229,7 +230,11 @@ module cpnc_tb;
         @(posedge bank_clk[b]);
         edge_time = $realtime;
         #(drive_delay);
-        if (stream_run && line_index[b] < stream_lines) begin
+        if (stream_run && stream_hold[b] > 0) begin
+          stream_hold[b]--;
+          adc_valid[b] = 1'b0;
+          adc_data[b] = {next_random(junk_random), next_random(junk_random)};
+        end else if (stream_run && line_index[b] < stream_lines) begin
           line = stream_memory[b * STREAM_DEPTH + line_index[b]];
           line_index[b]++;
           adc_valid[b] = line[64];
@@ -277,9 +282,17 @@ module cpnc_tb;
       return;
     end
 
-    // words after a buffer slip are not defined until eq_valid drops
+    // While the banks are knowingly misaligned the words are not compared,
+    // until the first word of the segment at which they must align again.
     if (suspend_compare) begin
-      return;
+      target = next_segment(pointer > resume_floor ? pointer : resume_floor);
+      if (target < 0 || eq_data !== expect_memory[target][255:0]) begin
+        return;
+      end
+      excused_words += target - pointer;
+      pointer = target;
+      suspend_compare = 1'b0;
+      need_segment = 1'b0;
     end
 
     // rising eq_valid: continuation, or the start of a later segment
@@ -333,9 +346,6 @@ module cpnc_tb;
   function automatic void check_output();
     if (eq_valid === 1'b1) begin
       compare_word();
-    end
-    if (eq_valid !== 1'b1) begin
-      suspend_compare = 1'b0;
     end
     if (drop_pending) begin
       if (eq_valid !== 1'b1) begin
@@ -671,6 +681,13 @@ module cpnc_tb;
 
   // stimulus steps
 
+  function automatic void suspend_until(int index, string reason);
+    suspend_compare = 1'b1;
+    need_segment = 1'b1;
+    resume_floor = index;
+    drop_reason = reason;
+  endfunction
+
   function automatic void note_invalidation(string reason);
     need_segment = 1'b1;
     drop_reason = reason;
@@ -992,7 +1009,7 @@ module cpnc_tb;
           end else begin
             if (step == 4) begin
               // a pause of two cycles on bank 3's clock empties its buffer
-              suspend_compare = 1'b1;
+              suspend_until(segment_start[step + 1], "a pause of bank 3's clock");
               phase_step[3] = 2.0 * period;
               wait_cycles(40);
               check_status(1'b1, 4'hF, 1'b0, 4'b1000);
@@ -1170,13 +1187,10 @@ module cpnc_tb;
         if (response_data[0] !== 32'h2) begin
           fail($sformatf("CONTROL reads %08h after writing 2", response_data[0]));
         end
-        suspend_compare = 1'b1;
-        need_segment = 1'b1;
-        drop_reason = "a pause of bank 2's clock";
-        resume_floor = segment_start[4];
+        suspend_until(segment_start[4], "a pause of bank 2's clock");
         phase_step[2] = phase_step[2] + 8.0 * period;
         wait_line(0, latest_training_line(3) + 150);
-        if (suspend_compare) begin
+        if (eq_valid !== 1'b0) begin
           fail("eq_valid stayed high through a training word that bank 2 presented eight cycles late");
         end
         check_status(1'b0, 4'hF, 1'b0, 4'b0100);
@@ -1203,6 +1217,85 @@ module cpnc_tb;
         end
         wait_output(segment_start[5] + 100, "training after a failed measurement");
         check_status(1'b1, 4'hF);
+      end
+    join
+    finish_case();
+    check_status(1'b1, 4'hF);
+  endtask
+
+  task automatic check_registers(int address, logic [31:0] expected [BANK_COUNT], string what);
+    read_registers(address, BANK_COUNT);
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      if (response_data[b] !== expected[b]) begin
+        fail($sformatf("%s: register %0d is %0d, expected %0d", what, address + b, response_data[b], expected[b]));
+      end
+    end
+  endtask
+
+  task automatic run_skew();
+    logic [31:0] measured [BANK_COUNT];
+    logic [31:0] widened [BANK_COUNT];
+    int latest;
+    int spread;
+    load_case("resets");
+    if (segment_count < 4) begin
+      fail("the skew run needs four segments");
+      return;
+    end
+    power_up(1'b0);
+    set_window();
+    fork
+      play_streams();
+      begin
+        wait_output(segment_start[1] / 2, "traffic aligned");
+        read_registers(REG_MEASURED, BANK_COUNT);
+        latest = -1;
+        spread = 0;
+        for (int b = 0; b < BANK_COUNT; b++) begin
+          measured[b] = response_data[b];
+          if (measured[b] == 0 && latest < 0) begin
+            latest = b;
+          end
+          if (int'(measured[b]) > spread) begin
+            spread = int'(measured[b]);
+          end
+        end
+        if (latest < 0 || spread > 62) begin
+          fail($sformatf("MEASURED0 to 3 are %0d %0d %0d %0d", measured[0], measured[1], measured[2], measured[3]));
+          latest = 0;
+        end
+
+        // the latest bank's stream stops until the spread is exactly 63
+        for (int b = 0; b < BANK_COUNT; b++) begin
+          widened[b] = b == latest ? 0 : measured[b] + 63 - spread;
+        end
+        suspend_until(segment_start[1], "a pause of the latest bank's stream");
+        stream_hold[latest] = 63 - spread;
+        wait_output(segment_start[1] + 100, "training at a spread of 63 cycles");
+        check_status(1'b1, 4'hF);
+        check_registers(REG_MEASURED, widened, "at a spread of 63 cycles");
+        check_registers(REG_DELAY, widened, "at a spread of 63 cycles");
+
+        // one more cycle fails the measurement and leaves the delays
+        suspend_until(segment_start[3], "a spread of 64 cycles");
+        stream_hold[latest] = 1;
+        wait_line(0, latest_training_line(2) + 150);
+        if (eq_valid !== 1'b0) begin
+          fail("eq_valid high after a training word at a spread of 64 cycles");
+        end
+        check_status(1'b0, 4'hF, 1'b1);
+        check_registers(REG_MEASURED, widened, "after a spread of 64 cycles");
+        check_registers(REG_DELAY, widened, "after a spread of 64 cycles");
+
+        // the other banks follow, so the spread returns to 63
+        for (int b = 0; b < BANK_COUNT; b++) begin
+          if (b != latest) begin
+            stream_hold[b] = 1;
+          end
+        end
+        wait_output(segment_start[3] + 100, "training back at a spread of 63 cycles");
+        check_status(1'b1, 4'hF);
+        check_registers(REG_MEASURED, widened, "back at a spread of 63 cycles");
       end
     join
     finish_case();
@@ -1261,6 +1354,7 @@ module cpnc_tb;
       "dark": run_dark();
       "config": run_config();
       "delay": run_delay();
+      "skew": run_skew();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
 
