@@ -4,7 +4,7 @@ set sdc_file $::env(FLOW_SDC)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 file mkdir $build_dir/reports
 
-# libraries at the slow corner (SS, 0.63 V, 100 C)
+# libraries of one corner: the slow one (SS, 0.63 V, 100 C), but for the partition's other views
 foreach lib $::env(FLOW_LIBS) {
   read_liberty $lib
 }

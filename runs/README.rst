@@ -16,7 +16,7 @@ DRC are empty. Area is standard-cell area with taps.
      - overflow
      - DRC
      - area (um2)
-   * - `synthesis_counts.rst`_: partition, TAPS 3
+   * - `Synthesis counts`_: partition, TAPS 3
      - synthesis
      - +1 (estimate)
      -
@@ -24,7 +24,7 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      - 1,909.5
-   * - `taps_choice.rst`_: partition, TAPS 4
+   * - `Filter taps and partition size`_: partition, TAPS 4
      - synthesis
      -
      -
@@ -32,7 +32,7 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      - 3,060.0
-   * - `placement_timing.rst`_: partition, TAPS 4, no setup repair
+   * - `Placement timing`_: partition, TAPS 4, no setup repair
      - placement
      - -150.0
      - -1,468
@@ -40,7 +40,7 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      - 3,400.0
-   * - `placement_timing.rst`_: top, flow-mode model
+   * - `Placement timing`_: top, flow-mode model
      - placement
      - -474.7
      - -14,669
@@ -48,7 +48,7 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      - 2,527.4
-   * - `endpoint_checks.rst`_: top, working copy
+   * - `Endpoint checks at the top`_: top, working copy
      - global placement (stopped)
      -
      -
@@ -56,7 +56,7 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      -
-   * - `floorplan_sizing.rst`_, `placement_timing.rst`_: partition, TAPS 4
+   * - `Floorplan sizing`_, `Placement timing`_: partition, TAPS 4
      - placement
      - +16.4
      - 0
@@ -64,7 +64,7 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      - 3,391.1
-   * - `placement_timing.rst`_: top, final outline
+   * - `Placement timing`_: top, final outline
      - placement
      - +30.4
      - 0
@@ -72,7 +72,7 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      - 2,572.2
-   * - `placement_timing.rst`_: partition, TAPS 3 as committed
+   * - `Placement timing`_: partition, TAPS 3 as committed
      - placement
      - +51.7
      - 0
@@ -80,7 +80,7 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      - 2,144.5
-   * - `synthesis_counts.rst`_: top as committed
+   * - `Synthesis counts`_: top as committed
      - synthesis
      - -2 (estimate)
      -
@@ -88,7 +88,7 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      - 2,059.7
-   * - `placement_timing.rst`_: top as committed
+   * - `Placement timing`_: top as committed
      - placement
      - +41.6
      - 0
@@ -97,7 +97,7 @@ DRC are empty. Area is standard-cell area with taps.
      -
      - 2,567.0
 
-   * - `placement_timing.rst`_: partition as committed, TAPS 4
+   * - `Placement timing`_: partition as committed, TAPS 4
      - placement
      - +19.1
      - 0
@@ -105,7 +105,7 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      - 3,408.5
-   * - `placement_timing.rst`_: top as committed, TAPS 4
+   * - `Placement timing`_: top as committed, TAPS 4
      - placement
      - +33.6
      - 0
@@ -114,11 +114,11 @@ DRC are empty. Area is standard-cell area with taps.
      -
      - 2,573.4
 
-.. _synthesis_counts.rst: synthesis_counts.rst
-.. _taps_choice.rst: taps_choice.rst
-.. _placement_timing.rst: placement_timing.rst
-.. _endpoint_checks.rst: endpoint_checks.rst
-.. _floorplan_sizing.rst: floorplan_sizing.rst
+.. _Synthesis counts: synthesis_counts.rst
+.. _Filter taps and partition size: taps_choice.rst
+.. _Placement timing: placement_timing.rst
+.. _Endpoint checks at the top: endpoint_checks.rst
+.. _Floorplan sizing: floorplan_sizing.rst
 
 Hold at placement is read with ideal clocks. Synthesis slack is synthesis's own
 estimate of the layout.

@@ -34,8 +34,8 @@ Fixed sizes:
      - keep the M3 and M5 straps clear of the edge pins
 
 The partition areas come from the partition placed with ``TAPS`` = 4 (see
-``taps_choice.rst``) and from the top's working copy, both on commit c378812:
-3,391 um2 and 2,572 um2 of standard cells.
+"Filter taps and partition size") and from the top's working copy, both on
+commit c378812: 3,391 um2 and 2,572 um2 of standard cells.
 
 .. list-table::
    :header-rows: 1

@@ -36,4 +36,4 @@ since only the neighbor words and the partition ports change there.
 
 The package was set to ``TAPS`` = 4 at commit fe9c913. Synthesized as committed
 (commit 26aad76) the partition has 23,503 cells, 2% under the estimate, and the
-floorplan was sized for it (``floorplan_sizing.rst``).
+floorplan was sized for it (see "Floorplan sizing").

@@ -1,4 +1,5 @@
-# outline about 2:1, the partitions in a row on the south edge and the strip above them (runs/floorplan_sizing.rst)
+# outline about 2:1, the partitions in a row on the south edge and the strip above them,
+# derived in the run record Floorplan sizing
 set bank_width 63.504
 set bank_height 103.14
 set channel 4.32

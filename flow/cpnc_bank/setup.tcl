@@ -1,4 +1,4 @@
-# outline from the placed cell area at 58% utilization (runs/floorplan_sizing.rst)
+# outline from the placed cell area at 58% utilization, derived in the run record Floorplan sizing
 set die_width 63.504
 set die_height 103.14
 set core_margin {1.08 1.08 0.432 0.432}
