@@ -1,3 +1,4 @@
+// every delay follows +period_ns, so none is a constant
 // verilator lint_off ZERODLY
 module cpnc_tb;
   timeunit 1ns;
@@ -16,8 +17,8 @@ module cpnc_tb;
   localparam int RESPONSE_TIMEOUT = 4000;
   localparam int ERROR_LIMIT = 20;
 
-  // The core reset is asserted asynchronously but reaches the flops through
-  // synchronous stages, so its effects are judged only after these edges.
+  // the core reset is asserted asynchronously but reaches the flops through
+  // synchronous stages, so its effects are judged only after these edges
   localparam int RESET_GRACE = 6;
   localparam int RELEASE_GRACE = 16;
 
@@ -112,7 +113,7 @@ module cpnc_tb;
   int stream_hold [BANK_COUNT] = '{default: 0};
   real training_launch [BANK_COUNT] = '{default: -1.0};
 
-  // output checking
+  // checker state
   longint cycle = 0;
   longint watchdog_limit = 20000;
   bit checking = 1'b0;
@@ -135,7 +136,7 @@ module cpnc_tb;
   int release_edges = 0;
   int error_count = 0;
 
-  // configuration streams
+  // configuration stream state
   logic [31:0] transmit_queue [$];
   int transmit_gap_percent = 0;
   int receive_ready_percent = 100;
@@ -282,8 +283,8 @@ module cpnc_tb;
       return;
     end
 
-    // While the banks are knowingly misaligned the words are not compared,
-    // until the first word of the segment at which they must align again.
+    // while the banks are knowingly misaligned the words are not compared,
+    // until the first word of the segment at which they must align again
     if (suspend_compare) begin
       target = next_segment(pointer > resume_floor ? pointer : resume_floor);
       if (target < 0 || eq_data !== expect_memory[target][255:0]) begin
@@ -1178,10 +1179,10 @@ module cpnc_tb;
         wait_cycles(100);
         check_status(1'b1, 4'hF);
 
-        // A pause of eight cycles on bank 2's clock laps its elastic buffer once,
-        // so the bank falls exactly eight words behind and sets its slip flag.
-        // With auto_align clear the next training word is then read on three
-        // banks only and must end the alignment.
+        // a pause of eight cycles on bank 2's clock laps its elastic buffer once,
+        // so the bank falls exactly eight words behind and sets its slip flag;
+        // with auto_align clear the next training word is then read on three
+        // banks only and must end the alignment
         write_register(REG_CONTROL, 32'h2, STATUS_OK);
         read_registers(REG_CONTROL, 1);
         if (response_data[0] !== 32'h2) begin
