@@ -123,8 +123,8 @@ set_max_delay 600 -ignore_clock_latency -from [get_pins u_capture.write_gray*/CL
 # no hold check between unrelated clocks
 set_false_path -hold -from [get_pins u_capture.write_gray*/CLK] -to [get_pins u_capture.u_write_gray_sync.stage1*/D]
 
-# An entry is read only once the synchronized pointer shows it written, two core
-# cycles or more after the write, so its data and valid bits need only a bound.
+# An entry is read only once the synchronized pointer shows it written, a whole
+# core cycle or more after the write, so its data and valid bits need only a bound.
 set_max_delay 600 -ignore_clock_latency -from [get_pins {u_capture.entry_data*/CLK u_capture.entry_valid*/CLK}] -to [get_pins {u_capture.read_data*/D u_capture.read_valid*/D}]
 # no hold check between unrelated clocks
 set_false_path -hold -from [get_pins {u_capture.entry_data*/CLK u_capture.entry_valid*/CLK}] -to [get_pins {u_capture.read_data*/D u_capture.read_valid*/D}]
