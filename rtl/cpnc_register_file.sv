@@ -85,8 +85,10 @@ module cpnc_register_file
       if (stage_window) begin
         window_written <= 1'b1;
       end
-      if (stage_delay) begin
-        delay_written[stage_address[1:0]] <= 1'b1;
+      for (int b = 0; b < BANKS; b++) begin
+        if (stage_delay && stage_address[1:0] == 2'(b)) begin
+          delay_written[b] <= 1'b1;
+        end
       end
     end
   end
@@ -98,8 +100,10 @@ module cpnc_register_file
     if (stage_write && stage_window) begin
       staged_window <= stage_data[3:0];
     end
-    if (stage_write && stage_delay) begin
-      staged_delay[stage_address[1:0]*DELAY_BITS +: DELAY_BITS] <= stage_data[DELAY_BITS-1:0];
+    for (int b = 0; b < BANKS; b++) begin
+      if (stage_write && stage_delay && stage_address[1:0] == 2'(b)) begin
+        staged_delay[b*DELAY_BITS +: DELAY_BITS] <= stage_data[DELAY_BITS-1:0];
+      end
     end
   end
 
