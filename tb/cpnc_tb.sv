@@ -505,18 +505,23 @@ module cpnc_tb;
     check_output();
   endfunction
 
-  // every output is sampled on the core clock edge, inputs change just after it
+  // outputs are sampled at the falling edge, half a cycle away from the
+  // rising edge, so that the order in which the simulator runs the design's
+  // flops and this process at the rising edge cannot change what is seen;
+  // inputs change just after the rising edge
   initial begin : core_port_monitor
     int draw;
     wait (setup_done);
     in_random = seed_state(seed, 1);
     out_random = seed_state(seed, 2);
+    @(posedge core_clk);
     forever begin
-      @(posedge core_clk);
-      cycle++;
+      @(negedge core_clk);
       in_transfer = cfg_in_valid && cfg_in_ready === 1'b1;
       out_transfer = cfg_out_valid === 1'b1 && cfg_out_ready;
       check_cycle();
+      @(posedge core_clk);
+      cycle++;
       previous_edge_time = $realtime;
       if (in_transfer) begin
         void'(transmit_queue.pop_front());
