@@ -26,24 +26,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "bank_clk0", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "bank_clk1", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "bank_clk2", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "bank_clk3", "period_ns": 0.8889, "target_ns": 0.8889}
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "bank_clk0",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "bank_clk1",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "bank_clk2",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "bank_clk3",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "bank_rst_n0", "active": "low", "sync": false},
-    {"port": "bank_rst_n1", "active": "low", "sync": false},
-    {"port": "bank_rst_n2", "active": "low", "sync": false},
-    {"port": "bank_rst_n3", "active": "low", "sync": false}
+    {
+      "port": "bank_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "bank_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "bank_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "bank_rst_n3",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cpnc_tb",
-    "files": ["tb/cpnc_tb_pkg.sv", "tb/cpnc_tb.sv"],
+    "files": [
+      "tb/cpnc_tb_pkg.sv",
+      "tb/cpnc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -53,17 +98,29 @@
       "+test=dark",
       "+test=config",
       "+test=delay",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=skew"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/cpnc_model.py",
-  "macros": ["fakeregfile_128x64", "cpnc_bank"],
+  "macros": [
+    "fakeregfile_128x64",
+    "cpnc_bank"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/cpnc/setup.tcl",
-    "sdc": ["constraints/cpnc.sdc"]
+    "sdc": [
+      "constraints/cpnc.sdc"
+    ]
   },
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

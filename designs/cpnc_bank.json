@@ -13,12 +13,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "bank_clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "core_clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "core_gclk", "period_ns": 0.8889, "target_ns": 0.8889}
+    {
+      "port": "bank_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "core_gclk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "bank_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "bank_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cpnc_tb",
     "files": [
@@ -39,7 +61,9 @@
       "tb/cpnc_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
@@ -50,7 +74,8 @@
       "+test=dark",
       "+test=config",
       "+test=delay",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=skew"
     ]
   },
   "spec": "doc/interface.rst",
@@ -59,8 +84,16 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/cpnc_bank/setup.tcl",
-    "sdc": ["constraints/cpnc_bank.sdc"]
+    "sdc": [
+      "constraints/cpnc_bank.sdc"
+    ]
   },
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
