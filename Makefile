@@ -1,4 +1,6 @@
 include tools/tools.mk
+include mk/ci.mk
+-include mk/checks.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -54,6 +56,7 @@ synth-%: $(BUILD)/%/synth.v ;
 floorplan-%: $(BUILD)/%/1_floorplan.odb ;
 scan-%: $(BUILD)/%/2_scan.odb ;
 global_place-%: $(BUILD)/%/3_global_place.odb ;
+stitch-%: $(BUILD)/%/3_stitch.odb ;
 place-%: $(BUILD)/%/4_place.odb ;
 
 # the flow that every landing runs
@@ -81,7 +84,7 @@ endef
 
 layout_env = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$(SDC_$(1)) FLOW_LIBS="$(LIBS_SS)" \
   FLOW_TECH_LEF=$(TECH_LEF) FLOW_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" FLOW_DONT_USE="$(DONT_USE)" \
-  FLOW_BANK_VIEWS="$(BANK_VIEWS)"
+  FLOW_BANK_VIEWS="$(BANK_VIEWS)" FLOW_BANK_CHAINS=$(BUILD)/cpnc_bank/scan_chains.txt
 
 # synthesis
 $(BUILD)/%/synth.inputs: FORCE
@@ -108,7 +111,7 @@ $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.inputs
 
 # scan flops in place of plain ones
 $(BUILD)/%/2_scan.inputs: $(BUILD)/%/1_floorplan.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< flow/setup.tcl flow/scan.tcl
+	@$(PYTHON) scripts/stamp.py $@ $< flow/setup.tcl flow/chains.tcl flow/scan.tcl
 
 $(BUILD)/%/2_scan.odb: $(BUILD)/%/2_scan.inputs
 	$(call run_stage,$*,scan,$(call layout_env,$*) $(pnr_run) flow/scan.tcl)
@@ -121,8 +124,16 @@ $(BUILD)/%/3_global_place.inputs: $(BUILD)/%/2_scan.odb FORCE
 $(BUILD)/%/3_global_place.odb: $(BUILD)/%/3_global_place.inputs
 	$(call run_stage,$*,global_place,$(call layout_env,$*) $(pnr_run) flow/global_place.tcl)
 
+# scan chains stitched by location
+$(BUILD)/%/3_stitch.inputs: $(BUILD)/%/3_global_place.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< flow/setup.tcl flow/$*/setup.tcl flow/chains.tcl flow/stitch.tcl \
+	  $(if $(filter cpnc,$*),$(BUILD)/cpnc_bank/scan_chains.txt)
+
+$(BUILD)/%/3_stitch.odb: $(BUILD)/%/3_stitch.inputs
+	$(call run_stage,$*,stitch,$(call layout_env,$*) $(pnr_run) flow/stitch.tcl)
+
 # repair, detailed placement and the placed timing
-$(BUILD)/%/4_place.inputs: $(BUILD)/%/3_global_place.odb FORCE
+$(BUILD)/%/4_place.inputs: $(BUILD)/%/3_stitch.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/place.tcl \
 	  $(if $(filter cpnc,$*),$(BANK_VIEWS))
 

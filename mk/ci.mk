@@ -1,0 +1,5 @@
+.PHONY: ci test
+
+# the test command of every landing
+ci test:
+	scripts/ci.sh

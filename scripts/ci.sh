@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# the checks of every landing; each step's log is in build/ci, and the last line counts them
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  echo "== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAILED in $(( $(date +%s) - start )) s, last lines of $out/$name.log:"
+    tail -15 "$out/$name.log" | sed 's/^/   /'
+  fi
+}
+
+# a sign-off run passes on SIGNOFF PARTIAL or PASS only
+signoff_partial() {
+  signoff run "$@" && tail -1 "$out/$current.log" | grep -qE '^SIGNOFF (PARTIAL|PASS)'
+}
+
+current=model; step model python3 -m pytest -q tests
+current=signoff_cpnc; step signoff_cpnc signoff_partial signoff/cpnc.toml --only lock,design,bench,mutants --out "$out/signoff_cpnc"
+current=signoff_cpnc_bank; step signoff_cpnc_bank signoff_partial signoff/cpnc_bank.toml --only lock,design,bench --out "$out/signoff_cpnc_bank"
+current=flow_cpnc_bank; step flow_cpnc_bank make flow-ci
+current=equiv_cpnc_bank; step equiv_cpnc_bank make equiv-cpnc_bank
+current=early_cpnc_bank; step early_cpnc_bank signoff_partial signoff/cpnc_bank.toml --early build/cpnc_bank/3_global_place.def --out "$out/early_cpnc_bank"
+current=views_cpnc_bank; step views_cpnc_bank make views
+current=synth_cpnc; step synth_cpnc make synth-cpnc
+current=early_cpnc; step early_cpnc signoff_partial signoff/cpnc.toml --early build/cpnc/synth.v --out "$out/early_cpnc"
+current=checks; step checks make check-ci
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+  exit 1
+fi
