@@ -218,7 +218,11 @@ hold check removed.
 
 Every partition port except clocks and resets is registered on the
 partition's side, and every one that the top receives is registered on
-arrival (the SRAM's write port is that register for raw words). The partition
+arrival (the SRAM's write port is that register for raw words). The estimate
+ports are the one exception: with an alignment delay of 0 an estimate goes
+from ``est_phase`` through a 2:1 multiplexer straight into the interpolator's
+phase register, which saves the cycle that would make ``M`` 12 and the
+latency 25. The partition
 port budgets are stated in the partition's sign-off configuration and matched
 in the top's constraints.
 
