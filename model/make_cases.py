@@ -14,6 +14,18 @@ TONE_AMPLITUDE = 40.0
 TONE_PHASE = 0.7
 
 
+# reference tone amplitude (LSB) and phase (rad) in each cycle
+def steady_tone(amplitude, phase):
+    def tone(cycle):
+        return amplitude, phase
+    return tone
+
+
+# one turn of phase over the run, with the amplitude stepping through small and large values
+def turning_tone(cycle):
+    return (10.0, 25.0, 60.0, 100.0)[(cycle // 1000) % 4], TONE_PHASE + 2 * math.pi * cycle / 40000
+
+
 @dataclass
 class Stimulus:
     lines: int
@@ -28,6 +40,7 @@ class Stimulus:
     fake_training: tuple = ()
     bursts: int = 0
     samples: object = None
+    tone: object = steady_tone(TONE_AMPLITUDE, TONE_PHASE)
     notes: list = field(default_factory=list)
 
 
@@ -53,10 +66,11 @@ def analog_samples(stimulus, rng):
     def samples(cycle, bank):
         tau = stimulus.timing(bank, cycle)
         boost = gain(cycle)
+        amplitude, phase = stimulus.tone(cycle)
         values = []
         for lane in range(model.LANES):
             t = 32 * cycle + 4 * lane + bank + tau
-            value = TONE_AMPLITUDE * math.cos(2 * math.pi * t / 16 + TONE_PHASE)
+            value = amplitude * math.cos(2 * math.pi * t / 16 + phase)
             value += boost * sum(a * math.cos(2 * math.pi * f * t + phi) for a, f, phi in tones)
             value += rng.gauss(0.0, 2.0)
             values.append(max(-128, min(127, round(value))))
@@ -174,18 +188,21 @@ STREAM_CASES = {
         timing=static_drift((0.25, -0.3, 0.15, -0.1), (0.06, -0.04, 0.05, 0.08), 6000)),
     "deskew": Stimulus(
         lines=40032, skews=(32, 0, 17, 5), training=(64, 20000), seed=12, bursts=20,
-        timing=changing_timing),
+        timing=changing_timing, tone=turning_tone),
     "resets": Stimulus(
         lines=8032, skews=(12, 32, 0, 25), training=(200, 1600, 3000, 4400, 5800, 7200), seed=13,
-        bursts=4, timing=static_drift((0.1, -0.2, 0.3, -0.15), (-0.05, 0.05, 0.03, -0.07), 8000)),
+        bursts=4, timing=static_drift((0.1, -0.2, 0.3, -0.15), (-0.05, 0.05, 0.03, -0.07), 8000),
+        tone=steady_tone(25.0, 2.6)),
     "dark": Stimulus(
         lines=6027, skews=(3, 12, 27, 0), training=(100,), window=7, seed=14, bursts=3,
         dark=((1500, 1540), (3300, 3700)), drops=((1, 900), (3, 2301), (0, 4800), (2, 4801)),
         fake_training=((2, 3500),),
-        timing=static_drift((-0.3, 0.1, 0.2, -0.05), (0.04, 0.06, -0.05, 0.03), 6000)),
+        timing=static_drift((-0.3, 0.1, 0.2, -0.05), (0.04, 0.06, -0.05, 0.03), 6000),
+        tone=steady_tone(60.0, -2.0)),
     "dark_train": Stimulus(
         lines=3031, skews=(20, 0, 9, 31), training=(1000,), lit_from=1000, seed=15, bursts=1,
-        timing=static_drift((0.2, -0.1, -0.3, 0.15), (0.0, 0.02, 0.0, -0.02), 3000)),
+        timing=static_drift((0.2, -0.1, -0.3, 0.15), (0.0, 0.02, 0.0, -0.02), 3000),
+        tone=steady_tone(15.0, -0.9)),
     "wrap": Stimulus(
         lines=607, skews=(0, 5, 2, 7), training=(16,), seed=16, samples=wrap_samples),
 }

@@ -355,6 +355,57 @@ def test_committed_cases_are_current(tmp_path):
                 f"{committed} differs from the generator's output: run model/make_cases.py"
 
 
+# phase bits and first CORDIC step of every bank's windows in the named committed cases
+def window_spread(names):
+    bits = [[set() for _ in range(16)] for _ in range(4)]
+    steps = [set() for _ in range(4)]
+    for name in names:
+        case = model.REPOSITORY / "tests" / "cases" / name
+        window = model.read_hex(case / "params.hex")[5]
+        for bank in range(4):
+            sum_c = sum_s = count = 0
+            for valid, word in model.read_stream(case / f"bank{bank}.hex"):
+                if not valid:
+                    continue
+                if word == TRAIN:
+                    sum_c = sum_s = count = 0
+                    continue
+                a, s = model.demodulate(model.unpack(word))
+                sum_c += a
+                sum_s += s
+                count += 1
+                if count < 1 << window:
+                    continue
+                x = model.wrap16(sum_c >> (window - 4))
+                y = model.wrap16(sum_s >> (window - 4))
+                phase = model.cordic(x, y)
+                for bit in range(16):
+                    bits[bank][bit].add(phase >> bit & 1)
+                if x < 0:
+                    steps[bank].add("negative x")
+                    x, y = -x, -y
+                first = x + y if y >= 0 else x - y
+                size = "small" if first < 2048 else "large" if first >= 4096 else "middle"
+                steps[bank].add(("up" if y >= 0 else "down", size))
+                sum_c = sum_s = count = 0
+    return bits, steps
+
+
+def test_cases_spread_tone_phase_and_amplitude():
+    bits, steps = window_spread(make_cases.STREAM_CASES)
+    wanted = {"negative x", ("up", "small"), ("up", "large"), ("down", "small"), ("down", "large")}
+    for bank in range(4):
+        # bit 0 is always set: nine of the fourteen CORDIC angles are odd
+        assert bits[bank][0] == {1}
+        assert [bit for bit in range(1, 16) if bits[bank][bit] != {0, 1}] == [], f"bank {bank}"
+        assert wanted <= steps[bank], f"bank {bank}"
+
+    # one steady tone leaves most of them unreached
+    bits, steps = window_spread(["workload"])
+    assert any(bits[0][bit] != {0, 1} for bit in range(1, 16))
+    assert not wanted <= steps[0]
+
+
 @pytest.mark.parametrize("name", ["wrap", "workload", "dark"])
 def test_case_files_read_back(name):
     case = model.REPOSITORY / "tests" / "cases" / name
