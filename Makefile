@@ -6,10 +6,13 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .SECONDARY:
+.SECONDEXPANSION:
 
 BUILD ?= build
 THREADS ?= 4
 PNR_THREADS ?= 4
+ROUTE_THREADS ?= 8
+KLAYOUT ?= klayout
 PYTHON ?= python3
 
 # platform
@@ -58,6 +61,11 @@ scan-%: $(BUILD)/%/2_scan.odb ;
 global_place-%: $(BUILD)/%/3_global_place.odb ;
 stitch-%: $(BUILD)/%/3_stitch.odb ;
 place-%: $(BUILD)/%/4_place.odb ;
+cts-%: $(BUILD)/%/5_cts.odb ;
+global_route-%: $(BUILD)/%/6_global_route.odb ;
+route-%: $(BUILD)/%/7_route.odb ;
+final-%: $(BUILD)/%/final.odb ;
+gds-%: $(BUILD)/%/final.gds ;
 
 # the flow that every landing runs
 flow-ci: $(BUILD)/cpnc_bank/3_global_place.odb
@@ -84,7 +92,7 @@ endef
 
 layout_env = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$(SDC_$(1)) FLOW_LIBS="$(LIBS_SS)" \
   FLOW_TECH_LEF=$(TECH_LEF) FLOW_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" FLOW_DONT_USE="$(DONT_USE)" \
-  FLOW_BANK_VIEWS="$(BANK_VIEWS)" FLOW_BANK_CHAINS=$(BUILD)/cpnc_bank/scan_chains.txt
+  FLOW_BANK_VIEWS="$(BANK_VIEWS) $(BUILD)/cpnc_bank/views/cpnc_bank_ff.lib" FLOW_BANK_CHAINS=$(BUILD)/cpnc_bank/scan_chains.txt
 
 # synthesis
 $(BUILD)/%/synth.inputs: FORCE
@@ -140,8 +148,51 @@ $(BUILD)/%/4_place.inputs: $(BUILD)/%/3_stitch.odb FORCE
 $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.inputs
 	$(call run_stage,$*,place,$(call layout_env,$*) $(pnr_run) flow/place.tcl)
 
+# clock trees, then setup and hold repair at the slow and fast corners
+$(BUILD)/%/5_cts.inputs: $(BUILD)/%/4_place.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/cts.tcl flow/$*/cts.tcl \
+	  $(if $(filter cpnc,$*),$(BANK_VIEWS) $(BANK_CORNER_VIEWS))
+
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.inputs
+	$(call run_stage,$*,cts,$(call layout_env,$*) FLOW_LIBS_FF="$(LIBS_FF)" $(pnr_run) flow/cts.tcl)
+
+# global routing with repair on its wires; the route stops on overflow
+$(BUILD)/%/6_global_route.inputs: $(BUILD)/%/5_cts.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/global_route.tcl \
+	  $(if $(filter cpnc,$*),$(BANK_VIEWS) $(BANK_CORNER_VIEWS))
+
+$(BUILD)/%/6_global_route.odb: $(BUILD)/%/6_global_route.inputs
+	$(call run_stage,$*,global_route,$(call layout_env,$*) FLOW_LIBS_FF="$(LIBS_FF)" $(pnr_run) flow/global_route.tcl)
+
+# detailed routing, on more threads than the other stages
+$(BUILD)/%/7_route.inputs: $(BUILD)/%/6_global_route.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/route.tcl
+
+$(BUILD)/%/7_route.odb: PNR_THREADS := $(ROUTE_THREADS)
+$(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.inputs
+	$(call run_stage,$*,route,$(call layout_env,$*) FLOW_LIBS_FF="$(LIBS_FF)" $(pnr_run) flow/route.tcl)
+
+# fill, the final database, DEF and netlist, and the extracted timing
+$(BUILD)/%/final.inputs: $(BUILD)/%/7_route.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/final.tcl
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.inputs
+	$(call run_stage,$*,final,$(call layout_env,$*) FLOW_LIBS_FF="$(LIBS_FF)" $(pnr_run) flow/final.tcl)
+
+# GDS: the final DEF with the cells' layouts merged in; the SRAM has no layout and stays empty
+GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY := fakeregfile_.*
+GDS_BLOCKS_cpnc_bank :=
+GDS_BLOCKS_cpnc := $(BUILD)/cpnc_bank/final.gds
+GDS_LEFS_cpnc := $(BUILD)/cpnc_bank/views/cpnc_bank.lef
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py $$(GDS_BLOCKS_$$*)
+	$(call run_stage,$*,gds,$(KLAYOUT) -zz -r flow/gds.py -rd def=$(BUILD)/$*/final.def -rd top=$* -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(GDS_LEFS_$*)" \
+	  -rd gds="$(GDS_FILES) $(GDS_BLOCKS_$*)" -rd empty="$(GDS_EMPTY)")
+
 # the partition as a block of the top: abstract and timing models
-$(BUILD)/cpnc_bank/views.inputs: $(BUILD)/cpnc_bank/4_place.odb FORCE
+$(BUILD)/cpnc_bank/views.inputs: $(BUILD)/cpnc_bank/final.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_cpnc_bank) $(FLOW_COMMON) flow/views.tcl
 
 # one corner a session, or the model of one corner takes the slow corner's clock to output

@@ -153,7 +153,7 @@ proc check_supplies {args} {
   puts "supplies checked: VDD VSS"
 }
 
-# utilization as the plan defines it: standard cells with taps and buffers over the rows,
+# utilization as the plan defines it: standard cells with taps and buffers, not fill, over the rows,
 # which the floorplan cuts around blocks and their halos
 proc utilization_figures {} {
   set block [ord::get_db_block]
@@ -170,7 +170,7 @@ proc utilization_figures {} {
   set taps 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [string match "FILLER*" [$master getName]]} continue
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     if {[string match "TAPCELL*" [$master getName]]} {
       incr taps
@@ -217,4 +217,23 @@ proc report_summary {stage} {
     puts "$key $value"
   }
   close $handle
+}
+
+# tree latency and skew of every clock at each loaded corner
+proc report_clock_latency_figures {file} {
+  set text ""
+  foreach corner [expr {[llength $::corners] ? $::corners : {""}}] {
+    set options [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    sta::with_output_to_variable latency {
+      report_clock_latency {*}$options -include_internal_latency -digits 1
+    }
+    sta::with_output_to_variable skew {
+      report_clock_skew {*}$options -include_internal_latency -digits 1
+    }
+    append text "corner $corner\n" $latency "\n" $skew "\n"
+  }
+  set handle [open $file w]
+  puts -nonewline $handle $text
+  close $handle
+  puts -nonewline $text
 }

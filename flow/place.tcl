@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/checks.tcl
 
-read_db $build_dir/3_global_place.odb
+read_db $build_dir/3_stitch.odb
 read_constraints $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)

@@ -4,9 +4,22 @@ set sdc_file $::env(FLOW_SDC)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 file mkdir $build_dir/reports
 
-# libraries of one corner: the slow one (SS, 0.63 V, 100 C), but for the partition's other views
-foreach lib $::env(FLOW_LIBS) {
-  read_liberty $lib
+# libraries of one corner: the slow one (SS, 0.63 V, 100 C), but for the partition's other views.
+# From the clock tree on, the fast corner (FF) is loaded beside it, so that hold is repaired there too.
+set corners {}
+if {[info exists ::env(FLOW_LIBS_FF)]} {
+  set corners {ss ff}
+  define_corners {*}$corners
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $::env(FLOW_LIBS_FF) {
+    read_liberty -corner ff $lib
+  }
+} else {
+  foreach lib $::env(FLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 
 source flow/$block/setup.tcl
@@ -24,4 +37,12 @@ proc ports_matching {patterns} {
     }
   }
   return $names
+}
+
+# centre of a block terminal, in um
+proc bterm_centre {name} {
+  set block [ord::get_db_block]
+  set box [[$block findBTerm $name] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/checks.tcl
 
-read_db $build_dir/4_place.odb
+read_db $build_dir/final.odb
 file mkdir $build_dir/views
 
 # the model is written in the functional mode, where scan_en is held low, so that the top is not
@@ -26,9 +26,11 @@ set handle [open $model_sdc w]
 puts -nonewline $handle $kept
 close $handle
 
+# the routed partition with its tree, extracted
+set ::clock_tree_built 1
 read_constraints $model_sdc
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 set corner $::env(FLOW_CORNER)
 if {$corner eq "ss"} {

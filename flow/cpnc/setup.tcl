@@ -31,4 +31,18 @@ set config_width 30.24
 set placement_density 0.6
 
 set extra_lefs [lindex $::env(FLOW_BANK_VIEWS) 0]
-read_liberty [lindex $::env(FLOW_BANK_VIEWS) 1]
+if {[llength $corners]} {
+  read_liberty -corner ss [lindex $::env(FLOW_BANK_VIEWS) 1]
+  read_liberty -corner ff [lindex $::env(FLOW_BANK_VIEWS) 2]
+} else {
+  read_liberty [lindex $::env(FLOW_BANK_VIEWS) 1]
+}
+
+# scan chains: bands along the strip, each walked east and back to its pins on the west edge
+set scan_group_axis y
+set scan_band 3.0
+
+# repair aims, in ps, and the share of tracks that global routing keeps free
+set setup_margin 5
+set hold_margin 10
+set routing_adjustment 0.25

@@ -22,3 +22,15 @@ set pin_plan {
 
 set macro_orientation {}
 set placement_density 0.65
+
+# scan chains: core chains side by side in x, each walked down and back up to its pins on the north edge
+set scan_group_axis x
+set scan_band 3.0
+
+# repair aims, in ps: hold keeps a margin for extraction, which read port hold paths up to 10 ps worse than the
+# global routes did, and for the top's flat timing, which reads partition hold a few ps worse
+set setup_margin 5
+set hold_margin 25
+
+# global routing keeps a quarter of each layer's tracks free, as the platform does
+set routing_adjustment 0.25

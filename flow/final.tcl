@@ -1,0 +1,31 @@
+source flow/setup.tcl
+source flow/checks.tcl
+
+read_db $build_dir/7_route.odb
+
+# every gap in the rows filled; the taps stay
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+check_macros
+check_supplies
+
+# written before extraction, which drops the router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+set ::clock_tree_built 1
+read_constraints $sdc_file
+source $platform_dir/setRC.tcl
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set reports $build_dir/reports
+report_clock_latency_figures $reports/final_clocks.rpt
+foreach corner $corners {
+  report_checks -corner $corner -path_delay max -group_path_count 5 -format end > $reports/final_setup_ends_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 5 -format end > $reports/final_hold_ends_$corner.rpt
+}
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 1 > $reports/final_setup_paths.rpt
+report_checks -path_delay min -digits 1 > $reports/final_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
+report_summary final

@@ -1,0 +1,17 @@
+source flow/setup.tcl
+source flow/checks.tcl
+
+read_db $build_dir/6_global_route.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file
+source $platform_dir/setRC.tcl
+
+# the platform has no antenna rules, so the router's own cure has nothing to do; check_antennas confirms it
+set reports $build_dir/reports
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_end_iter 64 -verbose 1
+check_antennas
+
+write_db $build_dir/7_route.odb
+write_def $build_dir/7_route.def
