@@ -99,7 +99,8 @@
       "+test=config",
       "+test=delay",
       "+test=wrap",
-      "+test=skew"
+      "+test=skew",
+      "+test=spread +phase0=300 +drift_ps=0 +slide_ps=800"
     ]
   },
   "spec": "doc/interface.rst",

@@ -24,7 +24,7 @@ run that covers it. Testbench runs are named by their plusargs (see
      - Each estimate is delayed by its bank's ``D_b`` from the SRAM's write
        pointer and switched with the SRAM read.
      - ``test=deskew``: skews 32, 0, 17 and 5, changing jitter, 40,000
-       cycles bit exact
+       cycles bit exact; ``test=spread``
    * - 2
      - Sample 31 of a cycle needs bank 0's first sample of the next word. A
        partition holding only the current word gets one sample per cycle
@@ -114,4 +114,5 @@ run that covers it. Testbench runs are named by their plusargs (see
      - serious
      - Each bank's window restarts at its training word and counts valid
        words, so windows are tied to the data.
-     - ``test=deskew`` at two sets of bank clock phases, both bit exact
+     - ``test=deskew`` at two sets of bank clock phases, both bit exact;
+       ``test=spread``

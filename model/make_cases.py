@@ -205,6 +205,10 @@ STREAM_CASES = {
         tone=steady_tone(15.0, -0.9)),
     "wrap": Stimulus(
         lines=607, skews=(0, 5, 2, 7), training=(16,), seed=16, samples=wrap_samples),
+    "spread": Stimulus(
+        lines=12061, skews=(50, 61, 45, 0), training=(100, 4000, 8000), seed=17, bursts=6,
+        timing=static_drift((-0.2, 0.25, -0.1, 0.3), (0.05, -0.03, 0.04, -0.06), 12000),
+        tone=steady_tone(12.0, 2.4)),
 }
 
 

@@ -84,6 +84,9 @@ module cpnc_tb;
   int drift_cycles [BANK_COUNT] = '{6000, 7700, 9100, 11300};
   real drift_offset [BANK_COUNT] = '{0.0, 0.25, 0.5, 0.75};
   real phase_step [BANK_COUNT] = '{default: 0.0};
+  real slide_total = 0.0;
+  longint slide_from = -1;
+  longint slide_span = 1;
   real drive_delay = 0.1;
   int seed = 1;
   bit setup_done = 1'b0;
@@ -183,10 +186,21 @@ module cpnc_tb;
     return 4.0 * fraction - 4.0;
   endfunction
 
+  // every bank clock falls behind evenly while the streams play, by slide_total in all
+  function automatic real slide(longint edge_count);
+    if (slide_from < 0 || edge_count <= slide_from) begin
+      return 0.0;
+    end
+    if (edge_count >= slide_from + slide_span) begin
+      return slide_total;
+    end
+    return slide_total * real'(edge_count - slide_from) / real'(slide_span);
+  endfunction
+
   function automatic real bank_edge_time(int bank, longint edge_count);
     real drift;
     drift = drift_amplitude * triangle(real'(edge_count) / real'(drift_cycles[bank]) + drift_offset[bank]);
-    return real'(edge_count + 1) * period + phase[bank] + phase_step[bank] + drift;
+    return real'(edge_count + 1) * period + phase[bank] + phase_step[bank] + drift + slide(edge_count);
   endfunction
 
   // clocks
@@ -776,6 +790,8 @@ module cpnc_tb;
       line_index[b] = 0;
     end
     watchdog_limit = cycle + longint'(stream_lines) + 64'd8000;
+    slide_from = cycle;
+    slide_span = longint'(stream_lines);
     @(negedge core_clk);
     stream_run = 1'b1;
     while (!streams_finished()) begin
@@ -1335,11 +1351,14 @@ module cpnc_tb;
     if ($value$plusargs("drift_ps=%d", value)) begin
       drift_amplitude = real'(value) / 1000.0;
     end
+    if ($value$plusargs("slide_ps=%d", value)) begin
+      slide_total = real'(value) / 1000.0;
+    end
     if ($value$plusargs("seed=%d", value)) begin
       seed = value;
     end
-    $display("run %s: period %0.4f ns, bank phases %0.3f %0.3f %0.3f %0.3f ns, drift %0.3f ns, seed %0d",
-             test_name, period, phase[0], phase[1], phase[2], phase[3], drift_amplitude, seed);
+    $display("run %s: period %0.4f ns, bank phases %0.3f %0.3f %0.3f %0.3f ns, drift %0.3f ns, slide %0.3f ns, seed %0d",
+             test_name, period, phase[0], phase[1], phase[2], phase[3], drift_amplitude, slide_total, seed);
 
     // the packet CRC against a known value
     check_words = {32'h3433_3231, 32'h3837_3635};
@@ -1356,6 +1375,7 @@ module cpnc_tb;
       end
       "deskew": run_traffic("deskew");
       "wrap": run_traffic("wrap");
+      "spread": run_traffic("spread");
       "resets": run_resets();
       "dark": run_dark();
       "config": run_config();

@@ -406,7 +406,7 @@ def test_cases_spread_tone_phase_and_amplitude():
     assert not wanted <= steps[0]
 
 
-@pytest.mark.parametrize("name", ["wrap", "workload", "dark"])
+@pytest.mark.parametrize("name", ["wrap", "workload", "dark", "spread"])
 def test_case_files_read_back(name):
     case = model.REPOSITORY / "tests" / "cases" / name
     assert model.check_case(case, model.package_taps()) == []
