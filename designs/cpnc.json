@@ -100,7 +100,8 @@
       "+test=delay",
       "+test=wrap",
       "+test=skew",
-      "+test=spread +phase0=300 +drift_ps=0 +slide_ps=800"
+      "+test=spread +phase0=300 +drift_ps=0 +slide_ps=800",
+      "+test=retrain"
     ]
   },
   "spec": "doc/interface.rst",

@@ -61,7 +61,7 @@ run that covers it. Testbench runs are named by their plusargs (see
      - After any reset the output stays invalid until the training pattern
        has passed the delays aligned.
      - ``test=resets``: each reset alone in mid-traffic, and an access in the
-       first cycle after it
+       first cycle after it; ``test=retrain``
    * - 7
      - ``D_b = 120`` reads the address being written, and larger values wrap
        to short delays. A change in mid-traffic had no defined cycle.

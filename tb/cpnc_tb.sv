@@ -1324,6 +1324,69 @@ module cpnc_tb;
     check_status(1'b1, 4'hF);
   endtask
 
+  task automatic run_retrain();
+    int first;
+    int second;
+    load_case("spread");
+    if (segment_count < 3) begin
+      fail("the retrain run needs three segments");
+      return;
+    end
+
+    // the two earliest banks at the second training word
+    first = 0;
+    for (int b = 1; b < BANK_COUNT; b++) begin
+      if (training_line[b][1] < training_line[first][1]) begin
+        first = b;
+      end
+    end
+    second = -1;
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      if (b != first && (second < 0 || training_line[b][1] < training_line[second][1])) begin
+        second = b;
+      end
+    end
+    if (training_line[second][1] - training_line[first][1] < 40) begin
+      fail("the retrain run needs 40 cycles between the first two training words");
+      return;
+    end
+
+    power_up(1'b0);
+    set_window();
+    fork
+      play_streams();
+      begin
+        wait_output(segment_start[1] / 2, "traffic aligned");
+        check_status(1'b1, 4'hF);
+
+        // a core reset between the first and the second bank's training word
+        // discards the first arrival, so the measurement cannot complete. the
+        // arrival is recorded about eight cycles after its word is driven, and
+        // the reset with the restart of the elastic buffers takes about 25
+        wait_line(first, training_line[first][1] + 10);
+        resume_floor = segment_start[2];
+        assert_core_reset();
+        wait_cycles(RESET_GRACE + 2);
+        release_core_reset();
+        set_window();
+        wait_line(0, latest_training_line(1) + 150);
+        check_status(1'b0, 4'h0, 1'b1);
+        read_registers(REG_DELAY, 2 * BANK_COUNT);
+        for (int i = 0; i < 2 * BANK_COUNT; i++) begin
+          if (response_data[i] !== 32'h0) begin
+            fail($sformatf("register %0d is %0d after a measurement cut by the core reset", REG_DELAY + i, response_data[i]));
+          end
+        end
+
+        wait_output(segment_start[2] + 100, "training after the core reset");
+        check_status(1'b1, 4'hF);
+      end
+    join
+    finish_case();
+    check_status(1'b1, 4'hF);
+    check_measured();
+  endtask
+
   initial begin : control
     int value;
     real period_value;
@@ -1376,6 +1439,7 @@ module cpnc_tb;
       "deskew": run_traffic("deskew");
       "wrap": run_traffic("wrap");
       "spread": run_traffic("spread");
+      "retrain": run_retrain();
       "resets": run_resets();
       "dark": run_dark();
       "config": run_config();
