@@ -364,10 +364,11 @@ def bank_of_partitions(design, blocks):
 
 
 def sram_bank(design, sram, banks):
-    """The bank whose raw words an SRAM stores, through buffers and registers."""
+    """The bank whose raw words an SRAM stores, through buffers, delay cells and registers."""
     partitions = {inst.getName(): bank for bank, inst in banks.items()}
     iterm = sram.findITerm("wdata_in[0]")
-    for _ in range(8):
+    # hold repair may leave a string of buffers on the way
+    for _ in range(64):
         net = iterm.getNet() if iterm is not None else None
         source = driver(net) if net is not None else None
         if source is None:

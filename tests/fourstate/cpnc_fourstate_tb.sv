@@ -18,12 +18,12 @@ module cpnc_fourstate_tb;
   // ADC words change this long after their bank clock's edge
   localparam int DATA_DELAY = 100;
 
-  logic         core_clk = 1'b0;
-  logic         core_rst_n = 1'b0;
-  logic [3:0]   bank_clk = '0;
-  logic [3:0]   bank_rst_n = '0;
-  logic [63:0]  adc_data [BANK_COUNT] = '{default: '0};
-  logic [3:0]   adc_valid = '0;
+  logic         core_clk;
+  logic         core_rst_n;
+  logic [3:0]   bank_clk;
+  logic [3:0]   bank_rst_n;
+  logic [63:0]  adc_data [BANK_COUNT];
+  logic [3:0]   adc_valid;
   logic [255:0] eq_data;
   logic         eq_valid;
   logic [31:0]  cfg_in_data = '0;
@@ -80,24 +80,20 @@ module cpnc_fourstate_tb;
   end
 
   // clocks, the bank clocks at fixed phases
-  always #(HALF_PERIOD) core_clk = !core_clk;
+  localparam int PHASES [BANK_COUNT] = '{0, 310, 555, 777};
 
   initial begin
-    #310;
-    forever #(HALF_PERIOD) bank_clk[1] = !bank_clk[1];
+    core_clk = 1'b0;
+    forever #(HALF_PERIOD) core_clk = !core_clk;
   end
 
-  initial begin
-    #555;
-    forever #(HALF_PERIOD) bank_clk[2] = !bank_clk[2];
+  for (genvar bank = 0; bank < BANK_COUNT; bank++) begin : g_clock
+    initial begin
+      bank_clk[bank] = 1'b0;
+      #(PHASES[bank]);
+      forever #(HALF_PERIOD) bank_clk[bank] = !bank_clk[bank];
+    end
   end
-
-  initial begin
-    #777;
-    forever #(HALF_PERIOD) bank_clk[3] = !bank_clk[3];
-  end
-
-  always #(HALF_PERIOD) bank_clk[0] = !bank_clk[0];
 
   // ADC words, dark until lit
   logic lit = 1'b0;
@@ -112,7 +108,13 @@ module cpnc_fourstate_tb;
   endfunction
 
   for (genvar bank = 0; bank < BANK_COUNT; bank++) begin : g_bank
-    int line = FIRST_LINE;
+    int line;
+
+    initial begin
+      line = FIRST_LINE;
+      adc_valid[bank] = 1'b0;
+      adc_data[bank] = '0;
+    end
 
     always @(posedge bank_clk[bank]) begin
       logic [64:0] word;
@@ -127,12 +129,14 @@ module cpnc_fourstate_tb;
 
   // one read of ID, CONTROL and WINDOW, so that a response leaves on cfg_out
   task automatic send(logic [31:0] word);
-    cfg_in_data <= word;
-    cfg_in_valid <= 1'b1;
+    @(negedge core_clk);
+    cfg_in_data = word;
+    cfg_in_valid = 1'b1;
     do begin
       @(posedge core_clk);
     end while (cfg_in_ready !== 1'b1);
-    cfg_in_valid <= 1'b0;
+    @(negedge core_clk);
+    cfg_in_valid = 1'b0;
   endtask
 
   initial begin
@@ -142,6 +146,8 @@ module cpnc_fourstate_tb;
     end
     $dumpfile(vcd_file);
     $dumpvars(1, cpnc_fourstate_tb);
+    core_rst_n = 1'b0;
+    bank_rst_n = '0;
 
     repeat (RESET_CYCLES) @(posedge core_clk);
     #(HALF_PERIOD / 2);

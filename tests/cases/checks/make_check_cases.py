@@ -362,8 +362,84 @@ def fourstate_cases():
     ]
 
 
+# flat timing measurements, as scripts/checks/clocks.tcl prints them
+def clock_measures(mode, corner, gray_spread=40.0, finished=True):
+    scale = 1.0 if corner == "ss" else 0.6
+    lines = [f"# written for the clocks check's test: {mode} mode at {corner}", "measure partition_exceptions 24",
+             f"measure setup_slack {12.5 * scale}", f"measure hold_slack {9.0 * scale}"]
+    if mode == "func":
+        lines += ["measure core_clk_flops 12650", f"measure core_clk_insertion {410.0 * scale}",
+                  f"measure core_clk_skew {62.0 * scale}"]
+        for bank in range(4):
+            lines += [f"measure bank_clk{bank}_flops 594", f"measure bank_clk{bank}_insertion {180.0 * scale}",
+                      f"measure bank_clk{bank}_skew {21.0 * scale}"]
+        for bank in range(4):
+            spread = gray_spread if bank == 2 else 40.0
+            lines += [f"measure gray{bank}_bits 3", f"measure gray{bank}_delay {150.0 * scale}",
+                      f"measure gray{bank}_spread {spread * scale}"]
+    if finished:
+        lines.append("measure done 1")
+    return "\n".join(lines) + "\n"
+
+
+def clock_cases():
+    cases = {"good": {}, "gray_spread": {("func", "ss"): {"gray_spread": 260.0}},
+             "unfinished": {("func", "ff"): {"finished": False}}}
+    written = []
+    for case, changes in cases.items():
+        folder = HERE / "clocks" / case
+        folder.mkdir(parents=True, exist_ok=True)
+        for mode in ("func", "shift"):
+            for corner in ("ss", "ff"):
+                path = folder / f"{mode}_{corner}.log"
+                path.write_text(clock_measures(mode, corner, **changes.get((mode, corner), {})))
+                written.append(path)
+    return written
+
+
+# power reports, as scripts/checks/power.tcl writes them, and the bench's last line
+def power_report(sequential, combinational, clock, macro, unannotated=0):
+    rows = {"Sequential": sequential, "Combinational": combinational, "Clock": clock, "Macro": macro, "Pad": 0.0}
+    total = sum(rows.values())
+    lines = ["# written for the power check's test", "vcd         496742", f"unannotated {unannotated:5d}",
+              "Group                  Internal  Switching    Leakage      Total",
+              "                          Power      Power      Power      Power (Watts)",
+              "-" * 64]
+    for group, value in list(rows.items()) + [("Total", total)]:
+        if group == "Total":
+            lines.append("-" * 64)
+        share = 100.0 * value / total
+        lines.append(f"{group:<20} {0.8 * value:.4e} {0.15 * value:.4e} {0.05 * value:.4e} {value:.4e} {share:5.1f}%")
+    lines.append("")
+    return "\n".join(lines)
+
+
+def power_cases():
+    cases = {
+        "good": {"dark": (4.0e-3, 1.5e-3, 1.2e-3, 0.5e-3), "unannotated": 0},
+        "idle_high": {"dark": (8.0e-3, 3.0e-3, 2.5e-3, 0.5e-3), "unannotated": 0},
+        "unannotated": {"dark": (4.0e-3, 1.5e-3, 1.2e-3, 0.5e-3), "unannotated": 60000},
+    }
+    written = []
+    for case, settings in cases.items():
+        folder = HERE / "power" / case
+        for run, valid in (("dark", 0), ("workload", 1)):
+            (folder / run).mkdir(parents=True, exist_ok=True)
+            log = folder / run / "sim.log"
+            log.write_text(f"written for the power check's test: the bench's {run} run\n"
+                           f"window of 500 cycles from 372516, eq_valid {valid}\n")
+            written.append(log)
+            for corner, scale in (("ss", 1.0), ("tt", 1.1)):
+                values = settings["dark"] if run == "dark" else (30.0e-3, 15.0e-3, 7.0e-3, 24.8e-3)
+                values = [value * scale for value in values]
+                path = folder / f"{run}_{corner}.rpt"
+                path.write_text(power_report(*values, unannotated=settings["unannotated"]))
+                written.append(path)
+    return written
+
+
 def main():
-    written = bank_cases() + [partition_lef()] + top_cases() + fourstate_cases()
+    written = bank_cases() + [partition_lef()] + top_cases() + fourstate_cases() + clock_cases() + power_cases()
     for path in written:
         print(path.relative_to(HERE.parents[2]))
 

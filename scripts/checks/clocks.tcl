@@ -1,0 +1,146 @@
+# Flat timing of the top with its four partitions: clock insertion and skew, the Gray
+# pointer buses and the worst setup and hold paths, in one mode at one corner.
+# Prints "measure NAME VALUE" lines (times in ps) for scripts/checks/clocks.py.
+# environment: CHECK_MODE (func or shift), CHECK_CORNER, CHECK_LIBS (the corner's cell
+# and SRAM libraries), CHECK_BANK_LIB (the partition's view at that corner),
+# CHECK_NETLISTS (partition first, then the top), CHECK_SPEFS (top, then partition),
+# CHECK_TREES (built or missing), CHECK_REPORTS (folder for the path reports)
+
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+set banks {0 1 2 3}
+set reports $::env(CHECK_REPORTS)
+file mkdir $reports
+
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+foreach netlist $::env(CHECK_NETLISTS) {
+  read_verilog $netlist
+}
+link_design cpnc
+foreach bank $banks {
+  if {[get_property [get_cells u_bank$bank] is_hierarchical] != 1} {
+    error "u_bank$bank is not linked to the partition's netlist"
+  }
+}
+
+# The top's constraints keep to the partition's port budgets while no partition view is
+# loaded. The view is read after linking, so that the partitions stay their netlists and
+# the constraints take the branch in which the partition is timed as it is.
+read_liberty $::env(CHECK_BANK_LIB)
+
+lassign $::env(CHECK_SPEFS) top_spef bank_spef
+read_spef $top_spef
+foreach bank $banks {
+  read_spef -path u_bank$bank $bank_spef
+}
+
+# port budgets count from the mean clock arrival once the trees are built
+if {$::env(CHECK_TREES) eq "built"} {
+  set ::clock_tree_built 1
+}
+set ::env(SIGNOFF_MODE) $mode
+read_sdc constraints/cpnc.sdc
+
+# The partition's own exceptions on its inner pins, applied to each instance: the Gray
+# pointer, the elastic buffer's entries and the activity flag cross from bank_clk to
+# core_clk inside the partition, which the top's constraints do not reach.
+proc prefixed {instance patterns} {
+  return [lmap pattern $patterns {string cat $instance / $pattern}]
+}
+set handle [open constraints/cpnc_bank.sdc]
+set text [read $handle]
+close $handle
+set command ""
+set applied 0
+foreach line [split $text "\n"] {
+  append command $line "\n"
+  if {[string index [string trimright $line] end] eq "\\"} continue
+  if {[regexp {^\s*(set_max_delay|set_false_path)\s} $command] &&
+      [string match "*get_pins*" $command] && ![string match "*get_ports*" $command]} {
+    foreach bank $banks {
+      set prefixed [regsub -all {\[get_pins \{([^\}]*)\}\]} $command "\[get_pins \[prefixed u_bank$bank {\\1}\]\]"]
+      set prefixed [regsub -all {\[get_pins ([^\[\]\s\{\}]+)\]} $prefixed "\[get_pins \[prefixed u_bank$bank {\\1}\]\]"]
+      eval $prefixed
+      incr applied
+    }
+  }
+  set command ""
+}
+puts "measure partition_exceptions $applied"
+
+set_propagated_clock [all_clocks]
+
+# worst setup and hold paths across the hierarchy
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $reports/setup_${mode}_$corner.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $reports/hold_${mode}_$corner.rpt
+puts "measure setup_slack [sta::worst_slack -max]"
+puts "measure hold_slack [sta::worst_slack -min]"
+
+if {$mode ne "func"} {
+  puts "measure done 1"
+  exit
+}
+
+# clock arrival at every flop's clock pin, latest edge, for insertion and skew
+foreach clock {core_clk bank_clk0 bank_clk1 bank_clk2 bank_clk3} {
+  set latest ""
+  set earliest ""
+  set count 0
+  foreach pin [get_pins -quiet [all_registers -clock $clock -edge_triggered -clock_pins]] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeregfile_128x64"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+      set latest_pin [get_full_name $pin]
+    }
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin [get_full_name $pin]
+    }
+    incr count
+  }
+  if {$count == 0} {
+    error "no flop is clocked by $clock"
+  }
+  puts "measure ${clock}_flops $count"
+  puts "measure ${clock}_insertion $latest"
+  puts "measure ${clock}_skew [expr {$latest - $earliest}]"
+  puts "latest $clock $latest_pin $latest, earliest $earliest_pin $earliest"
+}
+
+# Gray pointer buses: delay from the launching flop's clock pin to the first synchronizer
+# flop, and its spread over the bits with each bit's launch and capture clock arrival
+foreach bank $banks {
+  set delays {}
+  set skewed {}
+  set launches [get_pins -quiet u_bank$bank/u_capture.write_gray*/CLK]
+  if {[llength $launches] == 0} {
+    error "no Gray pointer flops in u_bank$bank"
+  }
+  foreach launch $launches {
+    set name [get_full_name $launch]
+    if {![regexp {write_gray\\?\[(\d+)\\?\]} $name -> bit]} {
+      error "cannot read the bit of $name"
+    }
+    set capture [get_pins -quiet "u_bank$bank/u_capture.u_write_gray_sync.stage1\\\[$bit\\\]*/D"]
+    set capture_clock [get_pins -quiet "u_bank$bank/u_capture.u_write_gray_sync.stage1\\\[$bit\\\]*/CLK"]
+    if {[llength $capture] != 1 || [llength $capture_clock] != 1} {
+      error "no single first synchronizer flop for $name"
+    }
+    set launched [get_property $launch arrival_max_rise]
+    set arrived [expr {max([get_property $capture arrival_max_rise], [get_property $capture arrival_max_fall])}]
+    set captured [get_property $capture_clock arrival_max_rise]
+    lappend delays [expr {$arrived - $launched}]
+    lappend skewed [expr {$arrived - $captured}]
+    puts "gray u_bank$bank bit $bit: launch clock $launched, data $arrived, capture clock $captured"
+  }
+  puts "measure gray${bank}_bits [llength $delays]"
+  puts "measure gray${bank}_delay [tcl::mathfunc::max {*}$delays]"
+  puts "measure gray${bank}_spread [expr {[tcl::mathfunc::max {*}$skewed] - [tcl::mathfunc::min {*}$skewed]}]"
+}
+puts "measure done 1"
