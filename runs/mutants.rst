@@ -1,0 +1,73 @@
+Mutants of the top
+==================
+
+Sign-off's mutant check draws 30 mutants over every module of the RTL and 20
+more in control logic, and the testbench must catch 85% and 70% of them. It was
+run on the top (``signoff run signoff/cpnc.toml --only mutants -j 8``).
+
+First run
+---------
+
+The first run, at commit ``b3617e4``, could not start: with no mutant on, the
+``config`` run failed on the RTL as the synthesis reader sees it. The register
+file's staged delays were written through an indexed part select
+(``staged_delay[stage_address[1:0]*DELAY_BITS +: DELAY_BITS]``), which the
+reader lowered to a select with a negative index, and the simulator read it as
+zero. Writing the four registers through an explicit per-bank decode
+(commit ``e0f7f5c``) is the same logic and simulates alike in both forms. The
+testbench's output checks were also moved to the falling edge (commit
+``5393bec``), so that the order of processes at the rising edge cannot change
+what the checks see.
+
+The second run caught 23 of 30 mutants over all modules (76.7%, fail) and
+passed the control mutants. Its survivors showed four weaknesses of the
+testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault left undetected
+     - cause
+     - test added
+   * - a stuck bit in bank 3's delayed phase
+     - every case used one tone phase, for which that bit never changed
+     - each case has its own tone amplitude and phase, and the deskew case's
+       tone turns once (commit ``d11da7d``)
+   * - a stuck bit in the CORDIC's first step
+     - a tone of 40 LSB gave nearly the same ``x`` in every window
+     - tone amplitudes from 10 to 100 LSB (commit ``d11da7d``)
+   * - the elastic buffer's read side stopping at a fill of one
+     - no run drifted a bank clock across a core clock edge
+     - ``+test=spread`` slides every bank clock 800 ps behind the core clock
+       (commit ``ad748a4``)
+   * - bank 3's estimate delay taking the next window's tone values
+     - no case gave bank 3 a delay near 63
+     - the ``spread`` case gives bank 3 a delay of 61 (commit ``ad748a4``)
+   * - training arrivals surviving a core reset
+     - no core reset fell inside a training measurement
+     - ``+test=retrain`` (commit ``234d71e``)
+
+Third run
+---------
+
+At commit ``234d71e`` the check passed: 27 of 30 over all modules (90%) and 17
+of 20 in control logic (85%). Six mutants survive. Five cannot change an
+output with legal inputs:
+
+- the window exponent and ramp index that a training restart loads: after a
+  restart every correction is zero whatever they hold, and the next ramp start
+  reloads both;
+- bit 3 of the clock gate's hold counter: the gate then closes at 120 instead
+  of 128 cycles after the last activity, when nothing valid is in flight;
+- the second stage of a bank's core-side reset synchronizer losing its
+  asynchronous reset: the reset then reaches the read side one cycle later,
+  which the ports cannot tell from a later reset;
+- the configuration parser's write check ignoring the op and the range: a
+  packet that runs past register 15 always includes that read-only register,
+  so no write is committed anyway.
+
+One survivor marks a weakness that stays open: the interpolator's ramp limit
+at a window exponent of 6 (``min(8j+p, 8N)``) acts only when ``WINDOW`` is
+lowered in mid-traffic, so that a ramp is shorter than the window behind it.
+The reference model takes one window exponent for a whole case, so no run
+changes ``WINDOW`` in mid-traffic and that behaviour is not verified.
