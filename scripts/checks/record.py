@@ -56,12 +56,13 @@ def main():
     lines = [PREAMBLE, ".. list-table::", "   :header-rows: 1", ""]
     lines += ["   * - check", "     - figure", "     - value", "     - limit", "     - result",
               "     - input", "     - commit"]
-    problems = []
+    missing = []
+    estimates = []
     for key in order:
         record = records.get(key)
         name = f"{key[0]} {key[1]}"
         if record is None:
-            problems.append(f"``{name}`` has not been run.")
+            missing.append(f"``{name}`` has not been run.")
             continue
         inputs = ", ".join(f"``{path}``" for path in record["inputs"])
         for figure in record["figures"]:
@@ -69,13 +70,17 @@ def main():
                       f"     - {cell(figure['limit'])}", f"     - {figure['verdict']}",
                       f"     - {inputs}", f"     - {record['commit']}"]
         if record.get("error"):
-            problems.append(f"``{name}`` could not run ({record['time']}, {record['commit']}): {record['error']}")
+            missing.append(f"``{name}`` could not run ({record['time']}, {record['commit']}): {record['error']}")
         for note in record.get("notes", []):
             if note.startswith("basis:"):
-                problems.append(f"``{name}``: {note[len('basis:'):].strip()}")
-    if problems:
-        lines += ["", "Not run or not complete", "-----------------------", ""]
-        lines += [f"- {problem}" for problem in problems]
+                estimates.append(f"``{name}`` rests on {note[len('basis:'):].strip()}.")
+    if missing:
+        lines += ["", "Checks that could not run", "-------------------------", ""]
+        lines += [f"- {item}" for item in missing]
+    if estimates:
+        lines += ["", "Figures that are estimates", "--------------------------", ""]
+        lines += [f"- {item}" for item in estimates]
+        lines += ["- The SRAMs' figures rest on their typical-only model."]
     pathlib.Path(args.output).write_text("\n".join(lines) + "\n")
     print(f"record: {args.output} written from {len(records)} results")
 
