@@ -11,9 +11,13 @@ CHECK_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_SRAM_MODEL := rtl/macro/fakeregfile_128x64.sv
 CHECK_BANK_LEF = $(BUILD)/cpnc_bank/views/cpnc_bank.lef
 
+# sign-off's output of each level, which holds the routed netlist and extracted parasitics
+CHECK_SIGNOFF_cpnc_bank ?= $(BUILD)/signoff/cpnc_bank
+CHECK_SIGNOFF_cpnc ?= $(BUILD)/signoff/cpnc
+
 # the newest layout of a level: the routed database once it exists, else the last stage
 check_def = $(or $(wildcard $(BUILD)/$(1)/final.def),$(lastword $(sort $(wildcard $(BUILD)/$(1)/[1-9]_*.def))),$(BUILD)/$(1)/final.def)
-check_netlist = $(or $(wildcard $(BUILD)/signoff/$(1)/layout/final.v),$(wildcard $(BUILD)/$(1)/final.v),$(lastword $(sort $(wildcard $(BUILD)/$(1)/[1-9]_*.v))),$(BUILD)/$(1)/final.v)
+check_netlist = $(or $(wildcard $(CHECK_SIGNOFF_$(1))/layout/final.v),$(wildcard $(BUILD)/$(1)/final.v),$(lastword $(sort $(wildcard $(BUILD)/$(1)/[1-9]_*.v))),$(BUILD)/$(1)/final.v)
 check_lefs = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(filter cpnc,$(1)),$(CHECK_BANK_LEF))
 # chains are judged from the stitch stage on
 check_unstitched = $(filter %/1_floorplan.def %/2_scan.def %/3_global_place.def,$(1))
@@ -90,23 +94,27 @@ $(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%:
 	$(check_record) > /dev/null; exit $$status
 
 # flat timing of both levels: clock insertion and skew, the Gray pointer buses, worst paths.
-# Routed netlists and parasitics come from sign-off's run of each level; until both exist,
-# the placed netlists are timed with wires estimated from their placement.
+# A level that sign-off has run whole is timed on its routed netlist and extracted parasitics,
+# the other on its newest layout with wires estimated from the placement.
 CHECK_TIMER = $(pnr_run)
-check_signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
-check_routed = $(and $(wildcard $(BUILD)/signoff/cpnc/layout/final.v),$(wildcard $(BUILD)/signoff/cpnc_bank/layout/final.v),\
-  $(wildcard $(call check_signoff_spef,cpnc,SS)),$(wildcard $(call check_signoff_spef,cpnc,FF)),\
-  $(wildcard $(call check_signoff_spef,cpnc_bank,SS)),$(wildcard $(call check_signoff_spef,cpnc_bank,FF)))
+check_signoff_spef = $(CHECK_SIGNOFF_$(1))/parasitics/$(2).spef
+check_level_routed = $(and $(wildcard $(CHECK_SIGNOFF_$(1))/layout/final.v),$(wildcard $(call check_signoff_spef,$(1),SS)),\
+  $(wildcard $(call check_signoff_spef,$(1),FF)),$(wildcard $(call check_signoff_spef,$(1),TT)))
+check_flat_netlist = $(if $(call check_level_routed,$(1)),$(CHECK_SIGNOFF_$(1))/layout/final.v,$(patsubst %.def,%.v,$(call check_def,$(1))))
+check_flat_spef = $(if $(call check_level_routed,$(1)),$(call check_signoff_spef,$(1),$(2)),$(CHECK_DIR)/parasitics/$(1).spef)
+check_basis = $(if $(and $(call check_level_routed,cpnc),$(call check_level_routed,cpnc_bank)),routed,placement)
+check_source = $(if $(call check_level_routed,$(1)),the routed netlist and extracted parasitics in $(CHECK_SIGNOFF_$(1)),$(call check_def,$(1)) with wires estimated from the layout)
+check_layouts = partition: $(call check_source,cpnc_bank); top: $(call check_source,cpnc)
 
 # clock trees are built from the clock tree stage on
-check_before_tree = $(filter %/1_floorplan.def %/2_scan.def %/3_global_place.def %/3_stitch.def %/4_place.def,$(1))
-check_trees = $(if $(check_routed)$(strip $(foreach level,$(CHECK_LEVELS),$(call check_before_tree,$(call check_def,$(level))))),$(if $(check_routed),built,missing),built)
-check_layouts = $(if $(check_routed),sign-off's routed netlists and parasitics,$(call check_def,cpnc_bank) and $(call check_def,cpnc))
+check_before_tree = $(if $(call check_level_routed,$(1)),,$(filter %/1_floorplan.def %/2_scan.def %/3_global_place.def \
+  %/3_stitch.def %/4_place.def,$(call check_def,$(1))))
+check_trees = $(if $(strip $(foreach level,$(CHECK_LEVELS),$(call check_before_tree,$(level)))),missing,built)
 
 # a level's parasitics estimated from its placement, redone when the layout is newer
 define check_estimate
 	def=$(call check_def,$(1)); spef=$(CHECK_DIR)/parasitics/$(1).spef; mkdir -p $(CHECK_DIR)/parasitics; \
-	if [ ! -f $$def ]; then echo "clocks: $$def does not exist"; exit 1; fi; \
+	if [ ! -f $$def ]; then echo "checks: $$def does not exist"; exit 1; fi; \
 	if [ ! $$spef -nt $$def ]; then \
 	  CHECK_DEF=$$def CHECK_LEFS="$(call check_lefs,$(1))" CHECK_LIBS="$(LIBS_SS) $(if $(filter cpnc,$(1)),$(BUILD)/cpnc_bank/views/cpnc_bank_ss.lib)" \
 	  CHECK_SPEF=$$spef $(CHECK_TIMER) scripts/checks/estimate_parasitics.tcl > $(CHECK_DIR)/parasitics/$(1).log 2>&1 \
@@ -114,53 +122,39 @@ define check_estimate
 	fi
 endef
 
+# the parasitics that a level lacks, estimated; sets status on a failure
+check_estimates = $(foreach level,$(CHECK_LEVELS),$(if $(call check_level_routed,$(level)),,( $(call check_estimate,$(level)) ) || status=1;))
+
 check-clocks:
 	@mkdir -p $(CHECK_RESULTS) $(CHECK_DIR)/clocks
 	@rm -f $(CHECK_DIR)/clocks/*.log
 	@status=0; \
-	if [ -n "$(check_routed)" ]; then \
-	  basis=routed; netlists="$(BUILD)/signoff/cpnc_bank/layout/final.v $(BUILD)/signoff/cpnc/layout/final.v"; \
-	else \
-	  basis=placement; \
-	  netlists="$(patsubst %.def,%.v,$(call check_def,cpnc_bank)) $(patsubst %.def,%.v,$(call check_def,cpnc))"; \
-	  ( $(call check_estimate,cpnc_bank) ) && ( $(call check_estimate,cpnc) ) || status=1; \
-	fi; \
-	for corner in ss ff; do \
-	  if [ $$basis = routed ]; then \
-	    spefs="$(call check_signoff_spef,cpnc,$${corner^^}) $(call check_signoff_spef,cpnc_bank,$${corner^^})"; \
-	  else \
-	    spefs="$(CHECK_DIR)/parasitics/cpnc.spef $(CHECK_DIR)/parasitics/cpnc_bank.spef"; \
-	  fi; \
-	  if [ $$corner = ss ]; then libs="$(LIBS_SS)"; else libs="$(LIBS_FF)"; fi; \
+	$(check_estimates) \
+	for corner in SS FF; do \
+	  if [ $$corner = SS ]; then libs="$(LIBS_SS)"; else libs="$(LIBS_FF)"; fi; \
 	  for mode in func shift; do \
 	    [ $$status -eq 0 ] || break; \
 	    echo "clocks: $$mode mode at $$corner"; \
-	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_NETLISTS="$$netlists" CHECK_SPEFS="$$spefs" \
-	      CHECK_BANK_LIB=$(BUILD)/cpnc_bank/views/cpnc_bank_$$corner.lib CHECK_TREES=$(check_trees) \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
+	      CHECK_NETLISTS="$(call check_flat_netlist,cpnc_bank) $(call check_flat_netlist,cpnc)" \
+	      CHECK_SPEFS="$(call check_flat_spef,cpnc,$$corner) $(call check_flat_spef,cpnc_bank,$$corner)" \
+	      CHECK_BANK_LIB=$(BUILD)/cpnc_bank/views/cpnc_bank_$${corner,,}.lib CHECK_TREES=$(check_trees) \
 	      CHECK_REPORTS=$(CHECK_DIR)/clocks $(CHECK_TIMER) scripts/checks/clocks.tcl \
-	      > $(CHECK_DIR)/clocks/$${mode}_$$corner.log 2>&1 || { status=$$?; tail -5 $(CHECK_DIR)/clocks/$${mode}_$$corner.log; }; \
+	      > $(CHECK_DIR)/clocks/$${mode}_$${corner,,}.log 2>&1 || { status=$$?; tail -5 $(CHECK_DIR)/clocks/$${mode}_$${corner,,}.log; }; \
 	  done; \
 	done; \
-	CHECK_RESULTS=$(CHECK_RESULTS) $(PYTHON) scripts/checks/clocks.py --measures $(CHECK_DIR)/clocks --basis $$basis \
+	CHECK_RESULTS=$(CHECK_RESULTS) $(PYTHON) scripts/checks/clocks.py --measures $(CHECK_DIR)/clocks --basis $(check_basis) \
 	  --layouts "$(check_layouts)" --trees $(check_trees) --status $$status; status=$$?; \
 	$(check_record) > /dev/null; exit $$status
 
 # idle power against full load: the dark and workload runs of tests/power on the netlists
 # that are timed, their activity read with the parasitics at SS and TT
-check_power_routed = $(and $(check_routed),$(wildcard $(call check_signoff_spef,cpnc,TT)),\
-  $(wildcard $(call check_signoff_spef,cpnc_bank,TT)))
-
 check-power: check-cell-models
 	@mkdir -p $(CHECK_RESULTS) $(CHECK_DIR)/power
 	@rm -f $(CHECK_DIR)/power/*.rpt
 	@status=0; work=$(CHECK_DIR)/power; \
-	if [ -n "$(check_power_routed)" ]; then \
-	  basis=routed; netlists="$(BUILD)/signoff/cpnc_bank/layout/final.v $(BUILD)/signoff/cpnc/layout/final.v"; \
-	else \
-	  basis=placement; \
-	  netlists="$(patsubst %.def,%.v,$(call check_def,cpnc_bank)) $(patsubst %.def,%.v,$(call check_def,cpnc))"; \
-	  ( $(call check_estimate,cpnc_bank) ) && ( $(call check_estimate,cpnc) ) || status=1; \
-	fi; \
+	netlists="$(call check_flat_netlist,cpnc_bank) $(call check_flat_netlist,cpnc)"; \
+	$(check_estimates) \
 	{ cat $(CHECK_DIR)/cells.f; printf '%s\n' $$netlists $(CHECK_SRAM_MODEL) tests/power/cpnc_power_tb.sv; } > $$work/files.f; \
 	for run in dark workload; do \
 	  [ $$status -eq 0 ] || break; \
@@ -168,22 +162,18 @@ check-power: check-cell-models
 	  rm -f $$work/$$run.vcd; \
 	  bash tools/simulate.sh $$work/$$run cpnc_power_tb $$work/files.f +test=$$run +vcd=$$work/$$run.vcd || status=1; \
 	done; \
-	for corner in ss tt; do \
-	  if [ $$basis = routed ]; then \
-	    spefs="$(call check_signoff_spef,cpnc,$${corner^^}) $(call check_signoff_spef,cpnc_bank,$${corner^^})"; \
-	  else \
-	    spefs="$(CHECK_DIR)/parasitics/cpnc.spef $(CHECK_DIR)/parasitics/cpnc_bank.spef"; \
-	  fi; \
-	  if [ $$corner = ss ]; then libs="$(LIBS_SS)"; else libs="$(LIBS_TT)"; fi; \
+	for corner in SS TT; do \
+	  if [ $$corner = SS ]; then libs="$(LIBS_SS)"; else libs="$(LIBS_TT)"; fi; \
 	  for run in dark workload; do \
 	    [ $$status -eq 0 ] || break; \
 	    echo "power: $$run at $$corner"; \
-	    CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_NETLISTS="$$netlists" CHECK_SPEFS="$$spefs" \
-	      CHECK_BANK_LIB=$(BUILD)/cpnc_bank/views/cpnc_bank_$$corner.lib CHECK_VCD=$$work/$$run.vcd CHECK_TREES=$(check_trees) \
-	      CHECK_SCOPE=cpnc_power_tb/dut CHECK_REPORT=$$work/$${run}_$$corner.rpt $(CHECK_TIMER) scripts/checks/power.tcl \
-	      > $$work/$${run}_$$corner.log 2>&1 || { status=1; tail -5 $$work/$${run}_$$corner.log; }; \
+	    CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_NETLISTS="$$netlists" \
+	      CHECK_SPEFS="$(call check_flat_spef,cpnc,$$corner) $(call check_flat_spef,cpnc_bank,$$corner)" \
+	      CHECK_BANK_LIB=$(BUILD)/cpnc_bank/views/cpnc_bank_$${corner,,}.lib CHECK_VCD=$$work/$$run.vcd CHECK_TREES=$(check_trees) \
+	      CHECK_SCOPE=cpnc_power_tb/dut CHECK_REPORT=$$work/$${run}_$${corner,,}.rpt $(CHECK_TIMER) scripts/checks/power.tcl \
+	      > $$work/$${run}_$${corner,,}.log 2>&1 || { status=1; tail -5 $$work/$${run}_$${corner,,}.log; }; \
 	  done; \
 	done; \
-	CHECK_RESULTS=$(CHECK_RESULTS) $(PYTHON) scripts/checks/power.py --reports $$work --basis $$basis \
+	CHECK_RESULTS=$(CHECK_RESULTS) $(PYTHON) scripts/checks/power.py --reports $$work --basis $(check_basis) \
 	  --layouts "$(check_layouts)" --trees $(check_trees) --netlists "$$netlists" --status $$status; status=$$?; \
 	$(check_record) > /dev/null; exit $$status

@@ -70,9 +70,9 @@ def main():
     folder = pathlib.Path(args.measures)
     report = Report("clocks", "cpnc", [folder])
     if args.basis == "placement":
-        trees = "with both clock trees built" if args.trees == "built" else "before the clock trees are built"
-        report.note(f"basis: {args.layouts}, {trees}, with wires estimated from the layout, since the routed "
-                    "parasitics do not exist yet")
+        trees = "both clock trees built" if args.trees == "built" else "before the clock trees are built"
+        report.note(f"basis: {args.layouts}; {trees}; a level's extracted parasitics come from sign-off's "
+                    "whole run of it")
     else:
         report.note(f"basis: {args.layouts}")
     if args.status != 0:

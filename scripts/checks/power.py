@@ -87,9 +87,9 @@ def main():
     folder = pathlib.Path(args.reports)
     report = Report("power", "cpnc", [args.netlists, folder])
     if args.basis == "placement":
-        trees = "with both clock trees built" if args.trees == "built" else "before the clock trees are built"
-        report.note(f"basis: {args.layouts}, {trees}, with wires estimated from the layout, since the routed "
-                    "parasitics do not exist yet")
+        trees = "both clock trees built" if args.trees == "built" else "before the clock trees are built"
+        report.note(f"basis: {args.layouts}; {trees}; a level's extracted parasitics come from sign-off's "
+                    "whole run of it")
     else:
         report.note(f"basis: {args.layouts}")
     report.note("the SRAMs have a typical-only model; their power is reported apart and is an estimate")
