@@ -23,7 +23,7 @@ def commit():
 
 
 class Report:
-    def __init__(self, check, level, inputs, results=None):
+    def __init__(self, check, level, inputs, results=None, announce=True):
         self.check = check
         self.level = level
         self.inputs = [str(path) for path in inputs]
@@ -31,7 +31,8 @@ class Report:
         self.figures = []
         self.notes = []
         self.error = None
-        print(f"{check} {level}: reads {', '.join(self.inputs)}")
+        if announce:
+            print(f"{check} {level}: reads {', '.join(self.inputs)}")
 
     def figure(self, name, value, limit, passed, unit=""):
         """One measured figure against its limit. passed is None for a figure that this input

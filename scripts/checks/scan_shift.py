@@ -192,7 +192,8 @@ endmodule
 
 
 def prepare(args):
-    report = Report("scan", args.level, [args.netlist, args.chains])
+    # the judge step reports what was read; this one speaks only when it cannot go on
+    report = Report("scan", args.level, [args.netlist, args.chains], announce=False)
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     (work / "chains.txt").unlink(missing_ok=True)
