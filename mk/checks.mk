@@ -3,7 +3,6 @@
 # kit's files, so every variable here is expanded when a recipe runs.
 
 CHECK_OPENROAD ?= openroad
-CHECK_STA ?= sta
 CHECK_DIR = $(BUILD)/checks
 CHECK_RESULTS = $(CHECK_DIR)/results
 CHECK_LEVELS := cpnc_bank cpnc
