@@ -124,10 +124,11 @@ set_max_delay 600 -ignore_clock_latency -from [get_pins u_capture.write_gray*/CL
 set_false_path -hold -from [get_pins u_capture.write_gray*/CLK] -to [get_pins u_capture.u_write_gray_sync.stage1*/D]
 
 # An entry is read only once the synchronized pointer shows it written, a whole
-# core cycle or more after the write, so its data and valid bits need only a bound.
-set_max_delay 600 -ignore_clock_latency -from [get_pins {u_capture.entry_data*/CLK u_capture.entry_valid*/CLK}] -to [get_pins {u_capture.read_data*/D u_capture.read_valid*/D}]
+# core cycle or more after the write, so its data and valid bits, and the training
+# flag decoded from them, need only a bound.
+set_max_delay 600 -ignore_clock_latency -from [get_pins {u_capture.entry_data*/CLK u_capture.entry_valid*/CLK}] -to [get_pins {u_capture.read_data*/D u_capture.read_valid*/D u_capture.read_train*/D}]
 # no hold check between unrelated clocks
-set_false_path -hold -from [get_pins {u_capture.entry_data*/CLK u_capture.entry_valid*/CLK}] -to [get_pins {u_capture.read_data*/D u_capture.read_valid*/D}]
+set_false_path -hold -from [get_pins {u_capture.entry_data*/CLK u_capture.entry_valid*/CLK}] -to [get_pins {u_capture.read_data*/D u_capture.read_valid*/D u_capture.read_train*/D}]
 
 # The activity flag is a level held for two bank cycles or more and reaches
 # core_clk only through its two-flop synchronizer.
