@@ -106,11 +106,42 @@ def window_estimate(sum_c, sum_s, window, last=0):
     )
 
 
-# estimates of one bank's (valid, word) stream, keyed by the index of the window's last word
-def estimates(stream, window):
-    if window not in WINDOW_RANGE:
-        raise ValueError(f"window exponent {window} outside 6 to 10")
-    found = {}
+# window exponents over a bank's stream as ((line, n), ...), the first at line 0;
+# each n holds from its line up to the next, and a plain n holds throughout
+def window_schedule(window):
+    schedule = ((0, window),) if isinstance(window, int) else tuple(tuple(change) for change in window)
+    if not schedule or schedule[0][0] != 0:
+        raise ValueError(f"window schedule {schedule} does not start at line 0")
+    if any(later[0] <= earlier[0] for earlier, later in zip(schedule, schedule[1:])):
+        raise ValueError(f"window schedule {schedule} is not in line order")
+    for _, n in schedule:
+        if n not in WINDOW_RANGE:
+            raise ValueError(f"window exponent {n} outside 6 to 10")
+    return schedule
+
+
+def window_at(schedule, line):
+    found = schedule[0][1]
+    for start, n in schedule:
+        if start > line:
+            break
+        found = n
+    return found
+
+
+@dataclass(frozen=True)
+class Window:
+    first: int
+    last: int
+    window: int
+    sum_c: int
+    sum_s: int
+
+
+# complete windows of one bank's (valid, word) stream; each takes n at its first word
+def windows(stream, window):
+    schedule = window_schedule(window)
+    found = []
     sum_c = sum_s = count = 0
     for index, (valid, word) in enumerate(stream):
         if not valid:
@@ -118,14 +149,25 @@ def estimates(stream, window):
         if word == TRAIN_WORD:
             sum_c = sum_s = count = 0
             continue
+        if count == 0:
+            first = index
+            n = window_at(schedule, index)
         a, s = demodulate(unpack(word))
         sum_c += a
         sum_s += s
         count += 1
-        if count == 1 << window:
-            found[index] = window_estimate(sum_c, sum_s, window, index)
+        if count == 1 << n:
+            found.append(Window(first, index, n, sum_c, sum_s))
             sum_c = sum_s = count = 0
     return found
+
+
+# estimates of one bank's stream, keyed by the index of the window's last word
+def estimates(stream, window):
+    return {
+        found.last: window_estimate(found.sum_c, found.sum_s, found.window, found.last)
+        for found in windows(stream, window)
+    }
 
 
 # interpolator
@@ -241,14 +283,33 @@ def find_segments(streams):
     return segments
 
 
+# window exponents per bank: for the estimator by the line of a window's first word,
+# for the interpolator by the line of the entry at which a ramp starts
+@dataclass(frozen=True)
+class WindowPlan:
+    estimator: tuple
+    ramp: tuple
+
+    @classmethod
+    def steady(cls, window):
+        schedule = window_schedule(window)
+        return cls((schedule,) * BANKS, (schedule,) * BANKS)
+
+    def __post_init__(self):
+        if len(self.estimator) != BANKS or len(self.ramp) != BANKS:
+            raise ValueError(f"a window plan needs {BANKS} schedules of each kind")
+        object.__setattr__(self, "estimator", tuple(window_schedule(schedule) for schedule in self.estimator))
+        object.__setattr__(self, "ramp", tuple(window_schedule(schedule) for schedule in self.ramp))
+
+
 class Datapath:
     def __init__(self, taps, window=6, tone_enable=True):
         self.taps = check_taps(taps)
-        self.window = window
+        self.plan = window if isinstance(window, WindowPlan) else WindowPlan.steady(window)
         self.tone_enable = tone_enable
 
     def run(self, streams):
-        found = [estimates(stream, self.window) for stream in streams]
+        found = [estimates(stream, schedule) for stream, schedule in zip(streams, self.plan.estimator)]
         return [self.run_segment(streams, found, segment) for segment in find_segments(streams)]
 
     def run_segment(self, streams, found, segment):
@@ -284,7 +345,7 @@ class Datapath:
                 ramp.tone_s = estimate.tone_s
                 ramp.e_prev = ramp.e_new
                 ramp.index = 0
-                ramp.window = self.window
+                ramp.window = window_at(self.plan.ramp[bank], segment.starts[bank] + index)
                 started.append(bank)
             phases = [ramp.phase if ramp.has_estimate else None for ramp in ramps]
             for bank in started:
@@ -432,6 +493,25 @@ def read_stream(path):
     return [(value >> 64 & 1 == 1, value & ((1 << 64) - 1)) for value in read_hex(path)]
 
 
+WRITE_FIELDS = 2 + 2 * BANKS
+
+
+# writes.hex: per WINDOW write the bench's line and the value, then the line from which
+# each bank's estimator windows take it and the line from which its ramps take it
+def read_window_plan(path, window):
+    values = read_hex(path) if Path(path).exists() else []
+    if len(values) % WRITE_FIELDS:
+        raise ValueError(f"{path}: {len(values)} values, not a multiple of {WRITE_FIELDS}")
+    estimator = [[(0, window)] for _ in range(BANKS)]
+    ramp = [[(0, window)] for _ in range(BANKS)]
+    for start in range(0, len(values), WRITE_FIELDS):
+        _, value, *lines = values[start:start + WRITE_FIELDS]
+        for bank in range(BANKS):
+            estimator[bank].append((lines[bank], value))
+            ramp[bank].append((lines[BANKS + bank], value))
+    return WindowPlan(tuple(estimator), tuple(ramp))
+
+
 def check_case(directory, taps):
     directory = Path(directory)
     params = read_hex(directory / "params.hex")
@@ -441,7 +521,7 @@ def check_case(directory, taps):
     streams = [read_stream(directory / f"bank{bank}.hex") for bank in range(BANKS)]
     if any(len(stream) != lines for stream in streams):
         raise ValueError(f"{directory.name}: stream lengths {[len(s) for s in streams]}, params say {lines}")
-    segments = Datapath(taps, window).run(streams)
+    segments = Datapath(taps, read_window_plan(directory / "writes.hex", window)).run(streams)
     words = [word for segment in segments for word in segment]
     starts = [sum(len(earlier) for earlier in segments[:number]) for number in range(len(segments))]
     mismatches = []

@@ -41,6 +41,7 @@ class Stimulus:
     bursts: int = 0
     samples: object = None
     tone: object = steady_tone(TONE_AMPLITUDE, TONE_PHASE)
+    window_writes: tuple = ()
     notes: list = field(default_factory=list)
 
 
@@ -127,6 +128,42 @@ def check_streams(streams, stimulus):
                              f"(unexpected {extra}, missing {missing})")
 
 
+# a WINDOW write started at line L reaches every estimator at line L - 1 and the ramp
+# starts of bank b at line L - 12 - D_b. Both move by a cycle with the bank clock
+# phases, so no window or ramp may start within WRITE_MARGIN lines of them.
+WRITE_TO_ESTIMATOR = -1
+WRITE_TO_RAMP = -12
+WRITE_MARGIN = 20
+WRITE_SPACING = 200
+
+
+def window_plan(stimulus):
+    latest = max(stimulus.skews)
+    estimator = [[(0, stimulus.window)] for _ in range(model.BANKS)]
+    ramp = [[(0, stimulus.window)] for _ in range(model.BANKS)]
+    for line, value in stimulus.window_writes:
+        for bank, skew in enumerate(stimulus.skews):
+            estimator[bank].append((line + WRITE_TO_ESTIMATOR, value))
+            ramp[bank].append((line + WRITE_TO_RAMP - (latest - skew), value))
+    return model.WindowPlan(tuple(estimator), tuple(ramp))
+
+
+def check_window_writes(streams, stimulus, plan):
+    lines = [line for line, _ in stimulus.window_writes]
+    if any(later - earlier < WRITE_SPACING for earlier, later in zip(lines, lines[1:])):
+        raise ValueError(f"WINDOW writes at lines {lines} are less than {WRITE_SPACING} lines apart")
+    for bank, stream in enumerate(streams):
+        found = model.windows(stream, plan.estimator[bank])
+        for kind, schedule, starts in (
+                ("window", plan.estimator[bank], [window.first for window in found]),
+                ("ramp", plan.ramp[bank], [window.last + 1 for window in found])):
+            for line, _ in schedule[1:]:
+                near = [start for start in starts if abs(start - line) < WRITE_MARGIN]
+                if near:
+                    raise ValueError(f"bank {bank}: a {kind} starts at line {near[0]}, less than "
+                                     f"{WRITE_MARGIN} lines from line {line}, where a WINDOW write lands")
+
+
 def write_hex(path, values, digits):
     path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
 
@@ -134,7 +171,9 @@ def write_hex(path, values, digits):
 def write_stream_case(directory, stimulus, taps):
     streams = build_streams(stimulus)
     check_streams(streams, stimulus)
-    segments = model.Datapath(taps, stimulus.window).run(streams)
+    plan = window_plan(stimulus)
+    check_window_writes(streams, stimulus, plan)
+    segments = model.Datapath(taps, plan).run(streams)
     words = [word for segment in segments for word in segment]
     if any(not segment for segment in segments):
         raise ValueError(f"{directory.name}: a segment has no valid output word")
@@ -147,6 +186,13 @@ def write_stream_case(directory, stimulus, taps):
     write_hex(directory / "segments.hex", starts, 1)
     params = [stimulus.lines, *stimulus.skews, stimulus.window, taps, len(segments), len(words)]
     write_hex(directory / "params.hex", params, 1)
+    if stimulus.window_writes:
+        writes = []
+        for number, (line, value) in enumerate(stimulus.window_writes):
+            writes += [line, value]
+            writes += [plan.estimator[bank][number + 1][0] for bank in range(model.BANKS)]
+            writes += [plan.ramp[bank][number + 1][0] for bank in range(model.BANKS)]
+        write_hex(directory / "writes.hex", writes, 1)
     return f"{stimulus.lines} lines, {len(segments)} segments, {len(words)} words"
 
 
@@ -209,6 +255,10 @@ STREAM_CASES = {
         lines=12061, skews=(50, 61, 45, 0), training=(100, 4000, 8000), seed=17, bursts=6,
         timing=static_drift((-0.2, 0.25, -0.1, 0.3), (0.05, -0.03, 0.04, -0.06), 12000),
         tone=steady_tone(12.0, 2.4)),
+    "window": Stimulus(
+        lines=1400, skews=(57, 62, 60, 0), training=(100,), window=7, seed=18, bursts=2,
+        timing=static_drift((0.15, -0.2, 0.1, -0.25), (-0.03, 0.02, 0.01, 0.3), 1400),
+        tone=steady_tone(30.0, 1.2), window_writes=((513, 6), (775, 7))),
 }
 
 

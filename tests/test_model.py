@@ -1,3 +1,4 @@
+import dataclasses
 import math
 import random
 import sys
@@ -87,6 +88,24 @@ def test_window_skips_invalid_and_restarts_at_training():
     found = model.estimates(words, 6)
     assert list(found) == [len(words) - 1]
     assert (found[len(words) - 1].tone_c, found[len(words) - 1].tone_s) == (0, 30)
+
+
+def test_window_takes_exponent_at_its_first_word():
+    stream = [(True, TRAIN)] + [(True, tone_word(40, 0))] * 400
+    # the first window starts at line 1 with n = 7, so a change at line 70 waits until line 129
+    assert sorted(model.estimates(stream, ((0, 7), (70, 6)))) == [128, 192, 256, 320, 384]
+    assert sorted(model.estimates(stream, ((0, 7), (129, 6)))) == [128, 192, 256, 320, 384]
+    assert sorted(model.estimates(stream, ((0, 7), (130, 6)))) == [128, 256, 320, 384]
+    assert sorted(model.estimates(stream, ((0, 6), (100, 7)))) == [64, 128, 256, 384]
+
+
+def test_window_schedule_rejects_bad_exponents_and_order():
+    with pytest.raises(ValueError, match="outside 6 to 10"):
+        model.window_schedule(((0, 7), (50, 5)))
+    with pytest.raises(ValueError, match="line order"):
+        model.window_schedule(((0, 7), (50, 6), (50, 7)))
+    with pytest.raises(ValueError, match="line 0"):
+        model.window_schedule(((10, 7),))
 
 
 def test_timing_error():
@@ -185,6 +204,22 @@ def test_datapath_training_word_passes_and_ramp_timing():
             y = model.filter_sample(2, errors[bank], {0: x, 1: following})
             tone = model.tone_value(lane_index, found[bank].tone_c, found[bank].tone_s)
             assert lane(segment[150], j) == model.sat8(y - tone)
+
+
+def test_ramp_shorter_than_its_window_holds_at_e_new():
+    words = [tone_word(20 + 4 * b, 10 - 3 * b) for b in range(4)]
+    streams = constant_streams(words, after=400)
+    steady = model.WindowPlan.steady(7)
+    lowered = model.WindowPlan(steady.estimator, (((0, 7), (100, 6)),) * 4)
+    slow = model.Datapath(2, steady).run(streams)[0]
+    fast = model.Datapath(2, lowered).run(streams)[0]
+
+    # windows of 128 words start ramps at entries 129 and 257; the second ramp starts
+    # at e_prev = e_new, so from entry 129 + 64 on the lowered ramp holds e_new
+    assert slow[:129] == fast[:129]
+    assert fast[129 + 32] != fast[129 + 64]
+    assert all(fast[entry] == slow[300] for entry in range(129 + 64, 400))
+    assert slow[129 + 64] != slow[300]
 
 
 def test_datapath_invalid_word_reads_zero_and_drops_output():
@@ -328,6 +363,17 @@ def test_generator_breaks_accidental_training_pattern():
     assert streams[0][50] == (True, TRAIN ^ 1)
 
 
+def test_generator_rejects_window_write_near_a_boundary(tmp_path):
+    stimulus = make_cases.STREAM_CASES["window"]
+    # bank 3's window from line 485 would take the value or not by a cycle of the bench's timing
+    near = dataclasses.replace(stimulus, window_writes=((490, 6),))
+    with pytest.raises(ValueError, match="bank 3: a window starts at line 485, less than 20 lines"):
+        make_cases.write_stream_case(tmp_path / "near", near, 3)
+    close = dataclasses.replace(stimulus, window_writes=((513, 6), (600, 7)))
+    with pytest.raises(ValueError, match="less than 200 lines apart"):
+        make_cases.write_stream_case(tmp_path / "close", close, 3)
+
+
 def test_config_case_rejects_wrong_intent(monkeypatch):
     original = make_cases.config_requests
 
@@ -361,23 +407,12 @@ def window_spread(names):
     steps = [set() for _ in range(4)]
     for name in names:
         case = model.REPOSITORY / "tests" / "cases" / name
-        window = model.read_hex(case / "params.hex")[5]
+        plan = model.read_window_plan(case / "writes.hex", model.read_hex(case / "params.hex")[5])
         for bank in range(4):
-            sum_c = sum_s = count = 0
-            for valid, word in model.read_stream(case / f"bank{bank}.hex"):
-                if not valid:
-                    continue
-                if word == TRAIN:
-                    sum_c = sum_s = count = 0
-                    continue
-                a, s = model.demodulate(model.unpack(word))
-                sum_c += a
-                sum_s += s
-                count += 1
-                if count < 1 << window:
-                    continue
-                x = model.wrap16(sum_c >> (window - 4))
-                y = model.wrap16(sum_s >> (window - 4))
+            stream = model.read_stream(case / f"bank{bank}.hex")
+            for window in model.windows(stream, plan.estimator[bank]):
+                x = model.wrap16(window.sum_c >> (window.window - 4))
+                y = model.wrap16(window.sum_s >> (window.window - 4))
                 phase = model.cordic(x, y)
                 for bit in range(16):
                     bits[bank][bit].add(phase >> bit & 1)
@@ -387,7 +422,6 @@ def window_spread(names):
                 first = x + y if y >= 0 else x - y
                 size = "small" if first < 2048 else "large" if first >= 4096 else "middle"
                 steps[bank].add(("up" if y >= 0 else "down", size))
-                sum_c = sum_s = count = 0
     return bits, steps
 
 
@@ -406,7 +440,19 @@ def test_cases_spread_tone_phase_and_amplitude():
     assert not wanted <= steps[0]
 
 
-@pytest.mark.parametrize("name", ["wrap", "workload", "dark", "spread"])
+@pytest.mark.parametrize("name", ["wrap", "workload", "dark", "spread", "window"])
 def test_case_files_read_back(name):
     case = model.REPOSITORY / "tests" / "cases" / name
     assert model.check_case(case, model.package_taps()) == []
+
+
+def test_window_case_needs_the_ramp_limit(monkeypatch):
+    case = model.REPOSITORY / "tests" / "cases" / "window"
+    plan = model.read_window_plan(case / "writes.hex", 7)
+    assert [len(schedule) for schedule in plan.estimator + plan.ramp] == [3] * 8
+
+    def unlimited(ramp, lane):
+        t = 8 * ramp.index + lane
+        return ramp.e_prev + (((ramp.e_new - ramp.e_prev) * t) >> (ramp.window + 3))
+    monkeypatch.setattr(model.Ramp, "correction", unlimited)
+    assert model.check_case(case, model.package_taps()) == ["expected words differ"]
