@@ -101,7 +101,8 @@
       "+test=wrap",
       "+test=skew",
       "+test=spread +phase0=300 +drift_ps=0 +slide_ps=800",
-      "+test=retrain"
+      "+test=retrain",
+      "+test=window"
     ]
   },
   "spec": "doc/interface.rst",

@@ -75,7 +75,8 @@
       "+test=config",
       "+test=delay",
       "+test=wrap",
-      "+test=skew"
+      "+test=skew",
+      "+test=window"
     ]
   },
   "spec": "doc/interface.rst",

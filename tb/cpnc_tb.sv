@@ -11,6 +11,8 @@ module cpnc_tb;
   localparam int EXPECT_DEPTH = 65536;
   localparam int SEGMENT_DEPTH = 256;
   localparam int CONFIG_DEPTH = 4096;
+  localparam int WRITE_DEPTH = 16;
+  localparam int WRITE_FIELDS = 10;
   localparam int PARAMETER_COUNT = 9;
   localparam int WINDOW_RESET = 6;
   localparam int DRAIN_CYCLES = 400;
@@ -109,6 +111,10 @@ module cpnc_tb;
   int training_count [BANK_COUNT] = '{default: 0};
   int config_in_count = 0;
   int config_out_count = 0;
+  logic [32:0] write_memory [WRITE_DEPTH * WRITE_FIELDS + 1];
+  int write_line [WRITE_DEPTH];
+  int write_value [WRITE_DEPTH];
+  int write_count = 0;
 
   // stream playback
   bit stream_run = 1'b0;
@@ -672,6 +678,34 @@ module cpnc_tb;
       training_launch[b] = -1.0;
     end
     case_loaded = 1'b1;
+  endtask
+
+  // each WINDOW write: the line at which it starts and the value, then lines for the model
+  task automatic load_window_writes();
+    string name;
+    int count;
+    name = {"tests/cases/", case_name, "/writes.hex"};
+    write_count = 0;
+    if (!file_present(name)) begin
+      return;
+    end
+    foreach (write_memory[i]) begin
+      write_memory[i] = '1;
+    end
+    $readmemh(name, write_memory);
+    count = 0;
+    while (count < WRITE_DEPTH * WRITE_FIELDS && !write_memory[count][32]) begin
+      count++;
+    end
+    if (count == 0 || count % WRITE_FIELDS != 0 || !write_memory[count][32]) begin
+      fail($sformatf("%s has %0d lines, not a multiple of %0d up to %0d", name, count, WRITE_FIELDS, WRITE_DEPTH * WRITE_FIELDS));
+      return;
+    end
+    write_count = count / WRITE_FIELDS;
+    for (int i = 0; i < write_count; i++) begin
+      write_line[i] = int'(write_memory[i * WRITE_FIELDS][31:0]);
+      write_value[i] = int'(write_memory[i * WRITE_FIELDS + 1][31:0]);
+    end
   endtask
 
   task automatic load_config_files();
@@ -1387,6 +1421,38 @@ module cpnc_tb;
     check_measured();
   endtask
 
+  // WINDOW written in mid-traffic at the case's lines, each bank taking the value at
+  // its next window and its next ramp start
+  task automatic run_window();
+    load_case("window");
+    load_window_writes();
+    if (write_count == 0) begin
+      fail("the window run needs WINDOW writes");
+      return;
+    end
+    power_up(1'b0);
+    set_window();
+    fork
+      play_streams();
+      begin
+        for (int i = 0; i < write_count; i++) begin
+          wait_line(0, write_line[i]);
+          if (line_index[0] > write_line[i] + 1) begin
+            fail($sformatf("WINDOW write %0d starts at line %0d, not %0d", i, line_index[0], write_line[i]));
+          end
+          write_register(REG_WINDOW, write_value[i], STATUS_OK);
+        end
+        read_registers(REG_WINDOW, 1);
+        if (response_data[0] !== write_value[write_count - 1]) begin
+          fail($sformatf("WINDOW reads %0d after writing %0d", response_data[0], write_value[write_count - 1]));
+        end
+      end
+    join
+    finish_case();
+    check_status(1'b1, 4'hF);
+    check_measured();
+  endtask
+
   initial begin : control
     int value;
     real period_value;
@@ -1445,6 +1511,7 @@ module cpnc_tb;
       "config": run_config();
       "delay": run_delay();
       "skew": run_skew();
+      "window": run_window();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
 
