@@ -66,8 +66,38 @@ output with legal inputs:
   packet that runs past register 15 always includes that read-only register,
   so no write is committed anyway.
 
-One survivor marks a weakness that stays open: the interpolator's ramp limit
-at a window exponent of 6 (``min(8j+p, 8N)``) acts only when ``WINDOW`` is
-lowered in mid-traffic, so that a ramp is shorter than the window behind it.
-The reference model takes one window exponent for a whole case, so no run
-changes ``WINDOW`` in mid-traffic and that behaviour is not verified.
+One survivor marked a weakness: the interpolator's ramp limit at a window
+exponent of 6 (``min(8j+p, 8N)``) acts only when ``WINDOW`` is lowered in
+mid-traffic, so that a ramp is shorter than the window behind it, and the
+reference model took one window exponent for a whole case. The model now takes
+each window's exponent at its first word and each ramp's at its start, per
+bank (commit ``b2f037a``), and ``+test=window`` (commit ``14e009c``) writes
+``WINDOW`` to 6 and back to 7 in mid-traffic, so that bank 3 runs a ramp with
+``n = 6`` over a window of 128 words.
+
+Fourth run
+----------
+
+At commit ``14e009c`` the check caught 28 of 30 over all modules (93.3%, two
+more proved equivalent) and 18 of 20 in control logic (90%, one more proved
+equivalent), and passed in 352 s. Its draw held the six survivors of the third
+run, going by their descriptions. Two of them are now caught, each by
+``+test=window`` alone: every other run was repeated with each of the two
+mutants on and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - effect
+   * - 96, the case match for ``n = 6`` in the ramp's end flag stuck at 0
+     - a ramp with ``n = 6`` runs on past its end value
+   * - 0, listed above as the window exponent that a restart loads
+     - bank 0's exponent is loaded in every cycle except a ramp start, so it
+       follows the register instead of holding the value taken at the ramp
+       start, which shows only when ``WINDOW`` changes in mid-traffic
+
+The first item of the list above is therefore wrong about the window
+exponent. Four survivors remain: the ramp index that a restart loads, bit 3 of
+the clock gate's hold counter, the second stage of bank 1's core-side reset
+synchronizer and the parser's write check, for the reasons given above.
