@@ -1063,6 +1063,17 @@ module cpnc_tb;
             end
             set_window();
           end else begin
+            if (step == 3) begin
+              // bank 2's clock running a tenth fast for fifty cycles writes five
+              // words more than are read, so its buffer fills past six entries
+              suspend_until(segment_start[step + 1], "a fast run of bank 2's clock");
+              for (int edge_index = 0; edge_index < 50; edge_index++) begin
+                wait_bank_edge(2, 1'b1);
+                phase_step[2] = phase_step[2] - 0.1 * period;
+              end
+              wait_cycles(40);
+              check_status(1'b1, 4'hF, 1'b0, 4'b0100);
+            end
             if (step == 4) begin
               // a pause of two cycles on bank 3's clock empties its buffer
               suspend_until(segment_start[step + 1], "a pause of bank 3's clock");
