@@ -101,3 +101,28 @@ The first item of the list above is therefore wrong about the window
 exponent. Four survivors remain: the ramp index that a restart loads, bit 3 of
 the clock gate's hold counter, the second stage of bank 1's core-side reset
 synchronizer and the parser's write check, for the reasons given above.
+
+Partition
+---------
+
+The partition draws its own 50 mutants from its modules. Its first run, at
+commit ``132d32d``, caught 25 of 30 over all modules (83.3%, fail) and 19 of 20
+in control logic. One survivor was a real gap: no run filled an elastic buffer
+past six entries, so a slip flag that ignores a full buffer went unseen. The
+``resets`` run now drives ``bank_clk2`` a tenth fast for fifty cycles before
+that bank's reset and expects its slip bit (commit ``2853ae4``); a copy of the
+RTL whose slip flag ignores a fill of six or seven fails that run. The rerun
+caught 26 of 30 (86.7%) and 19 of 20, and passed. The survivors left:
+
+- two stuck bits in late CORDIC steps, whose error the remaining steps steer
+  out again for the tone amplitudes of the cases, so the final angle is
+  unchanged;
+- a bit of a constant in the four-tap filter's center coefficient sum, whose
+  effect is truncated away for the corrections that the cases reach;
+- the first stage of the bank-side reset synchronizer losing its asynchronous
+  reset, and the write pointer's reset value, which the read side follows
+  while held, so neither shows at the ports.
+
+These are listed as open weaknesses of the testbench: a case with corrections
+near the limits of the range on every lane, and tones near full scale, may
+reach the first three.

@@ -32,7 +32,7 @@ signoff_partial() {
 
 current=model; step model python3 -m pytest -q tests
 current=signoff_cpnc; step signoff_cpnc signoff_partial signoff/cpnc.toml --only lock,design,bench,mutants --out "$out/signoff_cpnc"
-current=signoff_cpnc_bank; step signoff_cpnc_bank signoff_partial signoff/cpnc_bank.toml --only lock,design,bench --out "$out/signoff_cpnc_bank"
+current=signoff_cpnc_bank; step signoff_cpnc_bank signoff_partial signoff/cpnc_bank.toml --only lock,design,bench,mutants --out "$out/signoff_cpnc_bank"
 current=flow_cpnc_bank; step flow_cpnc_bank make flow-ci
 current=equiv_cpnc_bank; step equiv_cpnc_bank make equiv-cpnc_bank
 current=early_cpnc_bank; step early_cpnc_bank signoff_partial signoff/cpnc_bank.toml --early build/cpnc_bank/3_global_place.def --out "$out/early_cpnc_bank"
