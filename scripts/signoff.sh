@@ -1,0 +1,23 @@
+#!/usr/bin/env bash
+# rebuild both levels to GDS, sign each off whole, then run the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-4}
+status=0
+
+make gds-cpnc_bank views gds-cpnc || exit 1
+
+for level in cpnc_bank cpnc; do
+  signoff run signoff/$level.toml -j "$jobs" --out build/signoff/$level
+  code=$?
+  if [ $code -ne 0 ]; then
+    status=1
+  fi
+done
+
+if ! make checks; then
+  status=1
+fi
+
+exit $status
