@@ -6,6 +6,9 @@ read_constraints $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 
+# a buffer at every port, which sign-off asks for; clock ports are left to the trees
+buffer_ports -inputs -outputs
+
 # slew, load and fanout first, then setup on the placement's wires; hold waits for the clock tree
 estimate_parasitics -placement
 repair_design
