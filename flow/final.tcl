@@ -18,7 +18,8 @@ write_verilog $build_dir/final.v
 set ::clock_tree_built 1
 read_constraints $sdc_file
 source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# the router's own check and sign-off judge opens and shorts; a layout with some left is still timed
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 set reports $build_dir/reports
 report_clock_latency_figures $reports/final_clocks.rpt
 foreach corner $corners {

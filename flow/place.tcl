@@ -6,8 +6,31 @@ read_constraints $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 
-# a buffer at every port, which sign-off asks for; clock ports are left to the trees
+# a buffer at every port, which sign-off asks for; clock ports are left to the trees. A port wired
+# straight to a partition pin meets the partition's own port buffer, and a buffer of the top's would
+# stand in the strip, far from a south pin, so those nets are held out.
+set block_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$net getITerms]]} continue
+  set only_blocks 1
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set only_blocks 0
+    }
+  }
+  if {$only_blocks} {
+    lappend block_nets [$net getName]
+  }
+}
+if {[llength $block_nets]} {
+  set_dont_touch [get_nets $block_nets]
+}
 buffer_ports -inputs -outputs
+if {[llength $block_nets]} {
+  unset_dont_touch [get_nets $block_nets]
+}
+puts "ports wired straight to partition pins, left unbuffered: [llength $block_nets]"
 
 # slew, load and fanout first, then setup on the placement's wires; hold waits for the clock tree
 estimate_parasitics -placement

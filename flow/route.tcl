@@ -10,7 +10,8 @@ source $platform_dir/setRC.tcl
 set reports $build_dir/reports
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter 64 -droute_time_limit $route_time_limit -verbose 1
+
 check_antennas
 
 write_db $build_dir/7_route.odb

@@ -34,3 +34,6 @@ set hold_margin 25
 
 # global routing keeps a quarter of each layer's tracks free, as the platform does
 set routing_adjustment 0.25
+
+# seconds that detailed routing may spend on new starts while violations remain
+set route_time_limit 600
