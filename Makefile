@@ -52,7 +52,7 @@ all: place
 synth: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/synth.v)
 place: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/4_place.odb)
 views: $(BANK_VIEWS) $(BANK_CORNER_VIEWS)
-image: doc/images/cpnc_placed.png
+image: doc/images/cpnc_placed.png doc/images/cpnc_bank_routed.png doc/images/cpnc_routed.png
 
 # per level: synth-cpnc_bank, floorplan-cpnc, place-cpnc_bank and so on
 synth-%: $(BUILD)/%/synth.v ;
@@ -213,6 +213,18 @@ doc/images/cpnc_placed.png: $(BUILD)/cpnc/4_place.odb flow/image.tcl
 	FLOW_DEF=$(BUILD)/cpnc/4_place.def FLOW_IMAGE=$@ FLOW_TECH_LEF=$(TECH_LEF) \
 	  FLOW_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(BUILD)/cpnc_bank/views/cpnc_bank.lef" \
 	  $(viewer_run) flow/image.tcl > $(BUILD)/cpnc/logs/image.log 2>&1
+
+# pictures of the routed levels
+IMAGE_LEFS_cpnc := $(BUILD)/cpnc_bank/views/cpnc_bank.lef
+# the routed partition's wires are dense, so its picture is drawn smaller to keep the file small
+IMAGE_WIDTH_cpnc_bank := 400
+IMAGE_WIDTH_cpnc := 1200
+
+doc/images/%_routed.png: $(BUILD)/%/final.odb flow/image.tcl
+	@mkdir -p $(dir $@)
+	FLOW_DEF=$(BUILD)/$*/final.def FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=$(IMAGE_WIDTH_$*) FLOW_TECH_LEF=$(TECH_LEF) \
+	  FLOW_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(IMAGE_LEFS_$*)" \
+	  $(viewer_run) flow/image.tcl > $(BUILD)/$*/logs/image.log 2>&1
 
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(BLOCKS))
