@@ -114,6 +114,49 @@ DRC are empty. Area is standard-cell area with taps.
      -
      - 2,573.4
 
+   * - `Partition layout`_: first whole sign-off
+     - final (extracted)
+     - +26.5 (sign-off)
+     - 0
+     - +14.5 (sign-off)
+     - 0
+     - 12 (M4.W.2)
+     - 3,713.6
+   * - `Partition layout`_: M5 straps on the rails, ports buffered
+     - final (extracted)
+     -
+     - 0
+     -
+     - 0
+     - 0
+     - 3,725.1
+   * - `Partition layout`_: M5 straps every 2.7 um, sign-off PASS
+     - final (extracted)
+     - +19.1 (sign-off)
+     - 0
+     - +20.1 (sign-off)
+     - 0
+     - 0
+     - 3,728.5
+   * - `Top layout`_: first route
+     - detailed route
+     - +45.2
+     - 0
+     - -13.7
+     - 0
+     - 2,493 (router)
+     - 3,079.0
+   * - `Top layout`_: clock slew aim 30 ps
+     - detailed route
+     - +64.8
+     - 0
+     - -3.4
+     - 0
+     - 2,573 (router)
+     - 3,126.1
+
+.. _Partition layout: partition_layout.rst
+.. _Top layout: top_layout.rst
 .. _Synthesis counts: synthesis_counts.rst
 .. _Filter taps and partition size: taps_choice.rst
 .. _Placement timing: placement_timing.rst

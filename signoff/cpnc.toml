@@ -6,6 +6,48 @@ synth = "build/cpnc/synth.v"
 def = "build/cpnc/final.def"
 gds = "build/cpnc/final.gds"
 
+# Bumps: each rail's every 50 um in both directions on its own M9 straps, VDD at x = 16.932 + 50i and
+# VSS at x = 29.432 + 50i, in rows at y = 25, 75 and 125, so a VDD and a VSS bump stand
+# within 25 um of each SRAM. Each bump is its pad's footprint on the strap: points 7.5 um either side.
+[power]
+sources.VDD = [
+  ["M9", 16.932, 17.5], ["M9", 16.932, 25.0], ["M9", 16.932, 32.5],
+  ["M9", 16.932, 67.5], ["M9", 16.932, 75.0], ["M9", 16.932, 82.5],
+  ["M9", 16.932, 117.5], ["M9", 16.932, 125.0], ["M9", 16.932, 132.5],
+  ["M9", 66.932, 17.5], ["M9", 66.932, 25.0], ["M9", 66.932, 32.5],
+  ["M9", 66.932, 67.5], ["M9", 66.932, 75.0], ["M9", 66.932, 82.5],
+  ["M9", 66.932, 117.5], ["M9", 66.932, 125.0], ["M9", 66.932, 132.5],
+  ["M9", 116.932, 17.5], ["M9", 116.932, 25.0], ["M9", 116.932, 32.5],
+  ["M9", 116.932, 67.5], ["M9", 116.932, 75.0], ["M9", 116.932, 82.5],
+  ["M9", 116.932, 117.5], ["M9", 116.932, 125.0], ["M9", 116.932, 132.5],
+  ["M9", 166.932, 17.5], ["M9", 166.932, 25.0], ["M9", 166.932, 32.5],
+  ["M9", 166.932, 67.5], ["M9", 166.932, 75.0], ["M9", 166.932, 82.5],
+  ["M9", 166.932, 117.5], ["M9", 166.932, 125.0], ["M9", 166.932, 132.5],
+  ["M9", 216.932, 17.5], ["M9", 216.932, 25.0], ["M9", 216.932, 32.5],
+  ["M9", 216.932, 67.5], ["M9", 216.932, 75.0], ["M9", 216.932, 82.5],
+  ["M9", 216.932, 117.5], ["M9", 216.932, 125.0], ["M9", 216.932, 132.5],
+  ["M9", 266.932, 17.5], ["M9", 266.932, 25.0], ["M9", 266.932, 32.5],
+  ["M9", 266.932, 67.5], ["M9", 266.932, 75.0], ["M9", 266.932, 82.5],
+  ["M9", 266.932, 117.5], ["M9", 266.932, 125.0], ["M9", 266.932, 132.5],
+]
+sources.VSS = [
+  ["M9", 29.432, 17.5], ["M9", 29.432, 25.0], ["M9", 29.432, 32.5],
+  ["M9", 29.432, 67.5], ["M9", 29.432, 75.0], ["M9", 29.432, 82.5],
+  ["M9", 29.432, 117.5], ["M9", 29.432, 125.0], ["M9", 29.432, 132.5],
+  ["M9", 79.432, 17.5], ["M9", 79.432, 25.0], ["M9", 79.432, 32.5],
+  ["M9", 79.432, 67.5], ["M9", 79.432, 75.0], ["M9", 79.432, 82.5],
+  ["M9", 79.432, 117.5], ["M9", 79.432, 125.0], ["M9", 79.432, 132.5],
+  ["M9", 129.432, 17.5], ["M9", 129.432, 25.0], ["M9", 129.432, 32.5],
+  ["M9", 129.432, 67.5], ["M9", 129.432, 75.0], ["M9", 129.432, 82.5],
+  ["M9", 129.432, 117.5], ["M9", 129.432, 125.0], ["M9", 129.432, 132.5],
+  ["M9", 179.432, 17.5], ["M9", 179.432, 25.0], ["M9", 179.432, 32.5],
+  ["M9", 179.432, 67.5], ["M9", 179.432, 75.0], ["M9", 179.432, 82.5],
+  ["M9", 179.432, 117.5], ["M9", 179.432, 125.0], ["M9", 179.432, 132.5],
+  ["M9", 229.432, 17.5], ["M9", 229.432, 25.0], ["M9", 229.432, 32.5],
+  ["M9", 229.432, 67.5], ["M9", 229.432, 75.0], ["M9", 229.432, 82.5],
+  ["M9", 229.432, 117.5], ["M9", 229.432, 125.0], ["M9", 229.432, 132.5],
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cpnc.sdc"]

@@ -17,8 +17,10 @@ set_cts_config -skip_nets {bank_clk0 bank_clk1 bank_clk2 bank_clk3}
 
 # one tree from the core_clk pin at the north centre, through the five root gates, to the top's
 # registers and the partitions' core_clk and core_gclk pins, which it balances by the partitions' latency
+# The slew aim is held to 30 ps at SS: routed through the crowded strip, leaves built to the library's
+# limit reached 81 ps at TT at the output registers, over sign-off's 60.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -max_skew 40
+  -max_skew 40 -max_slew 30
 
 # the nets of a tree below a net that drive register clock pins
 proc leaf_nets {net} {

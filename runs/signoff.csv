@@ -1,0 +1,16 @@
+name,figure,value
+cpnc_bank,bench_latency_cycles,24
+cpnc_bank,bench_samples_per_cycle,32
+cpnc_bank,cell_area_um2,3728.46
+cpnc_bank,core_area_um2,6325.39
+cpnc_bank,die_area_um2,6549.8
+cpnc_bank,excepted_endpoints,296
+cpnc_bank,exceptions,10
+cpnc_bank,hold_slack_ns,0.020084
+cpnc_bank,max_delays_ns,1.05
+cpnc_bank,period_ns,0.8889
+cpnc_bank,power_mw,10.3369
+cpnc_bank,setup_slack_ns,0.019127
+cpnc_bank,synth_cells,23704
+cpnc_bank,timed_endpoints,12110
+cpnc_bank,wire_length_um,95616.5
