@@ -290,3 +290,12 @@ each SRAM. Power, IR drop and the idle-power ratio are taken at the targets'
 corner, SS 0.63 V 100 C, and idle power is also reported at TT. The idle
 ratio, with clocks running and every valid low, must be at most 15% of full
 load.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e0f7f5c``. At that commit the testbench passes
+every run, reaches 100% of the RTL's lines and branches, and catches the mutant
+bars at both levels, and the partition signs off. A later change of the RTL
+needs a reason from a sign-off report, a review or a failing test, named in its
+commit message.
