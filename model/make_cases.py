@@ -21,9 +21,11 @@ def steady_tone(amplitude, phase):
     return tone
 
 
-# one turn of phase over the run, with the amplitude stepping through small and large values
+# one turn of phase over the run, with the amplitude stepping through small and large values;
+# the largest clips to a near-square wave, which takes the estimator's sums and the
+# CORDIC's x close to their full range
 def turning_tone(cycle):
-    return (10.0, 25.0, 60.0, 100.0)[(cycle // 1000) % 4], TONE_PHASE + 2 * math.pi * cycle / 40000
+    return (10.0, 25.0, 60.0, 100.0, 200.0)[(cycle // 1000) % 5], TONE_PHASE + 2 * math.pi * cycle / 40000
 
 
 @dataclass

@@ -126,3 +126,66 @@ caught 26 of 30 (86.7%) and 19 of 20, and passed. The survivors left:
 These are listed as open weaknesses of the testbench: a case with corrections
 near the limits of the range on every lane, and tones near full scale, may
 reach the first three.
+
+Partition, second run
+---------------------
+
+Sign-off 1.6d draws the same 30 mutants at the same commit. On a slower host
+its proof that mutant 29 (bit 1 of ``z_turned - ATAN[0]`` in the CORDIC's first
+step stuck at 0) is equivalent did not finish, so it counted as a survivor
+and the check failed at 25 of 30 (83.3%). That mutant cannot change the
+design: ``z_turned - ATAN[0]`` is ``0xE000`` or ``0x6000``, whose bit 1 is 0.
+The check therefore rested on one mutant of margin, and three of the five
+survivors of the first run were real gaps of the testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it survived
+     - test added
+   * - 2, ``x >>> 8`` in the CORDIC's step 8 with bit 6 stuck at 0
+     - it acts only where ``x`` reaches 16,384 at step 8; the largest tone of
+       the cases (100 LSB) took ``x`` to 10,571 there (reference model)
+     - the ``deskew`` case's tone steps up to a clipped 200 LSB as well, which
+       takes ``x`` to 18,357; the model with this fault gives 3,479 of the
+       39,936 words different
+   * - 6, the first stage of the bank-side reset synchronizer losing its
+       reset
+     - the bank reset is then released one bank cycle early, which only shows
+       if the word in the last dropped cycle matters
+     - ``+test=resets`` offers a training word in the last bank cycle that each
+       bank reset still drops; a captured one is a lone training word, whose
+       failed measurement sets ``skew_error``, checked 100 cycles after the
+       release
+   * - 106, the write pointer's reset value 1 in place of 0
+     - the read side then reads one stale entry first, which shows only if it
+       holds a training word
+     - ``+test=resets`` writes a training word into the buffers of banks 0, 1
+       and 3 (entries 7, 0 and 3 as counted from the last release) and begins
+       each bank's reset before the read side can have taken it; the buffer
+       must flush it. Bank 2's buffer has overrun just before its reset, so
+       its read side may already have taken such a word, and it gets none.
+
+With these tests the partition's check caught 28 of 30 over all modules
+(mutant 29 proved equivalent this time, so 28 of 29 counted) and 20 of 20 in
+control logic, and passed in 107 s (``signoff run signoff/cpnc_bank.toml
+--only mutants -j 6``). Mutants 2, 6 and 106 were caught by the runs named
+above. The top's check, run alongside (``-j 8``), caught 28 of 30 and 18 of
+20 as before, with the same four survivors, and passed in 333 s. Two
+survivors of the partition are left, and neither can change an output:
+
+- mutant 10, bit 13 of ``y`` stuck at 0 where step 6 adds ``y >>> 6`` to
+  ``x`` for a positive ``y``: after step 5 the angle left is below
+  atan(2^-5), so ``y`` stays under about 600 for the largest input
+  (a 16-bit ``x`` and ``y`` of 8,160 each grown by the CORDIC gain), far
+  below 8,192;
+- mutant 15, bit 1 of a zero in the shifted term of the plus tap's sum
+  (``sq_v + 4096 * sq_wide + 3072 * v_wide``), which adds 2 to a sum that is
+  then shifted right by 13: for every ``v`` from -1,100 to 1,099 the sum's low
+  13 bits stay below 8,190, so the shifted value never changes (enumerated
+  with the reference model's arithmetic; the proof in sign-off did not decide
+  it).
+
+Mutant 29, argued above, may count as a survivor on a host where its proof
+does not finish; the check then stands at 28 of 30 (93.3%).

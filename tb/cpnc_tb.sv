@@ -122,6 +122,12 @@ module cpnc_tb;
   int stream_hold [BANK_COUNT] = '{default: 0};
   real training_launch [BANK_COUNT] = '{default: -1.0};
 
+  // rising bank clock edges since each bank reset was last released (0 while it
+  // is held), and the edge count after which the driver puts in one training word
+  // in place of the stream's word (-1: none)
+  int edges_since_release [BANK_COUNT] = '{default: 0};
+  int training_after_edge [BANK_COUNT] = '{default: -1};
+
   // checker state
   longint cycle = 0;
   longint watchdog_limit = 20000;
@@ -250,8 +256,15 @@ module cpnc_tb;
       forever begin
         @(posedge bank_clk[b]);
         edge_time = $realtime;
+        edges_since_release[b] = bank_rst_n[b] ? edges_since_release[b] + 1 : 0;
         #(drive_delay);
-        if (stream_run && stream_hold[b] > 0) begin
+        if (stream_run && training_after_edge[b] == edges_since_release[b]) begin
+          // the stream's line is used up, and a training word goes out in its place
+          training_after_edge[b] = -1;
+          line_index[b]++;
+          adc_valid[b] = 1'b1;
+          adc_data[b] = TRAINING_WORD;
+        end else if (stream_run && stream_hold[b] > 0) begin
           stream_hold[b]--;
           adc_valid[b] = 1'b0;
           adc_data[b] = {next_random(junk_random), next_random(junk_random)};
@@ -810,6 +823,40 @@ module cpnc_tb;
     bank_rst_n[index] = 1'b1;
   endtask
 
+  // A bank reset that must flush a training word on both sides. A word that the
+  // bank's capture register takes at edge c after a release is written at edge
+  // c + 1 into buffer entry (c - 2) mod 8. One training word is captured at an
+  // edge c with c mod 8 = capture_phase (none if it is negative), and the reset
+  // begins just after it has been written, before the read side can have seen
+  // it. After the release, a
+  // second training word goes out in the last cycle that the reset still drops
+  // (edge 2). Neither may reach the deskew: a lone training word there fails its
+  // measurement after 64 cycles and sets skew_error.
+  task automatic pulse_bank_reset_flushing(int index, int cycles, int capture_phase);
+    int launch_edge;
+    wait_bank_edge(index, 1'b1);
+    #(0.41 * period);
+    if (capture_phase >= 0) begin
+      launch_edge = edges_since_release[index] + 1;
+      while ((launch_edge + 1) % 8 != capture_phase) begin
+        launch_edge++;
+      end
+      training_after_edge[index] = launch_edge;
+      while (edges_since_release[index] < launch_edge + 2) begin
+        wait_bank_edge(index, 1'b1);
+        #(0.41 * period);
+      end
+    end
+    bank_rst_n[index] = 1'b0;
+    note_invalidation($sformatf("the reset of bank %0d", index));
+    repeat (cycles) begin
+      wait_bank_edge(index, 1'b1);
+    end
+    wait_bank_edge(index, 1'b0);
+    bank_rst_n[index] = 1'b1;
+    training_after_edge[index] = 1;
+  endtask
+
   function automatic bit streams_finished();
     for (int b = 0; b < BANK_COUNT; b++) begin
       if (line_index[b] < stream_lines) begin
@@ -1023,6 +1070,11 @@ module cpnc_tb;
     $display("FIGURE latency_cycles %0d", int'($ceil((first_output_time - latest) / period - 0.001)));
   endtask
 
+  // capture phase (mod 8) of the training word that each bank's reset must flush;
+  // none for bank 2, whose buffer has overrun just before its reset, so that its
+  // read side may already have taken a word that was written a cycle earlier
+  localparam int FLUSH_PHASE [BANK_COUNT] = '{1, 2, -1, 5};
+
   task automatic run_resets();
     int middle;
     int awaited;
@@ -1081,7 +1133,9 @@ module cpnc_tb;
               wait_cycles(40);
               check_status(1'b1, 4'hF, 1'b0, 4'b1000);
             end
-            pulse_bank_reset(step - 1, 6);
+            pulse_bank_reset_flushing(step - 1, 6, FLUSH_PHASE[step - 1]);
+            check_status(1'b0, 4'hF & ~(4'h1 << (step - 1)));
+            wait_cycles(100);
             check_status(1'b0, 4'hF & ~(4'h1 << (step - 1)));
           end
           wait_output(segment_start[step + 1] + 100, "recovery at the next training word");
