@@ -154,9 +154,18 @@ DRC are empty. Area is standard-cell area with taps.
      - 0
      - 2,573 (router)
      - 3,126.1
+   * - `Top sign-off`_: M8 straps at 12.5 um (drop 6.5%, sign-off slack passes)
+     - detailed route
+     - +44.3
+     - 0
+     - -8.3
+     - 0
+     - 2,435 (router)
+     - 3,107.3
 
 .. _Partition layout: partition_layout.rst
 .. _Top layout: top_layout.rst
+.. _Top sign-off: top_signoff.rst
 .. _Synthesis counts: synthesis_counts.rst
 .. _Filter taps and partition size: taps_choice.rst
 .. _Placement timing: placement_timing.rst

@@ -15,7 +15,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.312 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid top -layer M6 -width 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 3.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 25.0 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 12.5 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 25.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
