@@ -153,6 +153,8 @@ $(BUILD)/%/5_cts.inputs: $(BUILD)/%/4_place.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/cts.tcl flow/$*/cts.tcl \
 	  $(if $(filter cpnc,$*),$(BANK_VIEWS) $(BANK_CORNER_VIEWS))
 
+$(BUILD)/cpnc/5_cts.inputs: $(BANK_VIEWS) $(BANK_CORNER_VIEWS)
+
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.inputs
 	$(call run_stage,$*,cts,$(call layout_env,$*) FLOW_LIBS_FF="$(LIBS_FF)" $(pnr_run) flow/cts.tcl)
 
@@ -160,6 +162,8 @@ $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.inputs
 $(BUILD)/%/6_global_route.inputs: $(BUILD)/%/5_cts.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/global_route.tcl \
 	  $(if $(filter cpnc,$*),$(BANK_VIEWS) $(BANK_CORNER_VIEWS))
+
+$(BUILD)/cpnc/6_global_route.inputs: $(BANK_VIEWS) $(BANK_CORNER_VIEWS)
 
 $(BUILD)/%/6_global_route.odb: $(BUILD)/%/6_global_route.inputs
 	$(call run_stage,$*,global_route,$(call layout_env,$*) FLOW_LIBS_FF="$(LIBS_FF)" $(pnr_run) flow/global_route.tcl)
