@@ -190,6 +190,9 @@ GDS_BLOCKS_cpnc_bank :=
 GDS_BLOCKS_cpnc := $(BUILD)/cpnc_bank/final.gds
 GDS_LEFS_cpnc := $(BUILD)/cpnc_bank/views/cpnc_bank.lef
 
+# named as a target, so that the top's GDS can wait for the partition's through the same rule
+$(BUILD)/cpnc/final.gds: $(BUILD)/cpnc_bank/final.gds
+
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py $$(GDS_BLOCKS_$$*)
 	$(call run_stage,$*,gds,$(KLAYOUT) -zz -r flow/gds.py -rd def=$(BUILD)/$*/final.def -rd top=$* -rd out=$@ \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(GDS_LEFS_$*)" \
