@@ -10,8 +10,7 @@ SHELL := /bin/bash
 
 BUILD ?= build
 THREADS ?= 4
-PNR_THREADS ?= 4
-ROUTE_THREADS ?= 8
+PNR_THREADS ?= 8
 KLAYOUT ?= klayout
 PYTHON ?= python3
 
@@ -172,7 +171,6 @@ $(BUILD)/%/6_global_route.odb: $(BUILD)/%/6_global_route.inputs
 $(BUILD)/%/7_route.inputs: $(BUILD)/%/6_global_route.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/route.tcl
 
-$(BUILD)/%/7_route.odb: PNR_THREADS := $(ROUTE_THREADS)
 $(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.inputs
 	$(call run_stage,$*,route,$(call layout_env,$*) FLOW_LIBS_FF="$(LIBS_FF)" $(pnr_run) flow/route.tcl)
 
