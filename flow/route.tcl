@@ -9,8 +9,10 @@ source $platform_dir/setRC.tcl
 # the platform has no antenna rules, so the router's own cure has nothing to do; check_antennas confirms it
 set reports $build_dir/reports
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -droute_end_iter 64 -droute_time_limit $route_time_limit -verbose 1
+for {set pass 0} {$pass < $route_passes} {incr pass} {
+  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter 64 -droute_time_limit $route_time_limit -verbose 1
+}
 
 check_antennas
 

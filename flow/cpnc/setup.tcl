@@ -50,3 +50,6 @@ set routing_adjustment 0.1
 
 # seconds that detailed routing may spend on new starts while violations remain
 set route_time_limit 1200
+# The router ends a call once its new starts stop gaining, which the SRAMs' pin rows make it do early.
+# A second call takes up the violations left among ordinary wires in the strip.
+set route_passes 2

@@ -37,3 +37,4 @@ set routing_adjustment 0.25
 
 # seconds that detailed routing may spend on new starts while violations remain
 set route_time_limit 600
+set route_passes 1
