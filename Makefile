@@ -141,7 +141,7 @@ $(BUILD)/%/3_stitch.odb: $(BUILD)/%/3_stitch.inputs
 
 # repair, detailed placement and the placed timing
 $(BUILD)/%/4_place.inputs: $(BUILD)/%/3_stitch.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/place.tcl \
+	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/place.tcl $(wildcard flow/$*/place.tcl) \
 	  $(if $(filter cpnc,$*),$(BANK_VIEWS))
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.inputs

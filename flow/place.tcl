@@ -6,9 +6,8 @@ read_constraints $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 
-# a buffer at every port, which sign-off asks for; clock ports are left to the trees. A port wired
-# straight to a partition pin meets the partition's own port buffer, and a buffer of the top's would
-# stand in the strip, far from a south pin, so those nets are held out.
+# a buffer at every port, which sign-off asks for; clock ports are left to the trees. Ports wired
+# straight to a partition are held out, and a level's own hook places their buffers.
 set block_nets {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
@@ -30,7 +29,9 @@ buffer_ports -inputs -outputs
 if {[llength $block_nets]} {
   unset_dont_touch [get_nets $block_nets]
 }
-puts "ports wired straight to partition pins, left unbuffered: [llength $block_nets]"
+if {[file exists flow/$block/place.tcl]} {
+  source flow/$block/place.tcl
+}
 
 # slew, load and fanout first, then setup on the placement's wires; hold waits for the clock tree
 estimate_parasitics -placement

@@ -11,9 +11,15 @@ foreach inst [$db_block getInsts] {
   }
 }
 
-# Each bank clock runs 2 um from its pin straight to its partition, whose own tree starts there:
-# a buffer here would come on top of the ADC inputs' hold, which counts from the pin.
-set_cts_config -skip_nets {bank_clk0 bank_clk1 bank_clk2 bank_clk3}
+# Each bank clock runs through its port buffer straight to its partition, whose own tree starts
+# there: more buffers would come on top of the ADC inputs' hold, which counts from the port.
+set bank_clock_nets {}
+foreach inst [$db_block getInsts] {
+  if {[[$inst getMaster] getName] eq "cpnc_bank"} {
+    lappend bank_clock_nets [[[$inst findITerm bank_clk] getNet] getName]
+  }
+}
+set_cts_config -skip_nets [concat {bank_clk0 bank_clk1 bank_clk2 bank_clk3} $bank_clock_nets]
 
 # one tree from the core_clk pin at the north centre, through the five root gates, to the top's
 # registers and the partitions' core_clk and core_gclk pins, which it balances by the partitions' latency
@@ -76,4 +82,21 @@ foreach {iterm net} $sram_pins {
   $iterm connect $best
   puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$best getName] [expr {$best_distance / double([$db_block getDbUnitsPerMicron])}]]
+}
+
+# An SRAM's two clock pins load 50 fF, five times a leaf's registers, and took that leaf's slew to
+# 120 ps at the slow corner. Each SRAM's pair gets a buffer of its own on its leaf.
+foreach inst [$db_block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set read_clock [$inst findITerm rclk]
+  set write_clock [$inst findITerm wclk]
+  if {[$write_clock getNet] ne [$read_clock getNet]} {
+    set leaf [$read_clock getNet]
+    $write_clock disconnect
+    $write_clock connect $leaf
+  }
+  set name [$inst getName]
+  set label [string map {. _} $name]_clock
+  insert_buffer -load_pins [list $name/rclk $name/wclk] -buffer_cell BUFx12_ASAP7_75t_L \
+    -buffer_name $label -net_name $label
 }

@@ -103,8 +103,33 @@ foreach inst [$db_block getInsts] {
 }
 puts "configuration cells fenced at the west end: $config_count"
 
+# the rows under the partitions, kept for the buffers of the south ports; the last row before a
+# partition stays empty for the wires into its pins
+set south_rows {}
+foreach row [$db_block getRows] {
+  set y [[$row getBBox] yMin]
+  if {$y + 2 * [[$row getSite] getHeight] <= $south_margin * $dbu} {
+    lappend south_rows [list $y [$row getOrient] [$row getSite]]
+  }
+}
+
 # rows cut around the blocks and their halos, which empties the channels and the south margin
 cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $block_halo_x -halo_width_y $block_halo_y
+
+# Only the port buffers may stand there: the placer would otherwise spread the strip's logic into
+# these rows, under the partitions and far from its nets.
+set south_region [odb::dbRegion_create $db_block south_ports]
+$south_region setRegionType EXCLUSIVE
+odb::dbGroup_create $south_region south_ports
+foreach bank {0 1 2 3} {
+  set box [[dict get $banks $bank] getBBox]
+  foreach south_row $south_rows {
+    lassign $south_row y orient site
+    set sites [expr {[$box dx] / [$site getWidth]}]
+    odb::dbRow_create $db_block south_row_${bank}_$y $site [$box xMin] $y $orient HORIZONTAL $sites [$site getWidth]
+  }
+  odb::dbBox_create $south_region [$box xMin] 0 [$box xMax] [$box yMin]
+}
 
 # root clock gates side by side at the north centre, under the core_clk pin
 set gates {}
@@ -128,9 +153,10 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set x [expr {$x + 1.08}]
 }
 
-# taps by the platform's rule, every 25 um with one at each row end
+# taps by the platform's rule, every 25 um with one at each row end; tapcell cuts the rows again by
+# its own halo, which is kept below the gap left under the partitions
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $block_halo_x -halo_width_y $block_halo_y
+  -halo_width_x $block_halo_x -halo_width_y 0.27
 
 # bank pins straight under the partition pins that they feed
 foreach bank {0 1 2 3} {

@@ -353,8 +353,8 @@ def bank_of_partitions(design, blocks):
     for inst in blocks:
         iterm = inst.findITerm("bank_clk")
         net = iterm.getNet() if iterm is not None else None
-        names = [bterm.getName() for bterm in net.getBTerms()] if net is not None else []
-        match = [re.fullmatch(r"bank_clk(\d)", name) for name in names]
+        port = port_source(design, net) if net is not None else None
+        match = [re.fullmatch(r"bank_clk(\d)", port)] if port is not None else []
         match = [item for item in match if item]
         if len(match) != 1:
             raise Unreadable(f"partition {inst.getName()} has no bank_clk port of its own")
