@@ -10,6 +10,18 @@ check_placement -verbose
 check_macros
 check_supplies
 
+# The placement fences have served. With them in the database OpenROAD's check_placement stops on
+# a vector range error, so they are taken off the final layout.
+foreach group [[ord::get_db_block] getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # written before extraction, which drops the router's patches
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

@@ -71,5 +71,8 @@ for info in [layout.get_info(index) for index in layout.layer_indexes()]:
     pins = layout.layer(info.layer, 251)
     design.shapes(drawn).insert(design.shapes(pins))
 
-layout.write(out)
+# no dates in the file, so that the same layout always streams to the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"gds: {out}, {len(placed)} cell kinds placed, {len(placed - found)} left empty")

@@ -27,8 +27,10 @@ foreach bterm [$db_block getBTerms] {
   if {[$net getSigType] eq "CLOCK"} {
     set cell BUFx4_ASAP7_75t_L
   }
+  # bus brackets in a cell's name would not survive the parasitics' files
+  set label [regsub -all {[^A-Za-z0-9_]} $name _]
   insert_buffer -net [$net getName] -buffer_cell $cell -location [list $x $y] \
-    -buffer_name ${name}_buffer -net_name ${name}_partition
+    -buffer_name ${label}_buffer -net_name ${label}_partition
   if {$south} {
     foreach iterm [$net getITerms] {
       $south_group addInst [$iterm getInst]
