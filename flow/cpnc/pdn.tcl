@@ -9,14 +9,16 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # strip: rails and M5 straps as in the partitions; over the die: M6 and M7 straps and an M8 and M9 mesh.
 # M9 carries a VDD and a VSS strap every 25 um, so each rail has a strap under every bump at 50 um.
-# M8 runs each rail every 6.25 um at the layer's widest, so that both cross every SRAM: with one rail
-# every 12.5 um the other rail's SRAM current ran up to 12 um along M7 and the SRAMs dropped 3.8% and 3.3%.
+# M8 runs each rail every 6.25 um and M9 at the layers' widest, so that both rails cross every SRAM
+# and its current soon reaches a bumped M9 strap; at 12.5 um and 1.6 um the SRAMs dropped up to 6.3%.
+# No M6 strap lies along the partitions' north edge, where the top's vias land on their 84 nm pins,
+# and no M7 strap on an SRAM's edge, where its via arrays met those of the SRAM grid too closely.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.312 -pitch 5.4 -offset 1.2
-add_pdn_stripe -grid top -layer M6 -width 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid top -layer M6 -width 0.544 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 1.788
 add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 6.25 -offset 0.66
 add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 25.0 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
