@@ -162,7 +162,32 @@ DRC are empty. Area is standard-cell area with taps.
      - 0
      - 2,435 (router)
      - 3,107.3
+   * - `Top closure`_: M8 each rail every 6.25 um, two routing calls (drop 2.2%)
+     - detailed route
+     - +7.8 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 2,392 (router)
+     - 3,112.1
+   * - `Top closure`_: strip 12 rows taller, port buffers, SRAM clock buffers
+     - detailed route
+     - +4.7 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 2,475 (router)
+     - 3,103.0
+   * - `Top closure`_: M6 off the partitions' edge, M7 off the SRAMs' edges
+     - detailed route
+     - +3.7 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 2,954 (sign-off's router check)
+     - 3,192.1
 
+.. _Top closure: top_closure.rst
 .. _Partition layout: partition_layout.rst
 .. _Top layout: top_layout.rst
 .. _Top sign-off: top_signoff.rst

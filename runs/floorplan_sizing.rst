@@ -65,3 +65,8 @@ estimate allowed.
 
 The design as committed with ``TAPS`` = 4 (commit 26aad76) fills 53.9% of the
 partition's rows and 47.3% of the strip's rows on this floorplan.
+
+Routed, the strip came out 57.4% full, since the clock tree, repair and hold
+buffers added 10% to it. The outline was then made twelve rows (3.24 um)
+taller, 269.568 x 138.024 um (1.95:1), with the partitions unchanged, and the
+routed strip of commit ``6b70c11`` is 49.1% full (``runs/top_closure.rst``).

@@ -74,3 +74,78 @@ failed only on the 267 unbuffered south ports that ``signoff/pending`` lists.
 ``clocks``, ``drc``, ``lvs`` and the rest were not run on it. The flow's
 figures in the table of ``runs/README.rst`` (WNS +44.3 ps, hold -8.3 ps,
 2,435 router violations) are the flow's own estimates from this run.
+
+Whole run on the layouts of ``844227e``
+---------------------------------------
+
+``make signoff`` (``SIGNOFF_JOBS=8``) rebuilt both levels, ran each level's
+whole sign-off and then the project checks. The partition gave
+``SIGNOFF PASS`` (setup +19.1 ps, hold +20.1 ps). The top:
+
+.. code-block:: none
+
+   PASS  electrical   13 of 13 items passed, 81 s
+   PASS  slack        42 of 42 items passed, 82 s
+   OPEN  routing      3 of 30 items passed, 210 s
+   PASS  clocks       10 of 10 items passed, 222 s
+   OPEN  lvs          6 of 7 items passed, 269 s
+           fail shorts: 108 shorts: VDD to _03289_ to _03291_ to _03325_, cfg_in_data[5] to net6174, ...
+   PASS  power        7 of 7 items passed, 274 s
+   PASS  ir           2 of 2 items passed, 347 s
+   OPEN  drc          3 of 8 items passed, 761 s
+   PASS  mutants      2 of 2 items passed, 810 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN cpnc (not signed off): 26 passed; open: routing, drc, lvs, record
+
+The drop is 1.90% on VDD and 2.33% on VSS (at SRAM 1), setup slack +4.7 ps at
+SS and hold +8.2 ps at FF, and the clock pins' worst slew 29.1 ps at TT.
+Sign-off's own router check counts 2,785 violations: 2,117 in the SRAMs' pin
+rows, 532 in the strip, 129 at the partitions' north pins and 7 over the
+SRAMs. At the partitions' pins a VDD M6 strap of the top grid runs along the
+partitions' north edge (y = 104.87 to 105.41 um) over their 84 nm M5 pins, so
+the router's vias sit on the pins' lower end, reach 7 nm into the partition's
+obstruction and touch the strap: 45 M5 and 72 M6 shorts. The project checks
+pass but for the flat timing, which misses by 27.5 ps of setup at SS on
+``cfg_in_data[29]`` and 1.8 ps of hold at FF on ``eq_data[183]``; the flat
+check counts port budgets from the mean clock arrival over both levels,
+51 ps after the top's own (``runs/checks.rst``).
+
+An earlier whole run on the layout of ``6b70c11`` had failed ``parasitics``,
+``power`` and ``ir``: the port buffers' names kept the ports' bus brackets,
+which the parasitics files did not match on 528 nets, and ``placement`` had
+stopped inside OpenROAD's check_placement with a vector range error while the
+placement fences were in the layout. Commit ``844227e`` renamed the buffers
+and takes the fences off the final layout.
+
+Whole run on the layouts of ``ec34f64``
+---------------------------------------
+
+After the M6 and M7 straps moved (``runs/top_closure.rst``), ``make signoff``
+(``SIGNOFF_JOBS=8``) ran again. The partition gave ``SIGNOFF PASS`` (setup
++19.1 ps, hold +20.1 ps, drop 0.37%). The top:
+
+.. code-block:: none
+
+   PASS  electrical   13 of 13 items passed, 74 s
+   PASS  slack        42 of 42 items passed, 74 s
+   PASS  clocks       10 of 10 items passed, 182 s
+   OPEN  routing      3 of 33 items passed, 202 s
+   PASS  power        7 of 7 items passed, 211 s
+   OPEN  lvs          6 of 7 items passed, 230 s
+           fail shorts: 130 shorts: cfg_out_data[19] to net7325, net6396 to net9231, ...
+   PASS  ir           2 of 2 items passed, 251 s
+   OPEN  drc          3 of 8 items passed, 640 s
+   PASS  mutants      2 of 2 items passed, 717 s
+   SIGNOFF OPEN cpnc (not signed off): 26 passed; open: routing, drc, lvs, record
+
+Setup slack is +3.7 ps at SS (``cfg_in_data[17]``) and hold +9.6 ps, the drop
+1.89% on VDD and 2.28% on VSS, the clock pins' worst slew 27.2 ps at TT. The
+router check counts 2,954 violations: 2,117 in the SRAMs' pin rows, 833 in
+the strip, 3 over the SRAMs and 1 at the partitions' pins. DRC reports 103
+markers (M4.S.2 74, M5.S.2 14, M6.S.2 6, V4.S.1-2-3 5, V5.S.1-2-3 4), all in
+the strip; the V6 markers at SRAM 3 are gone. The deck checks a sample of the
+die's windows, so its counts move between runs of the same layout (35 markers
+in run ``so_f1``, which had this layout). The project checks pass but for the
+flat setup, -21.1 ps at SS on ``cfg_in_data[17]``, counted from the mean
+clock arrival over both levels (302 ps), 45 ps after the top's own (257 ps);
+flat hold passes at +2.1 ps.
