@@ -77,7 +77,9 @@ run that covers it. Testbench runs are named by their plusargs (see
      - Limits split 2.5% top and 0.5% partition; bumps modelled by their pad
        footprints, a VDD and VSS bump near each SRAM, an M5 macro grid on each
        SRAM.
-     - sign-off ``ir`` at both levels (not yet run)
+     - sign-off ``ir`` at both levels: the partition drops 0.37% and the top
+       2.28% once its M8 and M9 straps cross every SRAM
+       (``runs/top_closure.rst``)
    * - 9
      - The cell limits are twice the estimates, so the size check allows far
        more than planned.

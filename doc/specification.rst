@@ -236,7 +236,10 @@ north edge and the channels. Each SRAM stands in the strip above its
 partition, turned R90 so that its pins face south to the partition. The
 deskew, interpolator slice and output register slice of bank ``b`` sit in the
 same column. The configuration unit sits at the west end next to its pins. The
-root clock gates sit at the north center where ``core_clk`` enters.
+root clock gates sit at the north center where ``core_clk`` enters. Every top
+port has a buffer. Those of the south ports stand in rows under their
+partition, fenced for them alone, and the rest of the top's logic stays in
+the strip.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -270,7 +273,10 @@ top's 16,000 cells need about 2,400 um2, or 4,600 um2 at 52%, and the four
 SRAMs with 2 um halos take about 4 x 450 um2, so a strip of about 24 um over a
 width of 4 x 62 + 3 x 4 = 260 um holds both. The die is then about 260 x
 130 um. The outline is fixed at RTL freeze from the first synthesis and
-placement; the figures of each run are in ``runs/``.
+placement; the figures of each run are in ``runs/``. As built, the die is
+269.6 x 138.0 um (1.95:1). The strip was made twelve rows taller once the
+clock tree, repair and hold buffers of the routed layout had filled it to
+57%.
 
 Routing layers. Partitions route signals on M1 to M5 and the top on M1 to M7.
 M8 and M9 carry only power.
@@ -280,7 +286,9 @@ Power
 
 The partition grid has M1 and M2 rails and M3 and M5 straps, with its supply
 pins on M5. The top grid adds M6 and M7 straps and an M8 and M9 mesh over the
-whole die, and joins the partitions at their M5 pins. Power enters through
+whole die, and joins the partitions at their M5 pins. The mesh's straps are
+2 um wide, with each rail every 6.25 um on M8 and every 25 um on M9, so that
+both rails cross every SRAM. Power enters through
 bumps with each rail's bumps 50 um apart, modelled by their pad footprints on
 the M9 straps, with a VDD and a VSS bump within about 25 um of each SRAM. Each
 SRAM gets its own M5 macro grid. The static IR drop limit of 3% per rail is
