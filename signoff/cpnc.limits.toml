@@ -75,3 +75,9 @@ min = 32
 [[goal]]
 figure = "bench_latency_cycles"      # FIGURE latency_cycles: bank input to output, less the programmed alignment delay
 max = 24
+
+# The outline that 58% in the partitions and 52% in the top's strip give at RTL freeze,
+# 269.568 x 138.024 um (1.95:1), with one row of room.
+[[goal]]
+figure = "die_area_um2"
+max = 37300

@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+# The outline that 58% utilization gives the partition at RTL freeze: 63.504 x 103.14 um.
+[[goal]]
+figure = "die_area_um2"
+max = 6600
