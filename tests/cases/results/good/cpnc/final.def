@@ -1,0 +1,1 @@
+layout of cpnc for the test case

@@ -1,0 +1,1 @@
+layout of cpnc_bank for the test case
