@@ -1,0 +1,402 @@
+Integration
+===========
+
+Cantilever-PNC is placed once per ADC of the receiver. The block ``cpnc`` is
+269.568 x 138.024 um. Its four partitions ``cpnc_bank`` stand in a row on the
+south edge, each above its ADC bank, and the top's strip with the four SRAMs
+runs along the north edge. Signals are routed on M1 to M7. M8 and M9 carry
+only the power grid, and the supply pins are the M9 straps. These notes give
+what the chip needs from its side. The ports' cycle behaviour, the registers
+and the packet format are specified in :doc:`interface`, and the measured
+figures in :doc:`results`.
+
+Ports
+-----
+
+Every budget is a maximum delay outside the block, counted from the clock at
+the chip's side of the block. The ADC inputs count from the bank clock at its
+pin, so the bank clock's insertion delay inside the block is the block's to
+meet. Every other core-side budget counts from the mean arrival of
+``core_clk`` at the block's port registers (257 ps after the ``core_clk`` pin
+at SS, 187 ps at TT and 147 ps at FF in sign-off's last whole run of the top).
+The minimum delay is 0 on every input and output. Inputs other than the
+clocks are timed with a BUFx2 driver, and outputs with a 10 fF load. Positions are those of the layout
+of commit ``ec34f64`` (x and y in um from the south-west corner).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 24 36
+
+   * - ports
+     - edge
+     - layers
+     - position
+     - budget (functional mode)
+   * - ``core_clk``
+     - north
+     - M7
+     - x = 132.8
+     - clock, 888.9 ps
+   * - ``core_rst_n``
+     - north
+     - M7
+     - x = 136.8
+     - asynchronous, at most 600 ps to the reset synchronizer
+   * - ``eq_data``, ``eq_valid``
+     - north
+     - M5, M7
+     - x = 10.1 to 221.8, bank ``b``'s samples above partition ``b``
+     - output, 440 ps
+   * - ``bank_clk0`` .. ``bank_clk3``
+     - south
+     - M3
+     - x = 41.7, 109.6, 177.4, 245.2
+     - clock, 888.9 ps each
+   * - ``bank_rst_n0`` .. ``bank_rst_n3``
+     - south
+     - M3
+     - x = 29.9, 97.7, 165.5, 233.3
+     - asynchronous, 150 ps in the top and 450 ps in the partition, of
+       600 ps
+   * - ``adc_data0`` .. ``adc_data3``, ``adc_valid0`` .. ``adc_valid3``
+     - south
+     - M3, M5
+     - bank 0 x = 31.1 to 52.1, bank 1 99.0 to 120.0, bank 2 166.8 to 187.8,
+       bank 3 234.6 to 255.6
+     - input, 310 ps after ``bank_clkb`` at its pin
+   * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``
+     - west
+     - M4, M6
+     - y = 112.6 to 121.1
+     - input, 490 ps
+   * - ``cfg_out_data``, ``cfg_out_valid``, ``cfg_in_ready``
+     - west
+     - M4, M6
+     - y = 111.2 to 118.4
+     - output, 490 ps
+   * - ``scan_en``, ``scan_in``
+     - west
+     - M4, M6
+     - y = 106.3 to 135.4
+     - input; ``scan_en`` held at 0, ``scan_in`` 490 ps
+   * - ``scan_out``
+     - west
+     - M4, M6
+     - y = 106.7 to 116.9
+     - output, 440 ps
+   * - ``VDD``, ``VSS``
+     - over the die
+     - M9
+     - the M9 straps (see Power grid)
+     -
+
+In the shift mode every port has half of the 10 ns period each way. The
+configuration ports are being changed to be registered at the ports in both
+directions. The budgets above stay, and :doc:`interface` gives the latency and
+flow control of the registered ports.
+
+Clocks
+------
+
+``core_clk`` and the four bank clocks run at 1.125 GHz (888.9 ps). The bank
+clocks are forwarded by the ADC banks and share ``core_clk``'s reference, but
+their phase is unknown and may drift, so each is asynchronous to ``core_clk``
+and to the others. No timing relation between them is needed from the chip,
+and none may be assumed by chip-level timing. The timing of every clock holds
+27 ps of setup and 8 ps of hold uncertainty. The frequencies must match: the
+elastic buffers take up phase drift, but a frequency offset between a bank
+clock and ``core_clk`` fills or empties its buffer and sets that bank's
+``slip`` bit.
+
+Inside the block, ``core_clk`` feeds five root clock gates at the north
+center, one for each partition's ``core_gclk`` and one for the top's data
+path. The gates close when the channel is dark. Each bank clock has its own
+tree in its partition. Only the Gray write pointer, the activity flag and the
+bank reset cross from a bank clock into ``core_clk``, each through a two-flop
+synchronizer.
+
+In the shift mode every clock runs at 100 MHz, ``scan_en`` is 1 and the root
+gates are held open.
+
+Resets
+------
+
+The core reset ``core_rst_n`` and the bank resets ``bank_rst_n0`` to
+``bank_rst_n3`` are active low. Each is asserted asynchronously and released
+through a two-flop synchronizer on its own clock. All other flops are reset
+synchronously, so the clocks must run while a reset is asserted. The
+testbench holds the core reset for 16 ``core_clk`` cycles and a bank reset for
+6 cycles of its bank clock, and releases them on a falling clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - clears
+   * - ``core_rst_n``
+     - the configuration parser and every register (to the values of
+       :doc:`interface`), the training, deskew and interpolator state, the
+       estimators and correctors, and the aligned state; it holds every
+       elastic buffer's read side empty. ``cfg_in_ready``, ``cfg_out_valid``
+       and ``eq_valid`` are low while it lasts.
+   * - ``bank_rst_nb``
+     - bank ``b``'s elastic buffer on both sides and its ``slip`` bit, the
+       aligned state and bank ``b``'s ``trained`` bit. ADC words of bank
+       ``b`` are dropped while it lasts. ``DELAY`` and ``MEASURED`` are
+       kept, and the other banks go on.
+
+At power-up the chip asserts all five resets with every clock running,
+releases the bank resets and then the core reset, as the testbench does, and
+waits for ``cfg_in_ready``. After either kind of reset the output stays
+invalid (``eq_valid`` low, ``eq_data`` zero) until the training pattern has
+passed the delays aligned again, because the restart of an elastic buffer
+can move its bank by one cycle.
+
+Configuration
+-------------
+
+Configuration packets arrive on the 32-bit ``cfg_in`` stream and responses
+leave on ``cfg_out``. A packet is a header word, the payload words of a write,
+and a CRC word. The CRC-32 is that of the Ethernet frame check sequence in the
+SGMII interface thesis, section 3.4, taken over the header and payload words
+with bits 7:0 of each word first, which equals Python's ``zlib.crc32`` over
+those bytes. Words move in a cycle in which valid and ready are both high. The
+fields, status codes, checks and flow control are given in :doc:`interface`.
+
+The example writes 15 to ``DELAY2`` (address 6) and then reads ``STATUS``
+(address 3) once every bank is trained and aligned. Its words were computed by
+``scripts/config_example.py``, which also holds its packing to a request and
+response of the testbench's configuration vectors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - packet
+     - word
+     - content
+   * - write request
+     - ``A5860122``
+     - marker ``A5``, op ``10`` with address 6 (``86``), length 1, check
+       ``A5 ^ 86 ^ 01 = 22``
+   * -
+     - ``0000000F``
+     - ``DELAY2`` = 15
+   * -
+     - ``504B4683``
+     - CRC over the bytes ``22 01 86 A5 0F 00 00 00``
+   * - write response
+     - ``A5860000``
+     - op and address of the request, no data, status ``OK``
+   * -
+     - ``EA21B7B6``
+     - CRC over ``00 00 86 A5``
+   * - read request
+     - ``A54301E7``
+     - op ``01`` with address 3 (``43``), length 1, check ``E7``
+   * -
+     - ``16C6870B``
+     - CRC over ``E7 01 43 A5``
+   * - read response
+     - ``A5430100``
+     - one data word, status ``OK``
+   * -
+     - ``000000F1``
+     - ``STATUS``: ``aligned`` (bit 0) and ``trained`` on banks 0 to 3
+       (bits 7:4), no slip, no skew error
+   * -
+     - ``CC84CD3B``
+     - CRC over ``00 01 43 A5 F1 00 00 00``
+
+A write of ``DELAY`` clears the aligned state, so ``STATUS`` reads ``0x000000F0``
+after it until the next training word has passed aligned. A packet that fails
+its CRC or any other check changes no register and is answered with the
+status of the first check it fails.
+
+Training and alignment
+----------------------
+
+The four banks reach the block up to 63 cycles apart. The deskew delays each
+bank by its ``DELAY`` register (0 to 63 core cycles) so that all four are read
+in the same cycle, and measures the delays from the ADC training word
+(``64'h807F_807F_807F_807F``, a valid word of exactly this value). The chip
+requests the training pattern from the ADC, which the block cannot do. In
+order:
+
+#. Bring the block out of reset as under Resets and wait until
+   ``cfg_in_ready`` is high. A read of ``ID`` returns ``0x43504E43``.
+#. Write ``WINDOW`` (6 to 10) if the default of 6 does not suit, and keep
+   ``CONTROL`` at its reset value ``0x3`` (``auto_align`` and
+   ``tone_enable`` set).
+#. Start the ADC words on all four banks and request one training word on
+   every bank. The four arrivals must lie within 63 cycles of each other, and
+   the last must come within 64 cycles of the first.
+#. Read ``STATUS``. ``0x000000F1`` shows every bank trained and the output
+   aligned, and ``eq_valid`` then rises with the first valid word. ``skew_error`` (bit 12) shows that
+   the arrivals were too far apart, in which case no delay was changed and
+   the pattern must be requested again once the ADC's lanes are corrected.
+#. Read ``MEASURED0`` to ``MEASURED3``, which hold the delays found, if the
+   chip keeps a record of the lane skews.
+
+With ``auto_align`` clear, training writes only the ``MEASURED`` registers.
+The chip then writes ``DELAY0`` to ``DELAY3`` itself (one write packet of
+length 4 at address 4) and requests the training pattern again, because any
+change of a ``DELAY`` value clears the aligned state. A ``DELAY`` write of the
+value already held changes nothing.
+
+The training pattern must be requested again after every core or bank reset,
+after any ``DELAY`` change, and after a bank's ``slip`` bit is seen set. A slip
+stays set until that bank or the core is reset, so the chip resets the bank,
+requests training and reads ``STATUS`` again. A training word that arrives
+while the banks are aligned with unchanged delays keeps the output running.
+
+Scan
+----
+
+The block has 20 scan chains. None mixes clock domains, none ends on a
+synchronizer's first stage, and the reset synchronizers are not scanned. In
+the shift mode ``scan_en`` is 1, every clock runs at 100 MHz and the root
+clock gates are held open through their test enable, so every chain shifts
+on the clock named below. A chain marked inverting delivers the complement of
+the bits shifted in. The flops of each chain, in order, are listed in
+``build/cpnc/scan_chains.txt`` (top) and ``build/cpnc_bank/scan_chains.txt``
+(partition), which the stitch stage writes and the pattern generator needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock
+     - flops
+     - inverting
+   * - 4b (0, 4, 8, 12)
+     - ``scan_in[4b]``, ``scan_out[4b]``
+     - ``bank_clkb``
+     - 592
+     - no
+   * - 4b+1 (1, 5, 9, 13)
+     - ``scan_in[4b+1]``, ``scan_out[4b+1]``
+     - core clocks
+     - 783
+     - yes
+   * - 4b+2, 4b+3 (2, 3, 6, 7, 10, 11, 14, 15)
+     - as above
+     - core clocks
+     - 782
+     - no
+   * - 16 to 19
+     - ``scan_in[16]`` .. ``scan_in[19]``, ``scan_out[16]`` .. ``scan_out[19]``
+     - core clocks
+     - 813
+     - yes
+
+The partition's chains 0 to 3 become chains ``4b`` to ``4b+3`` of partition
+``b``. The longest chain holds 813 flops, so one load takes 8.13 us at
+100 MHz. The project's scan check shifted 64 pseudo-random bits through every
+chain of the routed netlists of both levels in a simulation of the shift mode,
+and every bit came out as shifted in, complemented on the inverting chains
+(check ``scan`` on commit ``ec34f64``). No capture cycle and no pattern
+generation were run.
+
+Power grid
+----------
+
+The top's grid has M1 and M2 rails, M5, M6 and M7 straps and an M8 and M9
+mesh over the whole die, and joins the partitions at their M5 supply pins. M9
+has a VDD and a VSS strap, 2 um wide, in every 25 um, and M8 has each rail
+every 6.25 um. The chip must place its bumps on the M9 straps of their rail.
+Sign-off's drop analysis assumes each rail's bumps 50 um apart in both
+directions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump columns, x (um)
+     - bump rows, y (um)
+     - bumps
+   * - VDD
+     - 16.932, 66.932, 116.932, 166.932, 216.932, 266.932
+     - 25, 75, 125
+     - 18
+   * - VSS
+     - 29.432, 79.432, 129.432, 179.432, 229.432
+     - 25, 75, 125
+     - 15
+
+A VDD and a VSS bump stand within about 25 um of each SRAM. Each bump is
+modelled by its pad's footprint on the strap: three ideal sources of
+2 x 2 um at the bump's y and 7.5 um either side (54 points on VDD and 45 on
+VSS). The resistance of the bumps, the package and the chip's own grid is
+not modelled, so the chip must add its drop to the block's. The specification
+shares 3% per rail between the levels: 2.5% for the top from the bumps to
+the partition pins and 0.5% inside a partition. A chip with a coarser bump
+pitch, or bumps off these straps, needs the drop taken again.
+
+The analysis is static, at SS with the workload's power. The specification
+assumes 3.5 mW for each SRAM. Sign-off adds those 3.5 mW to the power that
+the SRAM's typical Liberty gives under the workload (about 5.9 mW), so each
+SRAM draws about 9.4 mW in the analysis. The top's drop (1.89% on VDD and
+2.28% on VSS, worst at the SRAMs' supply terminals) is therefore an estimate
+that counts more SRAM current than the specification assumes.
+
+SRAM model
+----------
+
+The SRAM ``fakeregfile_128x64`` has a single typical Liberty view. Sign-off
+and the layout flow use it at every corner, derated by 10% each way. The
+following rest on it and are estimates:
+
+- setup and hold of the paths to and from the SRAM's pins in the top,
+- the SRAMs' power (0.52 mW idle and 24.8 mW at full load for the four at SS,
+  from the project's power check),
+- the top's static drop and anything that the chip derives from it.
+
+The block's function does not rest on it: the simulations use the project's
+own model of the macro. The chip's timing at the block's ports does not rest
+on it either, because no SRAM pin has a path to a port without a register
+between.
+
+Open items
+----------
+
+The partition is signed off. The top is routed and streamed to GDS but not
+signed off, and ``signoff/pending`` lists what stays open from its last whole
+run (commit ``ec34f64``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - item
+     - figure and cause
+     - effect on the chip
+   * - routing
+     - 2,954 router violations: 2,117 in the SRAMs' pin rows, where the
+       SRAM's M4 signal pins stand closer to its supply pins than the
+       spacing table allows, 833 in the strip near bank 0 and the
+       configuration unit, 4 elsewhere
+     - the top's GDS cannot be taped out as it is. Its outline, pins and
+       grid can be used for the chip's floorplan, and its timing for
+       budgets.
+   * - drc
+     - M4, M5 and M6 spacing and V4 and V5 markers in the strip, where the
+       routing is not closed
+     - the chip's DRC will report them, and they cannot be waived
+   * - lvs
+     - 130 shorts from the router violations in the strip, some on port nets
+       (``cfg_out_data[19]``)
+     - the GDS does not match the netlist, so chip LVS fails on the block
+       and the layout's function is not that of the netlist
+   * - record
+     - no row for the top in the run table until its whole run is clean
+     - none
+   * - flat setup
+     - -21.1 ps at SS on ``cfg_in_data[17]`` into a ``DELAY`` register, when
+       the 490 ps budget is counted from the mean clock arrival over both
+       levels (302 ps) instead of the top's own (257 ps), against which
+       sign-off passes by 3.7 ps
+     - until the configuration inputs are registered at the ports, the chip
+       should deliver them at least 22 ps inside their 490 ps budget
