@@ -10,8 +10,8 @@ EQUIV ?= eqcheck
 synth_run = $(SYNTH) tools/synth.tcl
 synth_version = $(SYNTH) --version
 
-# place and route: one Tcl script a stage, without the start-up file
-pnr_run = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
+# place and route: one Tcl script a stage, without the start-up file, with the router's own options
+pnr_run = FLOW_TOOL_OPTIONS=tools/pnr_options.tcl $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
 pnr_version = $(PNR) -version
 
 # pictures come from the open tool, which the router cannot draw

@@ -1,0 +1,8 @@
+# options that the router takes beyond OpenROAD's own; flow/setup.tcl reads this file when the
+# make include names it, and the flow adds each list to its command
+
+# extraction goes on past opens and shorts that the router left, so a layout with some is still timed
+set extract_options {-allow_connection_faults}
+
+# repair on a routed database keeps every existing cell where it stands
+set routed_repair_options {-skip_cell_moves -skip_placing_again}
