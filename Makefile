@@ -42,7 +42,7 @@ BLACKBOXES_cpnc := cpnc_bank
 BANK_VIEWS := $(BUILD)/cpnc_bank/views/cpnc_bank.lef $(BUILD)/cpnc_bank/views/cpnc_bank_ss.lib
 BANK_CORNER_VIEWS := $(BUILD)/cpnc_bank/views/cpnc_bank_tt.lib $(BUILD)/cpnc_bank/views/cpnc_bank_ff.lib
 
-FLOW_COMMON := flow/setup.tcl flow/checks.tcl
+FLOW_COMMON := flow/setup.tcl flow/checks.tcl tools/pnr_options.tcl
 FLOW_BLOCK_FILES = flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl
 
 .PHONY: all synth place views image flow-ci clean-flow FORCE
@@ -174,8 +174,10 @@ $(BUILD)/%/7_route.inputs: $(BUILD)/%/6_global_route.odb FORCE
 $(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.inputs
 	$(call run_stage,$*,route,$(call layout_env,$*) FLOW_LIBS_FF="$(LIBS_FF)" $(pnr_run) flow/route.tcl)
 
+include mk/eco.mk
+
 # fill, the final database, DEF and netlist, and the extracted timing
-$(BUILD)/%/final.inputs: $(BUILD)/%/7_route.odb FORCE
+$(BUILD)/%/final.inputs: $(BUILD)/%/8_eco.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/final.tcl
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.inputs

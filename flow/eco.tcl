@@ -122,12 +122,13 @@ proc keep_routed_database {reason} {
   exit
 }
 
-# the state as routed
-set markers_report $reports/eco_drc_before.rpt
-detailed_route -check_only -output_drc $markers_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-lassign [marker_counts $markers_report] markers_before markers_before_at_blocks
+# the state as routed: the router's last report, and timing on the extracted wires, which timing
+# sees once they are read back from SPEF
+lassign [marker_counts $reports/route_drc.rpt] markers_before markers_before_at_blocks
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
+write_spef $build_dir/7_route.spef
+read_spef $build_dir/7_route.spef
 set slacks_before [scene_slacks]
 set limits_before [limit_violations]
 
@@ -170,10 +171,10 @@ if {$cell_work} {
     repair_design
   }
   if {$setup_work} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$routed_repair_options
   }
   if {$hold_work} {
-    repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$routed_repair_options
   }
 
   # Hold repair shifts neighbours to make room for its buffers, and locked cells would not be
@@ -293,7 +294,9 @@ write_db $build_dir/8_eco.odb
 write_def $build_dir/8_eco.def
 
 # what changed, and the timing on the new wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
+write_spef $build_dir/8_eco.spef
+read_spef $build_dir/8_eco.spef
 set slacks_after [scene_slacks]
 set limits_after [limit_violations]
 

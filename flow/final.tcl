@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/checks.tcl
 
-read_db $build_dir/7_route.odb
+read_db $build_dir/8_eco.odb
 
 # every gap in the rows filled; the taps stay
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
@@ -30,8 +30,11 @@ write_verilog $build_dir/final.v
 set ::clock_tree_built 1
 read_constraints $sdc_file
 source $platform_dir/setRC.tcl
-# the router's own check and sign-off judge opens and shorts; a layout with some left is still timed
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+# the router's own check and sign-off judge opens and shorts; a layout with some left is still timed.
+# Timing sees the extracted wires only once they are read back from SPEF.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
 set reports $build_dir/reports
 report_clock_latency_figures $reports/final_clocks.rpt
 foreach corner $corners {

@@ -4,6 +4,13 @@ set sdc_file $::env(FLOW_SDC)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 file mkdir $build_dir/reports
 
+# the router's own options, where the make include names them
+set extract_options {}
+set routed_repair_options {}
+if {[info exists ::env(FLOW_TOOL_OPTIONS)]} {
+  source $::env(FLOW_TOOL_OPTIONS)
+}
+
 # libraries of one corner: the slow one (SS, 0.63 V, 100 C), but for the partition's other views.
 # From the clock tree on, the fast corner (FF) is loaded beside it, so that hold is repaired there too.
 set corners {}

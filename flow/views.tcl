@@ -30,9 +30,10 @@ close $handle
 set ::clock_tree_built 1
 read_constraints $model_sdc
 source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
 set corner $::env(FLOW_CORNER)
+write_spef $build_dir/views/${block}_$corner.spef
+read_spef $build_dir/views/${block}_$corner.spef
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$block.lef
 }
