@@ -88,11 +88,13 @@ foreach bank {0 1 2 3} {
   $inst setPlacementStatus FIRM
 }
 
-# the configuration unit's registers fenced at the west end of the strip
+# the configuration unit's registers fenced at the west end of the strip, west of SRAM 0: a fence
+# that reached under SRAM 0 drew the configuration cells beside its pin row and bank 0's raw_ pins,
+# where the strip's global route saturated M2, M4 and M6 (95 to 97%) and the router left its markers
 set config_region [odb::dbRegion_create $db_block config]
 $config_region setRegionType INCLUSIVE
 odb::dbBox_create $config_region [expr {round([$core xMin])}] [expr {round(($strip_bottom + $block_halo_y) * $dbu)}] \
-  [expr {round(($side_margin + $config_width) * $dbu)}] [$core yMax]
+  [[[dict get $srams 0] getBBox] xMin] [$core yMax]
 set config_group [odb::dbGroup_create $config_region config]
 set config_count 0
 foreach inst [$db_block getInsts] {

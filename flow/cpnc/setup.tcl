@@ -29,7 +29,6 @@ set sram_offset 14.688
 
 # the configuration unit at the west end, the root clock gates at the north centre
 set config_pattern {u_config*}
-set config_width 30.24
 
 set placement_density 0.6
 
