@@ -19,6 +19,8 @@
     "rtl/cpnc_output.sv",
     "rtl/cpnc_register_file.sv",
     "rtl/cpnc_reset_sync.sv",
+    "rtl/cpnc_skid_input.sv",
+    "rtl/cpnc_skid_output.sv",
     "rtl/cpnc_sram.sv",
     "rtl/cpnc_sync.sv",
     "rtl/cpnc_training.sv",

@@ -54,6 +54,8 @@
       "rtl/cpnc_neighbors.sv",
       "rtl/cpnc_output.sv",
       "rtl/cpnc_register_file.sv",
+      "rtl/cpnc_skid_input.sv",
+      "rtl/cpnc_skid_output.sv",
       "rtl/cpnc_sram.sv",
       "rtl/cpnc_training.sv",
       "rtl/cpnc.sv",

@@ -118,3 +118,19 @@ run that covers it. Testbench runs are named by their plusargs (see
        words, so windows are tied to the data.
      - ``test=deskew`` at two sets of bank clock phases, both bit exact;
        ``test=spread``
+   * - 14
+     - The flat timing across both levels misses setup by 21.1 ps at SS on
+       ``cfg_in_data[17]`` to ``u_config.u_registers.delay[16]`` (Project
+       checks, flat setup slack of the top, layouts of ``ec34f64``). The
+       configuration ports have 490 ps of the cycle each way, and six gates
+       of the parser's CRC compare and commit stand behind the input port.
+     - serious
+     - The configuration ports are registered both ways through a two-word
+       skid buffer each. ``cfg_in_data`` and ``cfg_in_valid`` go straight into
+       flops, ``cfg_in_ready``, ``cfg_out_data`` and ``cfg_out_valid`` come
+       from flops, and ``cfg_out_ready`` passes one gate. A response starts
+       four cycles after the request's last word instead of two.
+     - ``test=cfgstream`` (also run within ``test=config``): valid and ready
+       toggling every cycle and at random over 540 packets, every response
+       word and the port timing checked; the flat timing check on the next
+       layout

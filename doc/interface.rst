@@ -72,7 +72,7 @@ Ports
      - out
      - 1
      - ``core_clk``
-     - the parser accepts a word in this cycle
+     - a word is accepted in this cycle
    * - ``cfg_out_data``
      - out
      - 32
@@ -163,9 +163,9 @@ Checks, in this order, after the CRC word: the CRC (``BAD_CRC``), the op
 (``BAD_OP``), the range ``address + length <= 16`` (``BAD_ADDRESS``), a write
 to a read-only register (``READ_ONLY``), and written values out of range
 (``BAD_VALUE``). A packet that fails any check changes no register. A good
-write takes effect on every register of the packet in the cycle after its CRC
-word is accepted. A good read returns the values that the registers hold when
-its CRC word is accepted.
+write takes effect on every register of the packet in the second cycle after
+its CRC word is accepted. A good read returns the values that the registers
+hold in the cycle after its CRC word is accepted.
 
 .. list-table:: Response header word
    :header-rows: 1
@@ -221,10 +221,49 @@ the response.
      - ``BAD_LENGTH``
      - a good header with a length of 0 or above 16
 
-Flow control. ``cfg_in_ready`` is low during the core reset, and from the cycle
-after a packet's last word (or a ``BAD_LENGTH`` header) is accepted until the
-last word of its response has been accepted. One packet is handled at a time,
-so a response held back by ``cfg_out_ready`` holds back the next request.
+Flow control. Both streams are registered at the ports. A word accepted on
+``cfg_in`` is captured in a port register and is taken by the parser in the
+next cycle. Response words pass from the parser into an output buffer of two
+words, whose oldest word drives ``cfg_out_data``. ``cfg_in_ready`` is the
+parser's own ready flag. It is high while the parser hunts for a header or
+takes a packet's payload and CRC words.
+
+``cfg_in_ready`` can only fall once the parser has taken a packet's last word
+(or a ``BAD_LENGTH`` header), so it is still high in the cycle after that word
+is accepted. A word accepted in that cycle waits in the input buffer.
+``cfg_in_ready`` is low from the second cycle after the last word is accepted.
+The parser hands the response to the output buffer one word a cycle, from the
+second cycle after it takes the last word, and a word enters the buffer in any
+cycle in which the buffer holds fewer than two words. ``cfg_out_valid`` is
+high while the buffer holds a word. ``cfg_in_ready`` rises in the cycle after
+the response's last word has entered the buffer, and in that cycle the parser
+takes the waiting word, if there is one.
+
+.. list-table:: Configuration timing
+   :header-rows: 1
+   :widths: 62 38
+
+   * - event
+     - cycles after the request's last word is accepted
+   * - ``cfg_in_ready`` still high, and a word accepted now waits
+     - 1
+   * - ``cfg_in_ready`` low
+     - from 2
+   * - the response's first word valid on ``cfg_out``, with the output buffer
+       empty
+     - 4
+   * - ``cfg_in_ready`` high again, with ``cfg_out_ready`` held high
+     - the cycle in which the response's last word is accepted
+
+Within a packet each stream moves a word in every cycle. The parser handles
+one packet at a time, so a response that ``cfg_out_ready`` holds back stops
+the next request once the response's last word cannot enter the output
+buffer. Responses leave in the order of their requests.
+
+The core reset empties both buffers and the parser. A packet that the reset
+cuts is lost with its response, and so are the words accepted in the last two
+cycles before ``cfg_in_ready`` falls for the reset. ``cfg_in_ready`` and
+``cfg_out_valid`` stay low until the configuration unit leaves the reset.
 
 Registers
 ---------
@@ -295,7 +334,7 @@ Where requests meet
    * - requests
      - outcome
    * - a packet write and a training result on the same ``DELAY`` register in
-       one cycle
+       the cycle after the packet's CRC word is accepted, or earlier
      - the packet's value is kept; either change clears the aligned state
    * - a ``DELAY`` write in mid-traffic
      - the new value selects the entries read from the next cycle on, and
@@ -313,8 +352,9 @@ Where requests meet
    * - a training word while aligned with unchanged delays
      - the output stays valid; each bank's estimator and interpolator restart
        at the training word
-   * - a read packet and a training result in one cycle
-     - the read returns the values held before that cycle's update
+   * - a training result in the cycle after a read packet's CRC word is
+       accepted
+     - the read returns the values held before that update
 
 Resets
 ------
@@ -328,12 +368,12 @@ synchronizer on its own clock. All other flops are reset synchronously.
    * - reset
      - effect
    * - ``core_rst_n``
-     - clears the configuration parser, the registers, the deskew and
-       interpolator state, the estimators and correctors, and holds every
-       elastic buffer's read side empty. The root clock gates are open during
-       the reset and for the reset pipeline's depth after it, so gated logic is
-       reset on a dark channel too. ``cfg_in_ready``, ``cfg_out_valid`` and
-       ``eq_valid`` are low.
+     - empties the configuration port buffers and clears the parser, the
+       registers, the deskew and interpolator state, the estimators and
+       correctors, and holds every elastic buffer's read side empty. The root
+       clock gates are open during the reset and for the reset pipeline's
+       depth after it, so gated logic is reset on a dark channel too.
+       ``cfg_in_ready``, ``cfg_out_valid`` and ``eq_valid`` are low.
    * - ``bank_rst_nb``
      - flushes bank ``b``'s elastic buffer on both sides and clears its slip
        flag; ADC words of that bank are dropped while it lasts. In the top it

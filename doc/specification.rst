@@ -60,7 +60,8 @@ SRAMs and the logic shared by the banks.
    * - cpnc
      - configuration
      - ``cpnc_config``
-     - packet parser with CRC-32, register file, responses
+     - port registers with a two-word skid buffer each way, packet parser
+       with CRC-32, register file, responses
      - 3,500
    * - cpnc
      - output and clock root
@@ -212,9 +213,15 @@ TT and FF corners. ADC inputs count from the bank clock at its pin, 310 ps
 after it, so the bank clock's insertion delay enters both setup and hold. The
 equalizer outputs have 440 ps and the configuration ports 490 ps each way,
 counted from the mean arrival of ``core_clk`` at the port registers. The
-minimum input and output delay is 0 on every port. Each Gray pointer bus and
-every asynchronous input is bounded by ``set_max_delay`` of 600 ps with its
-hold check removed.
+configuration ports are registered at the top's edge in both directions,
+because the management fabric's budget leaves too little of the cycle for the
+parser's logic behind an input. ``cfg_in_data`` and ``cfg_in_valid`` go
+straight into flops, ``cfg_in_ready``, ``cfg_out_data`` and ``cfg_out_valid``
+come straight from flops, and ``cfg_out_ready`` passes one gate before the
+enables of the output buffer's flops. This costs two cycles of configuration
+latency (see :doc:`interface`). The minimum input and output delay is 0 on
+every port. Each Gray pointer bus and every asynchronous input is bounded by
+``set_max_delay`` of 600 ps with its hold check removed.
 
 Every partition port except clocks and resets is registered on the
 partition's side, and every one that the top receives is registered on

@@ -130,11 +130,11 @@ def check_streams(streams, stimulus):
                              f"(unexpected {extra}, missing {missing})")
 
 
-# a WINDOW write started at line L reaches every estimator at line L - 1 and the ramp
-# starts of bank b at line L - 12 - D_b. Both move by a cycle with the bank clock
+# a WINDOW write started at line L reaches every estimator at line L and the ramp
+# starts of bank b at line L - 11 - D_b. Both move by a cycle with the bank clock
 # phases, so no window or ramp may start within WRITE_MARGIN lines of them.
-WRITE_TO_ESTIMATOR = -1
-WRITE_TO_RAMP = -12
+WRITE_TO_ESTIMATOR = 0
+WRITE_TO_RAMP = -11
 WRITE_MARGIN = 20
 WRITE_SPACING = 200
 

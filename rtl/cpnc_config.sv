@@ -24,6 +24,37 @@ module cpnc_config
   input  logic [BANKS*PHASE_BITS-1:0]   phase
 );
 
+  // port registers
+  logic [31:0] request_data;
+  logic request_valid;
+  logic request_ready;
+  logic [31:0] response_data;
+  logic response_valid;
+  logic response_ready;
+
+  cpnc_skid_input u_input (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_data   (cfg_in_data),
+    .in_valid  (cfg_in_valid),
+    .in_ready  (cfg_in_ready),
+    .out_data  (request_data),
+    .out_valid (request_valid),
+    .out_ready (request_ready)
+  );
+
+  cpnc_skid_output u_output (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_data   (response_data),
+    .in_valid  (response_valid),
+    .in_ready  (response_ready),
+    .out_data  (cfg_out_data),
+    .out_valid (cfg_out_valid),
+    .out_ready (cfg_out_ready)
+  );
+
+  // parser and registers
   logic stage_clear;
   logic stage_write;
   logic [3:0] stage_address;
@@ -37,12 +68,12 @@ module cpnc_config
   cpnc_config_parser u_parser (
     .clk             (clk),
     .rst_n           (rst_n),
-    .cfg_in_data     (cfg_in_data),
-    .cfg_in_valid    (cfg_in_valid),
-    .cfg_in_ready    (cfg_in_ready),
-    .cfg_out_data    (cfg_out_data),
-    .cfg_out_valid   (cfg_out_valid),
-    .cfg_out_ready   (cfg_out_ready),
+    .in_data         (request_data),
+    .in_valid        (request_valid),
+    .in_ready        (request_ready),
+    .out_data        (response_data),
+    .out_valid       (response_valid),
+    .out_ready       (response_ready),
     .stage_clear     (stage_clear),
     .stage_write     (stage_write),
     .stage_address   (stage_address),
@@ -60,7 +91,7 @@ module cpnc_config
     .stage_clear     (stage_clear),
     .stage_write     (stage_write),
     .stage_address   (stage_address),
-    .stage_data      (cfg_in_data),
+    .stage_data      (request_data),
     .stage_read_only (stage_read_only),
     .stage_bad_value (stage_bad_value),
     .commit          (commit),

@@ -2,12 +2,12 @@ module cpnc_config_parser (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic [31:0] cfg_in_data,
-  input  logic        cfg_in_valid,
-  output logic        cfg_in_ready,
-  output logic [31:0] cfg_out_data,
-  output logic        cfg_out_valid,
-  input  logic        cfg_out_ready,
+  input  logic [31:0] in_data,
+  input  logic        in_valid,
+  output logic        in_ready,
+  output logic [31:0] out_data,
+  output logic        out_valid,
+  input  logic        out_ready,
 
   output logic        stage_clear,
   output logic        stage_write,
@@ -46,24 +46,20 @@ module cpnc_config_parser (
 
   state_t state;
   state_t state_next;
-  logic in_ready;
   logic in_fire;
-  logic out_valid;
   logic out_fire;
 
-  assign cfg_in_ready = in_ready;
-  assign cfg_out_valid = out_valid;
-  assign in_fire = cfg_in_valid && in_ready;
-  assign out_fire = out_valid && cfg_out_ready;
+  assign in_fire = in_valid && in_ready;
+  assign out_fire = out_valid && out_ready;
 
   // header test
   logic [7:0] header_check;
   logic good_header;
   logic length_good;
 
-  assign header_check = MARKER ^ cfg_in_data[23:16] ^ cfg_in_data[15:8];
-  assign good_header = cfg_in_data[31:24] == MARKER && cfg_in_data[7:0] == header_check;
-  assign length_good = cfg_in_data[15:8] != 8'd0 && cfg_in_data[15:8] <= MAX_LENGTH;
+  assign header_check = MARKER ^ in_data[23:16] ^ in_data[15:8];
+  assign good_header = in_data[31:24] == MARKER && in_data[7:0] == header_check;
+  assign length_good = in_data[15:8] != 8'd0 && in_data[15:8] <= MAX_LENGTH;
 
   // request fields, taken from every word while hunting
   logic [1:0] op;
@@ -73,9 +69,9 @@ module cpnc_config_parser (
 
   always_ff @(posedge clk) begin
     if (state == HUNT) begin
-      op <= cfg_in_data[23:22];
-      address <= cfg_in_data[21:16];
-      length <= cfg_in_data[12:8];
+      op <= in_data[23:22];
+      address <= in_data[21:16];
+      length <= in_data[12:8];
       bad_length <= in_fire && good_header && !length_good;
     end
   end
@@ -99,7 +95,7 @@ module cpnc_config_parser (
   );
 
   assign crc_total = pending ? crc_step : crc;
-  assign crc_match = cfg_in_data == ~crc_total;
+  assign crc_match = in_data == ~crc_total;
   assign crc_next = state == HUNT || state == PREPARE ? '1 : crc_total;
 
   always_ff @(posedge clk) begin
@@ -107,7 +103,7 @@ module cpnc_config_parser (
     if (state == PREPARE || state == BODY) begin
       folded <= crc_next ^ response_word;
     end else begin
-      folded <= crc_next ^ cfg_in_data;
+      folded <= crc_next ^ in_data;
     end
   end
 
@@ -174,7 +170,7 @@ module cpnc_config_parser (
         if (in_fire && good_header) begin
           if (!length_good) begin
             state_next = PREPARE;
-          end else if (cfg_in_data[23:22] == OP_WRITE) begin
+          end else if (in_data[23:22] == OP_WRITE) begin
             state_next = PAYLOAD;
           end else begin
             state_next = CHECK;
@@ -224,8 +220,8 @@ module cpnc_config_parser (
   always_ff @(posedge clk) begin
     case (state)
       HUNT: begin
-        index <= {1'b0, cfg_in_data[21:16]};
-        remaining <= cfg_in_data[12:8];
+        index <= {1'b0, in_data[21:16]};
+        remaining <= in_data[12:8];
       end
       PAYLOAD: begin
         if (in_fire) begin
@@ -297,7 +293,7 @@ module cpnc_config_parser (
 
   always_ff @(posedge clk) begin
     if (state == PREPARE || (state == BODY && out_fire)) begin
-      cfg_out_data <= response_word;
+      out_data <= response_word;
     end
   end
 

@@ -17,6 +17,10 @@ module cpnc_tb;
   localparam int WINDOW_RESET = 6;
   localparam int DRAIN_CYCLES = 400;
   localparam int RESPONSE_TIMEOUT = 4000;
+  localparam int CONFIG_LATENCY = 4;
+  localparam int STREAM_PACKETS = 120;
+  localparam int STREAM_WRITES [6] = '{1, 2, 4, 5, 6, 7};
+  localparam int STREAM_READ_ONLY [4] = '{0, 3, 8, 12};
   localparam int ERROR_LIMIT = 20;
 
   // the core reset is asserted asynchronously but reaches the flops through
@@ -155,19 +159,40 @@ module cpnc_tb;
   logic [31:0] transmit_queue [$];
   int transmit_gap_percent = 0;
   int receive_ready_percent = 100;
+  bit transmit_toggle = 1'b0;
+  bit receive_toggle = 1'b0;
   logic [31:0] in_random = 32'h1;
   logic [31:0] out_random = 32'h1;
-  int request_state = 0;
-  int request_remaining = 0;
-  bit response_pending = 1'b0;
-  int response_remaining = 0;
+  bit in_transfer = 1'b0;
+  bit out_transfer = 1'b0;
+  longint last_request_cycle = -1;
+  longint first_response_cycle = -1;
+  logic [31:0] stream_random = 32'h1;
+  logic [31:0] shadow [REGISTER_COUNT];
+
+  // port model of the configuration unit: the parser takes a word in the
+  // cycle after the port accepts it, a word that it refuses waits in the
+  // input buffer, and the response passes through a two-word output buffer
+  bit port_started = 1'b0;
+  bit parser_ready = 1'b0;
+  bit word_arriving = 1'b0;
+  logic [31:0] arriving_word = '0;
+  bit word_waiting = 1'b0;
+  logic [31:0] waiting_word = '0;
+  logic [31:0] packet_words [$];
+  longint handover_from = 0;
+  int handover_left = 0;
+  int buffered_words = 0;
+  int owed_lengths [$];
+
+  // responses
+  int response_length = 0;
   logic [31:0] response_frame [$];
   logic [31:0] received_words [$];
   int responses_completed = 0;
-  bit compare_config_file = 1'b0;
-  int config_out_index = 0;
-  bit in_transfer = 1'b0;
-  bit out_transfer = 1'b0;
+  bit compare_expected = 1'b0;
+  logic [31:0] expected_words [$];
+  int expected_seen = 0;
   bit hold_pending = 1'b0;
   logic [31:0] hold_data = '0;
   logic [7:0] response_status = '0;
@@ -394,95 +419,144 @@ module cpnc_tb;
 
   // configuration streams
 
-  function automatic void reset_framing();
-    request_state = 0;
-    request_remaining = 0;
-    response_pending = 1'b0;
-    response_remaining = 0;
+  function automatic void reset_port_model();
+    port_started = 1'b0;
+    parser_ready = 1'b0;
+    word_arriving = 1'b0;
+    word_waiting = 1'b0;
+    packet_words.delete();
+    handover_left = 0;
+    buffered_words = 0;
+    owed_lengths.delete();
     response_frame.delete();
     hold_pending = 1'b0;
   endfunction
 
-  function automatic void frame_request(logic [31:0] word);
+  // response words that a packet asks for: a good read returns its registers
+  function automatic int response_words(logic [31:0] words [$]);
+    logic [31:0] covered [$];
+    int address;
     int length;
-    case (request_state)
-      0: begin
-        if (good_header(word)) begin
-          length = int'(word[15:8]);
-          if (length == 0 || length > REGISTER_COUNT) begin
-            response_pending = 1'b1;
-          end else if (word[23:22] == OP_WRITE) begin
-            request_state = 1;
-            request_remaining = length;
-          end else begin
-            request_state = 2;
-          end
-        end
+    address = int'(words[0][21:16]);
+    length = int'(words[0][15:8]);
+    for (int i = 0; i < words.size() - 1; i++) begin
+      covered.push_back(words[i]);
+    end
+    if (words[0][23:22] == OP_READ && crc32(covered) === words[words.size() - 1]
+        && address + length <= REGISTER_COUNT) begin
+      return length + 2;
+    end
+    return 2;
+  endfunction
+
+  function automatic void owe_response(int words);
+    owed_lengths.push_back(words);
+    handover_from = cycle + 2;
+    handover_left = words;
+  endfunction
+
+  // the parser's framing of the words that it takes; returns 1 at a packet's end
+  function automatic bit parser_take(logic [31:0] word);
+    int length;
+    if (packet_words.size() == 0) begin
+      if (!good_header(word)) begin
+        return 1'b0;
       end
-      1: begin
-        request_remaining--;
-        if (request_remaining == 0) begin
-          request_state = 2;
-        end
+      length = int'(word[15:8]);
+      if (length == 0 || length > REGISTER_COUNT) begin
+        owe_response(2);
+        return 1'b1;
       end
-      default: begin
-        request_state = 0;
-        response_pending = 1'b1;
-      end
-    endcase
+      packet_words.push_back(word);
+      return 1'b0;
+    end
+    packet_words.push_back(word);
+    length = packet_words[0][23:22] == OP_WRITE ? int'(packet_words[0][15:8]) : 0;
+    if (packet_words.size() == length + 2) begin
+      owe_response(response_words(packet_words));
+      packet_words.delete();
+      return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   function automatic void frame_response(logic [31:0] word);
     logic [31:0] body [$];
-    if (compare_config_file) begin
-      if (config_out_index >= config_out_count) begin
-        fail($sformatf("response word %08h beyond the %0d expected", word, config_out_count));
-      end else if (word !== config_out_memory[config_out_index][31:0]) begin
-        fail($sformatf("response word %0d: expected %08h, seen %08h",
-                       config_out_index, config_out_memory[config_out_index][31:0], word));
+    logic [31:0] expected;
+    if (compare_expected) begin
+      if (expected_words.size() == 0) begin
+        fail($sformatf("response word %08h beyond the expected ones", word));
+      end else begin
+        expected = expected_words.pop_front();
+        if (word !== expected) begin
+          fail($sformatf("response word %0d: expected %08h, seen %08h", expected_seen, expected, word));
+        end
       end
-      config_out_index++;
+      expected_seen++;
     end
-    if (!response_pending) begin
-      fail($sformatf("response word %08h with no request outstanding", word));
-    end
-    response_frame.push_back(word);
-    if (response_remaining == 0) begin
+    if (response_frame.size() == 0) begin
       if (word[31:24] != MARKER || word[7:0] > STATUS_BAD_LENGTH) begin
         fail($sformatf("bad response header %08h", word));
       end
-      response_remaining = int'(word[15:8]) + 1;
-    end else begin
-      response_remaining--;
-      if (response_remaining == 0) begin
-        for (int i = 0; i < response_frame.size() - 1; i++) begin
-          body.push_back(response_frame[i]);
-        end
-        if (crc32(body) !== word) begin
-          fail($sformatf("response CRC %08h, expected %08h", word, crc32(body)));
-        end
-        foreach (response_frame[i]) begin
-          received_words.push_back(response_frame[i]);
-        end
-        response_frame.delete();
-        responses_completed++;
-        response_pending = 1'b0;
+      response_length = int'(word[15:8]) + 2;
+      if (owed_lengths.size() == 0) begin
+        fail($sformatf("response word %08h with no request outstanding", word));
+      end else if (owed_lengths[0] != response_length) begin
+        fail($sformatf("response header %08h announces %0d words, the request asks for %0d",
+                       word, response_length, owed_lengths[0]));
+        response_length = owed_lengths[0];
       end
+      if (owed_lengths.size() > 0) begin
+        void'(owed_lengths.pop_front());
+      end
+    end
+    response_frame.push_back(word);
+    if (response_frame.size() == response_length) begin
+      for (int i = 0; i < response_frame.size() - 1; i++) begin
+        body.push_back(response_frame[i]);
+      end
+      if (crc32(body) !== word) begin
+        fail($sformatf("response CRC %08h, expected %08h", word, crc32(body)));
+      end
+      foreach (response_frame[i]) begin
+        received_words.push_back(response_frame[i]);
+      end
+      response_frame.delete();
+      responses_completed++;
     end
   endfunction
 
   function automatic void check_configuration();
+    bit head;
+    logic [31:0] head_word;
+    bit ready_next;
+    bit handed;
     if (reset_edges > 0) begin
-      reset_framing();
+      reset_port_model();
       return;
     end
 
-    // ready rules
-    if (response_pending && cfg_in_ready === 1'b1) begin
-      fail("cfg_in_ready high while a response is outstanding");
+    // after a reset nothing moves until the parser first shows ready
+    if (!port_started) begin
+      if (cfg_in_ready === 1'b1) begin
+        port_started = 1'b1;
+        parser_ready = 1'b1;
+      end else begin
+        if (release_edges == RELEASE_GRACE + 1) begin
+          fail($sformatf("cfg_in_ready still low %0d cycles after the core reset", RELEASE_GRACE));
+        end
+        if (cfg_out_valid !== 1'b0) begin
+          fail("cfg_out_valid high before the parser has started");
+        end
+        return;
+      end
     end
-    if (!response_pending && release_edges > RELEASE_GRACE && cfg_in_ready !== 1'b1) begin
-      fail("cfg_in_ready low with no response outstanding");
+
+    if (cfg_in_ready !== parser_ready) begin
+      fail($sformatf("cfg_in_ready is %b, expected %b", cfg_in_ready, parser_ready));
+    end
+    if (cfg_out_valid !== (buffered_words > 0)) begin
+      fail($sformatf("cfg_out_valid is %b with %0d response words buffered", cfg_out_valid, buffered_words));
     end
 
     // a response word holds until it is accepted
@@ -491,12 +565,38 @@ module cpnc_tb;
     end
     hold_pending = cfg_out_valid === 1'b1 && !cfg_out_ready;
     hold_data = cfg_out_data;
-
     if (out_transfer) begin
       frame_response(cfg_out_data);
     end
+
+    // the parser takes the waiting word first, then the word accepted in the last cycle
+    ready_next = parser_ready;
+    head = word_waiting || word_arriving;
+    head_word = word_waiting ? waiting_word : arriving_word;
+    if (head && parser_ready && parser_take(head_word)) begin
+      ready_next = 1'b0;
+    end
+    word_waiting = head && !parser_ready;
+    waiting_word = head_word;
+    word_arriving = in_transfer;
+    arriving_word = cfg_in_data;
+
+    // the parser hands the response over a word a cycle while the buffer has room
+    handed = handover_left > 0 && cycle >= handover_from && buffered_words < 2;
+    if (handed) begin
+      handover_left--;
+      if (handover_left == 0) begin
+        ready_next = 1'b1;
+      end
+    end
+    buffered_words += int'(handed) - int'(out_transfer);
+    parser_ready = ready_next;
+
     if (in_transfer) begin
-      frame_request(cfg_in_data);
+      last_request_cycle = cycle;
+    end
+    if (cfg_out_valid === 1'b1 && first_response_cycle < 0) begin
+      first_response_cycle = cycle;
     end
   endfunction
 
@@ -561,8 +661,17 @@ module cpnc_tb;
       end
       #(drive_delay);
 
-      // an offered word stays until it is taken
-      if (!cfg_in_valid || in_transfer) begin
+      // an offered word stays until it is taken, unless valid toggles every
+      // cycle or the queue is emptied
+      if (transmit_toggle) begin
+        if (!cfg_in_valid && transmit_queue.size() > 0) begin
+          cfg_in_valid = 1'b1;
+          cfg_in_data = transmit_queue[0];
+        end else begin
+          cfg_in_valid = 1'b0;
+          cfg_in_data = next_random(in_random);
+        end
+      end else if (!cfg_in_valid || in_transfer || transmit_queue.size() == 0) begin
         draw = int'(next_random(in_random) % 100);
         if (transmit_queue.size() > 0 && draw >= transmit_gap_percent) begin
           cfg_in_valid = 1'b1;
@@ -573,7 +682,7 @@ module cpnc_tb;
         end
       end
       draw = int'(next_random(out_random) % 100);
-      cfg_out_ready = draw < receive_ready_percent;
+      cfg_out_ready = receive_toggle ? !cfg_out_ready : draw < receive_ready_percent;
     end
   end
 
@@ -1215,19 +1324,23 @@ module cpnc_tb;
     load_config_files();
     transmit_gap_percent = 30;
     receive_ready_percent = 60;
-    compare_config_file = 1'b1;
+    for (int i = 0; i < config_out_count; i++) begin
+      expected_words.push_back(config_out_memory[i][31:0]);
+    end
+    expected_seen = 0;
+    compare_expected = 1'b1;
     watchdog_limit = 40 * config_in_count + 4000;
     power_up(1'b1);
-    while ((transmit_queue.size() > 0 || config_out_index < config_out_count) && cycle < watchdog_limit - 1000) begin
+    while ((transmit_queue.size() > 0 || expected_words.size() > 0) && cycle < watchdog_limit - 1000) begin
       @(posedge core_clk);
     end
     wait_cycles(100);
-    if (config_out_index != config_out_count || transmit_queue.size() > 0) begin
+    if (expected_words.size() > 0 || transmit_queue.size() > 0) begin
       fail($sformatf("%0d of %0d response words seen, %0d request words not accepted",
-                     config_out_index, config_out_count, transmit_queue.size()));
+                     expected_seen, config_out_count, transmit_queue.size()));
     end
-    compare_config_file = 1'b0;
-    $display("configuration case: %0d request and %0d response words", config_in_count, config_out_index);
+    compare_expected = 1'b0;
+    $display("configuration case: %0d request and %0d response words", config_in_count, expected_seen);
     watchdog_limit = cycle + 64'd4000;
 
     // requests offered through a core reset are taken only after it
@@ -1241,6 +1354,242 @@ module cpnc_tb;
     if (response_status != STATUS_OK || response_data.size() != 1 || response_data[0] !== ID_VALUE) begin
       fail("ID read after the core reset");
     end
+  endtask
+
+  // registers as an idle channel leaves them, with no training, estimate or slip
+  function automatic void reset_shadow();
+    foreach (shadow[i]) begin
+      shadow[i] = '0;
+    end
+    shadow[REG_ID] = ID_VALUE;
+    shadow[REG_CONTROL] = 32'h3;
+    shadow[REG_WINDOW] = 32'(WINDOW_RESET);
+  endfunction
+
+  function automatic bit writable(int register);
+    return register == REG_CONTROL || register == REG_WINDOW || (register >= REG_DELAY && register < REG_MEASURED);
+  endfunction
+
+  function automatic bit value_good(int register, logic [31:0] value);
+    if (register == REG_WINDOW) begin
+      return value >= 6 && value <= 10;
+    end
+    if (register >= REG_DELAY && register < REG_MEASURED) begin
+      return value <= 63;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void expect_response(logic [1:0] op, int address, logic [7:0] status, logic [31:0] data [$]);
+    logic [31:0] words [$];
+    words.push_back({MARKER, op, 6'(address), 8'(data.size()), status});
+    foreach (data[i]) begin
+      words.push_back(data[i]);
+    end
+    words.push_back(crc32(words));
+    foreach (words[i]) begin
+      expected_words.push_back(words[i]);
+    end
+  endfunction
+
+  // a packet goes to the transmitter, and the response that it asks for to the checker
+  function automatic void stream_packet(logic [1:0] op, int address, int length, logic [31:0] payload [$], bit corrupt);
+    logic [31:0] words [$];
+    logic [31:0] data [$];
+    logic [7:0] status;
+    bit read_only;
+    bit bad_value;
+    words.push_back(header_word(op, address, length));
+    foreach (payload[i]) begin
+      words.push_back(payload[i]);
+    end
+    words.push_back(crc32(words) ^ (corrupt ? 32'h0000_0100 : 32'h0));
+    foreach (words[i]) begin
+      transmit_queue.push_back(words[i]);
+    end
+
+    read_only = 1'b0;
+    bad_value = 1'b0;
+    if (corrupt) begin
+      status = STATUS_BAD_CRC;
+    end else if (op != OP_READ && op != OP_WRITE) begin
+      status = STATUS_BAD_OP;
+    end else if (address + length > REGISTER_COUNT) begin
+      status = STATUS_BAD_ADDRESS;
+    end else if (op == OP_READ) begin
+      status = STATUS_OK;
+      for (int i = 0; i < length; i++) begin
+        data.push_back(shadow[address + i]);
+      end
+    end else begin
+      for (int i = 0; i < length; i++) begin
+        read_only |= !writable(address + i);
+        bad_value |= !value_good(address + i, payload[i]);
+      end
+      status = read_only ? STATUS_READ_ONLY : (bad_value ? STATUS_BAD_VALUE : STATUS_OK);
+      if (status == STATUS_OK) begin
+        for (int i = 0; i < length; i++) begin
+          shadow[address + i] = payload[i] & (address + i == REG_CONTROL ? 32'h3 : 32'h3F);
+        end
+      end
+    end
+    expect_response(op, address, status, data);
+  endfunction
+
+  function automatic void stream_random_packet();
+    logic [31:0] payload [$];
+    logic [1:0] op;
+    int draw;
+    int address;
+    int length;
+    int register;
+    logic [31:0] word;
+    draw = int'(next_random(stream_random) % 100);
+    address = int'(next_random(stream_random) % REGISTER_COUNT);
+    length = 1 + int'(next_random(stream_random) % (REGISTER_COUNT - address));
+    if (draw < 30) begin
+      stream_packet(OP_READ, address, length, payload, 1'b0);
+    end else if (draw < 60) begin
+      // writes stay on CONTROL and WINDOW or on the delays, and one in six is corrupted
+      address = STREAM_WRITES[next_random(stream_random) % 6];
+      length = 1 + int'(next_random(stream_random) % (address < REG_DELAY ? 3 - address : REG_MEASURED - address));
+      for (int i = 0; i < length; i++) begin
+        register = address + i;
+        word = next_random(stream_random);
+        payload.push_back(register == REG_CONTROL ? word : (register == REG_WINDOW ? 6 + word % 5 : word % 64));
+      end
+      stream_packet(OP_WRITE, address, length, payload, draw >= 55);
+    end else if (draw < 65) begin
+      op = draw % 2 == 0 ? 2'b00 : 2'b11;
+      stream_packet(op, address, length, payload, 1'b0);
+    end else if (draw < 70) begin
+      address = REGISTER_COUNT - length + 1 + int'(next_random(stream_random) % (64 - REGISTER_COUNT + length - 1));
+      op = draw % 2 == 0 ? OP_READ : OP_WRITE;
+      for (int i = 0; op == OP_WRITE && i < length; i++) begin
+        payload.push_back(next_random(stream_random) % 8);
+      end
+      stream_packet(op, address, length, payload, 1'b0);
+    end else if (draw < 75) begin
+      address = STREAM_READ_ONLY[next_random(stream_random) % 4];
+      length = 1 + int'(next_random(stream_random) % (REGISTER_COUNT - address));
+      for (int i = 0; i < length; i++) begin
+        payload.push_back(next_random(stream_random) % 8);
+      end
+      stream_packet(OP_WRITE, address, length, payload, 1'b0);
+    end else if (draw < 80) begin
+      address = draw % 2 == 0 ? REG_WINDOW : REG_DELAY + int'(next_random(stream_random) % 4);
+      word = next_random(stream_random);
+      payload.push_back(address == REG_WINDOW ? (word[0] ? 11 + word % 64 : word % 6) : 64 + word % 1000);
+      stream_packet(OP_WRITE, address, 1, payload, 1'b0);
+    end else if (draw < 88) begin
+      op = 2'(next_random(stream_random));
+      length = draw % 2 == 0 ? 0 : 17 + int'(next_random(stream_random) % 239);
+      transmit_queue.push_back(header_word(op, address, length));
+      expect_response(op, address, STATUS_BAD_LENGTH, payload);
+    end else begin
+      for (int i = 0; i <= draw % 3; i++) begin
+        word = next_random(stream_random);
+        transmit_queue.push_back(good_header(word) ? word ^ 32'h1 : word);
+      end
+    end
+  endfunction
+
+  task automatic stream_phase(string name, int packets, bit in_toggle, bit out_toggle, int gap_percent, int ready_percent);
+    longint limit;
+    int words;
+    transmit_toggle = in_toggle;
+    receive_toggle = out_toggle;
+    transmit_gap_percent = gap_percent;
+    receive_ready_percent = ready_percent;
+    expected_seen = 0;
+    compare_expected = 1'b1;
+    for (int i = 0; i < packets; i++) begin
+      stream_random_packet();
+    end
+    words = transmit_queue.size();
+    limit = cycle + 64'd40 * longint'(words + expected_words.size()) + 64'd200;
+    watchdog_limit = limit + 64'd1000;
+    while ((transmit_queue.size() > 0 || expected_words.size() > 0) && cycle < limit) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(20);
+    if (transmit_queue.size() > 0 || expected_words.size() > 0) begin
+      fail($sformatf("%s: %0d request words not accepted, %0d response words not seen", name,
+                     transmit_queue.size(), expected_words.size()));
+    end
+    $display("stream %s: %0d packets, %0d request and %0d response words", name, packets, words, expected_seen);
+    compare_expected = 1'b0;
+  endtask
+
+  task automatic wait_stream_idle();
+    while (transmit_queue.size() > 0 || expected_words.size() > 0) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(10);
+  endtask
+
+  // the stream under toggling and random valid and ready, at full rate, and
+  // through core resets with words in both buffers
+  task automatic run_cfgstream();
+    logic [31:0] payload [$];
+    longint latency;
+    stream_random = seed_state(seed, 3);
+    reset_shadow();
+    stream_phase("toggle", STREAM_PACKETS, 1'b1, 1'b1, 0, 100);
+    stream_phase("back to back, ready toggling", STREAM_PACKETS, 1'b0, 1'b1, 0, 100);
+    stream_phase("valid toggling, ready high", STREAM_PACKETS / 2, 1'b1, 1'b0, 0, 100);
+    stream_phase("random", STREAM_PACKETS, 1'b0, 1'b0, 40, 50);
+    stream_phase("full rate", STREAM_PACKETS, 1'b0, 1'b0, 0, 100);
+
+    // latency of a lone read with the output idle
+    watchdog_limit = cycle + 64'd4000;
+    first_response_cycle = -1;
+    compare_expected = 1'b1;
+    stream_packet(OP_READ, REG_ID, 1, payload, 1'b0);
+    wait_stream_idle();
+    compare_expected = 1'b0;
+    latency = first_response_cycle - last_request_cycle;
+    $display("configuration latency %0d cycles, a request's last word to its response's first", latency);
+    if (latency != CONFIG_LATENCY) begin
+      fail($sformatf("configuration latency %0d cycles, expected %0d", latency, CONFIG_LATENCY));
+    end
+
+    // a response held at the output through a core reset leaves nothing behind
+    receive_ready_percent = 0;
+    stream_packet(OP_READ, REG_DELAY, 4, payload, 1'b0);
+    wait_cycles(20);
+    assert_core_reset();
+    wait_cycles(RESET_GRACE + 2);
+    expected_words.delete();
+    reset_shadow();
+    release_core_reset();
+    receive_ready_percent = 100;
+    compare_expected = 1'b1;
+    stream_packet(OP_READ, REG_CONTROL, 2, payload, 1'b0);
+    wait_stream_idle();
+    compare_expected = 1'b0;
+
+    // a core reset in mid-payload, where every payload word is a read header,
+    // so a word caught in the input buffer would start a packet after the reset
+    for (int i = 0; i < REGISTER_COUNT; i++) begin
+      payload.push_back(header_word(OP_READ, REG_ID, 1));
+    end
+    stream_packet(OP_WRITE, 0, REGISTER_COUNT, payload, 1'b0);
+    stream_packet(OP_WRITE, 0, REGISTER_COUNT, payload, 1'b0);
+    while (transmit_queue.size() > 30) begin
+      @(posedge core_clk);
+    end
+    assert_core_reset();
+    wait_cycles(RESET_GRACE + 2);
+    transmit_queue.delete();
+    expected_words.delete();
+    reset_shadow();
+    release_core_reset();
+    payload.delete();
+    compare_expected = 1'b1;
+    stream_packet(OP_READ, REG_ID, 3, payload, 1'b0);
+    wait_stream_idle();
+    compare_expected = 1'b0;
   endtask
 
   task automatic run_delay();
@@ -1573,7 +1922,14 @@ module cpnc_tb;
       "retrain": run_retrain();
       "resets": run_resets();
       "dark": run_dark();
-      "config": run_config();
+      "config": begin
+        run_config();
+        run_cfgstream();
+      end
+      "cfgstream": begin
+        power_up(1'b0);
+        run_cfgstream();
+      end
       "delay": run_delay();
       "skew": run_skew();
       "window": run_window();

@@ -81,16 +81,26 @@ module cpnc_config_tb;
   int reset_left = RESET_CYCLES;
   logic reset_wanted = 1'b0;
   logic in_reset_last = 1'b1;
-  logic busy = 1'b0;
-  int response_left = 0;
   logic cut_response = 1'b0;
+  int cut_header = -1;
   logic [29:0] expected_state = RESET_STATE;
   logic [BANKS*DELAY_BITS-1:0] delay_last = '0;
   logic held_valid = 1'b0;
   logic [31:0] held_data = '0;
   logic [159:0] line;
+  logic [159:0] taken;
   logic [159:0] noise;
-  int ready_cycles = 0;
+
+  // port model: the parser takes a word in the cycle after the port accepts
+  // it, or once it is ready again, and hands each response word to a
+  // two-word output buffer from the second cycle after the packet's end
+  int accepted [$];
+  logic started = 1'b0;
+  logic parser_ready = 1'b0;
+  int handover_wait = 0;
+  int handover_left = 0;
+  int buffered = 0;
+  int next_answer = 0;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -114,23 +124,24 @@ module cpnc_config_tb;
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
   endtask
 
-  // drive on the falling edge, so that cfg_in_ready and train_update agree
+  // drive on the falling edge; the status and training inputs of a word go
+  // with the cycle in which the parser takes it
   always @(negedge clk) begin
     cycle++;
 
     // checks of the cycle that has just begun
-    if (rst_n && !in_reset_last) begin
+    if (rst_n && !in_reset_last && started) begin
       if (state_now() !== expected_state) begin
         fail($sformatf("registers %h, expected %h", state_now(), expected_state));
       end
       if (delay_changed !== (delay != delay_last)) begin
         fail($sformatf("delay_changed %b with delay %h after %h", delay_changed, delay, delay_last));
       end
-      if (busy && cfg_in_ready !== 1'b0) begin
-        fail("cfg_in_ready high while a response is owed");
+      if (cfg_in_ready !== parser_ready) begin
+        fail($sformatf("cfg_in_ready %b, expected %b", cfg_in_ready, parser_ready));
       end
-      if (!busy && ready_cycles > 0 && cfg_in_ready !== 1'b1) begin
-        fail("cfg_in_ready low with no response owed");
+      if (cfg_out_valid !== (buffered > 0)) begin
+        fail($sformatf("cfg_out_valid %b with %0d response words buffered", cfg_out_valid, buffered));
       end
       if (held_valid && (cfg_out_valid !== 1'b1 || cfg_out_data !== held_data)) begin
         fail("response word dropped or changed before it was accepted");
@@ -150,52 +161,56 @@ module cpnc_config_tb;
       reset_left = RESET_CYCLES;
       rst_n = 1'b0;
       expected_state = RESET_STATE;
-      busy = 1'b0;
       cut_response = 1'b0;
     end
-    if (!rst_n) begin
-      ready_cycles = 0;
-    end else begin
-      ready_cycles++;
-    end
 
-    // request side
+    // request side; a packet whose response a reset cuts is followed by
+    // nothing until that reset, and a reset before a word waits until the
+    // unit is idle
     line = next_request < request_count ? requests[next_request] : '0;
-    if (next_request < request_count && line[RESET_BEFORE] && rst_n && cfg_in_ready && !busy) begin
+    if (next_request < request_count && line[RESET_BEFORE] && rst_n && started && parser_ready
+        && accepted.size() == 0 && handover_left == 0 && buffered == 0) begin
       requests[next_request][RESET_BEFORE] = 1'b0;
       reset_wanted = 1'b1;
     end
-    cfg_in_valid = rst_n && !reset_wanted && !line[RESET_BEFORE]
+    cfg_in_valid = rst_n && !reset_wanted && !cut_response && !line[RESET_BEFORE]
                 && next_request < request_count && $urandom_range(99, 0) >= gap_percent;
     if (cfg_in_valid) begin
       cfg_in_data = line[31:0];
-      train_delay = line[111:88];
-      {skew_error, slip, trained, aligned} = line[121:112];
-      measured = line[151:128];
-      phase = phases[next_request];
+    end else begin
+      cfg_in_data = $urandom;
+    end
+
+    // inputs of the word that the parser takes in this cycle
+    if (rst_n && parser_ready && accepted.size() > 0) begin
+      taken = requests[accepted[0]];
+      train_delay = taken[111:88];
+      {skew_error, slip, trained, aligned} = taken[121:112];
+      measured = taken[151:128];
+      phase = phases[accepted[0]];
+      train_update = taken[TRAIN];
     end else begin
       noise = {$urandom, $urandom, $urandom, $urandom, $urandom};
-      cfg_in_data = noise[31:0];
       train_delay = noise[55:32];
       {skew_error, slip, trained, aligned} = noise[65:56];
       measured = noise[89:66];
       phase = noise[153:90];
+      train_update = 1'b0;
     end
-    train_update = cfg_in_valid && cfg_in_ready && line[TRAIN];
 
     // response side
     cfg_out_ready = $urandom_range(99, 0) >= stall_percent;
   end
 
   always @(posedge clk) begin
+    int words;
+    logic take;
+    logic handed;
     in_reset_last <= !rst_n;
 
     if (rst_n && cfg_in_valid && cfg_in_ready) begin
-      expected_state <= line[61:32];
-      if (line[ANSWERED]) begin
-        busy <= 1'b1;
-        response_left <= 0;
-        cut_response <= line[RESET_IN_RESPONSE];
+      if (line[RESET_IN_RESPONSE]) begin
+        cut_response <= 1'b1;
       end
       next_request <= next_request + 1;
     end
@@ -211,19 +226,54 @@ module cpnc_config_tb;
                        responses[next_response]));
       end
       next_response <= next_response + 1;
-      if (!busy) begin
-        fail("response word with no request");
-      end else if (response_left == 0) begin
-        if (cut_response) begin
-          reset_wanted <= 1'b1;
-        end else begin
-          response_left <= int'(cfg_out_data[15:8]) + 1;
+      if (cut_response && next_response == cut_header) begin
+        reset_wanted <= 1'b1;
+      end
+    end
+
+    // port model, from what the unit showed in the cycle that ends here
+    if (!rst_n) begin
+      accepted.delete();
+      started = 1'b0;
+      parser_ready = 1'b0;
+      handover_left = 0;
+      buffered = 0;
+      cut_header = -1;
+    end else if (!started) begin
+      started = 1'b1;
+      parser_ready = 1'b1;
+    end else begin
+      take = parser_ready && accepted.size() > 0;
+      if (take) begin
+        taken = requests[accepted.pop_front()];
+        expected_state <= taken[61:32];
+        if (taken[ANSWERED]) begin
+          if (next_answer >= response_count) begin
+            fail("a packet ends with no response left in the vectors");
+            words = 2;
+          end else begin
+            words = int'(responses[next_answer][15:8]) + 2;
+          end
+          if (taken[RESET_IN_RESPONSE]) begin
+            cut_header = next_answer;
+          end
+          next_answer += taken[RESET_IN_RESPONSE] ? 1 : words;
+          parser_ready = 1'b0;
+          handover_wait = 2;
+          handover_left = words;
         end
-      end else if (response_left == 1) begin
-        busy <= 1'b0;
-        response_left <= 0;
-      end else begin
-        response_left <= response_left - 1;
+      end
+      handed = handover_left > 0 && handover_wait == 0 && buffered < 2;
+      if (handover_wait > 0) begin
+        handover_wait--;
+      end
+      if (handed) begin
+        handover_left--;
+        parser_ready = handover_left == 0;
+      end
+      buffered += int'(handed) - int'(cfg_out_valid && cfg_out_ready);
+      if (cfg_in_valid && cfg_in_ready) begin
+        accepted.push_back(next_request);
       end
     end
   end
@@ -242,7 +292,7 @@ module cpnc_config_tb;
       fail("no vectors read");
     end
     while (cycle < WATCHDOG_CYCLES && !(next_request == request_count && next_response == response_count
-                                        && !busy && reset_left == 0)) begin
+                                        && accepted.size() == 0 && reset_left == 0)) begin
       @(posedge clk);
     end
     repeat (8) @(posedge clk);
