@@ -49,7 +49,8 @@ proc limit_violations {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
 }
 
-# the router's markers in a report of detailed_route: the count, and how many lie at blocks
+# the router's markers in a report of detailed_route: the count, how many lie at blocks, and the
+# signal nets of the others
 proc marker_counts {report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -66,24 +67,36 @@ proc marker_counts {report} {
   close $handle
   set total 0
   set at_blocks 0
-  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+  set nets {}
+  foreach {match sources x0 y0 x1 y1} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
     incr total
     set x0 [expr {round($x0 * $dbu)}]
     set y0 [expr {round($y0 * $dbu)}]
     set x1 [expr {round($x1 * $dbu)}]
     set y1 [expr {round($y1 * $dbu)}]
+    set at_block 0
     foreach box $boxes {
       lassign $box bx0 by0 bx1 by1
       if {$x0 <= $bx1 && $bx0 <= $x1 && $y0 <= $by1 && $by0 <= $y1} {
-        incr at_blocks
+        set at_block 1
         break
+      }
+    }
+    if {$at_block} {
+      incr at_blocks
+      continue
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $name
       }
     }
   }
   if {$total != [regexp -all {violation type:} $text]} {
     error "$report: [regexp -all {violation type:} $text] markers but $total boxes read"
   }
-  list $total $at_blocks
+  list $total $at_blocks [lsort -unique $nets]
 }
 
 # every cell with its master, place and the nets on its signal pins
@@ -124,7 +137,7 @@ proc keep_routed_database {reason} {
 
 # the state as routed: the router's last report, and timing on the extracted wires, which timing
 # sees once they are read back from SPEF
-lassign [marker_counts $reports/route_drc.rpt] markers_before markers_before_at_blocks
+lassign [marker_counts $reports/route_drc.rpt] markers_before markers_before_at_blocks marker_nets
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
 write_spef $build_dir/7_route.spef
@@ -255,6 +268,19 @@ if {![llength $rerouted] && $markers_before == 0} {
   keep_routed_database "the repair changed no cell"
 }
 
+# The nets of markers away from the blocks lose their wires and keep their guides, so that the
+# router takes them again whole: from the wires left, it only tries the same corners again.
+set ripped 0
+foreach name $marker_nets {
+  set net [[ord::get_db_block] findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    lappend rerouted $name
+    incr ripped
+  }
+}
+puts "eco: $ripped nets of router markers away from the blocks lose their wires: [join $marker_nets]"
+
 # The router goes on from the wires that are left. A pin that it finds no way into (DRT-1231) can
 # lie on a net that was not touched: that net loses its wires too, and the route runs once more.
 set markers_report $reports/eco_drc.rpt
@@ -284,8 +310,8 @@ for {set pass 0} {$pass < $route_passes} {incr pass} {
 check_antennas
 lassign [marker_counts $markers_report] markers_after markers_after_at_blocks
 
-# a pass of the router alone is kept only if it leaves fewer markers
-if {![llength $rerouted] && $markers_after >= $markers_before} {
+# a pass of the router with no cell changed is kept only if it leaves fewer markers
+if {![llength $added] && ![llength $resized] && ![llength $moved] && ![llength $removed] && $markers_after >= $markers_before} {
   keep_routed_database "no cell changed, and the router left $markers_after markers of $markers_before"
 }
 

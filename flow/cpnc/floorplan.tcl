@@ -103,7 +103,61 @@ foreach inst [$db_block getInsts] {
     incr config_count
   }
 }
-puts "configuration cells fenced at the west end: $config_count"
+
+# the unit's gates, which synthesis names by number, go in too: every such cell that drives only the
+# fence's cells and the configuration ports, taken back from the registers' inputs. Left out, they
+# were placed in a pile just east of the fence (74 to 87% of the row area at x 16-20 um), where the
+# router left its markers.
+proc fence_drivers {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend found [$other getInst]
+      }
+    }
+  }
+  return $found
+}
+proc fence_feeds_only {inst members port_pattern} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    incr outputs
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst && ![dict exists $members [$other getInst]]} {
+        return 0
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {![string match $port_pattern [$bterm getName]]} {
+        return 0
+      }
+    }
+  }
+  return $outputs
+}
+set members [dict create]
+set work {}
+foreach inst [$config_group getInsts] {
+  dict set members $inst 1
+  lappend work {*}[fence_drivers $inst]
+}
+set gates 0
+for {set next 0} {$next < [llength $work]} {incr next} {
+  set inst [lindex $work $next]
+  if {[dict exists $members $inst] || ![regexp {^_\d+_$} [$inst getName]]} continue
+  if {[fence_feeds_only $inst $members cfg_*]} {
+    $config_group addInst $inst
+    dict set members $inst 1
+    incr gates
+    lappend work {*}[fence_drivers $inst]
+  }
+}
+puts "configuration cells fenced at the west end: $config_count registers, $gates gates"
 
 # the rows under the partitions, kept for the buffers of the south ports; the last row before a
 # partition stays empty for the wires into its pins
