@@ -175,6 +175,7 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.inputs
 	$(call run_stage,$*,route,$(call layout_env,$*) FLOW_LIBS_FF="$(LIBS_FF)" $(pnr_run) flow/route.tcl)
 
 include mk/eco.mk
+include mk/probe.mk
 
 # fill, the final database, DEF and netlist, and the extracted timing
 $(BUILD)/%/final.inputs: $(BUILD)/%/8_eco.odb FORCE

@@ -2,7 +2,7 @@
 # which counts the router's violations at its pin row. PROBE_ACCESS names the arrangements of
 # flow/sram_access.tcl to apply (none for the bare macro).
 
-PROBE_BUILD ?= /var/cache/cpnc/probe
+PROBE_BUILD ?= $(BUILD)/probe
 PROBE_ACCESS ?= none
 PROBE_THREADS := 3
 probe_space := $(probe_empty) $(probe_empty)
