@@ -1,0 +1,229 @@
+Hand-off
+========
+
+Cantilever-PNC is handed to chip integration as two levels: the partition
+``cpnc_bank``, placed four times, and the block ``cpnc``, which holds the four
+partitions and the four SRAMs. ``make handoff`` writes one folder for each
+level, ``build/handoff/cpnc_bank`` and ``build/handoff/cpnc``, from the routed
+and filled databases ``build/<level>/final.odb``. It rebuilds no layout. The
+figures in this chapter were measured by ``make handoff`` at commit
+``COMMIT``. The top is handed off from its best routed database and is not
+signed off (see the README).
+
+Files
+-----
+
+Every file name starts with the level's name. The corners are the ASAP7
+corners SS (0.63 V, 100 C), TT and FF. The SRAM's Liberty has one typical
+view, which the top's constraints derate by 10% at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 36 38
+
+   * - file
+     - content
+     - made by
+   * - ``<level>.gds``
+     - the layout, the cells' layouts merged in; the SRAMs are empty cells
+     - a copy of ``build/<level>/final.gds`` (the flow's GDS merge); the
+       top's includes the partition's GDS
+   * - ``<level>.v``
+     - the routed netlist, fill and taps included
+     - a copy of ``build/<level>/final.v`` of the final stage
+   * - ``<level>.lef``
+     - abstract at the outline: signal pins, an obstruction over the outline
+       on every layer in use, and the supply pins ``VDD`` and ``VSS`` (M5
+       straps on the partition, M9 straps on the top)
+     - ``write_abstract_lef -bloat_occupied_layers`` in the SS session of
+       ``flow/views.tcl``
+   * - ``<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Liberty timing model of the functional mode at one corner
+     - ``flow/views.tcl``, one corner a session on the routed layout extracted
+       at that corner, from a copy of the level's constraints without the
+       ``set_driving_cell`` lines
+   * - ``<level>_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of the level's own nets, extracted with that corner's
+       libraries loaded
+     - ``extract_parasitics`` and ``write_spef`` in the session that wrote
+       the corner's model
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - constraints of the functional and the shift mode as plain SDC, every
+       value resolved to a number
+     - ``flow/handoff_sdc.tcl``: ``write_sdc`` after the level's own
+       constraints were read in that mode on the routed netlist
+   * - ``reports/model_<corner>.rpt``
+     - the model check at that corner
+     - ``flow/handoff_ports.tcl`` and ``scripts/handoff_model.py``
+   * - ``reports/sdc_<mode>.rpt``
+     - the lint and the read-back of that mode's SDC
+     - ``flow/handoff_sdc.tcl`` and ``scripts/handoff_sdc.py``
+   * - ``manifest.json``
+     - size and sha256 of every file above, the commit of the checkout
+       (``unknown`` outside a git checkout, with ``modified_files`` set when
+       tracked files differ from it), the run, the time and the router's
+       version
+     - ``scripts/handoff_manifest.py``
+
+The partition's models, abstract and SPEF are the views in
+``build/cpnc_bank/views``, copied in unchanged. They are the views that the
+top was built and timed on. The top's views are written by the same script
+into ``build/cpnc/views``, and each corner's session reads the partition's
+model of that corner. The top's SPEF holds the top's nets alone, so flat
+timing of the block reads each partition's SPEF as well, with
+``read_spef -path u_bank<b>``.
+
+The models leave out path exceptions with ``-through`` or ``-to`` (the
+router's model writer says so). Both levels use such exceptions only between
+their own registers and, at the top, for the bound of 150 ps from each
+``bank_rst_n<b>`` to its partition. The models therefore carry every port
+budget but those of the asynchronous resets, which stand in the handed-off
+SDC (see the model check below).
+
+Model check
+-----------
+
+Each model is checked against the layout that it was written from, at its
+corner. The layout is timed flat, from ``final.odb`` with the corner's SPEF.
+The model is timed as the one cell of a wrapper netlist that has the layout's
+ports. Both runs read the same port constraints, derived from the level's
+functional SDC by ``handoff_sdc.py ports``. They keep the clocks, uncertainty,
+derates, driving cells, loads, case analysis, port delays and the exceptions
+between ports, and drop every command that names an inner pin. A port delay
+loses its reference pin, because the model has no inner pins, so it counts
+from the clock port in both runs. For every port the check compares the worst
+setup and the worst hold slack of the paths through it. For an input the
+difference is that of the required times at the registers, and for an output
+that of the arrival after the clock, since the port's own delay and driver are
+the same in both runs.
+
+The check fails where any difference exceeds 5 ps, where a port is timed in
+one run only, or where a table has a line that it cannot parse. The top meets
+setup at SS with about 6 ps to spare, and the partition keeps 6 ps of hold in
+hand for the top, so a model error above 5 ps could hide a miss that flat
+timing shows.
+
+Two kinds of slack are not compared and are listed in every report with both
+values. A clock port's slack is that of the level's own register paths, which
+a model leaves out. The setup of an asynchronous reset (``bank_rst_n`` in the
+partition, ``core_rst_n`` at the top) is bounded by
+``set_max_delay -ignore_clock_latency``, and a Liberty check holds the clock
+latency in its value, so the model reads that bound 76 ps (partition) and
+267 ps (top) looser at SS. These bounds stand in the handed-off SDC of each
+level. Ports without any timed path in both runs are counted: ``scan_en``,
+held by case analysis, the resets' hold, and at the top the four
+``bank_rst_n<b>``, whose only bound ends at a partition pin.
+
+.. list-table:: Largest difference between model and layout, functional mode
+   :header-rows: 1
+
+   * - level
+     - corner
+     - slacks compared
+     - largest difference (ps)
+     - where
+   * - partition
+     - SS
+     - 1,198
+     - 0.52
+     - ``out_data[54]`` setup
+   * - partition
+     - TT
+     - 1,198
+     - 0.38
+     - ``est_tone_s[0]`` setup
+   * - partition
+     - FF
+     - 1,198
+     - 0.33
+     - ``scan_in[3]`` setup
+   * - top
+     - SS
+     - 1,250
+     - 1.15 (estimate)
+     - ``scan_in[18]`` setup
+   * - top
+     - TT
+     - 1,250
+     - 1.17 (estimate)
+     - ``scan_in[19]`` setup
+   * - top
+     - FF
+     - 1,250
+     - 1.48 (estimate)
+     - ``scan_in[19]`` setup
+
+The top's figures are estimates, because its timing includes the SRAMs on
+their typical-only model. ``make handoff-check-demo`` shows that the check
+fails on a wrong model. It adds 50 ps to the late clock-to-output tables of
+``act`` in a copy of the partition's SS model and runs the check on the copy,
+which must fail at ``act``:
+
+.. code-block:: none
+
+   act                      setup      -67.35    -120.09      52.75
+   largest difference: 52.75 ps (act setup), tolerance 5 ps: FAIL
+   handoff-check-demo: the check failed on the doctored model at act, as it must
+
+The difference is 52.5 ps from the table and the late derate of 5%, which
+applies to the model's arcs as to any cell's, and the 0.25 ps that the model
+reads at ``act`` unchanged.
+
+Constraints
+-----------
+
+The level's own constraints choose the mode from ``SIGNOFF_MODE``, use Tcl
+variables and conditions, and count the core-side port budgets from the
+register nearest the mean clock arrival. ``flow/handoff_sdc.tcl`` reads them
+on the routed netlist with the SS libraries (at the top with the partition's
+SS model), in each mode with the trees taken as built, and writes them with
+``write_sdc``. The written file holds the clocks with their uncertainty and
+propagation, the derates, the port delays with their reference register, the
+exceptions, the case analysis on ``scan_en``, and the drivers and loads, all
+as numbers.
+
+Each file is checked twice. ``scripts/handoff_sdc.py lint`` rejects a command
+that is not SDC, a Tcl variable, the environment and any path of this
+machine. A fresh session then reads only the netlist, the libraries and the
+written file, and must report the same worst setup and hold slack and total
+negative slack as the session that read the level's own constraints, within
+0.1 ps. Both sessions time the netlist without wires, so the slacks below test
+the constraints and are no sign-off figures. ``tests/test_handoff_sdc.py``
+runs the lint on a plain file and on one in the form of the level's own
+constraints (``tests/cases/handoff``), which it must reject.
+
+.. list-table:: Read-back at SS, netlist without wires
+   :header-rows: 1
+
+   * - level
+     - mode
+     - lint
+     - worst setup (ps)
+     - worst hold (ps)
+     - largest difference (ps)
+   * - partition
+     - functional
+     - 1,828 commands, clean
+     - +29.59
+     - +19.33
+     - 0.0000
+   * - partition
+     - shift
+     - 1,828 commands, clean
+     - +181.14
+     - +19.33
+     - 0.0000
+   * - top
+     - functional
+     - 1,920 commands, clean
+     - +53.43 (estimate)
+     - +13.10 (estimate)
+     - 0.0000
+   * - top
+     - shift
+     - 1,920 commands, clean
+     - +119.68 (estimate)
+     - +13.10 (estimate)
+     - 0.0000
+
+The total negative slack was 0 in every session.

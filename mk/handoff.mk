@@ -1,0 +1,151 @@
+# The hand-off folder of each level, $(BUILD)/handoff/<level>. Its rules name BUILD, the libraries
+# and the partition's views, so the Makefile includes this file after it sets them.
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := cpnc_bank cpnc
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_LIBS_ss = $(LIBS_SS)
+HANDOFF_LIBS_tt = $(LIBS_TT)
+HANDOFF_LIBS_ff = $(LIBS_FF)
+
+# The model check fails where a model reads a boundary path more than this many ps away from flat
+# timing of the extracted layout. The top meets setup at SS with about 6 ps to spare, and the partition
+# keeps 6 ps of hold in hand for the top, so a larger model error could hide a miss there.
+HANDOFF_MODEL_TOLERANCE := 5
+# the written constraints must time the netlist as the level's own constraints do
+HANDOFF_SDC_TOLERANCE := 0.1
+
+.PHONY: handoff handoff-check-demo $(addprefix handoff-,$(HANDOFF_LEVELS))
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/manifest.json)
+
+$(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: $(HANDOFF)/%/manifest.json
+
+# the top's abstract and timing models, one corner a session on the partition's model of that corner
+TOP_VIEWS := $(BUILD)/cpnc/views/cpnc.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/cpnc/views/cpnc_$(corner).lib)
+bank_views_at = $(BUILD)/cpnc_bank/views/cpnc_bank.lef $(BUILD)/cpnc_bank/views/cpnc_bank_$(1).lib
+
+$(BUILD)/cpnc/views.inputs: $(BUILD)/cpnc/final.odb $(BANK_VIEWS) $(BANK_CORNER_VIEWS) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(BUILD)/cpnc/final.odb $(SDC_cpnc) $(FLOW_COMMON) flow/cpnc/setup.tcl flow/views.tcl \
+	  $(BANK_VIEWS) $(BANK_CORNER_VIEWS)
+
+$(TOP_VIEWS) &: $(BUILD)/cpnc/views.inputs
+	$(call run_stage,cpnc,views,$(call layout_env,cpnc) FLOW_BANK_VIEWS="$(call bank_views_at,ss)" FLOW_CORNER=ss \
+	  $(pnr_run) flow/views.tcl)
+	$(call run_stage,cpnc,views_tt,$(call layout_env,cpnc) FLOW_BANK_VIEWS="$(call bank_views_at,tt)" \
+	  FLOW_LIBS="$(LIBS_TT)" FLOW_CORNER=tt $(pnr_run) flow/views.tcl)
+	$(call run_stage,cpnc,views_ff,$(call layout_env,cpnc) FLOW_BANK_VIEWS="$(call bank_views_at,ff)" \
+	  FLOW_LIBS="$(LIBS_FF)" FLOW_CORNER=ff $(pnr_run) flow/views.tcl)
+
+# The partition's views are the ones that the top was built and timed on, copied in unchanged.
+# Each corner's SPEF comes from the session that wrote that corner's model.
+HANDOFF_VIEW_cpnc_bank_ss := $(BUILD)/cpnc_bank/views/cpnc_bank_ss.lib
+HANDOFF_VIEW_cpnc_bank_tt := $(BUILD)/cpnc_bank/views/cpnc_bank_tt.lib
+HANDOFF_VIEW_cpnc_bank_ff := $(BUILD)/cpnc_bank/views/cpnc_bank_ff.lib
+HANDOFF_VIEW_cpnc_ss := $(BUILD)/cpnc/views/cpnc_ss.lib
+HANDOFF_VIEW_cpnc_tt := $(BUILD)/cpnc/views/cpnc_tt.lib
+HANDOFF_VIEW_cpnc_ff := $(BUILD)/cpnc/views/cpnc_ff.lib
+
+# libraries of a corner for the sessions of a level: the cells, and at the top the partition's model
+handoff_env = $(call layout_env,$(1)) FLOW_LIBS="$(HANDOFF_LIBS_$(2))" FLOW_BANK_VIEWS="$(call bank_views_at,$(2))"
+
+handoff_files = $(1).gds $(1).v $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc reports/sdc_$(mode).rpt) \
+  $(foreach corner,$(HANDOFF_CORNERS),reports/model_$(corner).rpt)
+
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final.v $$@
+
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_VIEW_$(1)_ss)
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/views/$(1).lef $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $$$$(HANDOFF_VIEW_$(1)_$$$$*)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.spef: $$$$(HANDOFF_VIEW_$(1)_$$$$*)
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/views/$(1)_$$*.spef $$@
+
+# constraints of one mode, resolved to plain SDC from the netlist and the SS libraries
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/$(1).v $(SDC_$(1)) flow/handoff_sdc.tcl $(if $(filter cpnc,$(1)),$(BANK_VIEWS))
+	@mkdir -p $(BUILD)/$(1)/handoff
+	$$(call run_stage,$(1),handoff_sdc_$$*,$$(call handoff_env,$(1),ss) HANDOFF_NETLIST=$$< HANDOFF_MODE=$$* \
+	  HANDOFF_SDC_IN=$(SDC_$(1)) HANDOFF_SDC_OUT=$$@ HANDOFF_SLACKS=$(BUILD)/$(1)/handoff/sdc_$$*_original.txt \
+	  $$(pnr_run) flow/handoff_sdc.tcl)
+
+# lint, and a fresh session on the written file alone
+$(HANDOFF)/$(1)/reports/sdc_%.rpt: $(HANDOFF)/$(1)/$(1)_%.sdc scripts/handoff_sdc.py
+	@mkdir -p $$(@D)
+	$$(call run_stage,$(1),handoff_readback_$$*,$$(call handoff_env,$(1),ss) HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	  HANDOFF_SDC_IN=$$< HANDOFF_SLACKS=$(BUILD)/$(1)/handoff/sdc_$$*_written.txt $$(pnr_run) flow/handoff_sdc.tcl)
+	$(PYTHON) scripts/handoff_sdc.py readback $$< --original $(BUILD)/$(1)/handoff/sdc_$$*_original.txt \
+	  --written $(BUILD)/$(1)/handoff/sdc_$$*_written.txt --tolerance $(HANDOFF_SDC_TOLERANCE) -o $$@
+
+# the port constraints of the functional mode, which the layout and the model are both timed with
+$(BUILD)/$(1)/handoff/ports.sdc: $(HANDOFF)/$(1)/$(1)_func.sdc scripts/handoff_sdc.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/handoff_sdc.py ports $$< -o $$@
+
+$(BUILD)/$(1)/handoff/wrapper.v: $(HANDOFF)/$(1)/$(1).v scripts/handoff_model.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/handoff_model.py wrapper --netlist $$< --top $(1) -o $$@
+
+$(BUILD)/$(1)/handoff/layout_%.txt: $(HANDOFF)/$(1)/$(1)_%.spef $(BUILD)/$(1)/handoff/ports.sdc flow/handoff_ports.tcl
+	$$(call run_stage,$(1),handoff_layout_$$*,$$(call handoff_env,$(1),$$*) HANDOFF_SIDE=layout \
+	  HANDOFF_SPEF=$$< HANDOFF_PORT_SDC=$(BUILD)/$(1)/handoff/ports.sdc HANDOFF_SLACKS=$$@ $$(pnr_run) flow/handoff_ports.tcl)
+
+$(BUILD)/$(1)/handoff/model_%.txt: $(HANDOFF)/$(1)/$(1)_%.lib $(BUILD)/$(1)/handoff/wrapper.v $(BUILD)/$(1)/handoff/ports.sdc \
+  flow/handoff_ports.tcl
+	$$(call run_stage,$(1),handoff_model_$$*,$$(call handoff_env,$(1),$$*) HANDOFF_SIDE=model HANDOFF_MODEL=$$< \
+	  HANDOFF_WRAPPER=$(BUILD)/$(1)/handoff/wrapper.v HANDOFF_PORT_SDC=$(BUILD)/$(1)/handoff/ports.sdc \
+	  HANDOFF_SLACKS=$$@ $$(pnr_run) flow/handoff_ports.tcl)
+
+$(HANDOFF)/$(1)/reports/model_%.rpt: $(BUILD)/$(1)/handoff/layout_%.txt $(BUILD)/$(1)/handoff/model_%.txt scripts/handoff_model.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/handoff_model.py compare --layout $$< --model $(BUILD)/$(1)/handoff/model_$$*.txt \
+	  --constraints $(BUILD)/$(1)/handoff/ports.sdc --tolerance $(HANDOFF_MODEL_TOLERANCE) \
+	  --title "$(1) at $$*, functional mode" --report $$@ \
+	  --layout-name "$(BUILD)/$(1)/final.odb with $(HANDOFF)/$(1)/$(1)_$$*.spef" --model-name $(HANDOFF)/$(1)/$(1)_$$*.lib
+
+$(HANDOFF)/$(1)/manifest.json: $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1))) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF)/$(1) --level $(1) --run "make handoff" \
+	  --tools "$$$$($(pnr_version))" --output $$@ $(call handoff_files,$(1))
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# The model check must fail on a model that is wrong at one arc: the partition's SS model with the
+# late clock-to-output of act moved by 50 ps.
+HANDOFF_DEMO := $(BUILD)/cpnc_bank/handoff/demo
+HANDOFF_DEMO_PIN := act
+HANDOFF_DEMO_CLOCK := core_clk
+HANDOFF_DEMO_DELTA := 50
+
+handoff-check-demo: $(HANDOFF)/cpnc_bank/cpnc_bank_ss.lib $(BUILD)/cpnc_bank/handoff/layout_ss.txt \
+  $(BUILD)/cpnc_bank/handoff/wrapper.v $(BUILD)/cpnc_bank/handoff/ports.sdc
+	@mkdir -p $(HANDOFF_DEMO)
+	$(PYTHON) scripts/handoff_model.py shift-arc --pin $(HANDOFF_DEMO_PIN) --related $(HANDOFF_DEMO_CLOCK) \
+	  --delta $(HANDOFF_DEMO_DELTA) $< -o $(HANDOFF_DEMO)/cpnc_bank_ss.lib
+	$(call run_stage,cpnc_bank,handoff_demo,$(call handoff_env,cpnc_bank,ss) HANDOFF_SIDE=model \
+	  HANDOFF_MODEL=$(HANDOFF_DEMO)/cpnc_bank_ss.lib HANDOFF_WRAPPER=$(BUILD)/cpnc_bank/handoff/wrapper.v \
+	  HANDOFF_PORT_SDC=$(BUILD)/cpnc_bank/handoff/ports.sdc HANDOFF_SLACKS=$(HANDOFF_DEMO)/model_ss.txt \
+	  $(pnr_run) flow/handoff_ports.tcl)
+	@$(PYTHON) scripts/handoff_model.py compare --layout $(BUILD)/cpnc_bank/handoff/layout_ss.txt \
+	  --model $(HANDOFF_DEMO)/model_ss.txt --constraints $(BUILD)/cpnc_bank/handoff/ports.sdc \
+	  --tolerance $(HANDOFF_MODEL_TOLERANCE) --title "cpnc_bank at ss, $(HANDOFF_DEMO_PIN) moved by $(HANDOFF_DEMO_DELTA) ps" \
+	  --report $(HANDOFF_DEMO)/model_ss.rpt --layout-name "$(BUILD)/cpnc_bank/final.odb with $(HANDOFF)/cpnc_bank/cpnc_bank_ss.spef" \
+	  --model-name $(HANDOFF_DEMO)/cpnc_bank_ss.lib; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^largest difference: .*($(HANDOFF_DEMO_PIN) setup).*: FAIL$$' $(HANDOFF_DEMO)/model_ss.rpt; then \
+	  echo "handoff-check-demo: the check failed on the doctored model at $(HANDOFF_DEMO_PIN), as it must"; \
+	else \
+	  echo "handoff-check-demo: the check did not fail on $(HANDOFF_DEMO_PIN) (status $$status)"; exit 1; \
+	fi
