@@ -109,7 +109,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 # floorplan, pins, taps and power grid
 $(BUILD)/%/1_floorplan.inputs: $(BUILD)/%/synth.v FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_$*) $(FLOW_COMMON) flow/floorplan.tcl $(FLOW_BLOCK_FILES) \
-	  $(if $(filter cpnc,$*),$(BANK_VIEWS)) --value "$(DONT_USE)"
+	  $(if $(filter cpnc,$*),$(BANK_VIEWS) flow/sram_access.tcl) --value "$(DONT_USE)"
 
 $(BUILD)/cpnc/1_floorplan.inputs: $(BANK_VIEWS)
 

@@ -22,6 +22,13 @@ source flow/$block/floorplan.tcl
 
 source flow/$block/pdn.tcl
 pdngen
+if {[info exists sram_access_arrangements] && [llength $sram_access_arrangements]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+      sram_access $inst $sram_access_arrangements
+    }
+  }
+}
 
 check_macros
 check_supplies -floorplanning

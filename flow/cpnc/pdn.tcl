@@ -42,3 +42,13 @@ add_pdn_stripe -grid srams -layer M6 -width 0.544 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+
+# the grid's M5 straps held back from the SRAMs' pin edges, where the access arrangements ask it
+source flow/sram_access.tcl
+if {"strap_pullback" in $sram_access_arrangements} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+      sram_hold_straps_back $inst
+    }
+  }
+}

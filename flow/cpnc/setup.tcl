@@ -30,6 +30,9 @@ set sram_offset 14.688
 # the configuration unit at the west end, the root clock gates at the north centre
 set config_pattern {u_config*}
 
+# access to the SRAMs' pin rows (flow/sram_access.tcl)
+set sram_access_arrangements {strap_pullback m4_band}
+
 set placement_density 0.6
 
 set extra_lefs [lindex $::env(FLOW_BANK_VIEWS) 0]
