@@ -16,6 +16,7 @@ pnr_version = $(PNR) -version
 
 # pictures come from the open tool, which the router cannot draw
 viewer_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+viewer_gui_run = QT_QPA_PLATFORM=offscreen timeout 600 $(VIEWER) -no_init -no_splash -gui
 
 # equivalence of a layout netlist with the RTL
 equiv_run = bash tools/equiv.sh
