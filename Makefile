@@ -51,7 +51,7 @@ all: place
 synth: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/synth.v)
 place: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/4_place.odb)
 views: $(BANK_VIEWS) $(BANK_CORNER_VIEWS)
-image: doc/images/cpnc_placed.png doc/images/cpnc_bank_routed.png doc/images/cpnc_routed.png
+image: doc/images/cpnc_placed.png doc/images/cpnc_bank_routed.png doc/images/cpnc_routed.png doc/images/cpnc_congestion.png
 
 # per level: synth-cpnc_bank, floorplan-cpnc, place-cpnc_bank and so on
 synth-%: $(BUILD)/%/synth.v ;
@@ -222,6 +222,18 @@ doc/images/cpnc_placed.png: $(BUILD)/cpnc/4_place.odb flow/image.tcl
 	FLOW_DEF=$(BUILD)/cpnc/4_place.def FLOW_IMAGE=$@ FLOW_TECH_LEF=$(TECH_LEF) \
 	  FLOW_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(BUILD)/cpnc_bank/views/cpnc_bank.lef" \
 	  $(viewer_run) flow/image.tcl > $(BUILD)/cpnc/logs/image.log 2>&1
+
+# Routing congestion of the top's strip from its global route: the viewer routes the placed DEF
+# again with the flow's layers and reserve, writes each layer's usage and draws the strip.
+CONGESTION_AREA := 0 104 269.568 138.024
+doc/images/cpnc_congestion.png: $(BUILD)/cpnc/6_global_route.odb flow/congestion.tcl scripts/congestion.py
+	@mkdir -p $(dir $@) $(BUILD)/cpnc/congestion
+	FLOW_DEF=$(BUILD)/cpnc/6_global_route.def FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=1600 FLOW_IMAGE_AREA="$(CONGESTION_AREA)" \
+	  FLOW_TECH_LEF=$(TECH_LEF) FLOW_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(BUILD)/cpnc_bank/views/cpnc_bank.lef" \
+	  FLOW_SIGNAL_LAYERS=M2-M7 FLOW_CLOCK_LAYERS=M4-M7 FLOW_ROUTING_ADJUSTMENT=0.1 \
+	  FLOW_CONGESTION_DIR=$(BUILD)/cpnc/congestion $(viewer_gui_run) flow/congestion.tcl \
+	  > $(BUILD)/cpnc/logs/congestion.log 2>&1
+	$(PYTHON) scripts/congestion.py $(BUILD)/cpnc/congestion > $(BUILD)/cpnc/reports/congestion_strip.txt
 
 # pictures of the routed levels
 IMAGE_LEFS_cpnc := $(BUILD)/cpnc_bank/views/cpnc_bank.lef
