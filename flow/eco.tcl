@@ -127,10 +127,30 @@ proc unwired_nets {} {
   return $names
 }
 
+# the ten worst setup and hold paths of each mode and corner, one line a path
+proc report_worst_paths {} {
+  foreach scene $::scenes {
+    foreach {check delay} {setup max hold min} {
+      set file $::reports/eco_worst_${check}_$scene.rpt
+      set handle [open $file w]
+      puts $handle "ten worst $check paths, scene $scene ([dict get $::scene_modes $scene] mode), on extracted wires"
+      puts $handle [format "%9s  %s" "slack/ps" "startpoint -> endpoint"]
+      foreach path [find_timing_paths -corner $scene -path_delay $delay -group_path_count 10 -endpoint_path_count 1 \
+          -sort_by_slack] {
+        if {[incr count($check$scene)] > 10} break
+        puts $handle [format "%9.1f  %s -> %s" [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+          [get_full_name [get_property $path endpoint]]]
+      }
+      close $handle
+    }
+  }
+}
+
 proc keep_routed_database {reason} {
   puts "eco: $reason; the routed database is written unchanged"
   file copy -force $::build_dir/7_route.odb $::build_dir/8_eco.odb
   file copy -force $::build_dir/7_route.def $::build_dir/8_eco.def
+  report_worst_paths
   report_summary eco
   exit
 }
@@ -352,4 +372,5 @@ foreach scene $scenes {
   report_checks -corner $scene -path_delay min -group_path_count 5 -format end > $reports/eco_hold_ends_$scene.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits.rpt
+report_worst_paths
 report_summary eco

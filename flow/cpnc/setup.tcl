@@ -31,7 +31,7 @@ set sram_offset 14.688
 set config_pattern {u_config*}
 
 # access to the SRAMs' pin rows (flow/sram_access.tcl)
-set sram_access_arrangements {strap_pullback m4_band}
+set sram_access_arrangements {strap_pullback m4_band keepout}
 
 set placement_density 0.6
 
