@@ -6,3 +6,6 @@ set extract_options {-allow_connection_faults}
 
 # repair on a routed database keeps every existing cell where it stands
 set routed_repair_options {-skip_cell_moves -skip_placing_again}
+
+# the router's mender of the markers that a call leaves, run between the calls of detailed_route
+set route_mend_command {finish_route}
