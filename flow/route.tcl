@@ -9,9 +9,15 @@ source $platform_dir/setRC.tcl
 # the platform has no antenna rules, so the router's own cure has nothing to do; check_antennas confirms it
 set reports $build_dir/reports
 lassign [split $signal_layers -] bottom_layer top_layer
+
+# The router's own mender runs between the calls, where the tool has one. With markers in four SRAM
+# pin rows a call leaves out its closing pass, and each pin near a supply pin end keeps its first patch.
 for {set pass 0} {$pass < $route_passes} {incr pass} {
   detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -droute_end_iter 64 -droute_time_limit $route_time_limit -verbose 1
+  if {$pass < $route_passes - 1 && [llength $route_mend_command]} {
+    {*}$route_mend_command
+  }
 }
 
 check_antennas
