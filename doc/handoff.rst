@@ -7,7 +7,7 @@ partitions and the four SRAMs. ``make handoff`` writes one folder for each
 level, ``build/handoff/cpnc_bank`` and ``build/handoff/cpnc``, from the routed
 and filled databases ``build/<level>/final.odb``. It rebuilds no layout. The
 figures in this chapter were measured by ``make handoff`` at commit
-``COMMIT``. The top is handed off from its best routed database and is not
+``4ecc87a``. The top is handed off from its best routed database and is not
 signed off (see the README).
 
 Files
@@ -140,18 +140,18 @@ held by case analysis, the resets' hold, and at the top the four
    * - top
      - SS
      - 1,250
-     - 1.15 (estimate)
-     - ``scan_in[18]`` setup
+     - 0.92 (estimate)
+     - ``scan_in[18]`` hold
    * - top
      - TT
      - 1,250
-     - 1.17 (estimate)
-     - ``scan_in[19]`` setup
+     - 0.98 (estimate)
+     - ``scan_in[18]`` hold
    * - top
      - FF
      - 1,250
-     - 1.48 (estimate)
-     - ``scan_in[19]`` setup
+     - 1.30 (estimate)
+     - ``scan_in[18]`` setup
 
 The top's figures are estimates, because its timing includes the SRAMs on
 their typical-only model. ``make handoff-check-demo`` shows that the check
@@ -216,14 +216,16 @@ constraints (``tests/cases/handoff``), which it must reject.
    * - top
      - functional
      - 1,920 commands, clean
-     - +53.43 (estimate)
-     - +13.10 (estimate)
+     - +55.86 (estimate)
+     - -3.74 (estimate)
      - 0.0000
    * - top
      - shift
      - 1,920 commands, clean
      - +119.68 (estimate)
-     - +13.10 (estimate)
+     - -3.74 (estimate)
      - 0.0000
 
-The total negative slack was 0 in every session.
+Without wires the top's worst hold path reads -3.7 ps (total -9.9 ps) in both
+sessions; with the extracted wires sign-off's ``slack`` passes hold at
++8.9 ps. The total negative setup slack was 0 in every session.

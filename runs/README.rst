@@ -186,8 +186,41 @@ DRC are empty. Area is standard-cell area with taps.
      - 0
      - 2,954 (sign-off's router check)
      - 3,192.1
+   * - `Top strip and pins`_: configuration fence west of SRAM 0, ports registered
+     - detailed route
+     - +13.7 (ECO stage)
+     - 0
+     - +9.3 (ECO stage)
+     - 0
+     - 1,944 (router)
+     - 3,154.9
+   * - `Top strip and pins`_: the unit's gates fenced
+     - detailed route
+     - +7.3 (ECO stage)
+     - 0
+     - +9.8 (ECO stage)
+     - 0
+     - 1,895 (router)
+     - 3,112.2 (global route)
+   * - `Top strip and pins`_: SRAM pin access, soft keep-out
+     - detailed route
+     - +20.2 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 1,744 (sign-off's router check)
+     - 3,061.4
+   * - `Top strip and pins`_: the router's mender between its calls
+     - detailed route
+     - +20.0 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 1,036 (sign-off's router check)
+     - 3,061.4
 
 .. _Top closure: top_closure.rst
+.. _Top strip and pins: top_strip_and_pins.rst
 .. _Partition layout: partition_layout.rst
 .. _Top layout: top_layout.rst
 .. _Top sign-off: top_signoff.rst

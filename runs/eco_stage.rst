@@ -193,3 +193,40 @@ Not run or not checked
   cheaper mend was tried.
 - Setup repair on extracted wires gained 0.4 ps against a 30 ps aim on the
   partition, because its steps gained less than their area cost.
+
+In the flow
+-----------
+
+From commit ``74deecd`` the ECO stage stands between routing and the final
+stage in ``make``, on the flow's eight threads, and the final stage and the
+partition's timing views read back the extracted wires from SPEF before they
+time anything. The stage takes the router's markers from the route's own
+report. From ``5e25b1c`` it also takes the wires off the nets of markers away
+from the blocks before its router pass, so that the router draws those nets
+again whole. From ``9754816`` it writes the ten worst setup and hold paths of
+each mode and corner (``reports/eco_worst_{setup,hold}_<scene>.rpt``).
+
+On the layouts of ``9754816`` (``make gds-cpnc_bank views gds-cpnc``, the
+stage's log lines):
+
+.. code-block:: none
+
+   cpnc_bank:
+   eco: as routed, 0 router markers (0 at blocks), 0 slew, load and fanout violations
+   eco: as routed, ss (func mode) setup 20.9 ps, hold 49.7 ps
+   eco: as routed, ff (func mode) setup 122.2 ps, hold 21.8 ps
+   eco: nothing to repair (setup margin 0 ps, hold margin 6 ps); the routed database is written unchanged
+   cpnc:
+   eco: as routed, 1594 router markers (1594 at blocks), 0 slew, load and fanout violations
+   eco: as routed, ss (func mode) setup 14.7 ps, hold 25.9 ps
+   eco: as routed, ff (func mode) setup 135.5 ps, hold 9.0 ps
+   eco: 0 nets of router markers away from the blocks lose their wires:
+   eco: no cell changed, and the router left 1594 markers of 1594; the routed database is written unchanged
+
+On the layout of ``5e25b1c``, where three markers stood in the strip, the
+stage took the wires off their two nets and routed them again: the strip kept
+one marker, and the SRAMs' pin rows rose from 1,892 to 1,907, so the stage
+kept the routed database. On ``8fc1ca9`` it rerouted the one net of the
+strip's last marker, which left 1,595 markers for 1,596, and kept that route.
+Every marker left lies in the SRAMs' pin rows (``runs/sram_probe.rst``), where
+the stage's router pass changes nothing.
