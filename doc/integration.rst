@@ -17,11 +17,11 @@ Every budget is a maximum delay outside the block, counted from the clock at
 the chip's side of the block. The ADC inputs count from the bank clock at its
 pin, so the bank clock's insertion delay inside the block is the block's to
 meet. Every other core-side budget counts from the mean arrival of
-``core_clk`` at the block's port registers (257 ps after the ``core_clk`` pin
-at SS, 187 ps at TT and 147 ps at FF in sign-off's last whole run of the top).
+``core_clk`` at the block's port registers (276 ps after the ``core_clk`` pin
+at SS, 200 ps at TT and 158 ps at FF in sign-off's last whole run of the top).
 The minimum delay is 0 on every input and output. Inputs other than the
 clocks are timed with a BUFx2 driver, and outputs with a 10 fF load. Positions are those of the layout
-of commit ``ec34f64`` (x and y in um from the south-west corner).
+of commit ``4ecc87a`` (x and y in um from the south-west corner).
 
 .. list-table::
    :header-rows: 1
@@ -40,12 +40,12 @@ of commit ``ec34f64`` (x and y in um from the south-west corner).
    * - ``core_rst_n``
      - north
      - M7
-     - x = 136.8
+     - x = 135.2
      - asynchronous, at most 600 ps to the reset synchronizer
    * - ``eq_data``, ``eq_valid``
      - north
      - M5, M7
-     - x = 10.1 to 221.8, bank ``b``'s samples above partition ``b``
+     - x = 12.0 to 220.7, bank ``b``'s samples above partition ``b``
      - output, 440 ps
    * - ``bank_clk0`` .. ``bank_clk3``
      - south
@@ -67,22 +67,22 @@ of commit ``ec34f64`` (x and y in um from the south-west corner).
    * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``
      - west
      - M4, M6
-     - y = 112.6 to 121.1
+     - y = 112.1 to 126.7
      - input, 490 ps
    * - ``cfg_out_data``, ``cfg_out_valid``, ``cfg_in_ready``
      - west
      - M4, M6
-     - y = 111.2 to 118.4
+     - y = 108.4 to 135.9
      - output, 490 ps
    * - ``scan_en``, ``scan_in``
      - west
      - M4, M6
-     - y = 106.3 to 135.4
+     - y = 106.3 to 135.5
      - input; ``scan_en`` held at 0, ``scan_in`` 490 ps
    * - ``scan_out``
      - west
      - M4, M6
-     - y = 106.7 to 116.9
+     - y = 106.7 to 109.1
      - output, 440 ps
    * - ``VDD``, ``VSS``
      - over the die
@@ -91,9 +91,11 @@ of commit ``ec34f64`` (x and y in um from the south-west corner).
      -
 
 In the shift mode every port has half of the 10 ns period each way. The
-configuration ports are being changed to be registered at the ports in both
-directions. The budgets above stay, and :doc:`interface` gives the latency and
-flow control of the registered ports.
+configuration ports are registered at the block's edge in both directions:
+``cfg_in_data`` and ``cfg_in_valid`` go straight into flops,
+``cfg_in_ready``, ``cfg_out_data`` and ``cfg_out_valid`` come straight from
+flops, and ``cfg_out_ready`` passes one gate to the output buffer's enables.
+:doc:`interface` gives their latency and flow control.
 
 Clocks
 ------
@@ -297,7 +299,7 @@ The partition's chains 0 to 3 become chains ``4b`` to ``4b+3`` of partition
 100 MHz. The project's scan check shifted 64 pseudo-random bits through every
 chain of the routed netlists of both levels in a simulation of the shift mode,
 and every bit came out as shifted in, complemented on the inverting chains
-(check ``scan`` on commit ``ec34f64``). No capture cycle and no pattern
+(check ``scan`` on commit ``4ecc87a``). No capture cycle and no pattern
 generation were run.
 
 Power grid
@@ -362,9 +364,9 @@ between.
 Open items
 ----------
 
-The partition is signed off. The top is routed and streamed to GDS but not
-signed off, and ``signoff/pending`` lists what stays open from its last whole
-run (commit ``ec34f64``).
+The partition is signed off. The top is routed, streamed to GDS and handed
+off but not signed off, and ``signoff/pending`` lists what stays open from its
+last whole run (commit ``4ecc87a``). Every item lies on the SRAMs' pin edge.
 
 .. list-table::
    :header-rows: 1
@@ -374,29 +376,18 @@ run (commit ``ec34f64``).
      - figure and cause
      - effect on the chip
    * - routing
-     - 2,954 router violations: 2,117 in the SRAMs' pin rows, where the
-       SRAM's M4 signal pins stand closer to its supply pins than the
-       spacing table allows, 833 in the strip near bank 0 and the
-       configuration unit, 4 elsewhere
-     - the top's GDS cannot be taped out as it is. Its outline, pins and
-       grid can be used for the chip's floorplan, and its timing for
-       budgets.
+     - 1,036 router violations, all at the SRAMs' pin edge (273, 273, 245
+       and 245 a SRAM): the SRAM abstract puts its M4 signal pins 24 nm from
+       the ends of its M4 supply pins, where the spacing table asks 72 nm, and
+       none of the 131 pins of each SRAM that stand closer than 72 nm could
+       be reached cleanly (``runs/sram_probe.rst``)
+     - the top's GDS breaks the technology's spacing rules at the SRAM pins,
+       and the chip's checks will report every one of them
    * - drc
-     - M4, M5 and M6 spacing and V4 and V5 markers in the strip, where the
-       routing is not closed
-     - the chip's DRC will report them, and they cannot be waived
+     - 5 V4 spacing markers at the same pins
+     - the chip's DRC will report them at the SRAM pins
    * - lvs
-     - 130 shorts from the router violations in the strip, some on port nets
-       (``cfg_out_data[19]``)
-     - the GDS does not match the netlist, so chip LVS fails on the block
-       and the layout's function is not that of the netlist
-   * - record
-     - no row for the top in the run table until its whole run is clean
-     - none
-   * - flat setup
-     - -21.1 ps at SS on ``cfg_in_data[17]`` into a ``DELAY`` register, when
-       the 490 ps budget is counted from the mean clock arrival over both
-       levels (302 ps) instead of the top's own (257 ps), against which
-       sign-off passes by 3.7 ps
-     - until the configuration inputs are registered at the ports, the chip
-       should deliver them at least 22 ps inside their 490 ps budget
+     - 50 shorts between neighbouring SRAM pin nets on M4
+     - those SRAM inputs and outputs are shorted in pairs in the GDS, so the
+       layout's function is not that of the netlist at those pins until they
+       are routed clean

@@ -1,0 +1,89 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is Cantilever-PNC as it stands at the end of closure, tagged
+``v1.0``. Both levels are built from the committed files by ``make``, from
+RTL to GDS, and ``make handoff`` writes the hand-off folder of each level
+(:doc:`handoff`). The figures below come from the whole sign-off runs and
+``make checks`` on the layouts of commit ``4ecc87a``; the README gives the
+full table and :doc:`results` the specification's results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - level
+     - sign-off
+     - state
+   * - ``cpnc_bank``
+     - ``SIGNOFF PASS``
+     - setup +19.1 ps at SS, hold +20.1 ps at FF, drop 0.37%
+   * - ``cpnc``
+     - ``SIGNOFF OPEN``
+     - 26 checks pass, setup +20.0 ps at SS, hold +8.9 ps at FF, drop 2.24%
+       (estimate); routing, DRC and LVS open at the SRAMs' pin edge
+
+Changes since the first full pass
+---------------------------------
+
+- The configuration stream is registered at the ports in both directions. A
+  response starts four cycles after the request's last word instead of two
+  (:doc:`interface`, flow control). The flat timing across both levels now
+  passes (setup +11.6 ps at SS, was -21.1 ps).
+- The configuration unit's fence ends at SRAM 0's west edge and holds the
+  unit's gates as well as its registers. The strip between the partitions and
+  the SRAMs routes clean, where it had 833 router violations.
+- The SRAMs' pin rows: the M5 straps are held back from the pin edge, M4 is
+  blocked in front of it, cells keep 4 um away, and the router's mender runs
+  between its two calls. Their violations fell from 2,117 to 1,036.
+- An ECO stage on the routed database of each level, between routing and the
+  final stage.
+- The final stage and the partition's timing views are timed on the
+  extracted wires.
+- ``make handoff``: GDS, netlist, abstract, SPEF and timing models at SS, TT
+  and FF of both levels, plain constraints of both modes, the model and
+  constraint checks, and a manifest.
+
+Known misses
+------------
+
+Each stands in ``signoff/pending`` with its figure, cause and run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - miss
+   * - top routing
+     - 1,036 router violations, all at the SRAMs' pin edge, where the kit's
+       SRAM abstract puts its M4 signal pins 24 nm from the ends of its M4
+       supply pins and the spacing table asks 72 nm
+       (``runs/sram_probe.rst``)
+   * - top DRC
+     - 5 V4 spacing markers at the same pins
+   * - top LVS
+     - 50 shorts between neighbouring SRAM pin nets on M4
+   * - top release run
+     - ``signoff run signoff/cpnc.toml --release`` fails on the items above
+
+Known weaknesses
+----------------
+
+- The latency is 24 cycles against a limit of 24, with no margin, measured at
+  one set of bank clock phases.
+- The bank clocks are not gated per bank: the 592 bank-side flops of a dark
+  channel stay clocked, while the specification says an idle bank clocks
+  only its valid and pointer flops. Idle power still passes (14.5% at SS).
+- The testbench does not print the alignment delays that training wrote in
+  the deskew runs.
+- The SRAM's drop analysis counts 9.39 mW per SRAM from its typical view,
+  above the specification's figure, so the top's drop is pessimistic and an
+  estimate.
+- The top's mutants check keeps four survivors, listed in
+  ``runs/mutants.rst``.
+- The router's mender runs only in the routing stage; an ECO that changes
+  cells on the top has not run on a mended route.
