@@ -169,7 +169,8 @@ $(BUILD)/%/6_global_route.odb: $(BUILD)/%/6_global_route.inputs
 
 # detailed routing, on more threads than the other stages
 $(BUILD)/%/7_route.inputs: $(BUILD)/%/6_global_route.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/route.tcl
+	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/route.tcl \
+	  $(if $(filter cpnc,$*),flow/sram_access.tcl)
 
 $(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.inputs
 	$(call run_stage,$*,route,$(call layout_env,$*) FLOW_LIBS_FF="$(LIBS_FF)" $(pnr_run) flow/route.tcl)

@@ -10,6 +10,16 @@ source $platform_dir/setRC.tcl
 set reports $build_dir/reports
 lassign [split $signal_layers -] bottom_layer top_layer
 
+# blockages at the SRAM pin rows
+if {[info exists sram_route_arrangements] && [llength $sram_route_arrangements]} {
+  source flow/sram_access.tcl
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+      sram_access $inst $sram_route_arrangements
+    }
+  }
+}
+
 # The router's own mender runs between the calls, where the tool has one. With markers in four SRAM
 # pin rows a call leaves out its closing pass, and each pin near a supply pin end keeps its first patch.
 for {set pass 0} {$pass < $route_passes} {incr pass} {

@@ -1,5 +1,6 @@
 # access to an SRAM's pin row: call sram_access with the macro instance (a dbInst) and the
-# arrangements to apply, after the power grid and before global placement
+# arrangements to apply, after the power grid and before global placement (m5_pair_track before
+# detailed routing)
 
 # depths in um, measured outward from the pin edge
 set sram_access_m4_band 1.0
@@ -7,6 +8,9 @@ set sram_access_m4_gap 0.072
 set sram_access_m5_lanes 2.0
 set sram_access_keepout 4.0
 set sram_access_strap_pullback 0.144
+# A via's M4 overhangs its pin by 11 nm and the wide supply pins want 72 nm, so a pin closer than
+# this to a supply pin end along the edge cannot take its via on the pin.
+set sram_access_supply_reach 0.084
 
 # the edge that holds the signal pins: side, edge coordinate, pins' span along it (dbu)
 proc sram_pin_edge {inst} {
@@ -79,6 +83,48 @@ proc sram_hold_straps_back {inst} {
   odb::dbObstruction_create $block [[[$block getDataBase] getTech] findLayer M5] {*}[sram_strap_band $inst]
 }
 
+# spans of the supply pins along the pin edge (dbu)
+proc sram_supply_spans {inst side} {
+  set transform [$inst getTransform]
+  set spans {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        $transform apply $rect
+        if {$side in {south north}} {
+          lappend spans [list [$rect xMin] [$rect xMax]]
+        } else {
+          lappend spans [list [$rect yMin] [$rect yMax]]
+        }
+      }
+    }
+  }
+  lsort -unique $spans
+}
+
+# gap along the edge from a pin to the nearest supply span, and the side it lies on (-1 lower, 1 upper)
+proc sram_supply_gap {centre half spans} {
+  set best {}
+  foreach span $spans {
+    lassign $span low high
+    if {$low < $centre + $half && $high > $centre - $half} {
+      return {0 0}
+    }
+    if {$low >= $centre + $half} {
+      set gap [list [expr {$low - $centre - $half}] 1]
+    } else {
+      set gap [list [expr {$centre - $half - $high}] -1]
+    }
+    if {![llength $best] || [lindex $gap 0] < [lindex $best 0]} {
+      set best $gap
+    }
+  }
+  return $best
+}
+
 proc sram_access {inst arrangements} {
   set block [$inst getBlock]
   set tech [[$block getDataBase] getTech]
@@ -117,6 +163,42 @@ proc sram_access {inst arrangements} {
           set start [expr {$centre + $half + $spacing}]
         }
         puts "$name: M5 kept to [llength $lanes] pin lanes for [expr {$depth / double($dbu)}] um ($count blockages)"
+      }
+      m5_pair_track {
+        # Two neighbouring pins that both end near a supply pin, on their outer sides, each step
+        # their via one M5 track inward, since a via on the pin breaks the 72 nm wide-metal
+        # spacing. Those tracks are 48 nm apart, under V4's cut spacing, and the two vias' M4
+        # then short. Block the track beside the pin nearer its supply pin, which keeps its via
+        # on the pin, so that only its neighbour steps.
+        set layer [$tech findLayer M5]
+        set pitch [$layer getPitch]
+        set half [expr {[$layer getWidth] / 2}]
+        set reach [expr {round($::sram_access_supply_reach * $dbu)}]
+        foreach iterm [$inst getITerms] {
+          if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+          set box [$iterm getBBox]
+          set pin_half [expr {($side in {south north} ? [$box dx] : [$box dy]) / 2}]
+          break
+        }
+        set spans [sram_supply_spans $inst $side]
+        set pins [lsort -integer -unique $centres]
+        set count 0
+        foreach lower [lrange $pins 0 end-1] upper [lrange $pins 1 end] {
+          lassign [sram_supply_gap $lower $pin_half $spans] lower_gap lower_direction
+          lassign [sram_supply_gap $upper $pin_half $spans] upper_gap upper_direction
+          if {$lower_gap == 0 || $upper_gap == 0 || $lower_gap >= $reach || $upper_gap >= $reach} continue
+          if {$lower_direction != -1 || $upper_direction != 1} continue
+          if {$upper - $lower > 3 * $pitch} continue
+          if {$lower_gap < $upper_gap} {
+            set track [expr {$lower + $pitch}]
+          } else {
+            set track [expr {$upper - $pitch}]
+          }
+          set rect [sram_band $side $edge [expr {-$pitch}] $pitch [expr {$track - $half}] [expr {$track + $half}]]
+          odb::dbObstruction_create $block $layer {*}$rect
+          incr count
+        }
+        puts "$name: M5 blocked on $count tracks between pin pairs near supply pin ends"
       }
       keepout {
         # cells kept back from the pin edge, so that wires turn up to M5 clear of the row
