@@ -6,14 +6,14 @@ cpnc,core_area_um2,36637.8
 cpnc,die_area_um2,37206.9
 cpnc,excepted_endpoints,24
 cpnc,exceptions,6
-cpnc,hold_slack_ns,0.008942
+cpnc,hold_slack_ns,0.008939
 cpnc,max_delays_ns,0.75
 cpnc,period_ns,0.8889
-cpnc,power_mw,89.1633
-cpnc,setup_slack_ns,0.020021
+cpnc,power_mw,89.1632
+cpnc,setup_slack_ns,0.019665
 cpnc,synth_cells,15105
 cpnc,timed_endpoints,18234
-cpnc,wire_length_um,193281
+cpnc,wire_length_um,193313
 cpnc_bank,bench_latency_cycles,24
 cpnc_bank,bench_samples_per_cycle,32
 cpnc_bank,cell_area_um2,3728.46

@@ -60,6 +60,10 @@ empty folder:
      - 742
      - 78 of 78
      - 132 of 132
+   * - ``strap_pullback m4_band m5_pair_track`` (below; commit ``45d9f60``)
+     - 285
+     - 78 of 78
+     - 78 of 132
 
 Holding the straps back takes every M5 marker away, and each beside pin then
 keeps exactly one marker, its M4 spacing to the supply pin. Lanes on M5 leave
@@ -115,6 +119,18 @@ reached cleanly, but most are not, because the access of a neighbour that
 cannot be clean takes their room. A pin 120 nm or more away routes clean every
 time.
 
+Pairs of neighbouring pins 144 nm apart, the lower one 72 nm from a supply
+pin end on its west side and the upper one 48 nm from one on its east side,
+took the probe's 16 M4 shorts and 16 V4 cut spacings. A via straight on
+either pin breaks the 72 nm wide-metal spacing to the supply pin's end (the
+via's M4 overhangs the pin by 11 nm), so the router stepped both vias one M5
+track inward. The two cuts then stood 48 nm apart, 24 nm between them where
+V4 asks 34, and the vias' M4 end patches touched. The ``m5_pair_track``
+arrangement finds every such pair from the supply pins' shapes and blocks the
+one M5 track beside the pin nearer its supply pin end (26 tracks a SRAM), so
+that only its neighbour steps. With it the probe keeps 285 markers, no short
+and no cut spacing, and every pin 72 nm from a supply pin end routes clean.
+
 The probe's count is not a floor. The router's log of the
 ``strap_pullback m4_band`` run shows its closing pass (the windows of the last
 iterations) starting from 399 markers, reaching 274, and ending at 349 after
@@ -122,11 +138,16 @@ its last window pass. The top reached 245 and 273 a SRAM once the router's
 mender ran between its two routing calls (``runs/top_strip_and_pins.rst``).
 Counting one to three markers that each pin within 68 nm of a supply pin end
 cannot avoid gives about 211 a SRAM; that figure is reasoned from the pins'
-geometry and the spacing rules, not measured.
+geometry and the spacing rules, not measured. The top now keeps 209 a SRAM,
+and each of its pins less than 72 nm from a supply pin end keeps exactly the
+fewest markers seen at such a pin in any run here (one at 0 and 48 nm, three
+at 24 nm).
 
 ``markers.py`` stops on a report whose marker boxes are printed with spaces
 inside the brackets, as one report of a single-iteration route was. The routes
 of the probe and of the top never printed them so.
 
-The top takes ``strap_pullback m4_band keepout`` (commits ``8fc1ca9`` and
-``9754816``): ``runs/top_strip_and_pins.rst`` gives its counts.
+The top takes ``strap_pullback m4_band keepout`` with the floorplan (commits
+``8fc1ca9`` and ``9754816``) and ``m5_pair_track`` just before detailed
+routing (``45d9f60``), where it leaves placement unchanged:
+``runs/top_strip_and_pins.rst`` gives its counts.

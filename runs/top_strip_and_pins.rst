@@ -4,7 +4,7 @@ Top closure: strip, configuration ports and SRAM pin rows
 These runs took the top from the layout of ``ec34f64`` (whole run: 2,954
 violations in sign-off's router check, 2,117 of them in the SRAMs' pin rows
 and 833 in the strip near bank 0; 103 DRC markers; 130 LVS shorts; flat setup
--21.1 ps) to that of ``4ecc87a``. Each layout was built by ``make`` from an
+-21.1 ps) to that of ``45d9f60``. Each layout was built by ``make`` from an
 empty build folder or from the stage that changed, on eight threads, and the
 flow's figures below come from the route's own report
 (``reports/route_drc.rpt``) and the ECO stage's timing on extracted wires.
@@ -131,6 +131,11 @@ the unit, and the soft keep-out at the SRAMs' pin edges (below) took the last.
      - 0
      - +14.7
      - +9.0
+   * - ``45d9f60``: one M5 track blocked at each close pin pair
+     - 836
+     - 0
+     - +14.2
+     - +8.8
 
 The congestion pictures are ``doc/images/cpnc_congestion_before.png``
 (``4c8c78d``) and ``doc/images/cpnc_congestion.png`` (``4ecc87a``, from
@@ -184,55 +189,75 @@ mender call in a row gave 1,324 and was not kept.
      - probe
      - top, ``9754816``
      - top, ``4ecc87a``
-     - clean pins: probe, ``9754816``, ``4ecc87a``
+     - top, ``45d9f60``
+     - clean pins: probe, ``9754816``, ``4ecc87a``, ``45d9f60``
    * - 0
      - 78
      - 1.0
      - 1.0
      - 1.0
-     - 0, 0, 0
+     - 1.0
+     - 0, 0, 0, 0
    * - 0.024
      - 27
      - 6.7
      - 6.6
      - 3.0
-     - 0, 0, 0
+     - 3.0
+     - 0, 0, 0, 0
    * - 0.048
      - 26
      - 3.5
      - 5.5
      - 2.9
-     - 0, 0, 0
+     - 1.0
+     - 0, 0, 0, 0
    * - 0.072
      - 27
      - 3.0
      - 4.3
      - 2.3
-     - 11, 1, 14.5
+     - 0
+     - 11, 1, 14.5, 27
    * - 0.096
      - 26
      - 3.8
      - 3.8
      - 1.0
-     - 1, 1, 1
+     - 1.0
+     - 1, 1, 1, 1
    * - 0.120
      - 26
      - 0
      - 0
      - 0
-     - 26, 26, 26
+     - 0
+     - 26, 26, 26, 26
 
-The top's columns are the mean of its four SRAMs, and a marker between two
-pins counts at both. After the mender the route leaves 273, 273, 245 and 245
-markers a SRAM, below the probe's 349. What is left are M4 spacing markers at
-every pin less than 72 nm from a supply pin end and at their neighbours, 50 M4
-shorts (16, 16, 9 and 9 a SRAM; the probe keeps 16) where a 48 nm pin's via
-sits one M5 track west of the pin and its M4 jog meets the neighbour's patch,
-and 50 V4 cut spacings at the same places. These items were tried on the
-probe or the top and changed nothing: routing without timing, the 72 nm pins'
-nets routed first, another router seed, vias only on M4 at the pins, the
-guides moved by 240 nm, the probe's window moved to the top's routing-grid
-phase, and access stubs drawn before routing (the router removed them).
+The top's columns are the mean of its four SRAMs, the probe's is that of
+``strap_pullback m4_band``, and a marker between two pins counts at both.
+After the mender the route left 273, 273, 245 and 245 markers a SRAM, below
+the probe's 349. Among them were 50 M4 shorts (16, 16, 9 and 9 a SRAM) and 50
+V4 cut spacings, at pairs of neighbouring pins 144 nm apart that both end
+near a supply pin on their outer sides (``runs/sram_probe.rst`` gives the
+geometry): both pins stepped their vias one M5 track inward, 48 nm apart. One
+M5 track beside the pin nearer its supply pin end is now blocked at each such
+pair, 26 a SRAM, just before detailed routing (``45d9f60``,
+``sram_route_arrangements``), so that only its neighbour steps. Added with the
+floorplan instead, the blockages also moved placement and its repairs (840
+markers, setup +11.3 ps), so they wait for routing, where placement stays
+exactly as before.
+
+The route now leaves 209 markers a SRAM, all M4 spacing to a supply pin end
+or between a close pin and its neighbour: every pin 72 nm from a supply pin
+end is clean, and each pin closer than that keeps exactly the fewest markers
+seen at such a pin in any probe or top run (one at 0 and 48 nm, three at
+24 nm). Counting what each of those pins cannot avoid gives about 211 a SRAM,
+reasoned and not measured. These items were tried on the probe or the top and
+changed nothing: routing without timing, the close pins' nets routed first,
+another router seed, vias only on M4 at the pins, the guides moved by 240 nm,
+the probe's window moved to the top's routing-grid phase, and access stubs
+drawn before routing (the router removed them).
 
 Whole run
 ---------
