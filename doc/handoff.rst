@@ -7,7 +7,7 @@ partitions and the four SRAMs. ``make handoff`` writes one folder for each
 level, ``build/handoff/cpnc_bank`` and ``build/handoff/cpnc``, from the routed
 and filled databases ``build/<level>/final.odb``. It rebuilds no layout. The
 figures in this chapter were measured by ``make handoff`` at commit
-``4ecc87a``. The top is handed off from its best routed database and is not
+``45d9f60``. The top is handed off from its best routed database and is not
 signed off (see the README).
 
 Files
@@ -140,18 +140,18 @@ held by case analysis, the resets' hold, and at the top the four
    * - top
      - SS
      - 1,250
-     - 0.92 (estimate)
-     - ``scan_in[18]`` hold
+     - 1.29 (estimate)
+     - ``scan_in[19]`` setup
    * - top
      - TT
      - 1,250
-     - 0.98 (estimate)
-     - ``scan_in[18]`` hold
+     - 1.41 (estimate)
+     - ``scan_in[19]`` hold
    * - top
      - FF
      - 1,250
-     - 1.30 (estimate)
-     - ``scan_in[18]`` setup
+     - 1.70 (estimate)
+     - ``scan_in[19]`` setup
 
 The top's figures are estimates, because its timing includes the SRAMs on
 their typical-only model. ``make handoff-check-demo`` shows that the check

@@ -21,7 +21,7 @@ meet. Every other core-side budget counts from the mean arrival of
 at SS, 200 ps at TT and 158 ps at FF in sign-off's last whole run of the top).
 The minimum delay is 0 on every input and output. Inputs other than the
 clocks are timed with a BUFx2 driver, and outputs with a 10 fF load. Positions are those of the layout
-of commit ``4ecc87a`` (x and y in um from the south-west corner).
+of commit ``45d9f60`` (x and y in um from the south-west corner).
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +299,7 @@ The partition's chains 0 to 3 become chains ``4b`` to ``4b+3`` of partition
 100 MHz. The project's scan check shifted 64 pseudo-random bits through every
 chain of the routed netlists of both levels in a simulation of the shift mode,
 and every bit came out as shifted in, complemented on the inverting chains
-(check ``scan`` on commit ``4ecc87a``). No capture cycle and no pattern
+(check ``scan`` on commit ``45d9f60``). No capture cycle and no pattern
 generation were run.
 
 Power grid
@@ -366,7 +366,8 @@ Open items
 
 The partition is signed off. The top is routed, streamed to GDS and handed
 off but not signed off, and ``signoff/pending`` lists what stays open from its
-last whole run (commit ``4ecc87a``). Every item lies on the SRAMs' pin edge.
+last whole run (commit ``45d9f60``): its routing, at the SRAMs' pin edge. Its
+DRC and LVS pass.
 
 .. list-table::
    :header-rows: 1
@@ -376,18 +377,11 @@ last whole run (commit ``4ecc87a``). Every item lies on the SRAMs' pin edge.
      - figure and cause
      - effect on the chip
    * - routing
-     - 1,036 router violations, all at the SRAMs' pin edge (273, 273, 245
-       and 245 a SRAM): the SRAM abstract puts its M4 signal pins 24 nm from
-       the ends of its M4 supply pins, where the spacing table asks 72 nm, and
-       none of the 131 pins of each SRAM that stand closer than 72 nm could
-       be reached cleanly (``runs/sram_probe.rst``)
-     - the top's GDS breaks the technology's spacing rules at the SRAM pins,
-       and the chip's checks will report every one of them
-   * - drc
-     - 5 V4 spacing markers at the same pins
-     - the chip's DRC will report them at the SRAM pins
-   * - lvs
-     - 50 shorts between neighbouring SRAM pin nets on M4
-     - those SRAM inputs and outputs are shorted in pairs in the GDS, so the
-       layout's function is not that of the netlist at those pins until they
-       are routed clean
+     - 836 M4 spacing violations, all at the SRAMs' pin edge, 209 a SRAM:
+       the SRAM abstract puts its M4 signal pins 24 nm from the ends of its
+       M4 supply pins, where the spacing table asks 72 nm, and none of the
+       131 pins of each SRAM that stand closer than 72 nm can be reached
+       cleanly (``runs/sram_probe.rst``)
+     - the top's GDS breaks the technology's spacing rules between those
+       SRAM pins' wires and the SRAM's supply pins, and the chip's checks
+       will report every one of them; no net is shorted or open

@@ -8,7 +8,7 @@ Release 1.0 is Cantilever-PNC as it stands at the end of closure, tagged
 ``v1.0``. Both levels are built from the committed files by ``make``, from
 RTL to GDS, and ``make handoff`` writes the hand-off folder of each level
 (:doc:`handoff`). The figures below come from the whole sign-off runs and
-``make checks`` on the layouts of commit ``4ecc87a``; the README gives the
+``make checks`` on the layouts of commit ``45d9f60``; the README gives the
 full table and :doc:`results` the specification's results.
 
 .. list-table::
@@ -23,8 +23,9 @@ full table and :doc:`results` the specification's results.
      - setup +19.1 ps at SS, hold +20.1 ps at FF, drop 0.37%
    * - ``cpnc``
      - ``SIGNOFF OPEN``
-     - 26 checks pass, setup +20.0 ps at SS, hold +8.9 ps at FF, drop 2.24%
-       (estimate); routing, DRC and LVS open at the SRAMs' pin edge
+     - 29 checks pass, DRC and LVS among them, setup +19.7 ps at SS, hold
+       +8.9 ps at FF, drop 2.24% (estimate); routing open at the SRAMs' pin
+       edge
 
 Release runs
 ------------
@@ -58,8 +59,10 @@ Changes since the first full pass
   unit's gates as well as its registers. The strip between the partitions and
   the SRAMs routes clean, where it had 833 router violations.
 - The SRAMs' pin rows: the M5 straps are held back from the pin edge, M4 is
-  blocked in front of it, cells keep 4 um away, and the router's mender runs
-  between its two calls. Their violations fell from 2,117 to 1,036.
+  blocked in front of it, cells keep 4 um away, the router's mender runs
+  between its two calls, and one M5 track is blocked at each close pin pair
+  before detailed routing. Their violations fell from 2,117 to 836, and the
+  top's DRC markers (103) and LVS shorts (130) to none.
 - An ECO stage on the routed database of each level, between routing and the
   final stage.
 - The final stage and the partition's timing views are timed on the
@@ -80,16 +83,12 @@ Each stands in ``signoff/pending`` with its figure, cause and run.
    * - item
      - miss
    * - top routing
-     - 1,036 router violations, all at the SRAMs' pin edge, where the kit's
-       SRAM abstract puts its M4 signal pins 24 nm from the ends of its M4
-       supply pins and the spacing table asks 72 nm
+     - 836 M4 spacing violations, all at the SRAMs' pin edge (209 a SRAM),
+       where the kit's SRAM abstract puts its M4 signal pins 24 nm from the
+       ends of its M4 supply pins and the spacing table asks 72 nm
        (``runs/sram_probe.rst``)
-   * - top DRC
-     - 5 V4 spacing markers at the same pins
-   * - top LVS
-     - 50 shorts between neighbouring SRAM pin nets on M4
    * - top release run
-     - ``signoff run signoff/cpnc.toml --release`` fails on the items above
+     - ``signoff run signoff/cpnc.toml --release`` fails on the item above
 
 Known weaknesses
 ----------------
@@ -106,5 +105,5 @@ Known weaknesses
   estimate.
 - The top's mutants check keeps four survivors, listed in
   ``runs/mutants.rst``.
-- The router's mender runs only in the routing stage; an ECO that changes
-  cells on the top has not run on a mended route.
+- The router's mender and the pin-pair blockages act only in the routing
+  stage; an ECO that changes cells on the top has not run on such a route.

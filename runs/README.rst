@@ -218,6 +218,14 @@ DRC are empty. Area is standard-cell area with taps.
      - 0
      - 1,036 (sign-off's router check)
      - 3,061.4
+   * - `Top strip and pins`_: one M5 track blocked at each close SRAM pin pair
+     - detailed route
+     - +19.7 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - 0
+     - 836 (sign-off's router check)
+     - 3,061.4
 
 .. _Top closure: top_closure.rst
 .. _Top strip and pins: top_strip_and_pins.rst

@@ -61,21 +61,21 @@ Timing after the change
 The ECO stage writes the ten worst setup and hold paths of each mode and
 corner, timed at the top with the partitions' models on extracted wires
 (``reports/eco_worst_{setup,hold}_<scene>.rpt``). On the layout of
-``4ecc87a``, the functional mode at SS:
+``45d9f60``, the functional mode at SS:
 
 .. code-block:: none
 
     slack/ps  startpoint -> endpoint
-        14.7  cfg_out_ready -> u_config.u_output.out_data[7]$_DFFE_PP_/D
-        15.6  cfg_out_ready -> u_config.u_output.out_data[6]$_DFFE_PP_/D
-        16.1  cfg_out_ready -> u_config.u_output.out_data[21]$_DFFE_PP_/D
-        17.1  cfg_out_ready -> u_config.u_output.out_data[16]$_DFFE_PP_/D
-        17.4  u_interpolator.step[3][3]$_SDFFE_PP0P_/QN -> u_interpolator.cor_data[269]$_DFF_P_/D
-        18.2  cfg_out_ready -> u_config.u_output.out_data[5]$_DFFE_PP_/D
-        18.3  cfg_out_ready -> u_config.u_output.out_data[8]$_DFFE_PP_/D
-        18.4  cfg_out_ready -> u_config.u_output.out_data[15]$_DFFE_PP_/D
-        18.9  cfg_out_ready -> u_config.u_output.out_data[12]$_DFFE_PP_/D
-        18.9  cfg_out_ready -> u_config.u_output.out_data[19]$_DFFE_PP_/D
+        14.2  cfg_out_ready -> u_config.u_output.out_data[7]$_DFFE_PP_/D
+        15.1  cfg_out_ready -> u_config.u_output.out_data[6]$_DFFE_PP_/D
+        15.6  cfg_out_ready -> u_config.u_output.out_data[21]$_DFFE_PP_/D
+        16.6  cfg_out_ready -> u_config.u_output.out_data[16]$_DFFE_PP_/D
+        17.7  cfg_out_ready -> u_config.u_output.out_data[5]$_DFFE_PP_/D
+        17.8  cfg_out_ready -> u_config.u_output.out_data[8]$_DFFE_PP_/D
+        17.9  cfg_out_ready -> u_config.u_output.out_data[15]$_DFFE_PP_/D
+        18.4  cfg_out_ready -> u_config.u_output.out_data[12]$_DFFE_PP_/D
+        18.4  cfg_out_ready -> u_config.u_output.out_data[19]$_DFFE_PP_/D
+        18.6  cfg_out_ready -> u_config.u_output.out_data[14]$_DFFE_PP_/D
 
 ``cfg_out_ready`` has the 490 ps input budget and passes one gate to the 34
 enables of the output buffer. No ``cfg_in`` path is among the ten at any
@@ -90,14 +90,14 @@ corner now. The worst of each scene:
      - worst hold (ps)
      - its path
    * - functional, SS
-     - +14.7
+     - +14.2
      - ``cfg_out_ready`` to ``u_config.u_output.out_data[7]``
      - +25.9
      - ``u_interpolator.candidate[3][0]`` to ``candidate[3][4]`` (SI)
    * - functional, FF
      - +135.5
      - ``bank_rst_n1`` to ``u_bank1/bank_rst_n`` (``set_max_delay``)
-     - +9.0
+     - +8.8
      - ``slip[2]`` to ``u_interpolator.cor_tone_s[20]`` (SI)
    * - shift, SS
      - +118.6
@@ -107,15 +107,15 @@ corner now. The worst of each scene:
    * - shift, FF
      - +135.5
      - as at SS
-     - +9.0
+     - +8.8
      - as in the functional mode
 
 The project's flat timing across both levels (``make checks`` on the layout
-of ``4ecc87a``, reports in ``build/checks/clocks``) passes in every mode and
-corner: the functional mode's setup is +11.6 ps at SS (``cfg_out_ready`` to
-``u_config.u_output.out_data[7]``) and +154.4 ps at FF, its hold +25.1 ps at
-SS and +6.0 ps at FF (inside partition 2, ``u_corrector`` to
+of ``45d9f60``, reports in ``build/checks/clocks``) passes in every mode and
+corner: the functional mode's setup is +11.8 ps at SS (``cfg_out_ready`` to
+``u_config.u_output.out_data[7]``) and +150.3 ps at FF, its hold +25.1 ps at
+SS and +5.8 ps at FF (inside partition 2, ``u_corrector`` to
 ``u_capture.read_data[30]``); the shift mode's setup is +144.1 ps at SS and
 +368.9 ps at FF, and its hold is that of the functional mode. Sign-off's
-``slack`` gives +20.0 ps of setup and +8.9 ps of hold on the same layout.
-The TT corner is timed by sign-off alone (setup +123.1 ps, hold +14.4 ps).
+``slack`` gives +19.7 ps of setup and +8.9 ps of hold on the same layout.
+The TT corner is timed by sign-off alone.

@@ -228,5 +228,7 @@ stage took the wires off their two nets and routed them again: the strip kept
 one marker, and the SRAMs' pin rows rose from 1,892 to 1,907, so the stage
 kept the routed database. On ``8fc1ca9`` it rerouted the one net of the
 strip's last marker, which left 1,595 markers for 1,596, and kept that route.
-Every marker left lies in the SRAMs' pin rows (``runs/sram_probe.rst``), where
-the stage's router pass changes nothing.
+On ``4ecc87a`` and ``45d9f60`` the stage's router pass left 1,036 and 836
+markers, as routed, and it kept the routed database. Every marker left lies in
+the SRAMs' pin rows (``runs/sram_probe.rst``), where the stage's router pass
+changes nothing.

@@ -262,34 +262,26 @@ drawn before routing (the router removed them).
 Whole run
 ---------
 
-``signoff run signoff/cpnc.toml -j 8 --record`` on the layout of ``4ecc87a``
-(the same command without ``--record`` on ``9754816`` gave 1,744 violations in
-the router check and the same DRC and LVS counts):
+``signoff run signoff/cpnc.toml -j 8`` on the layout of ``45d9f60`` (commit
+``b23e991``, after a run with ``--record`` on ``45d9f60`` that wrote the
+top's figures and showed the DRC and LVS rows of ``signoff/pending`` empty):
 
 .. code-block:: none
 
-   OPEN  routing      3 of 10 items passed
-         fail rules/Metal_Spacing/M4: 570 ... VDD and _04058_ at 117.055 128.532 um ...
-         fail rules/Lef58EolKeepOut/M4: 150 ...
-         fail rules/Corner_Spacing/M4: 108 ...
+   OPEN  routing      4 of 7 items passed
+         fail rules/Corner_Spacing/M4: 108 ... VDD and _04058_ at 117.055 128.532 um ...
          fail rules/Lef58SpacingEndOfLine/M4: 108 ...
-         fail rules/Lef58CutSpacingTable/V4: 50 ...
-         fail rules/Short/M4: 50 ...
-   OPEN  lvs          6 of 7 items passed
-         fail shorts: 50 shorts: _04174_ to _04175_, _04190_ to _04191_ ...
-   OPEN  drc          3 of 4 items passed
-         fail rule/V4.S.1-2-3: 5 of 'Min. spacing between V4 : 33nm' at (19.04, 128.51) in cpnc, (176.15, 128.51) ...
-   N/A   record       15 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN cpnc (not signed off): 26 passed; open: routing, drc, lvs
+         fail rules/Metal_Spacing/M4: 620 ...
+   SIGNOFF OPEN cpnc (not signed off): 29 passed; open: routing; not applicable: frozen, antenna, rebuilt, faults
 
-All 1,036 violations of sign-off's router check lie at y = 128.5 um, the
-SRAMs' pin edge (273, 273, 245 and 245 a SRAM); so do the 50 LVS shorts
-(neighbouring pins' nets on M4) and the 5 DRC markers. The strip has none.
-Slack passes with setup +20.0 ps at SS and hold +8.9 ps at FF, the static
-drop is 2.24% (estimate), and the top's row now stands in
-``runs/signoff.csv``. The partition, unchanged bit for bit since the layout of
-``9754816``, gave ``SIGNOFF PASS`` on that commit (setup +19.1 ps, hold
-+20.1 ps).
+All 836 violations of sign-off's router check lie at y = 128.5 um, the SRAMs'
+pin edge, 209 a SRAM. LVS finds no short and no open, and DRC no marker on
+the windows it ran. Slack passes with setup +19.7 ps at SS and hold +8.9 ps
+at FF, the static drop is 2.24% (estimate), and ``record`` compares the run
+with the top's row in ``runs/signoff.csv``. On ``4ecc87a`` the same run had
+found 1,036 violations, 5 DRC markers and 50 LVS shorts, all at the pin
+edge. The partition, unchanged bit for bit since the layout of ``9754816``,
+gave ``SIGNOFF PASS`` on ``697aa1e`` (setup +19.1 ps, hold +20.1 ps).
 
 Not run or not checked
 ----------------------
@@ -298,7 +290,7 @@ Not run or not checked
   them; the other windows were not checked.
 - The congestion figures come from the viewer's own global route of the
   placed DEF with the flow's layers and reserve, not from the flow's route.
-  The global route of ``4ecc87a`` is that of ``9754816``.
+  The global routes of ``4ecc87a`` and ``45d9f60`` are that of ``9754816``.
 - The mender runs only between the routing stage's calls. The ECO stage's
   own router pass does not run it, and no ECO that changes cells has run on
   a mended route.
