@@ -30,20 +30,20 @@ full table and :doc:`results` the specification's results.
 Release runs
 ------------
 
-A fresh clone of commit ``175a558``, with an empty build folder, ran
+A fresh clone of commit ``24741bf``, with an empty build folder, ran
 ``SIGNOFF_JOBS=8 make signoff`` and ``make handoff``. Both exited 0: the
 layouts were rebuilt, the partition gave ``SIGNOFF PASS``, the top
-``SIGNOFF OPEN`` with the three pin-edge items and its recorded figures
-matched (``record`` passed), every project check passed, and both levels'
-hand-off GDS had the same sha256 as those of the working build at
-``4ecc87a``. The release runs in that clone, with their own out folders:
+``SIGNOFF OPEN`` with routing alone open and its recorded figures matched
+(``record`` passed), every project check passed, and both levels' hand-off
+GDS had the same sha256 as those of the working build of ``45d9f60``. The
+release runs in that clone, with their own out folders:
 
 .. code-block:: none
 
    signoff run signoff/cpnc_bank.toml --release
    SIGNOFF PASS cpnc_bank: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
    signoff run signoff/cpnc.toml --release
-   SIGNOFF FAIL cpnc (not signed off): 26 passed; failed: routing, drc, lvs; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL cpnc (not signed off): 28 passed; failed: routing; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The clone stood where the locked limits could not be compared (``lock`` not
 applicable); the working checkout's whole runs compared them and passed.
