@@ -20,3 +20,6 @@ viewer_gui_run = QT_QPA_PLATFORM=offscreen timeout 600 $(VIEWER) -no_init -no_sp
 
 # equivalence of a layout netlist with the RTL
 equiv_run = bash tools/equiv.sh
+
+# one testbench run on one thread, for the phase sweep
+bench_run = SIMULATOR=$(SIMULATOR) bash tools/bench_run.sh
