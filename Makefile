@@ -178,6 +178,7 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.inputs
 include mk/eco.mk
 include mk/probe.mk
 include mk/handoff.mk
+include mk/sweep.mk
 
 # fill, the final database, DEF and netlist, and the extracted timing
 $(BUILD)/%/final.inputs: $(BUILD)/%/8_eco.odb FORCE
