@@ -188,7 +188,8 @@ def sweep_latency(runner, root, seeds, banks):
                 coarse.append(run)
             coarse = runner.run(coarse, ["latency_cycles"])
             points += coarse
-            for centre in flip_centres(coarse):
+            # the core clock edge itself is searched too, since there the buffer's fill changes
+            for centre in [0.0] + flip_centres(coarse):
                 search = []
                 for offset in range(-FINE_SPAN_PS // 2, FINE_SPAN_PS // 2 + 1, FINE_STEP_PS):
                     run = Run("latency fine", "workload", with_phase(base, bank, wrap(centre + offset)), root,
@@ -210,8 +211,8 @@ def flip_points(fine):
     return flips
 
 
-# the worst points and both sides of every flip; where the worst figure holds over a whole line, its
-# points next to the core clock edge on either side, where the buffer's fill is about to change
+# both sides of every flip, and on each line the worst points nearest the core clock edge on either
+# side, where the buffer's fill is about to change
 def deskew_phase_sets(worst_runs, flips):
     sets = {}
     for flip in flips:
@@ -221,13 +222,16 @@ def deskew_phase_sets(worst_runs, flips):
     for run in worst_runs:
         lines.setdefault(run.line, []).append(run)
     for line, runs in lines.items():
-        if len(runs) < COARSE_POINTS:
-            for run in runs:
-                sets.setdefault(run.phases, f"worst point, {line}")
-            continue
-        runs = sorted(runs, key=lambda run: run.phases[run.bank])
-        sets.setdefault(runs[0].phases, f"worst point, {line}, just after the core edge")
-        sets.setdefault(runs[-1].phases, f"worst point, {line}, just before the core edge")
+        def offset(run):
+            return (run.phases[run.bank] + PERIOD_PS / 2) % PERIOD_PS - PERIOD_PS / 2
+        after = [run for run in runs if offset(run) > 0]
+        before = [run for run in runs if offset(run) < 0]
+        if after:
+            run = min(after, key=offset)
+            sets.setdefault(run.phases, f"worst point, {line}, {offset(run):.0f} ps after the core edge")
+        if before:
+            run = max(before, key=offset)
+            sets.setdefault(run.phases, f"worst point, {line}, {-offset(run):.0f} ps before the core edge")
     return [(label, phases) for phases, label in sets.items()]
 
 
