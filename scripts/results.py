@@ -22,7 +22,7 @@ TOTAL_DROP_PCT = 3.0
 
 NUMBER = r"[-+]?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
 USED_CHECKS = ("clocks-cpnc", "power-cpnc", "floorplan-cpnc_bank", "floorplan-cpnc", "slvt-cpnc_bank", "slvt-cpnc")
-TABLES = ("runs", "gray", "deskew", "latency", "power", "targets")
+TABLES = ("runs", "gray", "deskew", "latency", "sweep", "power", "targets")
 
 
 class Missing(Exception):
@@ -318,6 +318,44 @@ def latency_table(build, top, commit):
     return rows(["figure", "limit", "measured", "result"], body, widths=(46, 18, 24, 12), title=title)
 
 
+def sweep_table(build):
+    path = pathlib.Path(build) / "phase_sweep" / "summary.json"
+    summary = read_json(path)
+    commit = field(summary, path, "commit")
+    if field(summary, path, "uncommitted_changes"):
+        raise Missing(f"{path}: the sweep ran on {commit} with uncommitted changes")
+    limit = field(summary, path, "limit_cycles")
+    worst = field(summary, path, "latency_max_cycles")
+    least = field(summary, path, "latency_min_cycles")
+    points = field(summary, path, "latency_points")
+    coarse = field(summary, path, "latency_coarse_points")
+    flips = field(summary, path, "flips")
+    failed = field(summary, path, "failed")
+    deskew = field(summary, path, "deskew_runs")
+    if worst is None or not deskew:
+        raise Missing(f"{path}: no latency figure or no deskew run")
+    latency_failed = [run for run in failed if "deskew" not in run["log"]]
+    static = [run for run in deskew if run["slide_ps"] == 0]
+    sliding = [run for run in deskew if run["slide_ps"] != 0]
+    orders = sorted({run["case_seed"] for run in static})
+    slides = ", ".join(f"{run['slide_ps']:+d}" for run in sliding)
+    measured = f"{worst:.0f}" if worst == least else f"{worst:.0f} (from {least:.0f})"
+    body = [
+        [f"latency at {points} phase points ({coarse} in steps of at most 28 ps, {points - coarse} in 2 ps "
+         f"searches round the core clock edge and round {len(flips)} flips)", f"at most {limit} cycles", measured,
+         verdict(worst <= limit and not latency_failed)],
+        [f"deskew, {len(static)} runs of 40,032 lines at the worst and flip points, bank orders and skews of "
+         f"seeds {orders[0]} to {orders[-1]}" if orders else "deskew at the worst and flip points",
+         "bit exact, no slip", f"{sum(run['verdict'] == 'pass' for run in static)} of {len(static)} pass",
+         verdict(bool(static) and all(run["verdict"] == "pass" for run in static))],
+        [f"deskew with every bank clock sliding {slides} ps over the run, across a core clock edge", "bit exact, no slip",
+         f"{sum(run['verdict'] == 'pass' for run in sliding)} of {len(sliding)} pass",
+         verdict(len(sliding) >= 2 and all(run["verdict"] == "pass" for run in sliding))],
+    ]
+    title = f"Phase sweep (``make phase-sweep``, RTL, {commit})"
+    return rows(["figure", "limit", "measured", "result"], body, widths=(52, 18, 18, 12), title=title)
+
+
 def power_table(checks):
     checks.require_extracted("power-cpnc")
     pattern = re.compile(rf"^(dark|workload) at (SS|TT) over (\d+) cycles: standard cells ({NUMBER}) mW "
@@ -408,6 +446,7 @@ def generate(build):
     # sign-off's report names no commit; it takes the checks', once it is seen to have judged their layout
     tables["deskew"] = deskew_table(build, levels["cpnc"], checks.commit)
     tables["latency"] = latency_table(build, levels["cpnc"], checks.commit)
+    tables["sweep"] = sweep_table(build)
     tables["power"] = power_table(checks)
     tables["targets"] = targets_table(checks, levels)
     return tables

@@ -42,6 +42,9 @@ def test_good_inputs_fill_every_table(work):
     assert "2.70% (estimate)" in text
     assert "     - 23\n" in text
     assert "12.5%" in text
+    assert "Phase sweep (``make phase-sweep``, RTL, abc1234)" in text
+    assert "     - 23 (from 22)\n     - pass" in text
+    assert "3 of 3 pass" in text
 
 
 def set_gray_delay(record):
@@ -56,7 +59,24 @@ def another_commit(record):
     record["commit"] = "1234567"
 
 
+def dirty_sweep(record):
+    record["uncommitted_changes"] = True
+
+
+def failed_slide(record):
+    record["deskew_runs"][-1]["verdict"] = "fail"
+
+
+def test_a_failed_sweep_run_reads_fail(work):
+    build, document = work
+    edit_json(build / "phase_sweep/summary.json", failed_slide)
+    status, output = generate(build, document)
+    assert status == 0, output
+    assert "1 of 2 pass\n     - FAIL" in document.read_text()
+
+
 @pytest.mark.parametrize("path, change, message", [
+    ("phase_sweep/summary.json", dirty_sweep, "with uncommitted changes"),
     ("checks/results/clocks-cpnc.json", set_gray_delay, "is not a figure in ps"),
     ("checks/results/power-cpnc.json", another_commit, "while other results name"),
     ("signoff/cpnc/report.json", drop_deskew_run, "no item bench/run/test=deskew"),
@@ -75,6 +95,7 @@ def test_doctored_inputs_fail_and_leave_the_document(work, path, change, message
     ("signoff/cpnc/ir/VSS.log", "VSS.log"),
     ("signoff/cpnc/bench/run.test=workload.log", "run.test=workload.log"),
     ("checks/results/slvt-cpnc.json", "slvt-cpnc.json"),
+    ("phase_sweep/summary.json", "summary.json"),
 ])
 def test_missing_inputs_fail_and_leave_the_document(work, path, message):
     build, document = work

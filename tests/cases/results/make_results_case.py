@@ -89,6 +89,21 @@ def main():
           "BENCH PASS\n"
           "SIGNOFF clock core_clk 0.888900 6496\n")
 
+    # the phase sweep
+    deskew = [{"phases": [0, 310, 555, 777], "latency_cycles": None, "verdict": "pass", "line": "test case",
+               "log": f"{number:05d}_deskew.log", "case_seed": seed, "skews": [32, 0, 17, 5], "slide_ps": 0,
+               "words_compared": 39936} for number, seed in enumerate((7, 8, 9), 1)]
+    deskew += [{"phases": [0, 310, 555, 777], "latency_cycles": None, "verdict": "pass", "line": "test case",
+                "log": f"{number:05d}_deskew_slide.log", "case_seed": 0, "skews": [32, 0, 17, 5], "slide_ps": slide,
+                "words_compared": 39936} for number, slide in ((4, 700), (5, -700))]
+    sweep = {
+        "commit": COMMIT, "uncommitted_changes": False, "root": "test case", "jobs": 2, "random_seeds": [1],
+        "deskew_seeds": [7, 8, 9], "limit_cycles": 24, "latency_points": 70, "latency_coarse_points": 64,
+        "latency_max_cycles": 23.0, "latency_min_cycles": 22.0, "latency_over_limit": [], "worst_points": [],
+        "flips": [{"line": "test case"}], "deskew_runs": deskew, "failed": [],
+    }
+    write("phase_sweep/summary.json", json.dumps(sweep, indent=1) + "\n")
+
     # layouts and sign-off reports
     drops = {
         "cpnc_bank": (("VDD", "0.40", "2.52e-03", "u_corrector (1.0, 2.0)"), ("VSS", "0.30", "1.89e-03", "clkbuf (3.0, 4.0)")),
