@@ -253,6 +253,19 @@ stays set until that bank or the core is reset, so the chip resets the bank,
 requests training and reads ``STATUS`` again. A training word that arrives
 while the banks are aligned with unchanged delays keeps the output running.
 
+Latency
+-------
+
+From a bank word's bank clock edge to the ``core_clk`` edge that launches it
+on ``eq_data`` the block takes 24 core cycles plus the bank's ``DELAY``
+value, counted in whole cycles, at any fixed phase of the bank clocks (phase
+sweep on commit ce06bd9, ``runs/phase_sweep.rst``). The elastic buffer's
+share is set when the buffer starts after a reset. A bank clock that later
+drifts earlier by up to one period keeps each word one cycle longer in the
+buffer, so the chip's timing-recovery loop should allow 25 cycles after such
+a drift. This figure is reasoned and not measured. Drift of 800 ps either way
+over a 40,000-cycle run keeps the output bit exact with no slip.
+
 Scan
 ----
 

@@ -4,8 +4,8 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 is Cantilever-PNC as it stands at the end of closure, tagged
-``v1.0``. Both levels are built from the committed files by ``make``, from
+Release 1.0 is Cantilever-PNC as it stands at the end of closure, at commit
+``24741bf`` (the release runs below); the repository holds no tag for it. Both levels are built from the committed files by ``make``, from
 RTL to GDS, and ``make handoff`` writes the hand-off folder of each level
 (:doc:`handoff`). The figures below come from the whole sign-off runs and
 ``make checks`` on the layouts of commit ``45d9f60``; the README gives the

@@ -226,7 +226,16 @@ DRC are empty. Area is standard-cell area with taps.
      - 0
      - 836 (sign-off's router check)
      - 3,061.4
+   * - `Phase sweep`_: RTL, latency and deskew over the bank clocks' phases
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
 
+.. _Phase sweep: phase_sweep.rst
 .. _Top closure: top_closure.rst
 .. _Top strip and pins: top_strip_and_pins.rst
 .. _Partition layout: partition_layout.rst
