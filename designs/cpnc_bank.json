@@ -4,6 +4,7 @@
     "rtl/cpnc_pkg.sv",
     "rtl/cpnc_sync.sv",
     "rtl/cpnc_reset_sync.sv",
+    "rtl/cpnc_clock_gate.sv",
     "rtl/cpnc_capture.sv",
     "rtl/cpnc_cordic.sv",
     "rtl/cpnc_estimator.sv",
@@ -44,7 +45,6 @@
   "bench": {
     "top": "cpnc_tb",
     "files": [
-      "rtl/cpnc_clock_gate.sv",
       "rtl/cpnc_clock_root.sv",
       "rtl/cpnc_config.sv",
       "rtl/cpnc_config_parser.sv",

@@ -78,6 +78,7 @@ module cpnc_bank
     .core_clk        (core_clk),
     .core_rst_n      (core_reset_n),
     .bank_core_rst_n (bank_core_reset_n),
+    .scan_en         (scan_en),
     .raw_data        (raw_data),
     .raw_valid       (raw_valid),
     .raw_train       (raw_train),

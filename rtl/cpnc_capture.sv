@@ -10,6 +10,8 @@ module cpnc_capture
   input  logic                 core_rst_n,
   input  logic                 bank_core_rst_n,
 
+  input  logic                 scan_en,
+
   output logic [WORD_BITS-1:0] raw_data,
   output logic                 raw_valid,
   output logic                 raw_train,
@@ -20,15 +22,24 @@ module cpnc_capture
   localparam int ENTRIES = 8;
   localparam int POINTER_BITS = 3;
 
-  // input register
+  // input register, data gated on adc_valid
+  logic                 input_clk;
   logic [WORD_BITS-1:0] input_data;
   logic                 input_valid;
 
+  cpnc_clock_gate u_input_gate (
+    .clk         (bank_clk),
+    .enable      (adc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_data <= adc_data;
+  end
+
   always_ff @(posedge bank_clk) begin
     input_valid <= adc_valid & bank_rst_n;
-    if (adc_valid) begin
-      input_data <= adc_data;
-    end
   end
 
   // activity, stretched to two bank cycles so that the synchronizer sees every word
@@ -55,17 +66,34 @@ module cpnc_capture
     end
   end
 
-  logic [WORD_BITS-1:0] entry_data [ENTRIES];
+  // entries
+  logic [ENTRIES-1:0][WORD_BITS-1:0] entry_data;
   logic [ENTRIES-1:0]   entry_valid;
+  logic [ENTRIES-1:0]   entry_write;
+  logic [ENTRIES-1:0]   entry_clk;
 
+  // valid bits on the free bank clock
   always_ff @(posedge bank_clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (write_pointer == POINTER_BITS'(i)) begin
         entry_valid[i] <= input_valid;
-        if (input_valid) begin
-          entry_data[i] <= input_data;
-        end
       end
+    end
+  end
+
+  // data, each entry behind a gate that its write opens
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    assign entry_write[i] = input_valid & (write_pointer == POINTER_BITS'(i));
+
+    cpnc_clock_gate u_gate (
+      .clk         (bank_clk),
+      .enable      (entry_write[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entry_data[i] <= input_data;
     end
   end
 

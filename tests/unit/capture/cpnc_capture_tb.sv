@@ -22,6 +22,7 @@ module cpnc_capture_tb;
   logic bank_rst_n = 1'b1;
   logic [WORD_BITS-1:0] adc_data = '0;
   logic adc_valid = 1'b0;
+  logic scan_en = 1'b0;
 
   logic bank_reset_n;
   logic bank_core_reset_n;
@@ -57,6 +58,7 @@ module cpnc_capture_tb;
     .core_clk        (core_clk),
     .core_rst_n      (core_reset_n),
     .bank_core_rst_n (bank_core_reset_n),
+    .scan_en         (scan_en),
     .raw_data        (raw_data),
     .raw_valid       (raw_valid),
     .raw_train       (raw_train),
