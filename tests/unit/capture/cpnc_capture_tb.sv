@@ -298,6 +298,27 @@ module cpnc_capture_tb;
     end
   end
 
+  // data gates, one input edge for each word offered and one entry edge for each word captured
+  int offered = 0;
+  int input_edges = 0;
+  int entry_edges = 0;
+  logic [7:0] entry_clk_before = '0;
+
+  always @(posedge bank_clk) begin
+    if (adc_valid) begin
+      offered++;
+    end
+  end
+
+  always @(posedge dut.input_clk) begin
+    input_edges++;
+  end
+
+  always @(dut.entry_clk) begin
+    entry_edges += $countones(dut.entry_clk & ~entry_clk_before);
+    entry_clk_before = dut.entry_clk;
+  end
+
   always @(posedge core_clk) begin
     if (core_cycle == cycles) begin
       if (next_index != captured) begin
@@ -310,6 +331,11 @@ module cpnc_capture_tb;
                captured, outputs, lost, resets, trains);
       $display("latency %0.2f to %0.2f cycles from the input register to raw_data", latency_min, latency_max);
       $display("act lead %0.2f to %0.2f cycles over %0d dark periods", lead_min, lead_max, leads);
+      $display("gated edges: %0d input for %0d words offered, %0d entry for %0d captured",
+               input_edges, offered, entry_edges, captured);
+      if (input_edges != offered || entry_edges != captured) begin
+        fail("a data gate passed an edge without a word to write, or missed one");
+      end
       if (expect_slip != 0) begin
         $display("slip %0s", (slip_seen != 0) ? "seen" : "not seen");
         errors = (slip_seen != 0 && slip_held == 0) ? 0 : 1;
