@@ -29,10 +29,17 @@ Capture
 Each partition registers ``adc_data`` and ``adc_valid`` on ``bank_clk``. The
 elastic buffer has eight entries. Its write pointer advances on every
 ``bank_clk`` cycle outside the bank reset, and the entry it points to takes the
-valid bit of the registered word. The entry's data flops are written only when
-the word is valid, so an idle bank clocks only its valid and pointer flops. The
-write pointer crosses to ``core_clk`` in Gray code through a two-flop
-synchronizer.
+valid bit of the registered word. The write pointer crosses to ``core_clk`` in
+Gray code through a two-flop synchronizer.
+
+The data flops on the bank side are clocked only when they are written. The
+input register's data flops stand behind a clock gate that ``adc_valid`` opens,
+and each entry's data flops behind a gate of their own, which opens when the
+write pointer is at the entry and the registered word is valid. Between writes
+the data flops hold their value. The valid bits, the write pointer, its Gray
+code and the activity flag run on the free ``bank_clk``, so an idle bank clocks
+16 of its 592 scan flops on ``bank_clk``, and its bank reset synchronizer. In
+the shift mode ``scan_en`` holds every gate open.
 
 The read side runs on the free ``core_clk``. After a core reset or a reset of
 its bank it reads nothing until the synchronized write pointer is two entries

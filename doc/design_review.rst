@@ -134,3 +134,22 @@ run that covers it. Testbench runs are named by their plusargs (see
        toggling every cycle and at random over 540 packets, every response
        word and the port timing checked; the flat timing check on the next
        layout
+   * - 15
+     - A dark partition still clocks all 592 bank-side flops, because the
+       input register and the elastic buffer's entries hold their data
+       through a multiplexer in front of a free-running flop, while the data
+       path chapter says that an idle bank clocks only its valid and pointer
+       flops. The idle ratio is 14.5% at SS against the 15% limit (Project
+       checks, idle power, layouts of ``b23e991``).
+     - serious
+     - The input register's data flops are clocked through a
+       ``cpnc_clock_gate`` that ``adc_valid`` opens, and each entry's data
+       flops through a gate that the entry's write opens (write pointer at
+       the entry and ``input_valid``). ``scan_en`` holds all nine gates open
+       in shift. The valid, pointer, Gray and activity flops stay on the free
+       bank clock.
+     - the capture testbench, which also counts every gate's edges; every
+       testbench run and sign-off's mutants at both levels; the partition's
+       layout, with the gates' enable checks, the bank clock tree and the
+       scan shift; the idle power check with the new partition in the
+       released top (``runs/bank_clock_gates.rst``)

@@ -92,7 +92,7 @@ Ports
      - in
      - 1
      - shift clocks
-     - scan shift enable; also opens the root clock gates
+     - scan shift enable; also opens every clock gate
    * - ``scan_in``
      - in
      - 20

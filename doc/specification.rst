@@ -131,6 +131,13 @@ depth after it, so every synchronously reset flop behind a gate is reset on a
 dark channel too. In the shift mode the gates are held open through their
 test enable.
 
+On the bank side each partition gates its own data flops with the same clock
+gate cell, those of the input register on ``adc_valid`` and those of each
+elastic buffer entry on the entry's write (see :doc:`datapath`). The valid,
+pointer and activity flops stay on the free ``bank_clk``. These gates are also held open by
+``scan_en`` in the shift mode, and the gated flops stay in the partition's
+``bank_clk`` chain.
+
 Only three signals cross from a bank clock into ``core_clk``: the Gray write
 pointer, the activity flag and the bank reset. The elastic buffer's entries are
 read on ``core_clk`` only once the synchronized pointer shows them written.
