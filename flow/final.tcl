@@ -44,4 +44,17 @@ foreach corner $corners {
 report_checks -path_delay max -fields {slew capacitance fanout} -digits 1 > $reports/final_setup_paths.rpt
 report_checks -path_delay min -digits 1 > $reports/final_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
+
+# enable checks of the clock gates, one line a gate
+set gate_enables {}
+foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+  lappend gate_enables [get_pins [get_full_name $gate]/ENA]
+}
+if {[llength $gate_enables]} {
+  foreach corner $corners {
+    report_checks -corner $corner -path_delay min_max -to $gate_enables -group_path_count [llength $gate_enables] \
+      -format end > $reports/final_gate_enables_$corner.rpt
+  }
+}
+
 report_summary final
