@@ -234,9 +234,18 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      -
+   * - `Bank clock gates`_: partition with the capture's data flops gated
+     - final (extracted)
+     - +17.4 (sign-off)
+     - 0
+     - +18.6 (sign-off)
+     - 0
+     - 0
+     - 3,623.9
 
 .. _Phase sweep: phase_sweep.rst
 .. _Top closure: top_closure.rst
+.. _Bank clock gates: bank_clock_gates.rst
 .. _Top strip and pins: top_strip_and_pins.rst
 .. _Partition layout: partition_layout.rst
 .. _Top layout: top_layout.rst
