@@ -176,3 +176,42 @@ check-power: check-cell-models
 	CHECK_RESULTS=$(CHECK_RESULTS) $(PYTHON) scripts/checks/power.py --reports $$work --basis $(check_basis) \
 	  --layouts "$(check_layouts)" --trees $(check_trees) --netlists "$$netlists" --status $$status; status=$$?; \
 	$(check_record) > /dev/null; exit $$status
+
+# Power by function and leakage by threshold voltage, on the activity, netlists and
+# parasitics of check-power, which must have run on the current layouts. POWER_BEFORE
+# names a copy of an earlier breakdown.json to compare with, kept outside the output,
+# which each run deletes first.
+POWER_ACTIVITY ?= $(CHECK_DIR)/power
+POWER_BEFORE ?=
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(CHECK_DIR)/power/breakdown
+	@status=0; work=$(CHECK_DIR)/power/breakdown; \
+	netlists="$(call check_flat_netlist,cpnc_bank) $(call check_flat_netlist,cpnc)"; \
+	for run in dark workload; do \
+	  vcd=$(POWER_ACTIVITY)/$$run.vcd; \
+	  if [ ! -f $$vcd ]; then echo "power breakdown: $$vcd does not exist (make check-power writes it)"; exit 1; fi; \
+	  for netlist in $$netlists; do \
+	    if [ ! $$vcd -nt $$netlist ]; then echo "power breakdown: $$vcd is older than $$netlist"; exit 1; fi; \
+	  done; \
+	done; \
+	$(check_estimates) \
+	rm -f $$work/*.rpt $$work/*.json $$work/connections.tsv $(CHECK_DIR)/power/breakdown.txt $(CHECK_DIR)/power/breakdown.json; \
+	for corner in SS TT; do \
+	  if [ $$corner = SS ]; then libs="$(LIBS_SS)"; else libs="$(LIBS_TT)"; fi; \
+	  for run in dark workload; do \
+	    [ $$status -eq 0 ] || break; \
+	    echo "power breakdown: $$run at $$corner"; \
+	    CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_NETLISTS="$$netlists" \
+	      CHECK_SPEFS="$(call check_flat_spef,cpnc,$$corner) $(call check_flat_spef,cpnc_bank,$$corner)" \
+	      CHECK_BANK_LIB=$(BUILD)/cpnc_bank/views/cpnc_bank_$${corner,,}.lib CHECK_VCD=$(POWER_ACTIVITY)/$$run.vcd \
+	      CHECK_TREES=$(check_trees) CHECK_SCOPE=cpnc_power_tb/dut CHECK_REPORT=$$work/$${run}_$${corner,,}.rpt \
+	      CHECK_CELL_POWER=$$work/$${run}_$${corner,,}.json CHECK_CONNECTIONS=$$work/connections.tsv \
+	      $(CHECK_TIMER) scripts/checks/power_breakdown.tcl > $$work/$${run}_$${corner,,}.log 2>&1 \
+	      || { status=1; tail -5 $$work/$${run}_$${corner,,}.log; }; \
+	  done; \
+	done; \
+	$(PYTHON) scripts/checks/power_breakdown.py --work $$work --liberty SS "$(LIBS_SS)" --liberty TT "$(LIBS_TT)" \
+	  --source "$(check_layouts); activity $(POWER_ACTIVITY)" --output $(CHECK_DIR)/power/breakdown.txt \
+	  $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) --status $$status
