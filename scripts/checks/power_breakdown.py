@@ -185,7 +185,7 @@ def majority(votes):
 
 
 def classify(masters, pins):
-    """{cell: group}, {cell: kind}, [data-register sinks, all sinks] under each bank tree cell,
+    """{cell: group}, {cell: kind}, [data registers, all registers] driven by each bank tree leaf,
     and the count of logic cells grouped by each rule."""
     kinds = {name: kind(master) for name, master in masters.items()}
     loads = collections.defaultdict(list)
@@ -225,7 +225,6 @@ def classify(masters, pins):
                         raise Unreadable(f"clock cell {name} is reached by two clocks")
                     continue
                 tree_of[name] = (port, gated)
-                parents[name] = parent
                 passes_gated = gated or cell_kind == "gate"
                 for _, direction, output_net in pins[name]:
                     if direction == "output" and output_net != "-":
@@ -242,17 +241,12 @@ def classify(masters, pins):
         elif cell_kind in ("register", "gate") and name not in groups:
             groups[name] = "other"
 
-    # data-register sinks under each bank tree cell
+    # registers driven by each leaf of the bank trees, which a gate per entry would stop
     sinks = collections.defaultdict(lambda: [0, 0])
     for name, (source, _) in clock_of.items():
-        if not source.startswith("bank_clk"):
-            continue
-        data = groups[name] == "capture_data"
-        parent = parents[name]
-        while parent is not None:
-            sinks[parent][0] += data
-            sinks[parent][1] += 1
-            parent = parents[parent]
+        if source.startswith("bank_clk") and parents[name] is not None:
+            sinks[parents[name]][0] += groups[name] == "capture_data"
+            sinks[parents[name]][1] += 1
 
     def sink_group(name, pin):
         cell_kind = kinds[name]
@@ -507,7 +501,7 @@ def main():
             lines.append(f"report_power, standard cells: {milliwatts(result['report'][3])} mW; groups sum to "
                          f"{milliwatts(sums[3])} mW")
             tree = result["bank_tree_to_data"]
-            lines.append(f"bank clock trees, share of the data registers by sinks: {milliwatts(sum(tree))} mW "
+            lines.append(f"bank tree leaves, share of the data registers they drive: {milliwatts(sum(tree))} mW "
                          f"(internal {milliwatts(tree[0])}, switching {milliwatts(tree[1])}, "
                          f"leakage {milliwatts(tree[2])})")
             count, default = result["zero_leakage"]
