@@ -380,13 +380,20 @@ def breakdown(power, groups, kinds, masters, sinks, defaults):
             result["zero_leakage"][0] += 1
             result["zero_leakage"][1] += defaults[masters[name]]
     result["macro"] = macros
-    families = collections.defaultdict(lambda: [0, 0.0])
+    # free core_clk registers by name and by unit
+    families = collections.defaultdict(lambda: [0, 0.0, 0.0])
+    units = collections.defaultdict(lambda: [0, 0.0, 0.0])
     for name, values in power.items():
         if groups[name] == "free_logic" and kinds[name] == "register":
-            family = families[FAMILY_INDEX.sub("", FAMILY_SUFFIX.sub("", PARTITION.sub("u_bank*/", name)))]
-            family[0] += 1
-            family[1] += sum(values)
-    result["free_registers"] = sorted(([name, *entry] for name, entry in families.items()), key=lambda row: -row[2])
+            family = FAMILY_INDEX.sub("", FAMILY_SUFFIX.sub("", PARTITION.sub("u_bank*/", name)))
+            prefix, _, local = family.rpartition("/")
+            unit = prefix + "/" * bool(prefix) + (local.split(".")[0] if "." in local else "(own registers)")
+            for entry in (families[family], units[unit]):
+                entry[0] += 1
+                entry[1] += values[0] + values[1]
+                entry[2] += sum(values)
+    result["free_registers"] = sorted(([name, *entry] for name, entry in families.items()), key=lambda row: -row[3])
+    result["free_units"] = sorted(([name, *entry] for name, entry in units.items()), key=lambda row: -row[3])
     return result
 
 
@@ -508,10 +515,12 @@ def main():
             lines.append(f"cells reported with zero leakage: {count:,}, "
                          f"{milliwatts(default)} mW at their Liberty default")
             lines.append("")
-            rows = [(name, f"{count:,}", milliwatts(value)) for name, count, value in
-                    result["free_registers"][:FAMILIES_SHOWN]]
-            lines += table(("free core_clk registers, largest", "cells", "total mW"), rows, (40, 7, 9))
-            lines.append("")
+            for title, key in (("free core_clk registers, largest", "free_registers"),
+                               ("free core_clk registers by unit", "free_units")):
+                rows = [(name, f"{count:,}", milliwatts(dynamic), milliwatts(total))
+                        for name, count, dynamic, total in result[key][:FAMILIES_SHOWN]]
+                lines += table((title, "cells", "dynamic", "total mW"), rows, (40, 7, 9, 9))
+                lines.append("")
             lines += table(("level", "Vt", "cells", "leakage mW", "one Vt up mW"), vt_rows(result), (12, 5, 7, 10, 12))
             lines.append("")
 
