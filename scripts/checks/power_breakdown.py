@@ -344,7 +344,7 @@ def table(header, rows, widths):
 
 def breakdown(power, groups, kinds, masters, sinks, defaults):
     """Figures of one run at one corner."""
-    result = {"groups": {}, "vt": {}, "bank_tree_to_data": [0.0, 0.0, 0.0], "zero_leakage": [0, 0.0]}
+    result = {"groups": {}, "vt": {}, "vt_groups": {}, "bank_tree_to_data": [0.0, 0.0, 0.0], "zero_leakage": [0, 0.0]}
     for key, _ in GROUPS:
         for part in PARTS:
             result["groups"][f"{key}/{part}"] = {"cells": 0, "power": [0.0, 0.0, 0.0]}
@@ -365,6 +365,8 @@ def breakdown(power, groups, kinds, masters, sinks, defaults):
         match = THRESHOLD.match(masters[name])
         if match:
             level = "partitions" if PARTITION.match(name) else "top"
+            by_group = result["vt_groups"].setdefault(group, {vt: 0.0 for vt in VTS})
+            by_group[match.group(2)] += values[2]
             vt = result["vt"].setdefault(f"{level}/{match.group(2)}", {"cells": 0, "leakage": 0.0, "stepped": 0.0})
             vt["cells"] += 1
             vt["leakage"] += values[2]
@@ -522,6 +524,10 @@ def main():
                 lines += table((title, "cells", "dynamic", "total mW"), rows, (40, 7, 9, 9))
                 lines.append("")
             lines += table(("level", "Vt", "cells", "leakage mW", "one Vt up mW"), vt_rows(result), (12, 5, 7, 10, 12))
+            lines.append("")
+            rows = [(label, *(milliwatts(result["vt_groups"][key][vt]) for vt in VTS))
+                    for key, label in GROUPS if key in result["vt_groups"]]
+            lines += table(("leakage by group, mW", "SLVT", "LVT", "RVT"), rows, (40, 9, 9, 9))
             lines.append("")
 
     lines.append("Leakage of common cells at SS (Liberty default, nW) and against RVT")
