@@ -176,12 +176,13 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.inputs
 	$(call run_stage,$*,route,$(call layout_env,$*) FLOW_LIBS_FF="$(LIBS_FF)" $(pnr_run) flow/route.tcl)
 
 include mk/eco.mk
+include mk/leakage.mk
 include mk/probe.mk
 include mk/handoff.mk
 include mk/sweep.mk
 
 # fill, the final database, DEF and netlist, and the extracted timing
-$(BUILD)/%/final.inputs: $(BUILD)/%/8_eco.odb FORCE
+$(BUILD)/%/final.inputs: $(BUILD)/%/9_leakage.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_$*) $(FLOW_COMMON) flow/$*/setup.tcl flow/final.tcl
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.inputs

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/checks.tcl
 
-read_db $build_dir/8_eco.odb
+read_db $build_dir/9_leakage.odb
 
 # every gap in the rows filled; the taps stay
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
