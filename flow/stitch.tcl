@@ -46,6 +46,41 @@ proc first_stage {inst} {
   regexp {\.stage1(\[\d+\])?\$} [$inst getName]
 }
 
+# a flop whose clock passes a clock gate of this level on the way from its port
+proc behind_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match "ICG*" [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc distance {a b} {
+  lassign [centre $a] x0 y0
+  lassign [centre $b] x1 y1
+  expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
 # flops by domain
 set flops {bank {} core {}}
 foreach inst [$db_block getInsts] {
@@ -191,6 +226,22 @@ dict for {domain chain_list} $domain_chains {
     while {[first_stage [lindex $order end]]} {
       set moved [lindex $order end]
       set order [linsert [lrange $order 0 end-1] [expr {[llength $order] / 2}] $moved]
+    }
+    # The scan output's path from the chain's last flop is timed in the functional mode too, and a
+    # gate adds its delay to that flop's clock, so the chain ends on the nearest free-running flop.
+    set last [lindex $order end]
+    if {[behind_gate $last]} {
+      set nearest ""
+      foreach inst $order {
+        if {[behind_gate $inst] || [first_stage $inst]} continue
+        if {$nearest eq "" || [distance $inst $last] < [distance $nearest $last]} {
+          set nearest $inst
+        }
+      }
+      if {$nearest ne ""} {
+        set index [lsearch -exact $order $nearest]
+        set order [concat [lreplace $order $index $index] [list $nearest]]
+      }
     }
     dict set chains $chain [dict create domain $domain flops $order]
   }
