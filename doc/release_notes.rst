@@ -1,6 +1,83 @@
 Release notes
 =============
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 is release 1.0 with the latency and deskew shown at every bank
+clock phase, at commit ``1719950``. Its RTL, testbench and layouts are those
+of 1.0, and the phase sweep found no miss, so no fix was made.
+
+``make phase-sweep`` (:doc:`results`, ``runs/phase_sweep.rst``) runs the
+testbench on the RTL. Each bank clock's phase was stepped over the core period
+in steps of at most 28 ps, with the other banks at the default and at three
+seeded random phases, and searched in 2 ps steps round the core clock edge:
+the latency is 24 cycles at every one of the 1,008 points, and no flip point
+exists. The deskew case in eight other bank orders at the 32 points nearest
+the core clock edge (256 runs of 40,032 lines) and two runs with every bank
+clock sliding 800 ps across a core clock edge all match the model bit for bit
+with no slip. The sweep fails as it must on a case with one expected word
+changed (``make phase-sweep-demo``).
+
+Release runs
+~~~~~~~~~~~~
+
+A fresh clone of ``1719950`` beside the working checkout, with an empty build
+folder, ran ``SIGNOFF_JOBS=8 make signoff``, ``make handoff``, ``signoff run
+signoff/<level>.toml --release -j 8`` on both levels and ``make
+phase-sweep``. The clone stood where sign-off compares the locked files, and
+``lock`` passed in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - result
+   * - ``make signoff``
+     - exit 0: ``SIGNOFF PASS cpnc_bank`` (28 passed), ``SIGNOFF OPEN cpnc``
+       (29 passed, routing open); every project check passed, flat setup
+       +11.8 ps at SS and hold +5.8 ps at FF, idle 14.5% at SS
+   * - ``make handoff``
+     - exit 0
+   * - ``--release``, ``cpnc_bank``
+     - ``SIGNOFF PASS cpnc_bank: 28 passed``
+   * - ``--release``, ``cpnc``
+     - ``SIGNOFF FAIL cpnc``: 29 passed, routing failed (the 836
+       violations at the SRAMs' pin edge), as in 1.0
+   * - ``make phase-sweep``
+     - exit 0: 1,008 latency points at 24 cycles, 258 deskew runs pass
+
+Both levels rebuilt to the same GDS as release 1.0 (sha256 ``b78600eea0706dd9...``
+for the top and ``de4ac181a397a98d...`` for the partition).
+
+Known misses of 1.0.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Each stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - miss
+   * - top routing
+     - 836 M4 spacing violations at the SRAMs' pin edge, as in 1.0
+   * - ``latency_drift``
+     - not measured: the testbench takes the latency at the first training
+       word only, so a bank clock that drifts earlier after its elastic
+       buffer started is not covered; by reasoning the figure then reads 25
+       cycles against 24
+   * - ``capture_bench``
+     - the capture unit's testbench fails its rule that ``act`` leads the
+       first word after a dark period by 3 cycles (2 where the clock
+       wanders): 2.00 and 1.00 cycles, on the RTL of 1.0; the top needs 1
+       cycle by reasoning
+
+The known weaknesses of 1.0 below stand, except that the latency is now
+measured at every fixed phase.
+
 Release 1.0
 -----------
 
