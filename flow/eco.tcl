@@ -326,6 +326,10 @@ for {set pass 0} {$pass < $route_passes} {incr pass} {
     lappend rerouted {*}$blocked
     detailed_route {*}$route_options
   }
+  # the mender between the calls, as in the routing stage, or the SRAM pin rows lose its patches
+  if {$pass < $route_passes - 1 && [llength $route_mend_command]} {
+    {*}$route_mend_command
+  }
 }
 check_antennas
 lassign [marker_counts $markers_report] markers_after markers_after_at_blocks
