@@ -84,20 +84,24 @@ set_output_delay {*}$gated_clock -min 0 $gated_outputs
 
 # scan, chain 0 on bank_clk and chains 1 to 3 on the core clocks
 set scan_delay 650
+# Bank 3's scan outputs cross the die to the top's west edge, which takes about 160 ps at SS
+# beside the top's 440 ps output budget, so the outputs leave the partition 70 ps earlier.
+set scan_output_delay 720
 if {$mode eq "shift"} {
   set scan_delay [expr {0.5 * $period}]
+  set scan_output_delay $scan_delay
 }
 
 set_input_delay {*}$bank_clock -max $scan_delay [get_ports {scan_in[0]}]
 set_input_delay {*}$bank_clock -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$bank_clock -max $scan_delay [get_ports {scan_out[0]}]
+set_output_delay {*}$bank_clock -max $scan_output_delay [get_ports {scan_out[0]}]
 set_output_delay {*}$bank_clock -min 0 [get_ports {scan_out[0]}]
 
 set core_scan_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$core_clock -max $scan_delay $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
-set_output_delay {*}$core_clock -max $scan_delay $core_scan_outputs
+set_output_delay {*}$core_clock -max $scan_output_delay $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 
 # scan_en is held in both sign-off modes; the flow gets nearly a whole cycle for its buffer tree

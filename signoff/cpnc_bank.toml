@@ -56,7 +56,7 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.650]       # the top's 440 ps and its wire to the west edge
+output_ns = [0.0, 0.720]       # the top's 440 ps and its wire to the west edge, about 160 ps from bank 3
 load_ff = 10
 
 [[timing.port]]
