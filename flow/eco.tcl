@@ -50,7 +50,8 @@ proc limit_violations {} {
 }
 
 # the router's markers in a report of detailed_route: the count, how many lie at blocks, and the
-# signal nets of the others
+# signal nets of the others and of those at blocks that name one signal net alone. A marker between
+# a net and itself is the router's own patch, not a block pin's spacing, so that net is routed again.
 proc marker_counts {report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -82,11 +83,12 @@ proc marker_counts {report} {
         break
       }
     }
+    set names [regexp -all -inline {net:(\S+)} $sources]
     if {$at_block} {
       incr at_blocks
-      continue
+      if {[llength $names] != 2} continue
     }
-    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+    foreach {match name} $names {
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         lappend nets $name
@@ -299,7 +301,7 @@ foreach name $marker_nets {
     incr ripped
   }
 }
-puts "eco: $ripped nets of router markers away from the blocks lose their wires: [join $marker_nets]"
+puts "eco: $ripped nets of router markers away from the blocks, or of a net's markers with itself, lose their wires: [join $marker_nets]"
 
 # The router goes on from the wires that are left. A pin that it finds no way into (DRT-1231) can
 # lie on a net that was not touched: that net loses its wires too, and the route runs once more.

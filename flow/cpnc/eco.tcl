@@ -9,5 +9,6 @@ set eco_setup_margin 0
 set eco_hold_margin 0
 
 # Router markers this close to an SRAM or a partition, in um, are counted apart. Those in the SRAMs'
-# pin rows come from the kit's pin shapes and are not the ECO's to cure.
+# pin rows come from the kit's pin shapes and are not the ECO's to cure, except a net's markers with
+# itself.
 set marker_block_halo 1.0
