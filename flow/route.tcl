@@ -30,6 +30,14 @@ for {set pass 0} {$pass < $route_passes} {incr pass} {
   }
 }
 
+if {[info exists sram_route_arrangements] && "shared_pin_bridge" in $sram_route_arrangements} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+      sram_bridge_shared_pins $inst
+    }
+  }
+}
+
 check_antennas
 
 write_db $build_dir/7_route.odb

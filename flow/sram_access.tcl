@@ -1,6 +1,6 @@
 # access to an SRAM's pin row: call sram_access with the macro instance (a dbInst) and the
 # arrangements to apply, after the power grid and before global placement (m5_pair_track before
-# detailed routing)
+# detailed routing, shared_pin_bridge after it)
 
 # depths in um, measured outward from the pin edge
 set sram_access_m4_band 1.0
@@ -230,9 +230,59 @@ proc sram_access {inst arrangements} {
         }
         puts "$name: grid's M5 straps held [expr {$::sram_access_strap_pullback}] um back from the $side pin edge"
       }
+      shared_pin_bridge {
+        # drawn after detailed routing, by sram_bridge_shared_pins
+      }
       default {
         error "unknown SRAM access arrangement $arrangement"
       }
     }
   }
+}
+
+# Two neighbouring pins of one net (the SRAM's read and write clocks) each get an M4 patch toward
+# the other, and the router leaves the 22 nm between the patches open at times, which breaks the
+# end-of-line rules against itself. After detailed routing the net gets an M4 bridge between the
+# two pins, the pins' own height, as the router's mender draws it where it closes the gap.
+proc sram_bridge_shared_pins {inst} {
+  lassign [sram_pin_edge $inst] side
+  set tech [[[$inst getBlock] getDataBase] getTech]
+  set layer [$tech findLayer M4]
+  set pitch [[$tech findLayer M5] getPitch]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set along [expr {$side in {south north} ? [$box xMin] : [$box yMin]}]
+    lappend pins [list $along $iterm]
+  }
+  set pins [lsort -integer -index 0 $pins]
+  set count 0
+  foreach first [lrange $pins 0 end-1] second [lrange $pins 1 end] {
+    set net [[lindex $first 1] getNet]
+    if {$net eq "NULL" || $net ne [[lindex $second 1] getNet] || [$net getWire] eq "NULL"} continue
+    set near [[lindex $first 1] getBBox]
+    set far [[lindex $second 1] getBBox]
+    if {$side in {south north}} {
+      set gap [expr {[$far xMin] - [$near xMax]}]
+      set x [expr {([$near xMax] + [$far xMin]) / 2}]
+      set y [expr {([$near yMin] + [$near yMax]) / 2}]
+      set rect [list [expr {-$gap / 2}] [expr {-[$near dy] / 2}] [expr {$gap - $gap / 2}] [expr {[$near dy] / 2}]]
+    } else {
+      set gap [expr {[$far yMin] - [$near yMax]}]
+      set x [expr {([$near xMin] + [$near xMax]) / 2}]
+      set y [expr {([$near yMax] + [$far yMin]) / 2}]
+      set rect [list [expr {-[$near dx] / 2}] [expr {-$gap / 2}] [expr {[$near dx] / 2}] [expr {$gap - $gap / 2}]]
+    }
+    if {$gap <= 0 || $gap > 3 * $pitch} continue
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $x $y
+    $encoder addRect {*}$rect
+    $encoder end
+    incr count
+    puts "[$inst getName]: [$net getName] bridged on M4 between its two pins, [expr {$gap / 1000.0}] um apart"
+  }
+  return $count
 }

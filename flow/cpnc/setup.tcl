@@ -32,9 +32,9 @@ set config_pattern {u_config*}
 
 # access to the SRAMs' pin rows (flow/sram_access.tcl)
 set sram_access_arrangements {strap_pullback m4_band keepout}
-# These are added just before detailed routing. Made with the floorplan, the blockages also moved
-# the placement and its repairs.
-set sram_route_arrangements {m5_pair_track}
+# These are added just before detailed routing, the bridges after it. Made with the floorplan, the
+# blockages also moved the placement and its repairs.
+set sram_route_arrangements {m5_pair_track shared_pin_bridge}
 
 set placement_density 0.6
 
