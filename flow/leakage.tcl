@@ -198,47 +198,39 @@ foreach inst [$block_db getInsts] {
   }
 }
 
-# Boundary paths start at inputs, end at outputs or pass a block's data pin, and their cells are
-# the fan-out of the inputs and the fan-in of the outputs up to the registers.
-set boundary_starts [all_inputs -no_clocks]
-set boundary_ends [all_outputs]
-set boundary_pins {}
+# Port paths. Flat timing across the hierarchy reads them with the other level's cells and wires,
+# and the top is laid out against the partition's model of them, so their cells (the fan-out of
+# the inputs and the fan-in of the outputs up to the registers) stay as they are.
+foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -only_cells] [get_fanin -to [all_outputs] -only_cells]] {
+  set name [expr {[get_full_name $cell] eq "" ? "" : [cell_name $cell]}]
+  if {[dict exists $timing_cells $name] && ![dict exists $fixed_cells $name]} {
+    dict set fixed_cells $name port
+  }
+}
+
+# Paths through the data pins of blocks (partitions, SRAMs) keep leakage_block_margin over the
+# floor, and so must the cells on them.
+set block_ins {}
+set block_outs {}
 foreach inst [$block_db getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin [get_pins -quiet -of_objects [dict get $timing_cells [$inst getName]]] {
     if {[sta::is_clock $pin]} continue
-    lappend boundary_pins $pin
     if {[get_property $pin direction] eq "input"} {
-      lappend boundary_ends $pin
+      lappend block_ins $pin
     } else {
-      lappend boundary_starts $pin
+      lappend block_outs $pin
     }
   }
 }
-set boundary_queries [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]]
-if {[llength $boundary_pins]} {
-  lappend boundary_queries [list -through $boundary_pins]
-}
-set boundary_cells {}
-foreach cell [concat [get_fanout -from $boundary_starts -only_cells] [get_fanin -to $boundary_ends -only_cells]] {
-  if {[get_full_name $cell] ne ""} {
-    dict set boundary_cells [cell_name $cell] 1
-  }
-}
-
-# A partition's timing model is made of its boundary paths, and the top is laid out against it. There
-# the boundary cells stay as they are, and no boundary path may lose slack in setup or hold. Elsewhere
-# flat timing reads boundary paths with the other level's real cells and wires, so they keep
-# leakage_boundary_margin more than the floor.
-if {$leakage_boundary_held} {
-  dict for {name value} $boundary_cells {
-    if {[dict exists $timing_cells $name] && ![dict exists $fixed_cells $name]} {
-      dict set fixed_cells $name boundary
+set block_cells {}
+if {[llength $block_ins] + [llength $block_outs]} {
+  set block_floor [expr {$leakage_setup_floor + $leakage_block_margin}]
+  foreach cell [concat [get_fanout -from $block_outs -only_cells] [get_fanin -to $block_ins -only_cells]] {
+    if {[get_full_name $cell] ne ""} {
+      dict set block_cells [cell_name $cell] 1
     }
   }
-  set boundary_floor 1e6
-} else {
-  set boundary_floor [expr {$leakage_setup_floor + $leakage_boundary_margin}]
 }
 
 # worst path to every endpoint under a slack, as a dict of endpoint to {slack path}
@@ -255,17 +247,29 @@ proc paths_under {delay slack args} {
   return $found
 }
 
-# Checks of every step: setup over the floor, hold over the ECO stage's margin, boundary paths over
-# theirs. An endpoint already under its floor before the stage may lose 0.2 ps, because port delays
+# Checks of every step: setup over the floor, hold over the ECO stage's margin, paths through
+# block pins over theirs. An endpoint already under its floor may lose 0.2 ps, because port delays
 # count from a register's clock pin, whose arrival moves a little when other registers on its clock
-# net change their pin capacitance.
+# net change their pin capacitance. Port paths, and paths from one clock to another, whose sources
+# the other level skews (core_gclk comes from core_clk through the top's root gate), have a floor
+# above any slack.
 set leakage_loss_below_floor 0.2
 set checks [list [list setup max $leakage_setup_floor {}] [list hold min $eco_hold_margin {}]]
-foreach query $boundary_queries {
-  lappend checks [list boundary max $boundary_floor $query]
-  if {$leakage_boundary_held} {
-    lappend checks [list "boundary hold" min $boundary_floor $query]
+foreach query [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]] {
+  lappend checks [list "port setup" max 1e6 $query] [list "port hold" min 1e6 $query]
+}
+foreach mode $eco_modes {
+  set_mode $mode
+  foreach launch [all_clocks] {
+    foreach capture [all_clocks] {
+      if {$launch eq $capture} continue
+      set query [list -from $launch -to $capture]
+      lappend checks [list "clock crossing setup" max 1e6 $query] [list "clock crossing hold" min 1e6 $query]
+    }
   }
+}
+if {[dict size $block_cells]} {
+  lappend checks [list "block pin setup" max $block_floor [list -through [concat $block_ins $block_outs]]]
 }
 
 # paths that break a check
@@ -410,12 +414,12 @@ foreach check $checks {
 puts [format "leakage: before, %s" [vt_shares $counts_before]]
 puts [format "leakage: before, leakage at SS %.4f mW in standard cells, %.4f mW in blocks" \
   [expr {1e3 * [dict get $leakage_before cells]}] [expr {1e3 * [dict get $leakage_before blocks]}]]
-puts [format "leakage: setup floor %.1f ps, hold floor %.1f ps, boundary paths %s" $leakage_setup_floor $eco_hold_margin \
-  [expr {$leakage_boundary_held ? "held" : [format "%.1f ps" $boundary_floor]}]]
-puts [format "leakage: %d boundary cells (%d block pins); %d cells held: %d clock, %d dont_touch, %d boundary" \
-  [dict size $boundary_cells] [llength $boundary_pins] [dict size $fixed_cells] \
+puts [format "leakage: setup floor %.1f ps, hold floor %.1f ps, %d cells on paths through %d block pins %s" \
+  $leakage_setup_floor $eco_hold_margin [dict size $block_cells] [expr {[llength $block_ins] + [llength $block_outs]}] \
+  [expr {[dict size $block_cells] ? [format "over %.1f ps" $block_floor] : ""}]]
+puts [format "leakage: %d cells held: %d clock, %d dont_touch, %d on port paths" [dict size $fixed_cells] \
   [llength [lsearch -all [dict values $fixed_cells] clock]] [llength [lsearch -all [dict values $fixed_cells] dont_touch]] \
-  [llength [lsearch -all [dict values $fixed_cells] boundary]]]
+  [llength [lsearch -all [dict values $fixed_cells] port]]]
 
 # Two passes, SLVT to LVT and LVT to RVT. Each step of a pass swaps every cell with at least its
 # guard of slack over the floor, then takes back the swaps near every broken path until none is
@@ -434,7 +438,7 @@ foreach {from_vt to_vt} {SL L L R} {
       set master_name [[$inst getMaster] getName]
       if {![regexp $vt_pattern $master_name match stem vt] || $vt ne $from_vt} continue
       set twin [vt_twin $master_name $to_vt]
-      set needed [expr {[dict exists $boundary_cells $name] ? $boundary_floor + $guard : $threshold}]
+      set needed [expr {[dict exists $block_cells $name] ? $block_floor + $guard : $threshold}]
       if {$twin eq "" || [cell_setup_slack $name] < $needed} continue
       dict set batch $name $master_name
     }

@@ -1,9 +1,8 @@
-# setup floor on extracted wires, in ps. Sign-off reads the partition up to 2 ps worse than this
-# stage, and 2 ps more are kept in hand for the flat timing of its inner paths.
-set leakage_setup_floor 14
-
-# the top is laid out against the timing model of the partition's boundary paths
-set leakage_boundary_held 1
+# Setup floor on extracted wires, in ps. Flat timing across the hierarchy counts inputs of a gate
+# that switch together, which this stage and sign-off do not, and read the estimator's inner paths
+# up to 20 ps worse (u_estimator.u_cordic.phase[5]: +22.5 ps here, +2.7 ps flat). The floor keeps
+# that and 2 ps more over the 10 ps aimed at.
+set leakage_setup_floor 32
 
 # each pass swaps first the cells with at least this much setup slack above the floor, in ps
 set leakage_guards {160 80 50 35 26 20 15 11 8 5 3 1}
