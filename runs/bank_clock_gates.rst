@@ -9,7 +9,7 @@ bank clocks only its valid and pointer flops. The idle ratio was 14.5% at SS
 against the specification's 15% (``make checks``, check power, layouts of
 ``b23e991``).
 
-Commit ``9bf8787`` puts the input register's 64 data flops behind a
+Commit ``3796658`` puts the input register's 64 data flops behind a
 ``cpnc_clock_gate`` that ``adc_valid`` opens, and each entry's 64 data flops
 behind a gate that the entry's write opens. ``scan_en`` is the test enable of
 all nine gates. The remaining 16 bank-side flops (valid bits, write pointer,
@@ -27,7 +27,7 @@ the free ones.
 Results
 -------
 
-Partition figures come from commit ``83be069`` (the layout of ``9bf8787``,
+Partition figures come from commit ``7f31326`` (the layout of ``3796658``,
 unchanged bit for bit). Sign-off is ``signoff run signoff/cpnc_bank.toml
 --only coverage,size,equiv,rtl,structure,crossings,placement,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 --out build/signoff_gate_bank``, which passed all 16 checks that apply.

@@ -11,7 +11,7 @@ unit running, and every cell still leaks. To see which of these sets the idle
 figure, the power of the check's two runs was split by function.
 
 The split comes from ``make power-breakdown`` (``mk/checks.mk``), run at commit
-``49eb339`` on the build of release 1.0, whose design files are those of
+``7117ed2`` on the build of release 1.0, whose design files are those of
 ``45d9f60``. It takes the routed netlists and extracted SPEF of both levels from
 their sign-off runs and the ``dark.vcd`` and ``workload.vcd`` of check power
 (``make checks`` at ``b23e991``, same layouts), and it runs in the check's own
@@ -44,7 +44,7 @@ output buffers), and none was left over, so group (f) is empty. The groups sum
 to ``report_power``'s standard-cell totals to the last digit printed in all
 four runs, where the script allows 0.5%.
 
-.. list-table:: Standard-cell power by group, mW (make power-breakdown, commit 49eb339)
+.. list-table:: Standard-cell power by group, mW (make power-breakdown, commit 7117ed2)
    :header-rows: 1
    :widths: 34 10 10 10 10 10
 
@@ -291,7 +291,7 @@ some changes lower both.
    enabled by their own loads, stop up to 0.453 mW in both runs, because the
    configuration stream is quiet in both.
 
-.. list-table:: Estimated idle against full load (from make power-breakdown, commit 49eb339)
+.. list-table:: Estimated idle against full load (from make power-breakdown, commit 7117ed2)
    :header-rows: 1
 
    * - change
@@ -343,7 +343,7 @@ next lever there. At TT the swap is worth less than a point.
 What was run and what was not
 -----------------------------
 
-``make power-breakdown`` was run at ``49eb339`` on the release build (2.5
+``make power-breakdown`` was run at ``7117ed2`` on the release build (2.5
 minutes, four sessions of the timer at 8 threads). It was seen to fail on three
 bad inputs. ``make power-breakdown POWER_ACTIVITY=<folder without VCD files>``
 stopped with

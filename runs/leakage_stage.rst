@@ -89,7 +89,7 @@ top's 64 s on eight threads, and two runs of each gave the same DEF.
 Margins
 -------
 
-The first version (``de4083e``) had a floor of 14 ps on both levels, held the
+The first version (``1ae99d5``) had a floor of 14 ps on both levels, held the
 partition's port cells and gave the top's port and block-pin paths 15 ps over
 the floor. Sign-off's slack and electrical checks passed on both levels, but
 flat timing across the hierarchy failed at -37.9 ps, from ``scan_in[8]`` to
@@ -114,7 +114,7 @@ stage nor sign-off applies it. The estimator's sums are also reached from
 ``u_capture.read_data`` on ``core_clk``, and on the release layouts flat
 timing read all 28 of them 25.9 ps worse than the partition alone, because
 the top's root gate sits between ``core_clk`` and ``core_gclk``. The present
-version (``0886657``) therefore holds every port path and every path from one
+version (``93fa5f8``) therefore holds every port path and every path from one
 clock to another on both levels, and raises the partition's floor to 32 ps, which keeps the 20 ps seen
 on the cordic paths and 2 ps more over the 10 ps aimed at. The top keeps its
 floor of 14 ps: flat timing and sign-off read its inner paths within 1 ps of
@@ -125,11 +125,13 @@ Results
 -------
 
 The release figures come from the README (whole sign-off runs on the layouts
-of ``45d9f60`` and ``697aa1e``, ``make checks`` on ``b23e991``). The other
-columns were built by ``make final-cpnc_bank views gds-cpnc_bank gds-cpnc``
-with eight threads on the commit named, then timed by ``signoff run
+of ``45d9f60`` and ``697aa1e``, ``make checks`` on ``b23e991``). The other two
+columns were built on the design of release 1.0 (commit ``6d8e3b2``, before
+the bank-side clock gates) with the stage's first version (commit ``1ae99d5``)
+and with its present version (the stage of commit ``93fa5f8``), by ``make
+final-cpnc_bank views gds-cpnc_bank gds-cpnc`` with eight threads, then timed by ``signoff run
 signoff/<level>.toml --only slack,electrical -j 8``, whole runs ``signoff run
-signoff/<level>.toml -j 8`` (with ``--record`` on ``0886657``) and ``make
+signoff/<level>.toml -j 8`` (with ``--record`` on the present version) and ``make
 check-clocks check-slvt-cpnc_bank check-slvt-cpnc check-power``. A changed
 partition lays the top out anew, so each column's top is a different layout,
 and the stage's leakage figures compare each top before and after the stage.
@@ -143,8 +145,8 @@ timing at the SRAM pins, and the SRAMs' power, are estimates.
 
    * - figure (command)
      - release
-     - ``de4083e``
-     - ``0886657``
+     - first version
+     - present version
    * - partition cells swapped SLVT to LVT, LVT to RVT (stage)
      -
      - 3,021, 3,503
@@ -227,7 +229,7 @@ from 14.5% to 13.4% of full load.
 Failed or not checked
 ---------------------
 
-- The top laid out anew for ``0886657`` fails LVS on one M6 short in the strip
+- The top laid out anew for the present version on the design of 1.0 fails LVS on one M6 short in the strip
   (``net6328`` to ``net6368`` at 171.39, 110.67 um), and sign-off's router
   check finds 842 violations against the release top's 836. The
   stage changes no wire: the short is in the routed database, whose route
@@ -237,8 +239,8 @@ Failed or not checked
 - The top is laid out anew whenever the partition's views change, and its
   timing moved from one layout to the next: the ECO stage read setup at SS of
   +14.2 ps on the release top and +8.8, +19.5 and +3.0 ps on the tops built on
-  the partition views of an early trial, of ``de4083e`` and of ``0886657``. The last is the top of
-  ``0886657``, whose worst path in the ECO stage (``u_bank3/scan_out[1]`` to
+  the partition views of an early trial, of the first version and of the present
+  version. The last top's worst path in the ECO stage (``u_bank3/scan_out[1]`` to
   ``scan_out[13]``) reads +18.0 ps or more at sign-off and +11.0 ps flat.
 - Flat hold at FF fell from +5.8 to +3.2 ps on the core_gclk to core_clk path
   of ``u_bank2`` (``u_corrector...xb[5]`` to ``u_capture.read_data[30]``),
