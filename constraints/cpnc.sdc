@@ -108,10 +108,19 @@ set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_clock -max $scan_output_delay [get_ports $core_scan_outputs]
 set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_outputs]
 
+# The top alone finds no register of a bank clock outside the partitions, so its mean arrival is the
+# partition's pin, while the flat design's lies at the partition's registers, about 115 ps later
+# at SS. The layout flow times the bank chains' scan inputs from there, so that its repair buffers
+# their wires across the die for the timing that the flat design reads.
+set bank_scan_input_delay $scan_input_delay
+if {$mode eq "flow"} {
+  set bank_scan_input_delay [expr {$scan_input_delay + 115}]
+}
+
 foreach bank {0 1 2 3} {
   set bank_clock [at_mean_arrival bank_clk$bank]
   set chain [expr {4 * $bank}]
-  set_input_delay {*}$bank_clock -max $scan_input_delay [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$bank_clock -max $bank_scan_input_delay [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$bank_clock -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$bank_clock -max $scan_output_delay [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$bank_clock -min 0 [get_ports "scan_out\[$chain\]"]
