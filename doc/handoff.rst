@@ -7,7 +7,7 @@ partitions and the four SRAMs. ``make handoff`` writes one folder for each
 level, ``build/handoff/cpnc_bank`` and ``build/handoff/cpnc``, from the routed
 and filled databases ``build/<level>/final.odb``. It rebuilds no layout. The
 figures in this chapter were measured by ``make handoff`` at commit
-``45d9f60``. The top is handed off from its best routed database and is not
+``0b5ecf5`` (release 1.1). The top is handed off from its best routed database and is not
 signed off (see the README).
 
 Files
@@ -125,33 +125,33 @@ held by case analysis, the resets' hold, and at the top the four
    * - partition
      - SS
      - 1,198
-     - 0.52
-     - ``out_data[54]`` setup
+     - 0.60
+     - ``scan_out[0]`` setup
    * - partition
      - TT
      - 1,198
-     - 0.38
-     - ``est_tone_s[0]`` setup
+     - 0.47
+     - ``scan_out[0]`` setup
    * - partition
      - FF
      - 1,198
-     - 0.33
-     - ``scan_in[3]`` setup
+     - 0.46
+     - ``scan_in[1]`` setup
    * - top
      - SS
      - 1,250
-     - 1.29 (estimate)
-     - ``scan_in[19]`` setup
+     - 1.03 (estimate)
+     - ``scan_in[18]`` setup
    * - top
      - TT
      - 1,250
-     - 1.41 (estimate)
-     - ``scan_in[19]`` hold
+     - 1.17 (estimate)
+     - ``scan_in[18]`` setup
    * - top
      - FF
      - 1,250
-     - 1.70 (estimate)
-     - ``scan_in[19]`` setup
+     - 1.18 (estimate)
+     - ``scan_in[18]`` setup
 
 The top's figures are estimates, because its timing includes the SRAMs on
 their typical-only model. ``make handoff-check-demo`` shows that the check

@@ -17,11 +17,12 @@ Every budget is a maximum delay outside the block, counted from the clock at
 the chip's side of the block. The ADC inputs count from the bank clock at its
 pin, so the bank clock's insertion delay inside the block is the block's to
 meet. Every other core-side budget counts from the mean arrival of
-``core_clk`` at the block's port registers (276 ps after the ``core_clk`` pin
-at SS, 200 ps at TT and 158 ps at FF in sign-off's last whole run of the top).
+``core_clk`` at the block's port registers (264 ps after the ``core_clk`` pin
+at SS, 189 ps at TT and 147 ps at FF, read with the constraints' own helper
+on the top's final database of commit ``0b5ecf5`` and its extracted wires).
 The minimum delay is 0 on every input and output. Inputs other than the
 clocks are timed with a BUFx2 driver, and outputs with a 10 fF load. Positions are those of the layout
-of commit ``45d9f60`` (x and y in um from the south-west corner).
+of commit ``0b5ecf5`` (x and y in um from the south-west corner).
 
 .. list-table::
    :header-rows: 1
@@ -40,34 +41,34 @@ of commit ``45d9f60`` (x and y in um from the south-west corner).
    * - ``core_rst_n``
      - north
      - M7
-     - x = 135.2
+     - x = 133.7
      - asynchronous, at most 600 ps to the reset synchronizer
    * - ``eq_data``, ``eq_valid``
      - north
      - M5, M7
-     - x = 12.0 to 220.7, bank ``b``'s samples above partition ``b``
+     - x = 13.4 to 220.9, bank ``b``'s samples above partition ``b``
      - output, 440 ps
    * - ``bank_clk0`` .. ``bank_clk3``
      - south
      - M3
-     - x = 41.7, 109.6, 177.4, 245.2
+     - x = 30.1, 97.9, 165.7, 233.5
      - clock, 888.9 ps each
    * - ``bank_rst_n0`` .. ``bank_rst_n3``
      - south
      - M3
-     - x = 29.9, 97.7, 165.5, 233.3
+     - x = 29.1, 97.0, 164.8, 232.6
      - asynchronous, 150 ps in the top and 450 ps in the partition, of
        600 ps
    * - ``adc_data0`` .. ``adc_data3``, ``adc_valid0`` .. ``adc_valid3``
      - south
      - M3, M5
-     - bank 0 x = 31.1 to 52.1, bank 1 99.0 to 120.0, bank 2 166.8 to 187.8,
-       bank 3 234.6 to 255.6
+     - bank 0 x = 29.2 to 44.9, bank 1 97.0 to 112.7, bank 2 164.8 to 180.5,
+       bank 3 232.7 to 248.4
      - input, 310 ps after ``bank_clkb`` at its pin
    * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``
      - west
      - M4, M6
-     - y = 112.1 to 126.7
+     - y = 112.0 to 126.3
      - input, 490 ps
    * - ``cfg_out_data``, ``cfg_out_valid``, ``cfg_in_ready``
      - west
@@ -77,12 +78,12 @@ of commit ``45d9f60`` (x and y in um from the south-west corner).
    * - ``scan_en``, ``scan_in``
      - west
      - M4, M6
-     - y = 106.3 to 135.5
+     - y = 106.3 to 135.4
      - input; ``scan_en`` held at 0, ``scan_in`` 490 ps
    * - ``scan_out``
      - west
      - M4, M6
-     - y = 106.7 to 109.1
+     - y = 106.7 to 108.9
      - output, 440 ps
    * - ``VDD``, ``VSS``
      - over the die
@@ -119,6 +120,22 @@ synchronizer.
 
 In the shift mode every clock runs at 100 MHz, ``scan_en`` is 1 and the root
 gates are held open.
+
+Idle power
+----------
+
+A dark channel (every bank clock and ``core_clk`` running, every
+``adc_valid`` low) draws 4.61 mW of standard-cell power at SS, 9.1%
+of the full load, and 3.18 mW at TT (5.3%), with the SRAMs' 0.52 mW
+(estimate) on top (``make checks`` on commit ``0b5ecf5``). The root clock gates close 128 cycles after the last
+activity of any bank, and open again before the first valid word reaches the
+gated logic, so the chip needs no control of its own. On the bank side the
+input register's data flops take a clock edge only when ``adc_valid`` is high
+and each elastic buffer entry's only when it is written, so ``adc_valid``
+must be low whenever the ADC has no word to deliver. The bank clocks
+themselves keep running: a bank clock that the chip stops is not noticed as
+idle, it stops that bank's elastic buffer, whose ``slip`` bit then sets. In
+the shift mode ``scan_en`` holds every clock gate open.
 
 Resets
 ------
@@ -304,15 +321,15 @@ the bits shifted in. The flops of each chain, in order, are listed in
    * - 16 to 19
      - ``scan_in[16]`` .. ``scan_in[19]``, ``scan_out[16]`` .. ``scan_out[19]``
      - core clocks
-     - 813
-     - yes
+     - 847 (16), 846 (17 to 19)
+     - 16 only
 
 The partition's chains 0 to 3 become chains ``4b`` to ``4b+3`` of partition
-``b``. The longest chain holds 813 flops, so one load takes 8.13 us at
+``b``. The longest chain holds 847 flops, so one load takes 8.47 us at
 100 MHz. The project's scan check shifted 64 pseudo-random bits through every
 chain of the routed netlists of both levels in a simulation of the shift mode,
 and every bit came out as shifted in, complemented on the inverting chains
-(check ``scan`` on commit ``45d9f60``). No capture cycle and no pattern
+(check ``scan`` on commit ``0b5ecf5``). No capture cycle and no pattern
 generation were run.
 
 Power grid
@@ -379,8 +396,8 @@ Open items
 
 The partition is signed off. The top is routed, streamed to GDS and handed
 off but not signed off, and ``signoff/pending`` lists what stays open from its
-last whole run (commit ``45d9f60``): its routing, at the SRAMs' pin edge. Its
-DRC and LVS pass.
+last whole run (commit ``0b5ecf5``, release 1.1): its routing, at the SRAMs'
+pin edge. Its DRC and LVS pass.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,69 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 brings the idle power down, with both levels built again from RTL
+at commit ``0b5ecf5``. Its release runs in a fresh clone have not been made
+yet, so it is not released.
+
+- The capture unit gates its bank-side data flops: the input register's on
+  ``adc_valid`` and each elastic buffer entry's on its write, held open by
+  ``scan_en`` in the shift mode (design review row 15,
+  ``runs/bank_clock_gates.rst``). A dark bank now clocks 16 of its 592 flops
+  on ``bank_clk``. The data path chapter already described this; the RTL of
+  1.0 did not do it.
+- A threshold-voltage recovery stage follows each level's ECO stage and swaps
+  SLVT cells to LVT and LVT to RVT where both modes' slack at SS and FF allows
+  (``runs/leakage_stage.rst``).
+- The layout changes that the new layouts called for
+  (``runs/release_1_1.rst``): a scan chain ends on a free-running flop, the
+  partition budgets its scan outputs 720 ps, the top's flow times the bank
+  chains' scan inputs from the partitions' registers, the ECO stage runs the
+  router's mender between its calls and routes again a net whose markers
+  name it alone, and the SRAM clock pins get an M4 bridge after routing.
+
+.. list-table:: Release 1.1 against 1.0 (whole sign-off runs and make checks on 0b5ecf5)
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - idle against full load, SS (TT)
+     - 14.5% (10.5%)
+     - 9.1% (5.3%)
+   * - standard-cell power at SS, idle and full load (mW)
+     - 7.90, 54.47
+     - 4.61, 50.74
+   * - partition sign-off, setup at SS and hold at FF
+     - PASS, +19.1 and +20.1 ps
+     - PASS, +33.2 and +17.1 ps
+   * - top sign-off, setup at SS and hold at FF
+     - OPEN, +19.7 and +8.9 ps
+     - OPEN, +18.5 and +9.1 ps
+   * - top router violations, all at the SRAMs' pin edge
+     - 836
+     - 836
+   * - flat setup at SS and hold at FF
+     - +11.8 and +5.8 ps
+     - +12.0 and +6.6 ps
+   * - SLVT share, partition, top, whole design
+     - 20.3%, 11.5%, 18.8%
+     - 13.7%, 4.3%, 12.0%
+   * - latency over the phase sweep
+     - 24 cycles
+     - 24 cycles (sweep on ``766739e``)
+   * - static drop, partition and top
+     - 0.37% and 2.24%
+     - 0.31% and 2.24% (estimate)
+
+The known misses of 1.0.1 stand. New weaknesses: two mutants of the capture
+unit survive the frozen testbench (``runs/mutants.rst``); the recovery stage's
+partition floor of 32 ps is a blanket margin for the flat timing's model of
+inputs that switch together; the top is laid out anew whenever the
+partition's views change.
+
 Release 1.0.1
 -------------
 

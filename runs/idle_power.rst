@@ -368,3 +368,79 @@ downstream report no leakage at all. At their Liberty default they would add
 traffic keeps its last entries, and its read multiplexer then follows the
 turning read pointer. That case is not simulated. The SRAMs' power rests on
 their typical-only model and is an estimate, and it is not part of the ratio.
+
+Release 1.1
+-----------
+
+Release 1.1 takes levers 1 and 2: the bank-side data registers are
+clock-gated (``runs/bank_clock_gates.rst``) and the threshold-voltage recovery
+stage runs after each level's ECO stage (``runs/leakage_stage.rst``). On the
+layouts of ``0b5ecf5``, ``make checks`` and then ``make power-breakdown
+POWER_BEFORE=<the breakdown of release 1.0>`` give:
+
+.. list-table:: Standard-cell power, dark at SS, mW (make power-breakdown, commit 0b5ecf5)
+   :header-rows: 1
+
+   * - group
+     - release 1.0
+     - release 1.1
+     - change
+   * - (a) capture, data registers and logic
+     - 2.045
+     - 0.028
+     - -2.017
+   * - (a) capture, other registers and logic
+     - 0.126
+     - 0.130
+     - +0.004
+   * - (b) bank clock trees
+     - 0.977
+     - 0.301
+     - -0.676
+   * - (c) core_clk free tree and root gates
+     - 0.632
+     - 0.708
+     - +0.077
+   * - (d) free core_clk logic
+     - 1.278
+     - 1.258
+     - -0.020
+   * - (e) gated logic
+     - 2.812
+     - 2.155
+     - -0.657
+   * - (e) gated clock trees
+     - 0.033
+     - 0.031
+     - -0.002
+   * - standard cells
+     - 7.904
+     - 4.611
+     - -3.292
+
+.. list-table:: Idle against full load (make checks, check power, commit 0b5ecf5)
+   :header-rows: 1
+
+   * - corner
+     - idle, mW
+     - full load, mW
+     - ratio, release 1.0
+     - ratio, release 1.1
+   * - SS
+     - 4.61
+     - 50.74
+     - 14.5%
+     - 9.1%
+   * - TT
+     - 3.18
+     - 59.89
+     - 10.5%
+     - 5.3%
+
+The gates did what lever 1 estimated: the data registers and the gated half
+of the bank trees fell by 2.69 mW at SS. Lever 2 took 0.66 mW off the gated
+logic's leakage, less than its bound, because the partition's recovery stage
+keeps SLVT cells on paths under 32 ps for the flat timing
+(``runs/leakage_stage.rst``); the partitions' SLVT cells still leak 1.52 mW of
+the 2.29 mW. The full load fell from 54.47 to 50.74 mW. The idle ratio at SS
+is under the release's target of 12%.

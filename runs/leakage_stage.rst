@@ -260,3 +260,37 @@ Failed or not checked
   tool alone, not under OpenROAD.
 - Not run on these layouts: ``make handoff``, ``make image``, the floorplan,
   four-state and scan checks, and ``make test``.
+
+Release 1.1
+-----------
+
+On the layouts of release 1.1 (the gated capture, built from RTL with the
+present stage; ``make gds-cpnc_bank views gds-cpnc`` with eight threads on
+``0b5ecf5``) the stage gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (stage log)
+     - partition
+     - top
+   * - cells swapped SLVT to LVT, LVT to RVT
+     - 5,458, 4,195
+     - 1,842, 2,711
+   * - SLVT share before, after
+     - 33.7%, 13.7%
+     - 12.3%, 4.3%
+   * - leakage at SS before, after (mW)
+     - 0.604, 0.350
+     - 0.323, 0.157
+   * - worst setup at SS after the stage, func (ps)
+     - +12.3 (a scan output, held)
+     - +14.2
+
+The partition held 33.7% SLVT before the stage because the global route
+stage's repair resized 4,608 cells while it met one scan output endpoint
+(``runs/release_1_1.rst``). The whole runs on these layouts give setup +33.2 ps
+at SS and hold +17.1 ps at FF on the partition, +18.5 ps and +9.1 ps on the
+top, and ``make checks`` gives flat setup +12.0 ps at SS and flat hold +6.6 ps
+at FF, SLVT 13.7% of the partition's cells, 4.3% of the top's and 12.0% of the
+whole design's.

@@ -189,3 +189,23 @@ survivors of the partition are left, and neither can change an output:
 
 Mutant 29, argued above, may count as a survivor on a host where its proof
 does not finish; the check then stands at 28 of 30 (93.3%).
+
+After the bank-side clock gates
+-------------------------------
+
+The whole runs of release 1.1 (partition on ``93fa5f8``, top on
+``0b5ecf5``) pass both checks at both levels with two new survivors, each
+in the capture unit:
+
+- mutant 109 of the partition, ``act`` stuck at 1. The root gates then never
+  close, which costs only idle power and changes no output the testbench
+  compares;
+- mutant 99 of the top, the write pointer's compare in front of bank 3's
+  ``entry_valid`` inverted. Every entry but the one written then takes the
+  incoming valid bit, which shows only when ``adc_valid`` drops within a
+  stream of checked words, and no run of the testbench does that.
+
+The testbench is frozen with the release, so neither gets a test there. The
+capture unit's own testbench catches mutant 99 (its check of every word on
+``raw_data`` and of each gate's edges), but it stands outside sign-off and
+fails its ``act`` lead rule (``signoff/pending``, ``capture_bench``).
