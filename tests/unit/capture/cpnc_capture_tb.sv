@@ -90,6 +90,8 @@ module cpnc_capture_tb;
   // bank side: words carry the index that they get when captured
   logic [WORD_BITS-1:0] words [MAX_WORDS];
   real capture_time [MAX_WORDS];
+  int capture_cycle [MAX_WORDS];
+  int bank_cycle = 0;
   int captured = 0;
   int core_cycle = 0;
   int dark = 0;
@@ -109,8 +111,10 @@ module cpnc_capture_tb;
     if (bank_reset_n && adc_valid) begin
       words[captured] = adc_data;
       capture_time[captured] = $realtime;
+      capture_cycle[captured] = bank_cycle;
       captured++;
     end
+    bank_cycle++;
     valid = 1'b0;
     if (dark > 0) begin
       dark--;
@@ -203,12 +207,31 @@ module cpnc_capture_tb;
   real latency_max = 0.0;
   real lead_min = 1.0e9;
   real lead_max = 0.0;
+  int read_cycle = 0;
+  int spaced_index = -1;
+  int spaced_cycle = 0;
+  int spacings = 0;
 
   task automatic fail(input string message);
     if (expect_slip == 0) begin
       $error("%s", message);
     end
     errors++;
+  endtask
+
+  // the rules checked every cycle report their first few misses and count the rest
+  localparam int REPORTS = 5;
+
+  int spacing_misses = 0;
+  int dark_act_misses = 0;
+
+  task automatic fail_counted(inout int misses, input string message);
+    misses++;
+    if (misses <= REPORTS) begin
+      fail(message);
+    end else begin
+      errors++;
+    end
   endtask
 
   always @(negedge core_clk) begin
@@ -219,9 +242,11 @@ module cpnc_capture_tb;
     end
     if (!core_reset_n || !bank_core_reset_n) begin
       reset_cycles++;
+      spaced_index = -1;
     end else begin
       reset_cycles = 0;
     end
+    read_cycle++;
 
     if (core_cycle > 12 && $isunknown({raw_data, raw_valid, raw_train, act, slip})) begin
       fail("unknown output after reset");
@@ -280,6 +305,16 @@ module cpnc_capture_tb;
           fail($sformatf("act leads the first word after a dark period by %0.2f cycles", lead));
         end
       end
+      if (spaced_index >= 0 && index > spaced_index && index < captured) begin
+        spacings++;
+        if (read_cycle - spaced_cycle != capture_cycle[index] - capture_cycle[spaced_index]) begin
+          fail_counted(spacing_misses, $sformatf("entry valid bits: words %0d and %0d %0d cycles apart on raw_data, captured %0d bank cycles apart",
+                         spaced_index, index, read_cycle - spaced_cycle,
+                         capture_cycle[index] - capture_cycle[spaced_index]));
+        end
+      end
+      spaced_index = (core_reset_n && bank_core_reset_n) ? index : -1;
+      spaced_cycle = read_cycle;
       next_index = index + 1;
       placed = core_reset_n && bank_core_reset_n;
       since_valid = 0;
@@ -295,6 +330,33 @@ module cpnc_capture_tb;
       $error("slip flag held through a reset");
       errors++;
       slip_held++;
+    end
+  end
+
+  // act low on a dark bank
+  localparam int ACT_FALL_CYCLES = 10;
+
+  real last_offer = 0.0;
+  real fall_max = 0.0;
+  int falls = 0;
+  logic act_high = 1'b0;
+
+  always @(posedge bank_clk) begin
+    if (adc_valid) begin
+      last_offer = $realtime;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    real dark_cycles;
+    dark_cycles = ($realtime - PERIOD / 2.0 - last_offer) / PERIOD;
+    if (act_high && act === 1'b0) begin
+      falls++;
+      if (dark_cycles > fall_max) fall_max = dark_cycles;
+    end
+    act_high = (act === 1'b1);
+    if (core_cycle > 12 && act !== 1'b0 && dark_cycles > ACT_FALL_CYCLES) begin
+      fail_counted(dark_act_misses, $sformatf("act high on a dark bank, %0.2f cycles after the last valid word", dark_cycles));
     end
   end
 
@@ -331,6 +393,9 @@ module cpnc_capture_tb;
                captured, outputs, lost, resets, trains);
       $display("latency %0.2f to %0.2f cycles from the input register to raw_data", latency_min, latency_max);
       $display("act lead %0.2f to %0.2f cycles over %0d dark periods", lead_min, lead_max, leads);
+      $display("act falls at most %0.2f cycles after the last valid word, %0d falls", fall_max, falls);
+      $display("%0d spacings of words on raw_data checked, %0d wrong", spacings, spacing_misses);
+      $display("%0d cycles with act high on a dark bank", dark_act_misses);
       $display("gated edges: %0d input for %0d words offered, %0d entry for %0d captured",
                input_edges, offered, entry_edges, captured);
       if (input_edges != offered || entry_edges != captured) begin
