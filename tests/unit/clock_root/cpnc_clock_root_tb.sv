@@ -5,6 +5,9 @@ module cpnc_clock_root_tb;
   import cpnc_pkg::*;
 
   localparam int HOLD_EDGES = 129;
+  localparam int HOLD_PULSES = 200;
+
+  int seed = 1;
 
   logic             core_clk = 1'b0;
   logic             core_rst_n = 1'b0;
@@ -72,7 +75,43 @@ module cpnc_clock_root_tb;
     #0.1;
   endtask
 
+  // activity hold, edge by edge: a gated edge exactly 1 to HOLD_EDGES edges after the last edge that saw act
+  bit hold_check = 1'b0;
+  int edge_count = 0;
+  int last_act_edge = -1000;
+  int hold_edges = 0;
+  int hold_misses = 0;
+
+  always @(posedge core_clk) begin
+    int this_edge;
+    int since;
+    bit seen;
+    bit expected;
+    this_edge = ++edge_count;
+    seen = |act;
+    since = this_edge - last_act_edge;
+    expected = since >= 1 && since <= HOLD_EDGES;
+    if (seen) begin
+      last_act_edge = this_edge;
+    end
+    #0.05;
+    if (hold_check) begin
+      hold_edges++;
+      if ((top_gclk === 1'b1) != expected) begin
+        hold_misses++;
+        errors++;
+        if (hold_misses <= 5) begin
+          $display("BENCH FAIL activity hold: %0s gated edge %0d edges after act was last seen, expected edges 1 to %0d after it",
+                   expected ? "no" : "a", since, HOLD_EDGES);
+        end
+      end
+    end
+  end
+
   initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
     // dark channel: the gates open for the reset alone
     cycles(6);
     late_reset = 1'b1;
@@ -115,6 +154,23 @@ module cpnc_clock_root_tb;
     scan_en = 1'b0;
     cycles(5);
     expect_edges("scan_en", 20);
+
+    // act pulses on random banks, at gaps that fall inside, at and beyond the hold
+    cycles(300);
+    hold_check = 1'b1;
+    for (int pulse = 0; pulse < HOLD_PULSES; pulse++) begin
+      act = BANKS'(1 + $urandom % ((1 << BANKS) - 1));
+      cycles(1 + $urandom % 4);
+      act = '0;
+      case ($urandom % 4)
+        0: cycles(1 + $urandom % 20);
+        1: cycles(HOLD_EDGES - 3 + $urandom % 6);
+        default: cycles(1 + $urandom % 300);
+      endcase
+    end
+    cycles(300);
+    hold_check = 1'b0;
+    $display("activity hold checked at %0d edges, %0d wrong", hold_edges, hold_misses);
 
     if (errors == 0) begin
       $display("BENCH PASS");
