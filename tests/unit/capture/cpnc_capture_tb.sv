@@ -395,7 +395,7 @@ module cpnc_capture_tb;
       $display("act lead %0.2f to %0.2f cycles over %0d dark periods", lead_min, lead_max, leads);
       $display("act falls at most %0.2f cycles after the last valid word, %0d falls", fall_max, falls);
       $display("%0d spacings of words on raw_data checked, %0d wrong", spacings, spacing_misses);
-      $display("%0d cycles with act high on a dark bank", dark_act_misses);
+      $display("act stayed high in %0d cycles of a dark bank", dark_act_misses);
       $display("gated edges: %0d input for %0d words offered, %0d entry for %0d captured",
                input_edges, offered, entry_edges, captured);
       if (input_edges != offered || entry_edges != captured) begin
