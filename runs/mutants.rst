@@ -209,3 +209,117 @@ The testbench is frozen with the release, so neither gets a test there. The
 capture unit's own testbench catches mutant 99 (its check of every word on
 ``raw_data`` and of each gate's edges), but it stands outside sign-off and
 fails its ``act`` lead rule (``signoff/pending``, ``capture_bench``).
+
+Unit testbenches
+----------------
+
+Four survivors of release 1.1's whole runs lie in the capture unit, the clock
+root and the reset synchronizer. Each now fails a rule of a unit testbench
+that was written from the documents, and each such rule prints its own error
+text. Sign-off still counts them as survivors, because its testbench is frozen
+and the unit testbenches stand outside it. The mutants are modelled as edits
+of a copy of the RTL (``tests/cases/unit_mutants/mutants.toml``). The
+description of top 5 fits two edits, since synthesis may share the compare in
+the hold counter's logic with the identical compare in the gate enable, so
+both are tried. Top 13 is modelled as ``stage2`` being a plain flop that
+follows ``stage1``, which matches the third run's reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 14 28
+
+   * - mutant
+     - rule that catches it
+     - testbench
+     - misses at seed 1
+   * - partition 109, ``act`` stuck at 1
+     - ``act`` low once ``adc_valid`` has been low for 10 cycles
+       (interface, Activity and idle)
+     - capture
+     - ``act`` high in 1,321 dark cycles
+   * - top 99, ``entry_valid`` write condition inverted
+     - words leave ``raw_data`` as many cycles apart as they were captured
+       (data path, Capture)
+     - capture
+     - 4,106 of 22,228 spacings
+   * - top 5, compare in the counter's logic
+     - a gated edge exactly 1 to 129 edges after the last edge that saw
+       ``act`` (specification, Clocks)
+     - clock root
+     - 5,015 of 23,401 edges; the counter stops at 8 and the gates never close
+   * - top 5, compare shared with the enable
+     - the same
+     - clock root
+     - 894 of 23,401 edges; the gates close after 121 edges
+   * - top 13, ``stage2`` never reset
+     - ``sync_rst_n`` low 10 ps after ``async_rst_n`` falls (specification,
+       Resets and modes)
+     - reset synchronizer (new)
+     - all 400 resets; 117 hold misses with the clock stopped
+
+Two of them were already failing a unit testbench before these rules. Top 99
+failed the capture testbench's check of each word (10,523 words wrong at
+seed 1), and top 5 failed the clock root testbench's edge counts (300 or 121
+edges after a single ``act``, against 129). Partition 109 and top 13 failed
+no unit check before. Note that the third run's account of top 5, a gate that
+closes 8 cycles early, holds only for the shared compare. With the compare in
+the counter's logic alone the gates never close, which costs idle power on
+every dark channel.
+
+The script and the runs below were made at commit ``11f5108``. Each run takes
+under a second, and the script 2.5 s with four jobs.
+
+.. code-block:: none
+
+   python3 tests/unit/mutants.py
+   python3 tests/unit/mutants.py --table tests/cases/unit_mutants/uncaught.toml
+   python3 tests/unit/mutants.py --table tests/cases/unit_mutants/ambiguous.toml
+   bash tools/unit_bench.sh build build/unit_capture cpnc_capture_tb tests/unit/capture/files.f
+   bash tools/unit_bench.sh run build/unit_capture cpnc_capture_tb +seed=1
+   bash tools/unit_bench.sh sim cpnc_capture_tb tests/unit/capture/files.f +seed=1
+
+The first command passes (``5 passed, 0 failed``). The second reports the
+edit that changes nothing as not caught and exits 1: the bench fails there on
+the ``act`` lead rule alone, which the script does not take for a catch. The
+third refuses an edit whose text occurs twice and exits 2. The script's first
+run failed as well, on the unmutated capture testbench, whose summary line
+repeated the error text of the rule for ``act`` on a dark bank. The line was
+reworded (``d80b335``).
+
+The unmutated RTL gives the same verdicts in the simulator's Verilator mode
+and in four states:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - run
+     - verdict
+     - misses
+   * - capture, ``+seed=1``
+     - ``BENCH FAIL``
+     - ``act`` lead 2.00 cycles at 6 dark periods, no other rule
+   * - capture, ``+seed=2 +phase_ps=700 +wander_ps=400``
+     - ``BENCH FAIL``
+     - ``act`` lead 1.00 cycle at 4 of 8 dark periods, no other rule
+   * - capture, ``+seed=3 +wander_ps=2500 +slip=1``
+     - ``BENCH PASS``
+     - slip seen and cleared
+   * - clock root, ``+seed=1``
+     - ``BENCH PASS``
+     - none
+   * - reset synchronizer, ``+seed=1``
+     - ``BENCH PASS``
+     - none
+
+``act`` falls at most 5.00 cycles after the last valid word in these runs, so
+the bound of 10 cycles is the testbench's margin, not a figure of the
+specification. The spacing rule is broken in the slip run (1,703 spacings),
+where the buffer slips by design, and is not judged there. Verilator itself
+draws other random streams than the simulator's Verilator mode for the same
+seed (21,953 words at capture seed 1 against 22,310), so every figure above
+is from the simulator.
+
+Not done: the unit testbenches run by hand, in no CI job and not in
+sign-off. Mutants 93 (the ramp index that a restart loads) and 11 (a CORDIC
+bit) were not tried and stay argued as above.
