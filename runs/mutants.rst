@@ -320,6 +320,8 @@ draws other random streams than the simulator's Verilator mode for the same
 seed (21,953 words at capture seed 1 against 22,310), so every figure above
 is from the simulator.
 
-Not done: the unit testbenches run by hand, in no CI job and not in
-sign-off. Mutants 93 (the ramp index that a restart loads) and 11 (a CORDIC
+The script runs in the test command of every landing (``make test``), so
+the five catches are held there. The unit testbenches' own runs above are
+made by hand, since the capture testbench fails on its listed miss, and none
+runs in sign-off. Mutants 93 (the ramp index that a restart loads) and 11 (a CORDIC
 bit) were not tried and stay argued as above.
