@@ -1,0 +1,30 @@
+# The testbench on the RTL with the latency monitor bound into the top: the latency of every word
+# while the bank clocks drift. Outside CI; the demo target shows that it fails without the monitor.
+
+LATENCY_DIR = $(BUILD)/latency_drift
+LATENCY_DEMO_DIR = $(BUILD)/latency_drift_demo
+# each run's compile step takes more than one core, so three runs keep to about four
+LATENCY_JOBS ?= 3
+LATENCY_MONITOR = $(abspath tests/latency/cpnc_latency_monitor.sv)
+
+.PHONY: latency-drift latency-drift-demo
+
+latency-drift:
+	@rm -rf $(LATENCY_DIR)
+	@mkdir -p $(LATENCY_DIR)
+	@printf '%s\n' $(SWEEP_FILES) $(LATENCY_MONITOR) > $(LATENCY_DIR)/files.f
+	$(PYTHON) scripts/latency_drift.py --out $(LATENCY_DIR) --files $(LATENCY_DIR)/files.f --simulate "$(bench_run)" \
+	  --jobs $(LATENCY_JOBS)
+
+# the same runs with the monitor left out of the file list: every run must fail on its missing figures
+latency-drift-demo:
+	@rm -rf $(LATENCY_DEMO_DIR)
+	@mkdir -p $(LATENCY_DEMO_DIR)
+	@printf '%s\n' $(SWEEP_FILES) > $(LATENCY_DEMO_DIR)/files.f
+	@if $(PYTHON) scripts/latency_drift.py --out $(LATENCY_DEMO_DIR) --files $(LATENCY_DEMO_DIR)/files.f \
+	  --simulate "$(bench_run)" --jobs $(LATENCY_JOBS) --tests workload --drifts 444 --targets 2 887 --slides; then \
+	  echo "latency-drift-demo: the runs passed without the monitor"; exit 1; \
+	fi; \
+	passed=$$(grep -c ',pass,' $(LATENCY_DEMO_DIR)/table.csv); \
+	if [ "$$passed" != 0 ]; then echo "latency-drift-demo: $$passed runs passed without the monitor"; exit 1; fi; \
+	echo "latency-drift-demo: the runs fail without the monitor, as they must"
