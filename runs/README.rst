@@ -234,6 +234,15 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      -
+   * - `Latency under bank clock drift`_: RTL, every word's latency while the
+       bank clocks drift
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
    * - `Bank clock gates`_: partition with the capture's data flops gated
      - final (extracted)
      - +17.4 (sign-off)
@@ -244,6 +253,7 @@ DRC are empty. Area is standard-cell area with taps.
      - 3,623.9
 
 .. _Phase sweep: phase_sweep.rst
+.. _Latency under bank clock drift: latency_drift.rst
 .. _Top closure: top_closure.rst
 .. _Bank clock gates: bank_clock_gates.rst
 .. _Top strip and pins: top_strip_and_pins.rst
