@@ -1,10 +1,12 @@
 # The testbench on the RTL with the latency monitor bound into the top: the latency of every word
 # while the bank clocks drift. Outside CI; the demo target shows that it fails without the monitor.
 
-LATENCY_DIR = $(BUILD)/latency_drift
+LATENCY_DIR ?= $(BUILD)/latency_drift
 LATENCY_DEMO_DIR = $(BUILD)/latency_drift_demo
 # each run's compile step takes more than one core, so three runs keep to about four
 LATENCY_JOBS ?= 3
+# a subset of the runs, for example LATENCY_ARGS="--tests workload --drifts 444"
+LATENCY_ARGS ?=
 LATENCY_MONITOR = $(abspath tests/latency/cpnc_latency_monitor.sv)
 
 .PHONY: latency-drift latency-drift-demo
@@ -14,7 +16,7 @@ latency-drift:
 	@mkdir -p $(LATENCY_DIR)
 	@printf '%s\n' $(SWEEP_FILES) $(LATENCY_MONITOR) > $(LATENCY_DIR)/files.f
 	$(PYTHON) scripts/latency_drift.py --out $(LATENCY_DIR) --files $(LATENCY_DIR)/files.f --simulate "$(bench_run)" \
-	  --jobs $(LATENCY_JOBS)
+	  --jobs $(LATENCY_JOBS) $(LATENCY_ARGS)
 
 # the same runs with the monitor left out of the file list: every run must fail on its missing figures
 latency-drift-demo:
