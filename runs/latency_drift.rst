@@ -58,15 +58,15 @@ the amplitude either way.
 Commands
 --------
 
-All on commit 3478f47, with three runs side by side (74 s):
+All on commit f8d8af5, with three runs side by side (about 75 s for the
+whole target):
 
 .. code-block:: none
 
    make latency-drift
    make latency-drift-demo
-   python3 scripts/latency_drift.py --out build/latency_drift_small --files build/latency_drift/files.f \
-     --simulate "SIMULATOR=poppy bash tools/bench_run.sh" --jobs 3 --tests workload --drifts 444 \
-     --targets 2 887 --slides
+   make latency-drift LATENCY_DIR=build/latency_drift_small \
+     LATENCY_ARGS="--tests workload --drifts 444 --targets 2 887 --slides"
    bash tools/bench_run.sh build/latency_default/workload.log build/latency_drift/files.f +test=workload
 
 The last line is the testbench's default workload run with the monitor. The
@@ -291,7 +291,7 @@ runs can't be placed and count as missing:
    latency-drift-demo: the runs fail without the monitor, as they must
 
 The same four runs with the monitor (the third command above) pass, with
-25 cycles at drift 444 ps, and the script exits 0.
+25 cycles at drift 444 ps, and the target ends without error.
 
 Not covered
 -----------
