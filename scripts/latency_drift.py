@@ -384,7 +384,7 @@ def main():
               f"({run.log})")
     print(f"latency drift: largest {largest} cycles less the alignment delay (limit {limit}), "
           f"{len(over)} of {len(measured)} measured runs over it")
-    if failed or len(runs) != planned or largest is None:
+    if failed or len(runs) != planned or largest is None or over:
         print("latency drift: FAIL")
         return 1
     print("latency drift: every run measured")
