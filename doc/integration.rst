@@ -278,10 +278,15 @@ on ``eq_data`` the block takes 24 core cycles plus the bank's ``DELAY``
 value, counted in whole cycles, at any fixed phase of the bank clocks (phase
 sweep on commit ce06bd9, ``runs/phase_sweep.rst``). The elastic buffer's
 share is set when the buffer starts after a reset. A bank clock that later
-drifts earlier by up to one period keeps each word one cycle longer in the
-buffer, so the chip's timing-recovery loop should allow 25 cycles after such
-a drift. This figure is reasoned and not measured. Drift of 800 ps either way
-over a 40,000-cycle run keeps the output bit exact with no slip.
+moves earlier keeps each word one cycle longer for every entry by which the
+buffer's fill grows, and one that moves later one cycle shorter. With the
+testbench's drift of 222 ps the latency less the delay reads 25 cycles, and
+26 with drift of 667 ps and more (``make latency-drift``, commit
+``e33f207``), against the specification's 24. The chip's timing-recovery loop
+must allow for that. Drift of 800 ps either way over a 40,000-cycle run keeps the output
+bit exact with no slip. A clock that moves later than its start by more than
+one period and the part of a period by which its start lay after the core
+clock edge sets the bank's ``slip`` bit.
 
 Scan
 ----

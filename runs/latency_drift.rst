@@ -58,7 +58,7 @@ the amplitude either way.
 Commands
 --------
 
-All on commit f8d8af5, with three runs side by side (about 75 s for the
+All on commit e33f207, with three runs side by side (about 75 s for the
 whole target):
 
 .. code-block:: none
@@ -290,8 +290,9 @@ runs can't be placed and count as missing:
    latency drift: FAIL
    latency-drift-demo: the runs fail without the monitor, as they must
 
-The same four runs with the monitor (the third command above) pass, with
-25 cycles at drift 444 ps, and the target ends without error.
+The same four runs with the monitor (the third command above) are all
+measured and reach 25 cycles at drift 444 ps, so that the target fails on the
+limit alone (``1 of 4 measured runs over it``, exit 2 from make).
 
 Not covered
 -----------
@@ -317,5 +318,12 @@ Not covered
 - Each run's compile step takes more than one core, so three runs side by
   side keep about four cores busy.
 
-The pending entry ``latency_drift`` still gives the reasoned figure of 25
-cycles.
+The RTL of release 1.0.1 (``rtl/`` of commit ``1719950`` in a clone of
+``e33f207``, before the bank-side clock gates) gives the same figures in a
+short set (``LATENCY_ARGS="--tests workload deskew --drifts 222 --targets 2
+887 --slides"``): 24 cycles without drift and 25 with drift of 222 ps, in 2 of
+8 runs, with every buffer starting one bank edge earlier (edge 20). The miss
+is therefore not new with the gates.
+
+The pending entries ``latency_drift`` and ``drift_slip`` give the measured
+figures.
