@@ -4,9 +4,10 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 brings the idle power down, with both levels built again from RTL
-at commit ``0b5ecf5``. Its release runs in a fresh clone have not been made
-yet, so it is not released.
+Release 1.1 brings the idle power down, with both levels built again from RTL.
+Its layouts are those of commit ``0b5ecf5``, and its release runs were made on
+commit ``278a90f``, which differs from it in documents only (release runs
+below).
 
 - The capture unit gates its bank-side data flops: the input register's on
   ``adc_valid`` and each elastic buffer entry's on its write, held open by
@@ -58,11 +59,74 @@ yet, so it is not released.
      - 0.37% and 2.24%
      - 0.31% and 2.24% (estimate)
 
-The known misses of 1.0.1 stand. New weaknesses: two mutants of the capture
-unit survive the frozen testbench (``runs/mutants.rst``); the recovery stage's
-partition floor of 32 ps is a blanket margin for the flat timing's model of
-inputs that switch together; the top is laid out anew whenever the
-partition's views change.
+Release runs
+~~~~~~~~~~~~
+
+A fresh clone of ``278a90f`` beside the working checkout, with an empty build
+folder, ran ``SIGNOFF_JOBS=8 make signoff``, ``make handoff``, ``signoff run
+signoff/<level>.toml --release -j 8`` on both levels and ``make
+phase-sweep``. The clone stood where sign-off compares the locked files, and
+``lock`` passed in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - result
+   * - ``make signoff``
+     - exit 0: ``SIGNOFF PASS cpnc_bank`` (28 passed), ``SIGNOFF OPEN cpnc``
+       (29 passed, routing open with its 836 violations); top setup +18.5 ps
+       and hold +9.1 ps; every project check passed, flat setup +12.0 ps at
+       SS and hold +6.6 ps at FF, idle 9.1% at SS and 5.3% at TT
+   * - ``make handoff``
+     - exit 0
+   * - ``--release``, ``cpnc_bank``
+     - ``SIGNOFF PASS cpnc_bank: 28 passed``
+   * - ``--release``, ``cpnc``
+     - ``SIGNOFF FAIL cpnc``: 29 passed, routing failed (620 Metal_Spacing,
+       108 Corner_Spacing and 108 end-of-line markers on M4 at the SRAMs'
+       pin edge), as in 1.0
+   * - ``make phase-sweep``
+     - exit 0: 1,008 latency points at 24 cycles, 258 deskew runs pass
+
+Both levels rebuilt to the same GDS as the working build of ``0b5ecf5``
+(sha256 ``96318eda79893fd2...`` for the top and ``d577540ba0d1f0ad...`` for
+the partition).
+
+Known misses of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+Each stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - miss
+   * - top routing
+     - 836 M4 spacing violations at the SRAMs' pin edge, as in 1.0
+   * - ``latency_drift``
+     - measured after the release runs (``make latency-drift`` on
+       ``e33f207``, ``runs/latency_drift.rst``): once a bank clock moves after
+       its elastic buffer has started, the latency less the alignment delay
+       reads 25 cycles with the testbench's own drift of 222 ps and 26 with
+       667 ps and more, against 24; the RTL of 1.0.1 gives the same
+   * - ``drift_slip``
+     - with the testbench's drift of 667 ps and more, a bank clock that moves
+       later than its start by more than one period and its start offset sets
+       its ``slip`` bit, beyond the 800 ps that the integration notes give
+   * - ``capture_bench``
+     - the capture unit's testbench fails its rule for the lead of ``act``,
+       as in 1.0.1
+
+Other weaknesses: the recovery stage's partition floor of 32 ps is a blanket
+margin for the flat timing's model of inputs that switch together, and the top
+is laid out anew whenever the partition's views change. Four mutants that
+survive the frozen testbench (partition 109, top 5, 13 and 99) are caught by
+the unit testbenches since ``59a4620`` (``runs/mutants.rst``); sign-off still
+counts them as survivors.
 
 Release 1.0.1
 -------------

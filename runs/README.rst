@@ -234,6 +234,31 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      -
+   * - `Bank clock gates`_: partition with the capture's data flops gated
+     - final (extracted)
+     - +17.4 (sign-off)
+     - 0
+     - +18.6 (sign-off)
+     - 0
+     - 0
+     - 3,623.9
+   * - `Layouts of release 1.1`_: partition, release run in a fresh clone of
+       278a90f
+     - final (extracted)
+     - +33.2 (sign-off)
+     - 0
+     - +17.1 (sign-off)
+     - 0
+     - 0
+     - 3,663.6
+   * - `Layouts of release 1.1`_: top, release run in a fresh clone of 278a90f
+     - final (extracted)
+     - +18.5 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 836 (sign-off's router check)
+     - 3,067.1
    * - `Latency under bank clock drift`_: RTL, every word's latency while the
        bank clocks drift
      - RTL simulation
@@ -243,19 +268,12 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      -
-   * - `Bank clock gates`_: partition with the capture's data flops gated
-     - final (extracted)
-     - +17.4 (sign-off)
-     - 0
-     - +18.6 (sign-off)
-     - 0
-     - 0
-     - 3,623.9
 
 .. _Phase sweep: phase_sweep.rst
 .. _Latency under bank clock drift: latency_drift.rst
 .. _Top closure: top_closure.rst
 .. _Bank clock gates: bank_clock_gates.rst
+.. _Layouts of release 1.1: release_1_1.rst
 .. _Top strip and pins: top_strip_and_pins.rst
 .. _Partition layout: partition_layout.rst
 .. _Top layout: top_layout.rst
