@@ -153,3 +153,36 @@ run that covers it. Testbench runs are named by their plusargs (see
        layout, with the gates' enable checks, the bank clock tree and the
        scan shift; the idle power check with the new partition in the
        released top (``runs/bank_clock_gates.rst``)
+   * - 16
+     - Once a bank clock moves after its elastic buffer has started, each
+       word's latency follows the buffer's fill, 22 cycles plus the fill, and
+       the buffer starts at a fill of two. With the testbench's own drift the
+       latency less the delay reads 25 cycles and with 667 ps of drift 26,
+       against the specification's 24, and a clock that moves later than its
+       start by one period plus its start offset slips the buffer (drift
+       runs of ``e33f207``, ``runs/latency_drift.rst``). The capture unit's
+       ``act`` leads the first word after a dark period by 2.00 cycles and
+       by 1.00 where the clock wanders, against 3 and 2.
+     - serious
+     - The specification bounds the drift at one period either way with a
+       quarter period more free of slips (Clocks, Bank clock drift). The
+       buffer starts at a fill of three, which takes one cycle, and two
+       cycles are taken out elsewhere: each entry is written straight from
+       the ADC port, and the partitions' lane registers drive ``eq_data``
+       without a second register in the top. ``act`` leaves from its
+       synchronizer's last stage. The latency less the delay is then 23
+       cycles nominal, 24 one period earlier and 22 one period later. A
+       review of the changed pipeline found that the locked testbench's
+       pause of two periods on bank 3 (``test=resets``) set no slip at
+       start phases where the clock had not yet drifted past its start
+       offset, because from a fill of three the buffer runs dry only after
+       two periods plus that offset. The write pointer is therefore also
+       synchronized on the falling edge of ``core_clk``, and the slip bit
+       sets when the view that falls to one entry first at a late drift of
+       one and a half to two periods shows one entry. It found the drift
+       target judging the latency on runs beyond the bound, and stale
+       descriptions of the removed registers, which were corrected.
+     - ``make latency-drift`` (bound and margin cases at nine start
+       points, and the runs with resets, delay changes, retraining and
+       dark periods); ``test=resets`` at start phases 2, 444 and 887 ps; the
+       capture testbench's ``act`` rule at its seeds; the phase sweep
