@@ -137,7 +137,7 @@ set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 # partition pins
 # Until the partition has a timing view (synthesis, early checks) the top keeps
 # to the partition's port budgets: it must reach a partition input within 600 ps
-# of the clock, and has 600 ps from a partition output to its own register.
+# of the clock, and has 600 ps from a partition output to its own register or, for out_*, to eq_data.
 if {[llength [get_lib_cells -quiet */cpnc_bank]] == 0} {
   set bank_budget 600
   if {$mode eq "shift"} {

@@ -78,6 +78,7 @@ set core_outputs [get_ports {raw_* act sts_*}]
 set_output_delay {*}$core_clock -max $port_delay $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
+# out_* drive eq_data through the top's wiring, so the 600 ps hold the equalizer's 440 ps and the top's wire
 set gated_outputs [get_ports {est_* out_*}]
 set_output_delay {*}$gated_clock -max $port_delay $gated_outputs
 set_output_delay {*}$gated_clock -min 0 $gated_outputs
@@ -123,9 +124,11 @@ set_false_path -hold -from [get_ports bank_rst_n]
 # The Gray write pointer changes one bit per bank cycle and reaches core_clk only
 # through its two-flop synchronizer, so the bus is bounded to keep the bit-to-bit
 # spread well under a period.
-set_max_delay 600 -ignore_clock_latency -from [get_pins u_capture.write_gray*/CLK] -to [get_pins u_capture.u_write_gray_sync.stage1*/D]
+# The same bound holds for the second synchronizer on the falling edge.
+set gray_first_stages [get_pins {u_capture.u_write_gray_sync.stage1*/D u_capture.u_write_gray_falling_sync.stage1*/D}]
+set_max_delay 600 -ignore_clock_latency -from [get_pins u_capture.write_gray*/CLK] -to $gray_first_stages
 # no hold check between unrelated clocks
-set_false_path -hold -from [get_pins u_capture.write_gray*/CLK] -to [get_pins u_capture.u_write_gray_sync.stage1*/D]
+set_false_path -hold -from [get_pins u_capture.write_gray*/CLK] -to $gray_first_stages
 
 # An entry is read only once the synchronized pointer shows it written, a whole
 # core cycle or more after the write, so its data and valid bits, and the training

@@ -23,6 +23,7 @@
     "rtl/cpnc_skid_output.sv",
     "rtl/cpnc_sram.sv",
     "rtl/cpnc_sync.sv",
+    "rtl/cpnc_sync_falling.sv",
     "rtl/cpnc_training.sv",
     "rtl/cpnc.sv"
   ],

@@ -26,29 +26,46 @@ this value counts as the training word.
 Capture
 -------
 
-Each partition registers ``adc_data`` and ``adc_valid`` on ``bank_clk``. The
-elastic buffer has eight entries. Its write pointer advances on every
+The elastic buffer of each partition has eight entries and is written
+straight from the ADC port on ``bank_clk``. Its write pointer advances on every
 ``bank_clk`` cycle outside the bank reset, and the entry it points to takes the
-valid bit of the registered word. The write pointer crosses to ``core_clk`` in
-Gray code through a two-flop synchronizer.
+word of that cycle with its valid bit (``adc_valid`` while the bank reset is
+released). The write pointer crosses to ``core_clk`` in Gray code through a
+two-flop synchronizer.
 
-The data flops on the bank side are clocked only when they are written. The
-input register's data flops stand behind a clock gate that ``adc_valid`` opens,
-and each entry's data flops behind a gate of their own, which opens when the
-write pointer is at the entry and the registered word is valid. Between writes
+The data flops on the bank side are clocked only when they are written. Each
+entry's data flops stand behind a clock gate of their own, which opens when
+the write pointer is at the entry and ``adc_valid`` is high. Between writes
 the data flops hold their value. The valid bits, the write pointer, its Gray
-code and the activity flag run on the free ``bank_clk``, so an idle bank clocks
-16 of its 592 scan flops on ``bank_clk``, and its bank reset synchronizer. In
+code and the activity flops run on the free ``bank_clk``, so an idle bank
+clocks 16 of its bank-side scan flops, and its bank reset synchronizer. In
 the shift mode ``scan_en`` holds every gate open.
 
+The activity flag is high for two bank cycles after every valid word and
+crosses to ``core_clk`` through a two-flop synchronizer, whose last stage is
+the partition's ``act`` output.
+
 The read side runs on the free ``core_clk``. After a core reset or a reset of
-its bank it reads nothing until the synchronized write pointer is two entries
-ahead of the read pointer. From then on it reads one entry in every cycle.
-Because both clocks have the same frequency, the fill stays at two entries
-apart from phase drift, and the latency of the buffer is fixed until the next
-reset. A read that sees a fill (synchronized write pointer less read pointer,
-modulo 8) of 0, 6 or 7 sets the bank's slip flag, which stays set until the
-next core or bank reset.
+its bank it reads nothing until the synchronized write pointer is three
+entries ahead of the read pointer. From then on it reads one entry in every
+cycle, so the read schedule is fixed until the next reset. Because both
+clocks have the same frequency, the fill at the read stays at three entries
+while the bank clock keeps the phase it had at the start. A clock that moves
+later empties the buffer by one entry for every period it moves, and one
+that moves earlier fills it. A read that sees a fill (synchronized write
+pointer less read pointer, modulo 8) of 6 or 7 sets the bank's slip flag,
+which stays set until the next core or bank reset.
+
+A clock that moves later is reported before the buffer runs dry. The write
+pointer is also synchronized on the falling edge of ``core_clk``, which gives
+a view of the fill half a cycle newer. At the start both views show three
+entries when the bank clock edge lies in the second half of the core cycle,
+and the falling view shows four when it lies in the first half. The slip flag
+sets at a read where the falling view shows one entry or none in the first
+case, and where the rising view does in the second. Either way that happens
+once the clock has moved later than its start by one and a half to two
+periods. The range that this gives is stated in the specification (Clocks,
+Bank clock drift).
 
 The read register presents one entry per core cycle. The data of an invalid
 entry is presented as zero. The entry goes to the deskew as the raw word
@@ -267,6 +284,9 @@ force for the word.
 Output
 ------
 
-The output register places sample ``j`` of the cycle (bank ``j mod 4``, lane
-``j div 4``) in ``eq_data[8j+7:8j]``. ``eq_valid`` is the word's valid bit from
-the deskew. ``eq_data`` is zero in every cycle in which ``eq_valid`` is low.
+Sample ``j`` of the cycle (bank ``j mod 4``, lane ``j div 4``) goes to
+``eq_data[8j+7:8j]`` straight from the lane register of its partition's
+corrector. Each partition drives its output word zero while its valid bit is
+low. The four valid pipelines take the same word valid from the deskew and the
+same reset, so they agree in every cycle, and ``eq_valid`` is bank 0's.
+``eq_data`` is zero in every cycle in which ``eq_valid`` is low.

@@ -116,7 +116,7 @@ center, one for each partition's ``core_gclk`` and one for the top's data
 path. The gates close when the channel is dark. Each bank clock has its own
 tree in its partition. Only the Gray write pointer, the activity flag and the
 bank reset cross from a bank clock into ``core_clk``, each through a two-flop
-synchronizer.
+synchronizer, and the pointer through a second one on the falling edge.
 
 In the shift mode every clock runs at 100 MHz, ``scan_en`` is 1 and the root
 gates are held open.
@@ -129,9 +129,9 @@ A dark channel (every bank clock and ``core_clk`` running, every
 of the full load, and 3.18 mW at TT (5.3%), with the SRAMs' 0.52 mW
 (estimate) on top (``make checks`` on commit ``0b5ecf5``). The root clock gates close 128 cycles after the last
 activity of any bank, and open again before the first valid word reaches the
-gated logic, so the chip needs no control of its own. On the bank side the
-input register's data flops take a clock edge only when ``adc_valid`` is high
-and each elastic buffer entry's only when it is written, so ``adc_valid``
+gated logic, so the chip needs no control of its own. On the bank side each
+elastic buffer entry's data flops take a clock edge only when the entry is
+written with a valid word, so ``adc_valid``
 must be low whenever the ADC has no word to deliver. The bank clocks
 themselves keep running: a bank clock that the chip stops is not noticed as
 idle, it stops that bank's elastic buffer, whose ``slip`` bit then sets. In
@@ -274,25 +274,31 @@ Latency
 -------
 
 From a bank word's bank clock edge to the ``core_clk`` edge that launches it
-on ``eq_data`` the block takes 24 core cycles plus the bank's ``DELAY``
-value, counted in whole cycles, at any fixed phase of the bank clocks (phase
-sweep on commit ce06bd9, ``runs/phase_sweep.rst``). The elastic buffer's
-share is set when the buffer starts after a reset. A bank clock that later
-moves earlier keeps each word one cycle longer for every entry by which the
-buffer's fill grows, and one that moves later one cycle shorter. With the
-testbench's drift of 222 ps the latency less the delay reads 25 cycles, and
-26 with drift of 667 ps and more (``make latency-drift``, commit
-``e33f207``), against the specification's 24. The chip's timing-recovery loop
-must allow for that. Drift of 800 ps either way over a 40,000-cycle run keeps the output
-bit exact with no slip. A clock that moves later than its start by more than
-one period and the part of a period by which its start lay after the core
-clock edge sets the bank's ``slip`` bit.
+on ``eq_data`` the block takes at most 23 core cycles plus the bank's
+``DELAY`` value, counted in whole cycles, while every bank clock keeps the
+phase it had when its elastic buffer started. The buffer's read schedule is
+fixed at its start, so a bank clock that later moves earlier keeps its words
+one cycle longer for each period it moves, and one that moves later one cycle
+shorter. Within the specification's drift of one period either way the
+latency less the delay is at most 24 cycles and the buffer does not slip
+(``make latency-drift``, ``runs/latency_drift.rst``). The chip's
+timing-recovery loop sees the latency step by one cycle when a clock's drift
+crosses a period boundary.
+
+The buffer stays free of slips up to 1,111 ps either way. A clock that moves
+further, by two to three periods depending on its start phase, sets the
+bank's ``slip`` bit in ``STATUS``. A slipped bank has lost or repeated words
+and its alignment no longer holds, so the chip must then retrain the block
+(request the training pattern and wait for ``aligned``) or reset the bank,
+which restarts its buffer at the present phase. A frequency offset between a
+bank clock and ``core_clk`` is a drift without bound and ends the same way.
 
 Scan
 ----
 
 The block has 20 scan chains. None mixes clock domains, none ends on a
-synchronizer's first stage, and the reset synchronizers are not scanned. In
+synchronizer's first stage, and the reset synchronizers and each partition's
+six falling-edge pointer synchronizer flops are not scanned. In
 the shift mode ``scan_en`` is 1, every clock runs at 100 MHz and the root
 clock gates are held open through their test enable, so every chain shifts
 on the clock named below. A chain marked inverting delivers the complement of

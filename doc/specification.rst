@@ -32,8 +32,8 @@ SRAMs and the logic shared by the banks.
    * - cpnc_bank
      - capture
      - ``cpnc_capture``
-     - input register on ``bank_clk``, eight-entry elastic buffer with Gray
-       pointers into ``core_clk``, activity
+     - eight-entry elastic buffer written from the ADC port on ``bank_clk``,
+       with Gray pointers into ``core_clk``, activity
      - 2,000
    * - cpnc_bank
      - estimator
@@ -66,7 +66,7 @@ SRAMs and the logic shared by the banks.
    * - cpnc
      - output and clock root
      - ``cpnc_clock_root``
-     - root clock gates, reset synchronizer and pipeline, output register
+     - root clock gates, reset synchronizer and pipeline, output word order
      - 2,000
 
 The estimates total 24,000 cells per partition and 16,000 for the top's own
@@ -132,17 +132,43 @@ dark channel too. In the shift mode the gates are held open through their
 test enable.
 
 On the bank side each partition gates its own data flops with the same clock
-gate cell, those of the input register on ``adc_valid`` and those of each
-elastic buffer entry on the entry's write (see :doc:`datapath`). The valid,
-pointer and activity flops stay on the free ``bank_clk``. These gates are also held open by
+gate cell, those of each elastic buffer entry on the entry's write (see
+:doc:`datapath`). The valid, pointer and activity flops stay on the free
+``bank_clk``. These gates are also held open by
 ``scan_en`` in the shift mode, and the gated flops stay in the partition's
 ``bank_clk`` chain.
 
 Only three signals cross from a bank clock into ``core_clk``: the Gray write
 pointer, the activity flag and the bank reset. The elastic buffer's entries are
 read on ``core_clk`` only once the synchronized pointer shows them written.
-Each Gray pointer bus is bounded to 600 ps from its register to the first
-synchronizer flop, with a bit-to-bit spread of at most 200 ps.
+The Gray pointer also goes to a second synchronizer on the falling edge of
+``core_clk``, which serves only the slip flag. Each Gray pointer bus is
+bounded to 600 ps from its register to the first flop of either synchronizer,
+with a bit-to-bit spread of at most 200 ps.
+
+Bank clock drift
+~~~~~~~~~~~~~~~~
+
+Each bank clock may move up to one core period (888.9 ps) either way from the
+phase it had when its elastic buffer started, from any start phase and in any
+course within that range. Within it every word's latency less the alignment
+delay is at most 24 cycles, no slip bit sets, and the output is bit exact.
+The limit follows from the buffer's read schedule, which is fixed at the
+start, and the latency budget below holds at both ends of it.
+
+The buffer stays free of slips a further quarter period either way, up to
+1,111 ps. The margin covers the change of the bank clocks' phase against
+``core_clk`` between corners, because the two trees' insertion delays change
+by different amounts, and the rounding of the latency measurement.
+On the layouts of release 1.2 the bank clocks' insertion delay changes by
+55 ps from SS to FF and ``core_clk``'s by 125 ps, so the phase at each buffer
+moves by about 70 ps (``make checks``, see :doc:`results`).
+
+Beyond that the slip bit reports the drift. It sets once a clock has moved
+later than its start by one and a half to two periods, and earlier by two to
+three periods, depending on the start phase. The buffer itself runs dry only
+at two to three periods later, so the bit sets before a word is lost. What
+the chip does then is given in the integration notes.
 
 Resets and modes
 ----------------
@@ -160,8 +186,10 @@ The modes are ``func`` and ``shift``. In ``shift`` every clock runs at
 100 MHz, ``scan_en`` is 1 and the clock gates are held open. Scan chains never
 mix clock domains. Each partition has one chain on ``bank_clk`` and three on
 the core clocks, and the top has four, 20 chains in all. No chain ends on a
-synchronizer's first stage, and the reset synchronizers, which have
-asynchronous resets, are not scanned.
+synchronizer's first stage. The reset synchronizers, which have asynchronous
+resets, are not scanned, and neither are the six flops of each partition's
+falling-edge pointer synchronizer, which a chain of rising-edge flops cannot
+shift.
 
 Memories
 --------
@@ -182,34 +210,54 @@ Latency
 -------
 
 The requirement is at most 24 core cycles from the bank input to ``eq_data``,
-plus the programmed alignment delay. The budget below counts core cycles. The
-testbench's workload run measures the latency and prints it as
-``FIGURE latency_cycles``.
+plus the programmed alignment delay, and it holds over the whole bank clock
+drift of the Clocks chapter. Each word is counted from the bank clock edge
+that launches it at the ADC to the ``core_clk`` edge that launches it on
+``eq_data``, in whole cycles rounded up. The testbench's workload run prints
+the figure as ``FIGURE latency_cycles``, and ``make latency-drift`` measures
+every word while the bank clocks drift.
+
+The elastic buffer's read schedule is fixed when it starts, so its share
+follows the bank clock's movement since then, one cycle for every entry by
+which the fill at the read departs from three. The other stages are fixed.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - cycles
-   * - bank input to the raw word port (input register, elastic buffer at a
-       fill of two, read register)
+     - nominal
+     - clock one period earlier
+     - clock one period later
+   * - bank input to the raw word port (entry written from the port,
+       synchronizer, fill of three entries at the read, read register)
      - 6
+     - 7
+     - 5
    * - SRAM write and delay line (``M = 11``)
+     - 12
+     - 12
      - 12
    * - deskewed word to the partition's input register
      - 1
-   * - corrector with ``TAPS = 4``, after its input register
-     - 4
-   * - output register
      - 1
+     - 1
+   * - corrector with ``TAPS = 4`` after its input register, whose lane
+       registers drive ``eq_data``
+     - 4
+     - 4
+     - 4
    * - total
+     - 23
      - 24
+     - 22
 
-``M`` covers the estimator's latency (8 cycles from a window's last raw word
-to its estimate) and the interpolator's three stages, so that a window's
-estimate starts its ramp at the word after the window. The elastic buffer's
-share depends on the bank clock's phase by up to one cycle. ``TAPS = 4``
-uses the whole budget, and ``TAPS = 3`` one cycle less.
+The nominal figure is the largest over the start phase: the count is rounded
+up from the launch edge, and a bank clock edge just after the core clock edge
+waits almost a whole cycle in the buffer. The fill at the read is then four
+entries at the earlier bound and two at the later one. ``M`` covers the
+estimator's latency (8 cycles from a window's last raw word to its estimate)
+and the interpolator's three stages, so that a window's estimate starts its
+ramp at the word after the window. ``TAPS = 3`` takes one cycle less.
 
 Timing budgets
 --------------
@@ -232,11 +280,16 @@ every port. Each Gray pointer bus and every asynchronous input is bounded by
 
 Every partition port except clocks and resets is registered on the
 partition's side, and every one that the top receives is registered on
-arrival (the SRAM's write port is that register for raw words). The estimate
-ports are the one exception: with an alignment delay of 0 an estimate goes
-from ``est_phase`` through a 2:1 multiplexer straight into the interpolator's
-phase register, which saves the cycle that would make ``M`` 12 and the
-latency 25. The partition
+arrival (the SRAM's write port is that register for raw words). Two
+exceptions each save a cycle of the latency. With an alignment delay of 0 an
+estimate goes from ``est_phase`` through a 2:1 multiplexer straight into the
+interpolator's phase register, which saves the cycle that would make ``M`` 12.
+The output words are not registered again in the top: the lane registers of
+each partition's corrector, behind the gate that zeroes an invalid word, drive
+``eq_data`` through the top's wiring, and ``eq_valid`` is bank 0's
+``out_valid``. The equalizer's 440 ps therefore starts at those registers, and
+of the partition's output budget of 600 ps about 130 ps remain for the top's
+wire to the north edge. The partition
 port budgets are stated in the partition's sign-off configuration and matched
 in the top's constraints.
 

@@ -304,8 +304,6 @@ module cpnc
 
   // output
   cpnc_output u_output (
-    .clk       (top_gclk),
-    .rst_n     (rst_n),
     .out_data  (out_data),
     .out_valid (out_valid),
     .eq_data   (eq_data),

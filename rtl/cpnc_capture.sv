@@ -22,31 +22,18 @@ module cpnc_capture
   localparam int ENTRIES = 8;
   localparam int POINTER_BITS = 3;
 
-  // input register, data gated on adc_valid
-  logic                 input_clk;
-  logic [WORD_BITS-1:0] input_data;
-  logic                 input_valid;
+  // words are dropped while the bank reset holds
+  logic accept;
 
-  cpnc_clock_gate u_input_gate (
-    .clk         (bank_clk),
-    .enable      (adc_valid),
-    .test_enable (scan_en),
-    .gated_clk   (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
-    input_data <= adc_data;
-  end
-
-  always_ff @(posedge bank_clk) begin
-    input_valid <= adc_valid & bank_rst_n;
-  end
+  assign accept = adc_valid & bank_rst_n;
 
   // activity, stretched to two bank cycles so that the synchronizer sees every word
+  logic accepted;
   logic activity;
 
   always_ff @(posedge bank_clk) begin
-    activity <= (adc_valid | input_valid) & bank_rst_n;
+    accepted <= accept;
+    activity <= accept | accepted;
   end
 
   // write side
@@ -76,14 +63,14 @@ module cpnc_capture
   always_ff @(posedge bank_clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (write_pointer == POINTER_BITS'(i)) begin
-        entry_valid[i] <= input_valid;
+        entry_valid[i] <= accept;
       end
     end
   end
 
-  // data, each entry behind a gate that its write opens
+  // data straight from the port, each entry behind a gate that its write opens
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    assign entry_write[i] = input_valid & (write_pointer == POINTER_BITS'(i));
+    assign entry_write[i] = accept & (write_pointer == POINTER_BITS'(i));
 
     cpnc_clock_gate u_gate (
       .clk         (bank_clk),
@@ -93,7 +80,7 @@ module cpnc_capture
     );
 
     always_ff @(posedge entry_clk[i]) begin
-      entry_data[i] <= input_data;
+      entry_data[i] <= adc_data;
     end
   end
 
@@ -107,23 +94,35 @@ module cpnc_capture
     .sync_out (write_gray_sync)
   );
 
+  // the same pointer through a synchronizer on the falling edge, whose view is half a cycle newer
+  logic [POINTER_BITS-1:0] write_gray_falling;
+
+  cpnc_sync_falling #(.WIDTH(POINTER_BITS)) u_write_gray_falling_sync (
+    .clk      (core_clk),
+    .async_in (write_gray),
+    .sync_out (write_gray_falling)
+  );
+
+  // act leaves from the synchronizer's last stage, a cycle ahead of a register of its own
   cpnc_sync #(.WIDTH(1)) u_activity_sync (
     .clk      (core_clk),
     .async_in (activity),
     .sync_out (activity_sync)
   );
 
-  always_ff @(posedge core_clk) begin
-    act <= activity_sync;
-  end
+  assign act = activity_sync;
 
   // read side
   logic                    hold;
   logic [POINTER_BITS-1:0] write_sync_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] fill;
+  logic [POINTER_BITS-1:0] write_falling_pointer;
+  logic [POINTER_BITS-1:0] falling_fill;
   logic                    running;
   logic                    reading;
+  logic                    late_half;
+  logic                    drained;
 
   assign hold = !core_rst_n | !bank_core_rst_n;
 
@@ -131,19 +130,34 @@ module cpnc_capture
   assign write_sync_pointer[1] = write_gray_sync[2] ^ write_gray_sync[1];
   assign write_sync_pointer[0] = write_gray_sync[2] ^ write_gray_sync[1] ^ write_gray_sync[0];
 
+  assign write_falling_pointer[2] = write_gray_falling[2];
+  assign write_falling_pointer[1] = write_gray_falling[2] ^ write_gray_falling[1];
+  assign write_falling_pointer[0] = write_gray_falling[2] ^ write_gray_falling[1] ^ write_gray_falling[0];
+
   assign fill = write_sync_pointer - read_pointer;
-  assign reading = !hold & (running | (fill >= 3'd2));
+  assign falling_fill = write_falling_pointer - read_pointer;
+  assign reading = !hold & (running | (fill >= 3'd3));
+
+  // A clock that moves later than its start by more than one and a half to two periods is
+  // reported before the buffer runs dry. Both views agree at the start when the bank edge lies
+  // in the second half of the core cycle; the falling view then falls to one entry at that drift,
+  // and otherwise the rising view does.
+  assign drained = late_half ? (falling_fill <= 3'd1) : (fill <= 3'd1);
 
   // while held, the read pointer follows the write pointer so that the buffer restarts empty
   always_ff @(posedge core_clk) begin
     if (hold) begin
       running <= 1'b0;
+      late_half <= 1'b0;
       read_pointer <= write_sync_pointer;
       slip <= 1'b0;
     end else if (reading) begin
       running <= 1'b1;
+      if (!running) begin
+        late_half <= falling_fill == fill;
+      end
       read_pointer <= read_pointer + 1'b1;
-      if (fill == 3'd0 || fill >= 3'd6) begin
+      if (drained || fill >= 3'd6) begin
         slip <= 1'b1;
       end
     end

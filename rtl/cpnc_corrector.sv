@@ -53,6 +53,8 @@ module cpnc_corrector
   assign removed_s = tone_enable ? tone_s[TONE_DELAY-1] : '0;
 
   // lanes
+  logic [WORD_BITS-1:0] results;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
     logic [TAPS*SAMPLE_BITS-1:0] lane_samples;
@@ -70,7 +72,7 @@ module cpnc_corrector
       .samples (lane_samples),
       .corr    (corrections[lane*CORR_BITS +: CORR_BITS]),
       .tone    (lane % 2 == 0 ? removed_c : removed_s),
-      .result  (out_data[lane*SAMPLE_BITS +: SAMPLE_BITS])
+      .result  (results[lane*SAMPLE_BITS +: SAMPLE_BITS])
     );
 
   end
@@ -87,5 +89,8 @@ module cpnc_corrector
   end
 
   assign out_valid = valid[LATENCY-1];
+
+  // the lane registers drive the top's eq_data ports, which read zero while the word is invalid
+  assign out_data = out_valid ? results : '0;
 
 endmodule

@@ -1,8 +1,6 @@
 module cpnc_output
   import cpnc_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       rst_n,
   input  logic [BANKS*WORD_BITS-1:0] out_data,
   input  logic [BANKS-1:0]           out_valid,
   output logic [BANKS*WORD_BITS-1:0] eq_data,
@@ -18,14 +16,9 @@ module cpnc_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      eq_valid <= 1'b0;
-      eq_data <= '0;
-    end else begin
-      eq_valid <= &out_valid;
-      eq_data <= (&out_valid) ? samples : '0;
-    end
-  end
+  // every partition's valid pipeline takes the same smp_valid and core reset, so bank 0's, whose
+  // pins are next to eq_valid, stands for all four
+  assign eq_data = samples;
+  assign eq_valid = out_valid[0];
 
 endmodule

@@ -44,7 +44,7 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = ["raw_*", "est_*", "act", "out_*", "sts_*"]
 modes = ["func"]
-output_ns = [0.0, 0.600]       # the top's wire and the setup of its register or SRAM
+output_ns = [0.0, 0.600]       # the top's wire and the setup of its register or SRAM; for out_* its wire to eq_data and the equalizer's 440 ps
 load_ff = 10
 
 [[timing.port]]

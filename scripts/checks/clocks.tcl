@@ -114,33 +114,39 @@ foreach clock {core_clk bank_clk0 bank_clk1 bank_clk2 bank_clk3} {
 }
 
 # Gray pointer buses: delay from the launching flop's clock pin to the first synchronizer
-# flop, and its spread over the bits with each bit's launch and capture clock arrival
+# flop, and its spread over the bits with each bit's launch and capture clock arrival. Each
+# bus feeds two synchronizers, on the rising and the falling edge of core_clk, and the spread
+# is taken within each.
 foreach bank $banks {
   set delays {}
-  set skewed {}
+  set spreads {}
   set launches [get_pins -quiet u_bank$bank/u_capture.write_gray*/CLK]
   if {[llength $launches] == 0} {
     error "no Gray pointer flops in u_bank$bank"
   }
-  foreach launch $launches {
-    set name [get_full_name $launch]
-    if {![regexp {write_gray\\?\[(\d+)\\?\]} $name -> bit]} {
-      error "cannot read the bit of $name"
+  foreach {synchronizer edge} {u_write_gray_sync rise u_write_gray_falling_sync fall} {
+    set skewed {}
+    foreach launch $launches {
+      set name [get_full_name $launch]
+      if {![regexp {write_gray\\?\[(\d+)\\?\]} $name -> bit]} {
+        error "cannot read the bit of $name"
+      }
+      set capture [get_pins -quiet "u_bank$bank/u_capture.$synchronizer.stage1\\\[$bit\\\]*/D"]
+      set capture_clock [get_pins -quiet "u_bank$bank/u_capture.$synchronizer.stage1\\\[$bit\\\]*/CLK"]
+      if {[llength $capture] != 1 || [llength $capture_clock] != 1} {
+        error "no single first flop of $synchronizer for $name"
+      }
+      set launched [get_property $launch arrival_max_rise]
+      set arrived [expr {max([get_property $capture arrival_max_rise], [get_property $capture arrival_max_fall])}]
+      set captured [get_property $capture_clock arrival_max_$edge]
+      lappend delays [expr {$arrived - $launched}]
+      lappend skewed [expr {$arrived - $captured}]
+      puts "gray u_bank$bank $synchronizer bit $bit: launch clock $launched, data $arrived, capture clock $captured"
     }
-    set capture [get_pins -quiet "u_bank$bank/u_capture.u_write_gray_sync.stage1\\\[$bit\\\]*/D"]
-    set capture_clock [get_pins -quiet "u_bank$bank/u_capture.u_write_gray_sync.stage1\\\[$bit\\\]*/CLK"]
-    if {[llength $capture] != 1 || [llength $capture_clock] != 1} {
-      error "no single first synchronizer flop for $name"
-    }
-    set launched [get_property $launch arrival_max_rise]
-    set arrived [expr {max([get_property $capture arrival_max_rise], [get_property $capture arrival_max_fall])}]
-    set captured [get_property $capture_clock arrival_max_rise]
-    lappend delays [expr {$arrived - $launched}]
-    lappend skewed [expr {$arrived - $captured}]
-    puts "gray u_bank$bank bit $bit: launch clock $launched, data $arrived, capture clock $captured"
+    lappend spreads [expr {[tcl::mathfunc::max {*}$skewed] - [tcl::mathfunc::min {*}$skewed]}]
   }
-  puts "measure gray${bank}_bits [llength $delays]"
+  puts "measure gray${bank}_bits [llength $launches]"
   puts "measure gray${bank}_delay [tcl::mathfunc::max {*}$delays]"
-  puts "measure gray${bank}_spread [expr {[tcl::mathfunc::max {*}$skewed] - [tcl::mathfunc::min {*}$skewed]}]"
+  puts "measure gray${bank}_spread [tcl::mathfunc::max {*}$spreads]"
 }
 puts "measure done 1"

@@ -53,6 +53,8 @@ TOP_SETTINGS = ("block_halo_x", "block_halo_y")
 
 SYNC_FIRST_STAGE = re.compile(r"(^|[./])u_\w*sync\.stage1(\W|$)")
 RESET_SYNC = re.compile(r"(^|[./])u_\w*reset_sync\.stage[12](\W|$)")
+# falling-edge flops, which the rising-edge chains cannot shift
+FALLING_SYNC = re.compile(r"(^|[./])u_\w*falling_sync\.stage[12](\W|$)")
 
 
 class Unreadable(Exception):
@@ -558,12 +560,14 @@ def check_scan(report, design, level, require_stitched, banks):
 
     flops = [inst for inst in block.getInsts() if is_flop(inst)]
     scan_flops = [inst for inst in flops if is_scan_flop(inst)]
-    plain = [inst for inst in flops if not is_scan_flop(inst) and not RESET_SYNC.search(inst.getName())]
-    report.note(f"scan flops {len(scan_flops)}, reset synchronizer flops "
-                f"{len(flops) - len(scan_flops) - len(plain)}")
+    resets = [inst for inst in flops if not is_scan_flop(inst) and RESET_SYNC.search(inst.getName())]
+    falling = [inst for inst in flops if not is_scan_flop(inst) and FALLING_SYNC.search(inst.getName())]
+    plain = [inst for inst in flops if not is_scan_flop(inst) and inst not in resets and inst not in falling]
+    report.note(f"scan flops {len(scan_flops)}, reset synchronizer flops {len(resets)}, "
+                f"falling-edge synchronizer flops {len(falling)}")
     if plain:
         report.note("flops without scan: " + ", ".join(inst.getName() for inst in plain[:10]))
-    report.figure("flops without scan, reset synchronizers aside", len(plain), "0", not plain)
+    report.figure("flops without scan, reset and falling-edge synchronizers aside", len(plain), "0", not plain)
 
     off_enable = [inst.getName() for inst in scan_flops
                   if port_source(design, inst.findITerm("SE").getNet(), through_gates=False) != "scan_en"]

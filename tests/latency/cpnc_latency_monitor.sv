@@ -30,8 +30,7 @@ module cpnc_latency_monitor
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     always @(posedge bank_clk[b]) begin
-      entry_launch[b][write_pointer[b]] <= input_launch[b];
-      input_launch[b] <= bank_edge[b];
+      entry_launch[b][write_pointer[b]] <= bank_edge[b];
       bank_edge[b] <= $realtime;
     end
   end

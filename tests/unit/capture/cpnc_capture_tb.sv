@@ -360,21 +360,9 @@ module cpnc_capture_tb;
     end
   end
 
-  // data gates, one input edge for each word offered and one entry edge for each word captured
-  int offered = 0;
-  int input_edges = 0;
+  // data gates, one entry edge for each word captured
   int entry_edges = 0;
   logic [7:0] entry_clk_before = '0;
-
-  always @(posedge bank_clk) begin
-    if (adc_valid) begin
-      offered++;
-    end
-  end
-
-  always @(posedge dut.input_clk) begin
-    input_edges++;
-  end
 
   always @(dut.entry_clk) begin
     entry_edges += $countones(dut.entry_clk & ~entry_clk_before);
@@ -391,14 +379,13 @@ module cpnc_capture_tb;
       end
       $display("%0d words captured, %0d out, %0d lost at %0d resets, %0d training words",
                captured, outputs, lost, resets, trains);
-      $display("latency %0.2f to %0.2f cycles from the input register to raw_data", latency_min, latency_max);
+      $display("latency %0.2f to %0.2f cycles from the capturing edge to raw_data", latency_min, latency_max);
       $display("act lead %0.2f to %0.2f cycles over %0d dark periods", lead_min, lead_max, leads);
       $display("act falls at most %0.2f cycles after the last valid word, %0d falls", fall_max, falls);
       $display("%0d spacings of words on raw_data checked, %0d wrong", spacings, spacing_misses);
       $display("act stayed high in %0d cycles of a dark bank", dark_act_misses);
-      $display("gated edges: %0d input for %0d words offered, %0d entry for %0d captured",
-               input_edges, offered, entry_edges, captured);
-      if (input_edges != offered || entry_edges != captured) begin
+      $display("gated edges: %0d entry for %0d captured", entry_edges, captured);
+      if (entry_edges != captured) begin
         fail("a data gate passed an edge without a word to write, or missed one");
       end
       if (expect_slip != 0) begin

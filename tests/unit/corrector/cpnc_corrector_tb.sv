@@ -115,6 +115,10 @@ module cpnc_corrector_tb;
         $error("cycle %0d: out_data %h, expected %h", cycle, out_data, expected_data);
         errors++;
       end
+    end else if (out_data !== '0) begin
+      // the lane registers drive eq_data, which must read zero while the word is invalid
+      $error("cycle %0d: out_data %h while out_valid is low, expected zero", cycle, out_data);
+      errors++;
     end
   endtask
 
