@@ -7,8 +7,9 @@ set side_margin 1.296
 set south_margin 2.16
 set die_width [expr {2 * $side_margin + 4 * $bank_width + 3 * $channel}]
 # The strip was sized at 52% from the placement, and the tree, repair and hold buffers then filled
-# it to 57%. Twelve more rows give that growth room, which makes the outline 1.95:1.
-set strip_growth 3.24
+# it to 57%, so it had twelve rows more. The top has since lost its output register, 257 flops and
+# their hold buffers, which left it at 46% with those rows, so three rows of room remain.
+set strip_growth 0.81
 set die_height [expr {$die_width / 2 + $strip_growth}]
 set core_margin {0.54 1.08 0.432 0.432}
 set target_utilization 52
