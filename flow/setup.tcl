@@ -7,6 +7,7 @@ file mkdir $build_dir/reports
 # the router's own options, where the make include names them
 set extract_options {}
 set routed_repair_options {}
+set global_route_repair_options {}
 set route_mend_command {}
 if {[info exists ::env(FLOW_TOOL_OPTIONS)]} {
   source $::env(FLOW_TOOL_OPTIONS)
