@@ -18,8 +18,24 @@ if {$mode eq "shift"} {
 # clocks
 create_clock -name bank_clk -period $period [get_ports bank_clk]
 create_clock -name core_clk -period $period [get_ports core_clk]
-# core_gclk is core_clk behind the top's root gate: same period and phase, timed as one domain with it
+# core_gclk is core_clk behind the top's root gate, timed as one domain with it
 create_clock -name core_gclk -period $period [get_ports core_gclk]
+
+# core_gclk arrival against core_clk
+# The top's root gate and tree bring core_gclk to this partition's pin ahead of core_clk. The
+# figures are the shift that flat timing reads on the crossings between the two, early and late
+# edge, with the top's derates and common path counted (runs/gclk_arrival.rst). Sign-off times
+# one corner a run and gets its own pair; the flow loads both corners and takes the outer figure
+# of each edge.
+set gclk_early -38.9
+set gclk_late -5.5
+if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "slow"} {
+  set gclk_late -6.1
+} elseif {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "fast"} {
+  set gclk_early -29.0
+}
+set_clock_latency -source -early $gclk_early [get_clocks core_gclk]
+set_clock_latency -source -late $gclk_late [get_clocks core_gclk]
 
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -29,6 +29,11 @@ close $handle
 # the routed partition with its tree, extracted
 set ::clock_tree_built 1
 read_constraints $model_sdc
+# the top's own tree gives core_gclk its offset at the pin, so the model has none
+set gated_clock [get_clocks -quiet core_gclk]
+if {[llength $gated_clock]} {
+  set_clock_latency -source 0 $gated_clock
+}
 source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
 set corner $::env(FLOW_CORNER)
