@@ -21,24 +21,30 @@ create_clock -name core_clk -period $period [get_ports core_clk]
 # core_gclk is core_clk behind the top's root gate, timed as one domain with it
 create_clock -name core_gclk -period $period [get_ports core_gclk]
 
-# core_gclk arrival against core_clk
-# The top's root gate and tree bring core_gclk to this partition's pin ahead of core_clk. The
-# figures are the shift that flat timing reads on the crossings between the two, early and late
-# edge, with the top's derates and common path counted (runs/gclk_arrival.rst). Sign-off times
-# one corner a run and gets its own pair; the flow loads both corners and takes the outer figure
-# of each edge.
-set gclk_early -38.9
-set gclk_late -5.5
-if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "slow"} {
-  set gclk_late -6.1
-} elseif {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "fast"} {
-  set gclk_early -29.0
-}
-set_clock_latency -source -early $gclk_early [get_clocks core_gclk]
-set_clock_latency -source -late $gclk_late [get_clocks core_gclk]
-
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# core_gclk against core_clk
+# The top's root gate and tree bring core_gclk to this partition's pin ahead of core_clk. The
+# source latency is the mean offset that flat timing reads on the crossings between the two
+# clocks, and the added uncertainty on those crossings alone is half the spread between its
+# early and late edges, from the derates of the top's unshared branches (runs/gclk_arrival.rst).
+# Sign-off times one corner a run and gets that corner's pair; the flow loads both corners and
+# takes a pair that covers both.
+set gclk_offset -22.2
+set gclk_spread 16.7
+if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "slow"} {
+  set gclk_offset -22.5
+  set gclk_spread 16.4
+} elseif {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "fast"} {
+  set gclk_offset -17.3
+  set gclk_spread 11.8
+}
+set_clock_latency -source $gclk_offset [get_clocks core_gclk]
+foreach {from to} {core_clk core_gclk core_gclk core_clk} {
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {27 + $gclk_spread}]
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {8 + $gclk_spread}]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
