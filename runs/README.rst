@@ -268,7 +268,33 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      -
+   * - `Global route repair`_: partition on 1a44956, whole design sized
+     - ECO stage
+     - +17.7
+     - 0
+     - +16.5
+     -
+     -
+     - 3,618.0
+   * - `Global route repair`_: partition, repair kept to failing paths
+     - ECO stage
+     - +17.3
+     - 0
+     - +17.5
+     -
+     -
+     - 3,607.5
+   * - `core_gclk arrival`_: partition on 9c451fe, offset in the constraints
+     - final (sign-off timing)
+     - +14.5
+     - 0
+     - +10.1
+     -
+     -
+     - 3,625.4
 
+.. _Global route repair: route_repair.rst
+.. _core_gclk arrival: gclk_arrival.rst
 .. _Phase sweep: phase_sweep.rst
 .. _Latency under bank clock drift: latency_drift.rst
 .. _Top closure: top_closure.rst

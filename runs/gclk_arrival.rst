@@ -1,0 +1,310 @@
+core_gclk arrival at the partition
+==================================
+
+Inside a partition core_clk and core_gclk enter at two ports, and the
+constraints used to create both as ideal clocks of the same phase. In the top,
+core_gclk comes from core_clk through the root gate of its bank
+(``u_clock_root.u_gate_bank*``) and a tree of its own, while core_clk reaches
+the partition through the leaves of the core tree. The two branches part at
+``clkbuf_0_core_clk`` (banks 0 and 3) or ``clkbuf_leaf_0_core_clk`` (banks 1
+and 2), and core_gclk reaches the partition's pin about 20 ps before core_clk,
+not after it. The derates of the top's unshared branches add to that on the
+early edge and take from it on the late edge, so the partition alone read the
+crossings between the two clocks too kindly on one side.
+
+Measurement
+-----------
+
+Both levels were built on ``1a44956`` (``make gds-cpnc_bank views gds-cpnc
+PNR_THREADS=4 THREADS=4``) and timed with ``signoff run signoff/<level>.toml
+--only timing``. Each of the partition's worst crossing paths, register to
+register, was then timed in the router's timer on the partition alone (sign-off's
+netlist and parasitics, the partition's constraints in the functional mode) and
+flat (both netlists, the top's constraints, as the flat check of ``make
+check-clocks`` reads them), in every bank. The arrivals at the partition's
+pins in the top alone, with the common path's credit counted, gave the same
+shift within 2.5 ps.
+
+.. list-table:: Shift of core_gclk against core_clk at the partition's pins
+   :header-rows: 1
+
+   * - corner
+     - early edge (ps)
+     - late edge (ps)
+     - worst bank
+   * - SS, flat minus alone
+     - -38.9
+     - -6.1
+     - bank 2 early, bank 0 late
+   * - FF, flat minus alone
+     - -29.0
+     - -5.5
+     - bank 2 early, bank 0 late
+   * - SS, top alone at the pins
+     - -36.4
+     - -3.1
+     - bank 2, bank 0
+   * - FF, top alone at the pins
+     - -27.6
+     - -4.3
+     - bank 2, bank 0
+
+The early edge sets setup from core_clk to core_gclk and hold from core_gclk to
+core_clk. The flat figure is taken, since it is what the flat check reads.
+
+Fix
+---
+
+``constraints/cpnc_bank.sdc`` gives core_gclk a source latency at the mean of
+its two edges and adds half their spread to the uncertainty of the crossings
+alone, both ways, for setup and hold. Sign-off sets its corner, so SS gets
+-22.5 ps and 16.4 ps and FF -17.3 ps and 11.8 ps. The flow loads both corners
+at once and takes -22.2 ps and 16.7 ps, which cover both. A first try set early
+and late source latencies on core_gclk. That also spread every port path on
+core_gclk between its reference pin and its register, and the ECO stage missed
+setup by 4.0 ps on ``smp_data[103]``, so it was replaced. The partition's
+views are written without the latency, since the top's own tree supplies it.
+
+With the new constraints on the same layouts, the partition alone reads every
+listed path within 0.1 ps of flat timing. The last column of the table gives
+that reading. Only 8 register paths run from core_gclk to core_clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup SS, core_clk to core_gclk
+     - ``u_capture.read_data[57]``
+     - ``u_estimator.sum_s[18]``
+     - +63.2
+     - +24.3
+     - +24.3
+   * - setup SS, core_clk to core_gclk
+     - ``u_capture.read_data[57]``
+     - ``u_estimator.sum_s[19]``
+     - +69.5
+     - +30.5
+     - +30.6
+   * - setup SS, core_clk to core_gclk
+     - ``u_capture.read_data[49]``
+     - ``u_estimator.sum_c[19]``
+     - +79.9
+     - +41.0
+     - +41.0
+   * - setup SS, core_clk to core_gclk
+     - ``u_capture.read_data[49]``
+     - ``u_estimator.sum_c[18]``
+     - +80.8
+     - +41.9
+     - +41.9
+   * - setup SS, core_clk to core_gclk
+     - ``u_capture.read_data[57]``
+     - ``u_estimator.sum_s[17]``
+     - +93.6
+     - +54.6
+     - +54.7
+   * - setup SS, core_clk to core_gclk
+     - ``u_capture.read_data[57]``
+     - ``u_estimator.sum_s[16]``
+     - +100.9
+     - +61.9
+     - +62.0
+   * - setup SS, core_clk to core_gclk
+     - ``u_capture.read_data[49]``
+     - ``u_estimator.sum_c[17]``
+     - +102.7
+     - +63.7
+     - +63.8
+   * - setup SS, core_clk to core_gclk
+     - ``u_capture.read_data[49]``
+     - ``u_estimator.sum_c[16]``
+     - +108.8
+     - +69.9
+     - +69.9
+   * - setup SS, core_clk to core_gclk
+     - ``u_capture.read_data[57]``
+     - ``u_estimator.sum_s[15]``
+     - +119.8
+     - +80.9
+     - +80.9
+   * - setup SS, core_clk to core_gclk
+     - ``u_capture.read_data[49]``
+     - ``u_estimator.sum_c[14]``
+     - +121.4
+     - +82.4
+     - +82.5
+   * - setup SS, core_clk to core_gclk
+     - ``u_capture.read_data[49]``
+     - ``u_estimator.sum_c[15]``
+     - +122.8
+     - +83.9
+     - +83.9
+   * - setup SS, core_clk to core_gclk
+     - ``u_capture.read_data[57]``
+     - ``u_estimator.sum_s[10]``
+     - +128.9
+     - +90.0
+     - +90.0
+   * - setup SS, core_clk to core_gclk
+     - ``u_capture.read_data[57]``
+     - ``u_estimator.sum_s[12]``
+     - +137.3
+     - +98.4
+     - +98.4
+   * - setup SS, core_clk to core_gclk
+     - ``u_capture.read_data[57]``
+     - ``u_estimator.sum_s[11]``
+     - +146.8
+     - +107.9
+     - +107.9
+   * - setup SS, core_clk to core_gclk
+     - ``u_capture.read_data[49]``
+     - ``u_estimator.sum_c[10]``
+     - +148.2
+     - +109.3
+     - +109.3
+   * - setup SS, core_clk to core_gclk
+     - ``u_capture.read_data[49]``
+     - ``u_estimator.sum_c[12]``
+     - +148.3
+     - +109.4
+     - +109.4
+   * - setup SS, core_clk to core_gclk
+     - ``u_capture.read_data[57]``
+     - ``u_estimator.sum_s[14]``
+     - +149.2
+     - +110.3
+     - +110.3
+   * - setup SS, core_clk to core_gclk
+     - ``u_capture.read_data[49]``
+     - ``u_estimator.sum_c[13]``
+     - +149.8
+     - +110.9
+     - +110.9
+   * - setup SS, core_clk to core_gclk
+     - ``u_capture.read_data[49]``
+     - ``u_estimator.sum_c[11]``
+     - +157.1
+     - +118.1
+     - +118.2
+   * - setup SS, core_clk to core_gclk
+     - ``u_capture.read_data[57]``
+     - ``u_estimator.sum_s[13]``
+     - +157.7
+     - +118.8
+     - +118.8
+   * - hold FF, core_gclk to core_clk
+     - ``u_estimator.u_cordic.y_stage[1][12]``
+     - ``u_capture.read_data[8]``
+     - +23.7
+     - -5.3
+     - -5.4
+   * - hold FF, core_gclk to core_clk
+     - ``u_estimator.sum_c[7]``
+     - ``u_capture.read_data[7]``
+     - +25.6
+     - -3.4
+     - -3.5
+   * - hold FF, core_gclk to core_clk
+     - ``u_corrector.g_lane[2].u_lane.result[7]``
+     - ``core_reset_n``
+     - +29.1
+     - +0.1
+     - +0.0
+   * - hold FF, core_gclk to core_clk
+     - ``u_corrector.g_lane[4].u_lane.g_four_taps.back_term[0]``
+     - ``u_capture.read_data[15]``
+     - +29.3
+     - +0.3
+     - +0.2
+   * - hold FF, core_gclk to core_clk
+     - ``u_estimator.u_cordic.y_stage[1][9]``
+     - ``sts_bank_reset``
+     - +29.7
+     - +0.7
+     - +0.6
+   * - hold FF, core_gclk to core_clk
+     - ``u_corrector.corrections[1]``
+     - ``u_capture.read_data[61]``
+     - +31.0
+     - +2.0
+     - +1.9
+   * - hold FF, core_gclk to core_clk
+     - ``u_estimator.sum_s[8]``
+     - ``u_capture.read_valid``
+     - +33.4
+     - +4.4
+     - +4.3
+   * - hold FF, core_gclk to core_clk
+     - ``u_estimator.u_cordic.y_stage[0][15]``
+     - ``u_capture.read_pointer[2]``
+     - +61.2
+     - +32.2
+     - +32.1
+
+Setup floor of the recovery stage
+---------------------------------
+
+The floor of 32 ps kept 20 ps for the cordic paths, which flat timing reads
+worse through its model of gate inputs that switch together. On the layouts of
+``1a44956`` that model costs flat timing up to 30.8 ps at 805 endpoints in all
+four banks (``u_bank3/u_estimator.u_cordic.phase[4]``: +13.0 ps with it, +43.8
+ps without), and it moves from bank to bank on identical logic and wiring. The
+same timer on the partition alone reads 0.6 ps at most from it, and sign-off
+applies it at neither level. No floor of the partition can correlate with a
+reading that only the flat run makes, so that part is dropped. The floor is now
+12 ps, the 10 ps aimed at in sign-off and 2 ps for the stage against sign-off,
+and the crossings carry their own offset in the constraints.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run)
+     - ``1a44956``
+     - ``9c451fe``
+   * - partition setup at SS, hold at FF (sign-off, --only timing)
+     - +24.6, +16.8 ps
+     - +14.5, +10.1 ps
+   * - partition ECO stage, setup at SS, hold at FF (flow, both corners)
+     - +17.7, +16.5 ps
+     - +2.9, -9.9 ps
+   * - SLVT before and after the recovery stage (stage log)
+     - 24.7%, 14.1%
+     - 22.3%, 10.7%
+   * - partition leakage at SS before and after the stage (stage log)
+     - 0.492, not kept
+     - 0.460, 0.307 mW
+   * - top setup at SS, hold at FF (sign-off, --only timing)
+     - not recorded
+     - +16.1, +10.7 ps
+   * - worst crossing, setup at SS, alone and flat
+     - +63.2, +24.3 ps
+     - +26.1, +41.8 ps
+   * - worst crossing, hold at FF, alone and flat (core_gclk to core_clk)
+     - +23.7, -5.3 ps
+     - +33.5, +43.8 ps
+
+On the new layouts flat timing reads every listed crossing 15.7 ps kinder
+than the partition alone at SS (setup, core_clk to core_gclk) and 10.4 ps
+kinder at FF (hold, core_gclk to core_clk), where the old constraints had
+read them 38.9 ps and 29.0 ps too kindly. The top is laid out anew on every
+change of the partition's views, and its new tree brings core_gclk later than
+the old one did, so the figures in the constraints now err on the safe side.
+They were not measured again from the new top.
+
+Failed or not checked
+---------------------
+
+- The ECO stage of the new layout ends with hold at -9.9 ps at FF on
+  ``u_corrector.samples[177]`` to ``scan_out[1]`` (and two more scan
+  outputs), under the flow's covering pair. Sign-off, with the FF pair, passes
+  hold at +10.1 ps.
+- The flat check with its default timer model will read the cordic and
+  corrector paths up to about 31 ps under the partition's own figures, and can
+  fail once the stage takes those paths to the new floor. The flat check should
+  time as sign-off does. That was not changed here, and ``make checks`` was
+  not run on the new layouts.
+- The offset follows the top's tree, which changes with each top layout.
+  Nothing yet checks the constraints' figures against the top that is built.
