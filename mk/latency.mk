@@ -3,9 +3,8 @@
 
 LATENCY_DIR ?= $(BUILD)/latency_drift
 LATENCY_DEMO_DIR = $(BUILD)/latency_drift_demo
-# each run's compile step takes more than one core, so three runs keep to about four
-LATENCY_JOBS ?= 3
-# a subset of the runs, for example LATENCY_ARGS="--tests workload --drifts 444"
+LATENCY_JOBS ?= 8
+# a subset of the runs, for example LATENCY_ARGS="--tests workload --groups bound"
 LATENCY_ARGS ?=
 LATENCY_MONITOR = $(abspath tests/latency/cpnc_latency_monitor.sv)
 
@@ -24,7 +23,7 @@ latency-drift-demo:
 	@mkdir -p $(LATENCY_DEMO_DIR)
 	@printf '%s\n' $(SWEEP_FILES) > $(LATENCY_DEMO_DIR)/files.f
 	@if $(PYTHON) scripts/latency_drift.py --out $(LATENCY_DEMO_DIR) --files $(LATENCY_DEMO_DIR)/files.f \
-	  --simulate "$(bench_run)" --jobs $(LATENCY_JOBS) --tests workload --drifts 444 --targets 2 887 --slides; then \
+	  --simulate "$(bench_run)" --jobs $(LATENCY_JOBS) --tests workload --groups bound --targets 2 887; then \
 	  echo "latency-drift-demo: the runs passed without the monitor"; exit 1; \
 	fi; \
 	passed=$$(grep -c ',pass,' $(LATENCY_DEMO_DIR)/table.csv); \
