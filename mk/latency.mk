@@ -1,5 +1,6 @@
 # The testbench on the RTL with the latency monitor bound into the top: the latency of every word
-# while the bank clocks drift. Outside CI; the demo target shows that it fails without the monitor.
+# while the bank clocks drift. Outside CI; the demo target shows that it fails without the monitor
+# and that the monitor's out_valid rule fails on a partition that drops a word.
 
 LATENCY_DIR ?= $(BUILD)/latency_drift
 LATENCY_DEMO_DIR = $(BUILD)/latency_drift_demo
@@ -7,6 +8,7 @@ LATENCY_JOBS ?= 8
 # a subset of the runs, for example LATENCY_ARGS="--tests workload --groups bound"
 LATENCY_ARGS ?=
 LATENCY_MONITOR = $(abspath tests/latency/cpnc_latency_monitor.sv)
+LATENCY_VALID_FAULT = $(abspath tests/latency/cpnc_valid_fault.sv)
 
 .PHONY: latency-drift latency-drift-demo
 
@@ -28,4 +30,12 @@ latency-drift-demo:
 	fi; \
 	passed=$$(grep -c ',pass,' $(LATENCY_DEMO_DIR)/table.csv); \
 	if [ "$$passed" != 0 ]; then echo "latency-drift-demo: $$passed runs passed without the monitor"; exit 1; fi; \
-	echo "latency-drift-demo: the runs fail without the monitor, as they must"
+	echo "latency-drift-demo: the runs fail without the monitor, as they must"; \
+	printf '%s\n' $(SWEEP_FILES) $(LATENCY_MONITOR) $(LATENCY_VALID_FAULT) > $(LATENCY_DEMO_DIR)/fault.f; \
+	if $(bench_run) $(LATENCY_DEMO_DIR)/fault.log $(LATENCY_DEMO_DIR)/fault.f +test=workload; then \
+	  echo "latency-drift-demo: the run with a dropped out_valid passed"; exit 1; \
+	fi; \
+	if ! grep -q 'out_valid of the four partitions differ' $(LATENCY_DEMO_DIR)/fault.log; then \
+	  echo "latency-drift-demo: the run with a dropped out_valid failed on another rule"; exit 1; \
+	fi; \
+	echo "latency-drift-demo: the out_valid rule fails on a dropped word, as it must"
