@@ -3,327 +3,432 @@ Latency under bank clock drift
 
 The elastic buffer of each bank fixes its read schedule when it starts after a
 reset. From then on the read side takes one entry in every core cycle, so a
-word's read cycle no longer follows its bank clock. A clock that later moves
-earlier keeps its words longer in the buffer, and one that moves later keeps
-them for less time. The testbench measures the latency only at the workload
-case's first training word, about 40 cycles after the streams start, and the
-phase sweep (``runs/phase_sweep.rst``) holds every clock at a fixed phase. So
-neither measured the words that cross the buffer after their clock has moved.
+bank clock that moves earlier than its phase at the start keeps its words
+longer in the buffer, and one that moves later keeps them for less time. The
+specification's drift bound (Clocks) lets each bank clock move up to one core
+period (888.9 ps) either way from its phase at its buffer's start, at any start
+phase. Within it every word's latency less the alignment delay must be at most
+24 cycles, no slip bit may set and the output must be bit exact. The buffer
+must stay slip-free to 1,111 ps either way.
+
+This record covers the capture unit that writes its entries straight from the
+ADC port and starts reading at a synchronized fill of 3, with ``act`` taken
+from its synchronizer and ``eq_data`` driven by the partitions' output
+registers. On the earlier RTL (commit ``e33f207``) the words read 25 cycles
+with the testbench's own drift and 26 with larger drift, and bank 3 slipped
+once its clock moved more than a period later.
 
 Method
 ------
 
-``tests/latency/cpnc_latency_monitor.sv`` is bound into the top (``bind
-cpnc``) and compiled with the locked testbench. The RTL and the testbench are
-unchanged. For every bank the monitor keeps the launch edge of each buffer
-entry's word, that is, the bank clock edge before the one at which the input
-register takes it, as the testbench's ``training_launch`` does. It reads that
-time back when the read register takes the entry, together with the buffer's
-fill. From the training word on, every word is followed to the ``core_clk``
-edge that puts it on ``eq_data``. The first valid output word fixes the
-pipeline from the read register to ``eq_data``, which must be the same for all
-four banks (18 cycles plus the bank's ``DELAY``). In every later cycle
-``eq_valid`` must be high exactly when all four banks have a word due. Each
+``tests/latency/cpnc_latency_monitor.sv`` is bound into the top and compiled
+with the locked testbench. It keeps the launch edge of every buffer entry's
+word and follows each word to the ``core_clk`` edge that puts it on
+``eq_data``. At every rise of ``eq_valid`` it takes the pipeline from the read
+register to ``eq_data`` again: after a reset, a delay change or a dropped
+alignment from each bank's latest training read, and after invalid words from
+each bank's oldest waiting word. It checks that the pipeline is the same for
+all four banks and all alignments (17 cycles plus the bank's ``DELAY``) and
+that ``eq_valid`` is high exactly when all four banks have a word due. Each
 word's latency less its bank's delay is counted as the testbench counts it,
 ``ceil((output edge - launch edge) / period - 0.001)`` less ``DELAY``.
 
-The monitor is tied to the testbench's own figure in every run. In every
-workload run the monitor's figure for the latest bank's training word must
-equal ``FIGURE latency_cycles``, and in every run the monitor's output words
-must equal the testbench's ``words compared``. The read register's valid bit
-must agree with the monitor's copy of the read at every edge.
+The monitor also measures how far each word's launch edge lies from its
+clock's place at the buffer's latest start. A word whose clock has moved
+more than a period (with 1 ps for the testbench's rounding), or that is read
+at or after a slip of its buffer, is outside the bound and is counted apart.
+It counts the slip flags of the four capture units, and it asserts that
+``u_bank0.out_valid`` to ``u_bank3.out_valid`` are equal in every core cycle,
+because ``eq_valid`` is now taken from bank 0 alone.
 
-``make latency-drift`` (``mk/latency.mk``, ``scripts/latency_drift.py``) plays
-the workload case (6,003 lines) and the deskew case (40,032 lines) with every
-bank clock started at nine points of the core period, from 2 ps after the
-core clock edge (the worst point of the phase sweep) to 2 ps before it:
+The monitor is tied to the testbench in every run. In the workload runs its
+figure for the latest bank's training word must equal ``FIGURE
+latency_cycles``. Its output words must equal the testbench's compared words,
+except in the resets and delay runs, where the testbench skips the words of a
+deliberately broken alignment and the monitor must see at least as many.
 
-- without drift, which also measures each buffer's start edge (bank edge 21),
-- with drift amplitudes of 222 ps (the testbench's default), 444, 667 and
-  889 ps. The phase plusarg of each bank is set through the testbench's drift
-  law, read from ``tb/cpnc_tb.sv``, so that the clock edge sits at the planned
-  point when the buffer starts. The monitor measures the start phase of every
-  bank, and the script fails a run whose start is more than 4 ps off,
-- and sliding 800 ps later or earlier over the run, without drift, from 2 ps
-  after and 2 ps before the edge.
+``make latency-drift`` (``mk/latency.mk``, ``scripts/latency_drift.py``)
+starts every bank clock at nine points of the core period, from 2 ps after
+the core clock edge to 2 ps before it. The drift runs are placed through the
+testbench's drift law, read from ``tb/cpnc_tb.sv``, so that each clock edge
+sits at the planned point when its buffer starts (bank edge 22), and a run
+whose measured start is more than 4 ps off fails. With the testbench's
+offsets, banks 1 and 3 move twice the drift amplitude (bank 1 earlier, bank 3
+later) and banks 0 and 2 the amplitude either way.
 
-That makes 98 runs. The triangles have periods of 6,000, 7,700, 9,100 and
-11,300 bank cycles and start at a quarter turn apart, so in the workload runs
-banks 0, 1 and 2 turn within the case and bank 3 turns near its end. In
-the deskew runs every bank's triangle turns at least seven times. With the
-testbench's offsets, bank 1 only moves earlier than its start (by twice the
-amplitude), bank 3 only later (by twice the amplitude), and banks 0 and 2 by
-the amplitude either way.
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - runs
+     - judged on
+   * - fixed phase, no drift
+     - workload and deskew at nine points, 18
+     - latency at most 24, no slip, every word inside the bound
+   * - testbench's drift, 222 ps
+     - 18
+     - as the fixed phase
+   * - bound: drift 444 ps, slides of 888 ps either way
+     - 18 and 36
+     - as the fixed phase
+   * - margin: drift 555 ps, slides of 1,111 ps either way
+     - 18 and 36
+     - no slip
+   * - larger drift, 667 and 889 ps
+     - 36
+     - not judged; slips, bench failures and latencies over 24 are listed
+   * - resets, delay, retrain and dark at 2, 444 and 887 ps, drifts of 222
+       and 444 ps
+     - 24
+     - latency at most 24 for every word inside the bound, in every alignment
+   * - dark at the three worst settings of the bound's drift runs
+     - 3
+     - as the cases, and the output must resume after a dark period
+
+Every run must also end with ``BENCH PASS`` and give all the monitor's
+figures. A run that can't start, times out, prints no figure or disagrees
+with the testbench fails in every group, the larger drifts included. The
+target fails when any such run fails.
 
 Commands
 --------
-
-All on commit e33f207, with three runs side by side (about 75 s for the
-whole target):
 
 .. code-block:: none
 
    make latency-drift
    make latency-drift-demo
-   make latency-drift LATENCY_DIR=build/latency_drift_small \
-     LATENCY_ARGS="--tests workload --drifts 444 --targets 2 887 --slides"
-   bash tools/bench_run.sh build/latency_default/workload.log build/latency_drift/files.f +test=workload
+   make latency-drift LATENCY_DIR=build/latency_bound LATENCY_ARGS="--tests workload --groups bound"
 
-The last line is the testbench's default workload run with the monitor. The
-table of every run is ``build/latency_drift/table.csv`` and the summary
+``LATENCY_JOBS`` sets the simulator processes side by side (8 by default).
+The whole target, 207 runs, takes about a minute with eight. The table of
+every run is ``build/latency_drift/table.csv`` and the summary
 ``build/latency_drift/summary.json``.
 
 Results
 -------
 
+On commit ``d116539``, ``make latency-drift``:
+
 .. code-block:: none
 
-   latency drift: 98 of 98 runs, 24 failed, start edges [21, 21, 21, 21]
-   latency drift: largest 26 cycles less the alignment delay (limit 24), 62 of 98 measured runs over it
+   latency drift: 207 of 207 runs on d116539, start edges [22, 22, 22, 22], limit 24 cycles
+     fixed phase (bound): 18 runs, 0 failed, 0 listed, largest 23 cycles inside the bound (23 in all), 0 with a slip
+     default drift (bound): 18 runs, 0 failed, 0 listed, largest 24 cycles inside the bound (24 in all), 0 with a slip
+     bound (bound): 54 runs, 0 failed, 0 listed, largest 24 cycles inside the bound (24 in all), 0 with a slip
+     margin (margin): 54 runs, 0 failed, 0 listed, largest 24 cycles inside the bound (25 in all), 0 with a slip
+     larger (record): 36 runs, 0 failed, 24 listed, largest 24 cycles inside the bound (25 in all), 0 with a slip
+     cases (case): 24 runs, 5 failed, 0 listed, largest 24 cycles inside the bound (32 in all), 12 with a slip
+     wake (wake): 3 runs, 0 failed, 0 listed, largest 24 cycles inside the bound (24 in all), 0 with a slip
    latency drift: FAIL
 
-The largest latency is 26 cycles less the alignment delay, two over the
-specification's 24. Without drift every word of every run reads 24, as in the
-phase sweep. With drift the figure follows the buffer's fill at the read, one
-cycle per entry:
+Every run inside the bound reads 24 cycles at most and no slip bit sets, so
+the bound and the margin hold. The target fails on five resets runs alone,
+which are described under failed runs.
 
-.. list-table::
+.. list-table:: Drift groups (workload and deskew, nine start points each)
    :header-rows: 1
 
-   * - runs
-     - largest latency (cycles)
-     - runs over 24
-     - runs failed
-   * - 18 without drift
-     - 24
-     - 0
-     - 0
-   * - 4 sliding 800 ps earlier
-     - 25
-     - 2
-     - 0
-   * - 4 sliding 800 ps later
-     - 24
-     - 0
-     - 0
-   * - 18 with drift 222 ps
-     - 25
-     - 8
-     - 0
-   * - 18 with drift 444 ps
-     - 25
-     - 16
-     - 0
-   * - 18 with drift 667 ps
-     - 26
-     - 18
-     - 8
-   * - 18 with drift 889 ps
-     - 26
-     - 18
-     - 16
-
-.. list-table:: Words of all 98 runs by fill at the read and latency less the delay
-   :header-rows: 1
-
-   * - fill (entries)
-     - 22 cycles
-     - 23 cycles
-     - 24 cycles
-     - 25 cycles
-     - 26 cycles
-   * - 0
-     - 148,230
-     - 137
-     -
-     -
-     -
-   * - 1
-     - 98
-     - 1,466,846
-     - 923
-     -
-     -
-   * - 2
-     -
-     - 1,797
-     - 5,706,198
-     - 1,225
-     -
-   * - 3
-     -
-     -
-     - 2,872
-     - 1,527,556
-     - 241
-   * - 4
-     -
-     -
-     -
-     - 546
-     - 138,947
-
-The few words one cycle off their fill are read in the cycle in which the
-synchronized pointer and the launch edge pass a core clock edge at different
-reads.
-
-The worst points, each the largest of the four banks (the exact figure is
-before rounding):
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - phases (ps)
-     - latency of banks 0 to 3
-     - exact, bank 1
+   * - setting
+     - runs
+     - largest, inside the bound
+     - before rounding
+     - largest, all words
      - largest fill
+     - clock movement (ps)
+     - slips
+   * - no drift
+     - 18
+     - 23
+     - 22.999
+     - 23
+     - 3
+     - -1 to 1
+     - 0
+   * - drift 222 ps
+     - 18
+     - 24 (8 runs)
+     - 23.496
+     - 24
+     - 4
+     - -443 to 444
+     - 0
+   * - drift 444 ps
+     - 18
+     - 24 (16 runs)
+     - 23.991
+     - 24
+     - 4
+     - -884 to 886
+     - 0
+   * - slide 888 ps earlier
+     - 18
+     - 24 (18 runs)
+     - 23.997
+     - 24
+     - 4
+     - -889 to 0
+     - 0
+   * - slide 888 ps later
+     - 18
+     - 23
+     - 22.997
+     - 23
+     - 3
+     - 0 to 889
+     - 0
+   * - drift 555 ps
+     - 18
+     - 24
+     - 23.998
+     - 25
+     - 5
+     - beyond the bound
+     - 0
+   * - slide 1,111 ps earlier
+     - 18
+     - 24
+     - 23.998
+     - 25
+     - 4
+     - beyond the bound
+     - 0
+   * - slide 1,111 ps later
+     - 18
+     - 23
+     - 22.996
+     - 23
+     - 3
+     - beyond the bound
+     - 0
+   * - drift 667 ps
+     - 18
+     - 24
+     - 23.997
+     - 25
+     - 4
+     - beyond the bound
+     - 0
+   * - drift 889 ps
+     - 18
+     - 24
+     - 23.999
+     - 25
+     - 5
+     - beyond the bound
+     - 0
+
+The latency follows the fill at the read, 22 cycles at a fill of 2, 23 at 3
+and 24 at 4. A clock that has moved nearly a period earlier than its start
+puts the fill at 4 and reads 23.997 cycles before rounding, so the limit
+holds with about 3 ps to spare. A word whose clock has moved more than a
+period earlier reads 25, so the bound is exactly what the buffer gives. The
+slides later read 23 at most.
+
+.. list-table:: Before and after, largest latency over all words and slips
+   :header-rows: 1
+
+   * - setting
+     - ``e33f207``
+     - ``d116539``
+   * - no drift
+     - 24
+     - 23
+   * - drift 222 ps
+     - 25
+     - 24
+   * - drift 444 ps
+     - 25
+     - 24
+   * - slide 800 ps earlier (888 ps after)
+     - 25
+     - 24
+   * - drift 667 ps
+     - 26, 8 runs slip
+     - 25, no slip
+   * - drift 889 ps
+     - 26, 16 runs slip
+     - 25, no slip
+
+The earlier runs judged no drift bound and slid by 800 ps, so only the
+largest figures compare.
+
+.. list-table:: Cases, three start points each, words inside the bound
+   :header-rows: 1
+
+   * - case
+     - drift (ps)
+     - alignments
+     - largest
+     - largest, all words
+     - runs with a slip
      - result
-   * - workload, drift 889 ps, start 2 ps after
-     - 878, 12, 10, 884
-     - 26, 26, 25, 24
-     - 25.986
-     - 4
-     - pass
-   * - deskew, drift 889 ps, start 2 ps after
-     - 878, 12, 10, 884
-     - 26, 26, 25, 25
-     - 25.986
-     - 4
-     - pass
-   * - workload, drift 889 ps, start 111 ps after
-     - 99, 121, 119, 104
-     - 25, 26, 25, 24
-     - 25.864
-     - 4
-     - fail (slip)
-   * - workload, drift 667 ps, start 2 ps after
-     - 882, 231, 8, 664
-     - 25, 26, 25, 24
-     - 25.490
-     - 4
-     - pass
-   * - workload, drift 222 ps, start 2 ps after
-     - 888, 671, 4, 222
-     - 25, 25, 25, 24
-     - 24.495
+   * - resets
+     - 222
+     - 6
+     - 24
+     - 26
+     - 3
+     - 3 fail
+   * - resets
+     - 444
+     - 6
+     - 24
+     - 26
+     - 3
+     - 2 fail
+   * - delay
+     - 222
+     - 3
+     - 24
+     - 32
      - 3
      - pass
+   * - delay
+     - 444
+     - 3
+     - 24
+     - 32
+     - 3
+     - pass
+   * - retrain
+     - 222 and 444
+     - 2
+     - 24
+     - 24
+     - 0
+     - pass
+   * - dark
+     - 222 and 444
+     - 5
+     - 24
+     - 24
+     - 0
+     - pass
 
-Bank 1 of the first run, which starts 3 ps after the core clock edge and
-moves two periods earlier:
+The resets and delay runs slip where the testbench makes them slip, with a
+fast run of bank 2's clock, a pause of bank 3's clock and a pause of eight
+cycles on bank 2's clock. The words of those clocks after the step, which lie
+beyond the bound or after the slip, read up to 26 and 32 cycles and are not
+judged. Every new alignment took the same pipeline of 17 cycles on all four
+banks, and the monitor reported no error in any of the 24 runs.
+
+Dark channel
+------------
+
+The three dark runs play at the bound's worst settings, drift 444 ps started
+2, 111 and 222 ps after the core clock edge (23.991, 23.868 and 23.743 cycles
+before rounding in the workload runs). Each ends with ``BENCH PASS``, and the
+testbench compares every word to the model, so the first words after each
+dark period are bit exact. The monitor's first words of each alignment, 2 ps
+after the edge:
 
 .. code-block:: none
 
-   run workload: period 0.8889 ns, bank phases 0.878 0.012 0.010 0.884 ns, drift 0.889 ns, slide 0.000 ns, seed 1
-   LATENCY first_word bank 2 cycles 25 output 114.668 period 0.88890
-   FIGURE latency_cycles 25
-   LATENCY start bank 1 edge 27 launch 18.670 phase_ps 3.1
-   LATENCY bank 1 words 5960 delay 3 fill 3 4 cycles 25 26 exact 24.0380 25.9864
-   LATENCY worst bank 1 cycles 26 launch 1737.798 phase_ps 887.6 output_edge 1983 fill 4
-
-The testbench's own figure is over the limit too. At the start point 2 ps
-after the edge, every workload run with drift prints ``FIGURE latency_cycles
-25``, because the latest bank has already moved earlier than its start by its
-training word. The unchanged testbench without the monitor, run through
-``tools/bench_run.sh`` with the phase sweep's file list, gives the same:
-
-.. code-block:: none
-
-   +test=workload +phase0=888 +phase1=671 +phase2=4 +phase3=222 +drift_ps=222 +slide_ps=0 +seed=1
-   FIGURE latency_cycles 25
+   run dark: period 0.8889 ns, bank phases 0.884 0.452 0.006 0.443 ns, drift 0.444 ns, slide 0.000 ns, seed 1
+   LATENCY align 3 edge 1660 kind resume pipeline 17 17 17 17 delay 24 15 0 27 cycles 23 24 24 23 fill 3 4 4 3
+   LATENCY align 5 edge 7611 kind training pipeline 17 17 17 17 delay 10 31 22 0 cycles 23 23 23 23 fill 3 3 3 3
    BENCH PASS
 
-At its default phases (0, 310, 555 and 777 ps) and drift, the workload run
-that sign-off plays prints 24, but its bank 0 starts 3 ps after the core clock
-edge and its words read 25 cycles from bank cycle 3,000 on (2,986 of its
-5,960 words):
+.. list-table:: First words after each dark period, cycles of banks 0 to 3
+   :header-rows: 1
 
-.. code-block:: none
+   * - start
+     - after 40 dark cycles
+     - after about 1,000 dark cycles and a core reset
+   * - 2 ps
+     - 23, 24, 24, 23
+     - 23, 23, 23, 23
+   * - 111 ps
+     - 23, 24, 24, 23
+     - 23, 22, 23, 23
+   * - 222 ps
+     - 23, 24, 24, 23
+     - 23, 22, 23, 24
 
-   LATENCY first_word bank 2 cycles 24 output 112.001 period 0.88890
-   FIGURE latency_cycles 24
-   LATENCY bank 0 words 5960 delay 0 fill 2 3 cycles 24 25 exact 23.7496 24.2502
-   LATENCY worst bank 0 cycles 25 launch 2672.921 phase_ps 887.6 output_edge 3031 fill 3
-
-The monitor agreed with the testbench in every run: the first-word figure in
-all 49 workload runs, the output word count in all 98, and the pipeline of 18
-cycles on all four banks, with no cycle in which ``eq_valid`` differed from
-the words due.
+Alignments 2 and 4 resume after single invalid words of one bank and read the
+same figures. The 400-cycle dark period of the case ends with no output,
+because the testbench resets bank 1 inside it and plays no training word
+before the case ends. A scratch run with a probe on ``top_gclk`` at the first
+setting showed the top's gated clock stopped for 1,041 core cycles, until edge
+7,562, so the channel woke from closed gates 49 cycles before its first word.
 
 Failed runs
 -----------
 
-24 runs fail, each on one line of the testbench, the slip bit of bank 3 at the
-end (and of bank 2 as well in the deskew run with drift 889 ps started 2 ps
-before the edge):
+Five resets runs fail on one line of the testbench, after the pause of two
+cycles on bank 3's clock:
 
 .. code-block:: none
 
-   ERROR: .../tb/cpnc_tb.sv:205: cycle 6473: STATUS 000008f1: expected aligned 1, trained 1111, slip 0000, skew error 0
-   LATENCY bank 3 words 5960 delay 2 fill 0 2 cycles 22 24 exact 21.8823 23.8466
+   ERROR: .../tb/cpnc_tb.sv:205: cycle 6662: STATUS 000000f1: expected aligned 1, trained 1111, slip 1000, skew error 0
+   LATENCY align 5 edge 5916 kind training pipeline 17 17 17 17 delay 19 0 36 6 cycles 24 23 23 23 fill 3 3 3 3
+   LATENCY slips 0 0 1 0 starts 3 3 3 3
 
-They are the runs with drift 667 ps started 556 ps or more after the core
-clock edge and those with drift 889 ps started 111 ps or more after it. In
-each, bank 3 moves later than its start by more than the buffer holds, and a
-read sees a fill of 0. Every bank that slipped has a word under 22 cycles
-before rounding (21.993 at most), and no bank of a passing run has one (22.005
-at least). The buffer therefore takes a clock that moves later than its start
-by one period and the part of a period by which its start lay after the core
-clock edge. Moving earlier, the runs reached a fill of 4 and 26 cycles without
-a slip, and a fill of 6 would set it. The testbench found no other error in
-the failed runs, so every word still matched the model. These runs stay in the
-target, so ``make latency-drift`` fails until the buffer or the drift that the
-chip is allowed changes.
+The testbench expects the pause to empty bank 3's buffer and set its slip bit.
+With a start at a fill of 3, bank 3 reads at a fill of 3 before the pause,
+which two cycles bring down to about 1, so no slip sets. Only the run with drift
+444 ps started 444 ps after the edge, and the testbench's default phases with
+its drift, leave bank 3 at a fill of 2 there, and they pass. The same case
+without drift failed at all five start points tried (2, 222, 444, 667 and
+887 ps, one scratch run each). The words of these runs read 24 cycles at most
+inside the bound. A pause of two cycles moves the clock 1,778 ps, beyond the
+margin, so the specification does not require a slip there. The runs stay in
+the target, which fails until the testbench's resets case is brought to the
+new start fill.
 
-Failing case
-------------
+The 24 listed runs of the larger drifts read 25 cycles on the words whose
+clock had moved more than a period earlier, with no slip and ``BENCH PASS``.
 
-``make latency-drift-demo`` leaves the monitor out of the file list. The
-fixed-phase runs then fail for want of the monitor's figures, so the drift
-runs can't be placed and count as missing:
+Failing cases
+-------------
+
+``make latency-drift-demo`` leaves the monitor out of the file list for the
+workload runs at 2 and 887 ps of the bound. Every run then fails for want of
+the monitor's figures, and the drift runs can't be placed:
 
 .. code-block:: none
 
-   latency drift: 2 of 4 runs, 2 failed, start edges None
-     FAIL workload drift 0 slide 0 phases (2, 2, 2, 2): no LATENCY figure for first_word, check, largest, bank 0, bank 1, bank 2, bank 3, start 0, start 1, start 2, start 3 (...)
-   latency drift: FAIL
+   latency drift: 6 of 8 runs on d116539, start edges None, limit 24 cycles
    latency-drift-demo: the runs fail without the monitor, as they must
 
-The same four runs with the monitor (the third command above) are all
-measured and reach 25 cycles at drift 444 ps, so that the target fails on the
-limit alone (``1 of 4 measured runs over it``, exit 2 from make).
+The same target then binds ``tests/latency/cpnc_valid_fault.sv``, which forces
+bank 2's ``out_valid`` low for one cycle of the default workload run. The
+testbench passes, because ``eq_valid`` follows bank 0, and the monitor fails
+the run (exit 1):
+
+.. code-block:: none
+
+   ERROR: .../tests/latency/cpnc_latency_monitor.sv:385: LATENCY out_valid of the four partitions differ at edge 1125: 1011
+   latency-drift-demo: the out_valid rule fails on a dropped word, as it must
+
+The judged target was run once with a limit of 23 in a clone of ``d116539``
+(``signoff/cpnc.limits.toml`` edited there, ``make latency-drift``). It failed
+with exit 2 from make. All 64 failed runs read 24 cycles, over that limit, and
+five of them are the resets runs that fail anyway:
+
+.. code-block:: none
+
+   latency drift: 207 of 207 runs on d116539 with changes, start edges [22, 22, 22, 22], limit 23 cycles
+     bound (bound): 54 runs, 34 failed, 0 listed, largest 24 cycles inside the bound (24 in all), 0 with a slip
+     FAIL bound: workload drift 0 slide -888 start 2 ps: latency 24 cycles over 23 (0019_workload_d0_s-888_t2.log)
+   latency drift: FAIL
 
 Not covered
 -----------
 
-- The runs are on the RTL. The routed netlist was not run with the monitor.
-- Only the workload and deskew cases run. The monitor takes the pipeline once
-  per run and expects a single alignment, so the runs with resets, delay
-  changes or retraining are not measured.
-- The drift is the testbench's triangle with its fixed periods and starting
-  points, so bank 1 is the only bank that moves two amplitudes earlier and
-  bank 3 the only one that moves two amplitudes later. A drift of more than
-  one period earlier than the start, or a frequency offset, was not tried.
-- The monitor mirrors the capture unit's write pointer to find each entry's
-  launch edge. A change in the capture unit's entry order must be followed in
-  the monitor, and the first-word comparison with the testbench would show
-  it.
-- The bound monitor was also built with Verilator 5.046 (``--binary
-  --timing``), the simulator that sign-off runs the testbench in, from
-  ``build/latency_drift/files.f``. Only two workload runs were played there,
-  at the default settings and at the first worst point. Both printed the same
-  ``FIGURE`` and ``LATENCY`` lines as in the target, except that one printed
-  start phase differs by 0.1 ps.
-- Each run's compile step takes more than one core, so three runs side by
-  side keep about four cores busy.
-
-The RTL of release 1.0.1 (``rtl/`` of commit ``1719950`` in a clone of
-``e33f207``, before the bank-side clock gates) gives the same figures in a
-short set (``LATENCY_ARGS="--tests workload deskew --drifts 222 --targets 2
-887 --slides"``): 24 cycles without drift and 25 with drift of 222 ps, in 2 of
-8 runs, with every buffer starting one bank edge earlier (edge 20). The miss
-is therefore not new with the gates.
-
-The pending entries ``latency_drift`` and ``drift_slip`` give the measured
-figures.
+- The runs are on the RTL. No netlist was run with the monitor, and the
+  monitor was not built in the simulator's Verilator mode, which sign-off uses
+  for the testbench.
+- The drift is the testbench's triangle and slide. Bank 1 is the only bank
+  that moves a whole period earlier and bank 3 the only one that moves a
+  period later, the slides move all four clocks together, and no frequency
+  offset was tried.
+- The cases ran at three start points each. The skew, window, spread and wrap
+  runs were not played with the monitor.
+- The monitor finds each entry's launch edge by mirroring the capture unit's
+  write pointer, and reads its ``running``, ``hold``, ``fill`` and ``slip`` by
+  name, so a change of the capture unit must be followed in the monitor. In
+  the resets and delay runs it can tie its word count to the testbench's only
+  as a lower bound.
+- The ``out_valid`` rule holds only in these runs, not in sign-off's
+  testbench runs.
