@@ -416,9 +416,13 @@ five of them are the resets runs that fail anyway:
 Not covered
 -----------
 
-- The runs are on the RTL. No netlist was run with the monitor, and the
-  monitor was not built in the simulator's Verilator mode, which sign-off uses
-  for the testbench.
+- The runs are on the RTL. No netlist was run with the monitor.
+- In the simulator's Verilator mode, which sign-off uses for the testbench,
+  the monitor was built from the target's file list
+  (``tools/unit_bench.sh build`` with ``cpnc_tb`` as the top) and played only
+  three runs, the default workload, the dark run at drift 444 ps started 2 ps
+  after the edge and the resets run started 444 ps after it. Their ``BENCH``,
+  ``slips``, ``check`` and ``largest`` lines equal those of the target.
 - The drift is the testbench's triangle and slide. Bank 1 is the only bank
   that moves a whole period earlier and bank 3 the only one that moves a
   period later, the slides move all four clocks together, and no frequency

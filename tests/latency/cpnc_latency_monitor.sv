@@ -252,10 +252,10 @@ module cpnc_latency_monitor
     losses += lost;
   endfunction
 
-  // At each rise of eq_valid the pipeline is taken again. While the alignment holds, eq_valid
-  // fell only for invalid words, so each bank's oldest waiting word is on eq_data. After a reset,
-  // a delay change or a dropped alignment, the deskew realigns only on a training word of every
-  // bank, so each bank's latest training read is on eq_data.
+  // the pipeline is taken again at each rise of eq_valid. while the alignment holds, eq_valid
+  // fell only for invalid words, so each bank's oldest waiting word is on eq_data. after a reset,
+  // a delay change or a dropped alignment the deskew realigns only on a training word of every
+  // bank, so each bank's latest training read is on eq_data
   function automatic void start_alignment();
     int reference [BANKS];
     int bank_pipeline [BANKS];
