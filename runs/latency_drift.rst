@@ -121,6 +121,9 @@ On commit ``d116539``, ``make latency-drift``:
      wake (wake): 3 runs, 0 failed, 0 listed, largest 24 cycles inside the bound (24 in all), 0 with a slip
    latency drift: FAIL
 
+The whole target was repeated on ``ae556df``, which changes only a comment of
+the monitor and this record, and printed the same group lines and failures.
+
 Every run inside the bound reads 24 cycles at most and no slip bit sets, so
 the bound and the margin hold. The target fails on five resets runs alone,
 which are described under failed runs.
