@@ -28,6 +28,12 @@ class Bench:
 BENCHES = {
     "capture": Bench("cpnc_capture_tb", "tests/unit/capture/files.f",
                      ["+seed=1", "+seed=2 +phase_ps=700 +wander_ps=400"]),
+    "capture_drift": Bench("cpnc_capture_drift_tb", "tests/unit/capture/drift_files.f",
+                           ["+phase_ps=355 +late_ps=1111 +early_ps=1111",
+                            "+phase_ps=800 +late_ps=1111 +early_ps=1111",
+                            "+phase_ps=800 +late_ps=1778 +slip=1",
+                            "+phase_ps=355 +late_ps=1778 +slip=1",
+                            "+phase_ps=355 +early_ps=2844 +slip=1"]),
     "clock_root": Bench("cpnc_clock_root_tb", "tests/unit/clock_root/files.f", ["+seed=1"]),
     "reset_sync": Bench("cpnc_reset_sync_tb", "tests/unit/reset_sync/files.f", ["+seed=1"]),
 }
