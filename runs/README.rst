@@ -292,6 +292,15 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      - 3,625.4
+   * - `Latency under bank clock drift`_: RTL on 06a3737, capture unit of
+       release 1.2, 207 runs pass
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. _Global route repair: route_repair.rst
 .. _core_gclk arrival: gclk_arrival.rst
