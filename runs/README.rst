@@ -301,6 +301,14 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      -
+   * - `Phase sweep`_: RTL on 06a3737, release 1.2, latency 23 at every point
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. _Global route repair: route_repair.rst
 .. _core_gclk arrival: gclk_arrival.rst

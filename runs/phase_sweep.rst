@@ -116,6 +116,48 @@ runs fail and the sweep exits 1:
    FAIL latency bank 2 over fixed phases (0, 310, 0, 777): exit 1, last line 'BENCH FAIL'
    phase-sweep-demo: the sweep fails the doctored case, as it must
 
+Release 1.2
+-----------
+
+The capture unit of release 1.2 (commit ``12f3d1c`` and later) starts its
+buffer at a fill of three, writes its entries straight from the ADC port, and
+lets the partitions' lane registers drive ``eq_data``. The specification
+(Latency) gives it a nominal 23 cycles, the largest over the start phase.
+``make phase-sweep`` ran on ``06a3737``, which carries that design change,
+with the same points and seeds as above, and took about three minutes:
+
+.. code-block:: none
+
+   phase sweep: 1008 latency points, latency 23.0 to 23.0 cycles (limit 24), 0 flips, 258 deskew runs, 0 failed
+   phase sweep: pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.0 (``ce06bd9``)
+     - release 1.2 (``06a3737``)
+   * - latency at 512 coarse points and 496 at the core clock edge
+     - 24 at every point
+     - 23 at every point
+   * - flips
+     - none
+     - none
+   * - deskew, eight seeds at 32 points each
+     - 256 pass
+     - 256 pass, 39,936 words compared in each
+   * - deskew, 800 ps slides later and earlier
+     - 2 pass, from 0, 310, 555 and 777 ps
+     - 2 pass, from 2, 310, 555 and 777 ps
+   * - slips
+     - none
+     - none
+
+The figure is one cycle lower at every point and still does not change with
+phase, so the fixed-phase latency has one cycle of margin against the
+specification's limit of 24. The latency while the bank clocks drift is
+measured by ``make latency-drift`` (``runs/latency_drift.rst``).
+
 Not covered
 -----------
 
