@@ -147,10 +147,9 @@ set_false_path -hold -from [get_ports bank_rst_n]
 # through its two-flop synchronizer, so the bus is bounded to keep the bit-to-bit
 # spread well under a period.
 # The same bound holds for the second synchronizer on the falling edge.
-set gray_first_stages [get_pins {u_capture.u_write_gray_sync.stage1*/D u_capture.u_write_gray_falling_sync.stage1*/D}]
-set_max_delay 600 -ignore_clock_latency -from [get_pins u_capture.write_gray*/CLK] -to $gray_first_stages
+set_max_delay 600 -ignore_clock_latency -from [get_pins u_capture.write_gray*/CLK] -to [get_pins {u_capture.u_write_gray_sync.stage1*/D u_capture.u_write_gray_falling_sync.stage1*/D}]
 # no hold check between unrelated clocks
-set_false_path -hold -from [get_pins u_capture.write_gray*/CLK] -to $gray_first_stages
+set_false_path -hold -from [get_pins u_capture.write_gray*/CLK] -to [get_pins {u_capture.u_write_gray_sync.stage1*/D u_capture.u_write_gray_falling_sync.stage1*/D}]
 
 # An entry is read only once the synchronized pointer shows it written, a whole
 # core cycle or more after the write, so its data and valid bits, and the training

@@ -57,14 +57,15 @@ pointer less read pointer, modulo 8) of 6 or 7 sets the bank's slip flag,
 which stays set until the next core or bank reset.
 
 A clock that moves later is reported before the buffer runs dry. The write
-pointer is also synchronized on the falling edge of ``core_clk``, which gives
-a view of the fill half a cycle newer. At the start both views show three
-entries when the bank clock edge lies in the second half of the core cycle,
-and the falling view shows four when it lies in the first half. The slip flag
-sets at a read where the falling view shows one entry or none in the first
-case, and where the rising view does in the second. Either way that happens
-once the clock has moved later than its start by one and a half to two
-periods. The range that this gives is stated in the specification (Clocks,
+pointer is also synchronized on the falling edge of ``core_clk`` and then
+handed to the rising edge, which gives a view of the fill half a cycle older.
+At the start both views show three entries when the bank clock edge lies in
+the first half of the core cycle, and the falling view shows two when it lies
+in the second half. The slip flag sets at a read where the rising view shows
+one entry in the first case, and where the falling view shows none in the
+second, or where the rising view shows none. Either way that happens once the
+clock has moved later than its start by one and a half to two periods.
+The range that this gives is stated in the specification (Clocks,
 Bank clock drift).
 
 The read register presents one entry per core cycle. The data of an invalid

@@ -94,7 +94,7 @@ module cpnc_capture
     .sync_out (write_gray_sync)
   );
 
-  // the same pointer through a synchronizer on the falling edge, whose view is half a cycle newer
+  // the same pointer through a synchronizer on the falling edge, whose view is half a cycle older
   logic [POINTER_BITS-1:0] write_gray_falling;
 
   cpnc_sync_falling #(.WIDTH(POINTER_BITS)) u_write_gray_falling_sync (
@@ -121,7 +121,7 @@ module cpnc_capture
   logic [POINTER_BITS-1:0] falling_fill;
   logic                    running;
   logic                    reading;
-  logic                    late_half;
+  logic                    views_agreed;
   logic                    drained;
 
   assign hold = !core_rst_n | !bank_core_rst_n;
@@ -139,22 +139,22 @@ module cpnc_capture
   assign reading = !hold & (running | (fill >= 3'd3));
 
   // A clock that moves later than its start by more than one and a half to two periods is
-  // reported before the buffer runs dry. Both views agree at the start when the bank edge lies
-  // in the second half of the core cycle; the falling view then falls to one entry at that drift,
-  // and otherwise the rising view does.
-  assign drained = late_half ? (falling_fill <= 3'd1) : (fill <= 3'd1);
+  // reported before the buffer runs dry. The two views agree at the start when the bank edge
+  // lies in the first half of the core cycle, and the rising view then falls to one entry at
+  // that drift; otherwise the falling view, one entry behind, falls to none.
+  assign drained = (fill == 3'd0) | ((fill == 3'd1) & (views_agreed | (falling_fill == 3'd0)));
 
   // while held, the read pointer follows the write pointer so that the buffer restarts empty
   always_ff @(posedge core_clk) begin
     if (hold) begin
       running <= 1'b0;
-      late_half <= 1'b0;
+      views_agreed <= 1'b0;
       read_pointer <= write_sync_pointer;
       slip <= 1'b0;
     end else if (reading) begin
       running <= 1'b1;
       if (!running) begin
-        late_half <= falling_fill == fill;
+        views_agreed <= falling_fill == fill;
       end
       read_pointer <= read_pointer + 1'b1;
       if (drained || fill >= 3'd6) begin
