@@ -80,7 +80,10 @@ Results
 ``make latency-drift LATENCY_JOBS=6`` was run twice on ``06a3737``, in two
 checkouts, and passed in about two minutes each time. Both printed the lines
 below, and their ``table.csv`` and ``summary.json`` differ only in the
-checkout's path.
+checkout's path. Commit ``7db5625`` then handed the falling-edge synchronizer's
+output to the rising edge through a third register, which makes its view half
+a cycle older and changes the slip rule to match. The whole target on
+``7db5625`` printed the same group lines and passed.
 
 .. code-block:: none
 
