@@ -333,6 +333,18 @@ for {set pass 0} {$pass < $route_passes} {incr pass} {
     {*}$route_mend_command
   }
 }
+
+# An SRAM clock net that lost its wires lost its bridge between the two clock pins with them, and
+# the router's report still names the gap that the bridge covered, so it is drawn again.
+if {[info exists sram_route_arrangements] && "shared_pin_bridge" in $sram_route_arrangements} {
+  source flow/sram_access.tcl
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+      sram_bridge_shared_pins $inst $rerouted
+    }
+  }
+}
+
 check_antennas
 lassign [marker_counts $markers_report] markers_after markers_after_at_blocks
 

@@ -243,8 +243,9 @@ proc sram_access {inst arrangements} {
 # Two neighbouring pins of one net (the SRAM's read and write clocks) each get an M4 patch toward
 # the other, and the router leaves the 22 nm between the patches open at times, which breaks the
 # end-of-line rules against itself. After detailed routing the net gets an M4 bridge between the
-# two pins, the pins' own height, as the router's mender draws it where it closes the gap.
-proc sram_bridge_shared_pins {inst} {
+# two pins, the pins' own height, as the router's mender draws it where it closes the gap. With a
+# list of nets, only those get it.
+proc sram_bridge_shared_pins {inst {nets {}}} {
   lassign [sram_pin_edge $inst] side
   set tech [[[$inst getBlock] getDataBase] getTech]
   set layer [$tech findLayer M4]
@@ -261,6 +262,7 @@ proc sram_bridge_shared_pins {inst} {
   foreach first [lrange $pins 0 end-1] second [lrange $pins 1 end] {
     set net [[lindex $first 1] getNet]
     if {$net eq "NULL" || $net ne [[lindex $second 1] getNet] || [$net getWire] eq "NULL"} continue
+    if {[llength $nets] && [$net getName] ni $nets} continue
     set near [[lindex $first 1] getBBox]
     set far [[lindex $second 1] getBBox]
     if {$side in {south north}} {
