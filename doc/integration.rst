@@ -125,9 +125,9 @@ Idle power
 ----------
 
 A dark channel (every bank clock and ``core_clk`` running, every
-``adc_valid`` low) draws 4.61 mW of standard-cell power at SS, 9.1%
-of the full load, and 3.18 mW at TT (5.3%), with the SRAMs' 0.52 mW
-(estimate) on top (``make checks`` on commit ``0b5ecf5``). The root clock gates close 128 cycles after the last
+``adc_valid`` low) draws 4.83 mW of standard-cell power at SS, 9.6%
+of the full load, and 3.51 mW at TT (6.0%), with the SRAMs' 0.52 mW
+(estimate) on top (``make checks`` on commit ``ec73cf1``). The root clock gates close 128 cycles after the last
 activity of any bank, and open again before the first valid word reaches the
 gated logic, so the chip needs no control of its own. On the bank side each
 elastic buffer entry's data flops take a clock edge only when the entry is

@@ -1,6 +1,98 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 holds the latency limit over a drift of the bank clocks, with
+both levels built again from RTL. Its layouts are those of commit
+``ec73cf1``. The release runs in a fresh clone have not been made yet.
+
+- The specification bounds the drift (Clocks, Bank clock drift): each bank
+  clock may move up to one core period (888.9 ps) either way from its phase
+  at its buffer's start, at any start phase. Within it every word's latency
+  less the alignment delay is at most 24 cycles, no slip bit sets and the
+  output is bit exact, and the buffer stays free of slips up to 1,111 ps
+  either way. The bank clocks' insertion changes by 55 ps from SS to FF and
+  ``core_clk``'s by 125 ps, so the phase at a buffer moves by about 70 ps.
+- The elastic buffer starts at a fill of three, its entries are written
+  straight from the ADC port, ``act`` leaves from its synchronizer, and the
+  partitions' lane registers drive ``eq_data`` without a second register in
+  the top (design review row 16). A second pointer synchronizer on the
+  falling edge of ``core_clk``, handed to the rising edge, makes the slip bit
+  set at a late drift of one and a half to two periods, before the buffer
+  runs dry (data path chapter, Capture).
+- The latency budget (specification, Latency) is 23 cycles nominal, 24 with
+  a clock one period earlier and 22 with it one period later.
+- The partition's constraints carry the top's ``core_gclk`` offset against
+  ``core_clk`` (``runs/gclk_arrival.rst``), the global route repair keeps to
+  failing paths (``runs/route_repair.rst``), the recovery stage's floor is
+  22 ps, the top strip lost nine of its twelve growth rows, and the top's ECO
+  stage draws the SRAM clock pins' bridge again (``runs/release_1_2.rst``).
+
+.. list-table:: Release 1.2 against 1.1
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - latency less the delay, fixed phases (phase sweep)
+     - 24 cycles
+     - 23 cycles (``9877862``)
+   * - latency less the delay within the drift bound (``make latency-drift``)
+     - 25 with the testbench's drift, 26 with 667 ps
+     - 24 at most, 23.997 before rounding (``7db5625``)
+   * - slips within 1,111 ps of drift
+     - from one period plus the start offset
+     - none (``7db5625``)
+   * - ``act`` lead in the capture testbench, fixed and wandering phase
+     - 2.00 and 1.00 cycles
+     - 3.00 and 2.00 cycles
+   * - partition sign-off, setup at SS and hold at FF
+     - PASS, +33.2 and +17.1 ps
+     - PASS, +5.0 and +13.6 ps
+   * - top sign-off, setup at SS and hold at FF
+     - OPEN, +18.5 and +9.1 ps
+     - OPEN, +16.5 and +10.7 ps
+   * - top router violations, all at the SRAMs' pin edge
+     - 836
+     - 836
+   * - flat setup at SS and hold at FF (``make checks``)
+     - +12.0 and +6.6 ps
+     - +16.6 and +10.9 ps
+   * - idle against full load, SS (TT)
+     - 9.1% (5.3%)
+     - 9.6% (6.0%)
+   * - standard-cell power at SS, idle and full load (mW)
+     - 4.61, 50.74
+     - 4.83, 50.02
+   * - SLVT share, partition, top, whole design
+     - 13.7%, 4.3%, 12.0%
+     - 14.3%, 3.0%, 12.4%
+   * - utilization, partition and top strip
+     - 58.4%, 49.1%
+     - 57.3%, 53.1%
+   * - static drop, partition and top
+     - 0.31% and 2.24% (estimate)
+     - 0.27% and 2.28% (estimate)
+
+Known misses and weaknesses of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top's routing stays open on its SRAM pin-edge markers, the one row of
+  ``signoff/pending``.
+- The latency at the drift bound has no margin: the worst word reads 23.997
+  cycles before rounding, and a clock moved further than one period earlier
+  reads 25. The ``act`` lead equals the capture testbench's least.
+- The partition's sign-off setup slack is +5.0 ps, on scan inputs into
+  ``core_gclk`` flops in the functional mode, which carry the top's clock
+  offset now.
+- Sign-off's mutant runs leave the cordic's mutant 12 in the partition and the
+  interpolator's 93 and the configuration parser's 110 in the top uncaught by
+  any testbench. The capture unit's and clock root's survivors are caught by
+  the unit testbenches (``tests/unit/mutants.py``).
+- The falling-edge synchronizer's six flops of each partition are not scanned.
+
 Release 1.1
 -----------
 

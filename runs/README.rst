@@ -309,7 +309,48 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      -
+   * - `Layouts of release 1.2`_: top on 06a3737, outputs from the partitions
+     - placement
+     - -9.6
+     -
+     -
+     -
+     -
+     -
+   * - `Layouts of release 1.2`_: flat timing on 06a3737, half-cycle slip paths
+     - make checks
+     - -8.5
+     -
+     -
+     -
+     -
+     -
+   * - `Layouts of release 1.2`_: flat timing on 7db5625, recovery floor 12 ps
+     - make checks
+     - +6.3
+     -
+     - +8.9
+     -
+     -
+     -
+   * - `Layouts of release 1.2`_: partition on ec73cf1, whole sign-off
+     - sign-off
+     - +5.0
+     - 0
+     - +13.6
+     -
+     - 0
+     - 3,590.1
+   * - `Layouts of release 1.2`_: top on ec73cf1, whole sign-off
+     - sign-off
+     - +16.5
+     - 0
+     - +10.7
+     -
+     - 836
+     - 2,977.6
 
+.. _Layouts of release 1.2: release_1_2.rst
 .. _Global route repair: route_repair.rst
 .. _core_gclk arrival: gclk_arrival.rst
 .. _Phase sweep: phase_sweep.rst

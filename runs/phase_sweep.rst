@@ -131,6 +131,9 @@ with the same points and seeds as above, and took about three minutes:
    phase sweep: 1008 latency points, latency 23.0 to 23.0 cycles (limit 24), 0 flips, 258 deskew runs, 0 failed
    phase sweep: pass
 
+The sweep on ``9877862``, after the falling-edge synchronizer's output was
+handed to the rising edge, printed the same two lines.
+
 .. list-table::
    :header-rows: 1
 
