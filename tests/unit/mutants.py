@@ -35,6 +35,8 @@ BENCHES = {
                             "+phase_ps=355 +late_ps=1778 +slip=1",
                             "+phase_ps=355 +early_ps=2844 +slip=1"]),
     "clock_root": Bench("cpnc_clock_root_tb", "tests/unit/clock_root/files.f", ["+seed=1"]),
+    "corrector": Bench("cpnc_corrector_tb", "tests/unit/corrector/files.f", [""]),
+    "estimator": Bench("cpnc_estimator_tb", "tests/unit/estimator/files.f", [""]),
     "reset_sync": Bench("cpnc_reset_sync_tb", "tests/unit/reset_sync/files.f", ["+seed=1"]),
 }
 
