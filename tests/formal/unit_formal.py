@@ -47,7 +47,7 @@ def slug(name):
 
 
 def prove(out, proof, seconds):
-    # sby's own status file gives the verdict; a time-out, an unknown or an error is never a pass
+    # sby's own status file gives the verdict, and a time-out, an unknown or an error is never a pass
     work = out / slug(proof["name"])
     log = out / f"{slug(proof['name'])}.log"
     if work.exists():
