@@ -6,7 +6,8 @@ Release 1.2
 
 Release 1.2 holds the latency limit over a drift of the bank clocks, with
 both levels built again from RTL. Its layouts are those of commit
-``ec73cf1``. The release runs in a fresh clone have not been made yet.
+``ec73cf1``, and its release runs were made on commit ``63c055e``, which
+differs from it in documents only (release runs below).
 
 - The specification bounds the drift (Clocks, Bank clock drift): each bank
   clock may move up to one core period (888.9 ps) either way from its phase
@@ -75,6 +76,50 @@ both levels built again from RTL. Its layouts are those of commit
    * - static drop, partition and top
      - 0.31% and 2.24% (estimate)
      - 0.27% and 2.28% (estimate)
+
+Release runs of 1.2
+~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of ``63c055e`` beside the working checkout, with an empty build
+folder, ran ``SIGNOFF_JOBS=8 make signoff``, ``make handoff``, ``signoff run
+signoff/<level>.toml --release -j 8`` on both levels, ``make phase-sweep``
+and ``make latency-drift``. The clone stood where sign-off compares the
+locked files, and ``lock`` passed in every run. The layouts were built at the
+default thread counts (synthesis 4, layout 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - result
+   * - ``make signoff``
+     - exit 0 in 64 minutes: ``SIGNOFF PASS cpnc_bank`` (28 passed),
+       ``SIGNOFF OPEN cpnc`` (29 passed, routing open with its 836
+       violations); partition setup +5.0 ps and hold +13.6 ps, top setup
+       +16.5 ps and hold +10.7 ps; every project check passed with the
+       figures of ``runs/checks.rst``, flat setup +16.6 ps at SS and hold
+       +10.9 ps at FF, idle 9.6% at SS and 6.0% at TT
+   * - ``make handoff``
+     - exit 0; every model check and constraint read-back passed
+       (``handoff.rst``)
+   * - ``--release``, ``cpnc_bank``
+     - ``SIGNOFF PASS cpnc_bank: 28 passed``
+   * - ``--release``, ``cpnc``
+     - ``SIGNOFF FAIL cpnc``: 29 passed, routing failed (620 Metal_Spacing,
+       108 Corner_Spacing and 108 end-of-line markers on M4 at the SRAMs'
+       pin edge), as in 1.1
+   * - ``make phase-sweep``
+     - exit 0: 1,008 latency points at 23 cycles, 258 deskew runs pass
+   * - ``make latency-drift``
+     - exit 0: 207 runs; 24 cycles at most within the drift bound (23.9972
+       before rounding), no slip in the bound and margin runs, 14 slips among
+       the larger drifts, which are recorded and not judged
+
+Both levels rebuilt to the same GDS as a second build of ``63c055e`` in the
+working checkout (sha256 ``e9a3d4cd36cedc7e...`` for the top and
+``abdaa9059f9783e2...`` for the partition), and sign-off's figures and every
+row of ``runs/checks.rst`` equal those of the layouts of ``ec73cf1``.
 
 Known misses and weaknesses of 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
