@@ -349,8 +349,35 @@ DRC are empty. Area is standard-cell area with taps.
      -
      - 836
      - 2,977.6
+   * - `Layouts of release 1.2`_: partition, release run in a fresh clone of
+       63c055e
+     - final (extracted)
+     - +5.0 (sign-off)
+     - 0
+     - +13.6 (sign-off)
+     - 0
+     - 0
+     - 3,590.1
+   * - `Layouts of release 1.2`_: top, release run in a fresh clone of 63c055e
+     - final (extracted)
+     - +16.5 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     - 0
+     - 836 (sign-off's router check)
+     - 2,977.6
+   * - `Partition mutants of release 1.2`_: CORDIC and lane survivors proved
+       out of reach, 79670b5
+     - property proofs
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. _Layouts of release 1.2: release_1_2.rst
+.. _Partition mutants of release 1.2: unit_mutants_1_2.rst
 .. _Global route repair: route_repair.rst
 .. _core_gclk arrival: gclk_arrival.rst
 .. _Phase sweep: phase_sweep.rst
