@@ -9,6 +9,7 @@ CHECK_LEVELS := cpnc_bank cpnc
 CHECK_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_SRAM_MODEL := rtl/macro/fakeregfile_128x64.sv
 CHECK_BANK_LEF = $(BUILD)/cpnc_bank/views/cpnc_bank.lef
+CHECK_BANK_SDC := constraints/cpnc_bank.sdc
 
 # sign-off's output of each level, which holds the routed netlist and extracted parasitics
 CHECK_SIGNOFF_cpnc_bank ?= $(BUILD)/signoff/cpnc_bank
@@ -143,8 +144,30 @@ check-clocks:
 	  done; \
 	done; \
 	CHECK_RESULTS=$(CHECK_RESULTS) $(PYTHON) scripts/checks/clocks.py --measures $(CHECK_DIR)/clocks --basis $(check_basis) \
-	  --layouts "$(check_layouts)" --trees $(check_trees) --status $$status; status=$$?; \
+	  --layouts "$(check_layouts)" --trees $(check_trees) --constraints $(CHECK_BANK_SDC) --status $$status; status=$$?; \
 	$(check_record) > /dev/null; exit $$status
+
+# The judgement of check-clocks must fail on the core_gclk pair of a copy of the partition's
+# constraints whose offset is moved by 30 ps, on the measurements of the last check-clocks.
+# The early edges then fall under the window at both corners.
+CHECK_GCLK_DEMO = $(CHECK_DIR)/clocks_gclk_demo
+CHECK_GCLK_DEMO_SHIFT := 30
+
+.PHONY: check-clocks-gclk-demo
+check-clocks-gclk-demo:
+	@mkdir -p $(CHECK_GCLK_DEMO)
+	@awk '$$1 == "set" && $$2 == "gclk_offset" { $$3 += $(CHECK_GCLK_DEMO_SHIFT) } { print }' $(CHECK_BANK_SDC) \
+	  > $(CHECK_GCLK_DEMO)/cpnc_bank.sdc
+	@diff $(CHECK_BANK_SDC) $(CHECK_GCLK_DEMO)/cpnc_bank.sdc | grep '^>' | sed 's/^> */check-clocks-gclk-demo: moved to /'
+	@$(PYTHON) scripts/checks/clocks.py --measures $(CHECK_DIR)/clocks --basis $(check_basis) --layouts "$(check_layouts)" \
+	  --trees $(check_trees) --constraints $(CHECK_GCLK_DEMO)/cpnc_bank.sdc > $(CHECK_GCLK_DEMO)/judgement.txt; status=$$?; \
+	grep 'core_gclk' $(CHECK_GCLK_DEMO)/judgement.txt; \
+	failed=$$(grep -c '^clocks cpnc: core_gclk early edge .*: FAIL$$' $(CHECK_GCLK_DEMO)/judgement.txt); \
+	if [ $$status -eq 1 ] && [ $$failed -eq 2 ]; then \
+	  echo "check-clocks-gclk-demo: the judgement failed on the moved offset at both corners, as it must"; \
+	else \
+	  echo "check-clocks-gclk-demo: the judgement did not fail on the moved offset (status $$status)"; exit 1; \
+	fi
 
 # idle power against full load: the dark and workload runs of tests/power on the netlists
 # that are timed, their activity read with the parasitics at SS and TT

@@ -1,5 +1,6 @@
 # Flat timing of the top with its four partitions: clock insertion and skew, the Gray
-# pointer buses and the worst setup and hold paths, in one mode at one corner.
+# pointer buses, core_gclk against core_clk at the partitions' pins and the worst setup
+# and hold paths, in one mode at one corner.
 # Prints "measure NAME VALUE" lines (times in ps) for scripts/checks/clocks.py.
 # environment: CHECK_MODE (func or shift), CHECK_CORNER, CHECK_LIBS (the corner's cell
 # and SRAM libraries), CHECK_BANK_LIB (the partition's view at that corner),
@@ -148,5 +149,95 @@ foreach bank $banks {
   puts "measure gray${bank}_bits [llength $launches]"
   puts "measure gray${bank}_delay [tcl::mathfunc::max {*}$delays]"
   puts "measure gray${bank}_spread [tcl::mathfunc::max {*}$spreads]"
+}
+
+# core_gclk against core_clk at each partition's pins
+# The early edge is the earliest core_gclk arrival against the latest core_clk arrival, and the
+# late edge the latest against the earliest, each with the credit of the clock path that both
+# share (runs/gclk_arrival.rst). The timer gives no dependable arrival at a hierarchical pin, so
+# each clock is read at the partition's first cells on it, which the partition's own timing also
+# reaches through the port's wire.
+proc clock_input {cell} {
+  set inputs [lmap pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {![sta::is_clock $pin]} continue
+    set pin
+  }]
+  if {[llength $inputs] != 1} {
+    error "no single clock input on [get_full_name $cell]"
+  }
+  return [lindex $inputs 0]
+}
+
+# leaf pins from the clock's port to a pin
+proc clock_path {pin} {
+  set path {}
+  while 1 {
+    set net [get_nets -of_objects $pin]
+    set drivers [lmap driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {[get_property $driver is_hierarchical]} continue
+      set driver
+    }]
+    if {[llength $drivers] == 0} {
+      if {[llength [get_ports -quiet -of_objects $net]] != 1} {
+        error "[get_full_name $net] has neither a driving cell nor a port"
+      }
+      return $path
+    }
+    if {[llength $drivers] != 1} {
+      error "[get_full_name $net] has [llength $drivers] drivers"
+    }
+    set driver [lindex $drivers 0]
+    set pin [clock_input [get_cells -of_objects $driver]]
+    set path [linsert $path 0 $pin $driver]
+  }
+}
+
+proc first_cells {bank port} {
+  set net [get_nets -quiet u_bank$bank/$port]
+  set loads [lmap pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[get_property $pin is_hierarchical]} continue
+    set pin
+  }]
+  if {[llength $loads] == 0} {
+    error "no cell on $port inside u_bank$bank"
+  }
+  return $loads
+}
+
+proc rise_arrival {pins kind} {
+  set times [lmap pin $pins {get_property $pin arrival_${kind}_rise}]
+  foreach time $times {
+    if {![string is double -strict $time]} {
+      error "no $kind arrival at [lmap pin $pins {get_full_name $pin}]"
+    }
+  }
+  return [tcl::mathfunc::$kind {*}$times]
+}
+
+foreach bank $banks {
+  set clock_loads [first_cells $bank core_clk]
+  set gated_loads [first_cells $bank core_gclk]
+  set clock_path [clock_path [get_pins u_bank$bank/core_clk]]
+  set gated_path [clock_path [get_pins u_bank$bank/core_gclk]]
+  set common ""
+  foreach clock_pin $clock_path gated_pin $gated_path {
+    if {$clock_pin eq "" || $gated_pin eq "" || [get_full_name $clock_pin] ne [get_full_name $gated_pin]} break
+    set common $gated_pin
+  }
+  set credit 0.0
+  set common_name "the port"
+  if {$common ne ""} {
+    set credit [expr {[rise_arrival $common max] - [rise_arrival $common min]}]
+    set common_name [get_full_name $common]
+  }
+  set clock_early [rise_arrival $clock_loads min]
+  set clock_late [rise_arrival $clock_loads max]
+  set gated_early [rise_arrival $gated_loads min]
+  set gated_late [rise_arrival $gated_loads max]
+  puts "gclk u_bank$bank: core_clk at [lmap pin $clock_loads {get_full_name $pin}] $clock_early to $clock_late,\
+    core_gclk at [lmap pin $gated_loads {get_full_name $pin}] $gated_early to $gated_late,\
+    common path to $common_name with credit $credit"
+  puts "measure gclk${bank}_early [expr {$gated_early - $clock_late + $credit}]"
+  puts "measure gclk${bank}_late [expr {$gated_late - $clock_early - $credit}]"
 }
 puts "measure done 1"

@@ -4,7 +4,7 @@ import sys
 
 from check_runner import CASES, ROOT
 
-GENERATED = (".def", ".lef", ".vcd", ".log", ".rpt")
+GENERATED = (".def", ".lef", ".vcd", ".log", ".rpt", ".sdc")
 
 
 def test_generated_cases_are_committed(tmp_path):

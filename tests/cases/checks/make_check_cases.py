@@ -363,7 +363,7 @@ def fourstate_cases():
 
 
 # flat timing measurements, as scripts/checks/clocks.tcl prints them
-def clock_measures(mode, corner, gray_spread=40.0, finished=True):
+def clock_measures(mode, corner, gray_spread=40.0, gclk_late=None, finished=True):
     scale = 1.0 if corner == "ss" else 0.6
     lines = [f"# written for the clocks check's test: {mode} mode at {corner}", "measure partition_exceptions 24",
              f"measure setup_slack {12.5 * scale}", f"measure hold_slack {9.0 * scale}"]
@@ -377,15 +377,39 @@ def clock_measures(mode, corner, gray_spread=40.0, finished=True):
             spread = gray_spread if bank == 2 else 40.0
             lines += [f"measure gray{bank}_bits 3", f"measure gray{bank}_delay {150.0 * scale}",
                       f"measure gray{bank}_spread {spread * scale}"]
+        for bank in range(4):
+            late = gclk_late if gclk_late is not None and bank == 3 else -10.0 * scale
+            lines += [f"measure gclk{bank}_early {-25.0 * scale}", f"measure gclk{bank}_late {late}"]
     if finished:
         lines.append("measure done 1")
     return "\n".join(lines) + "\n"
 
 
+# the partition's core_gclk pairs, set as constraints/cpnc_bank.sdc sets them
+def clock_constraints():
+    path = HERE / "clocks" / "gclk.sdc"
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("""# written for the clocks check's test: core_gclk pairs of slow -20 and 15, fast -12 and 8
+source /opt/signoff/sdc.tcl
+set gclk_offset -20.0
+set gclk_spread 16.0
+if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "slow"} {
+  set gclk_offset -20.0
+  set gclk_spread 15.0
+} elseif {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "fast"} {
+  set gclk_offset -12.0
+  set gclk_spread 8.0
+}
+set_clock_latency -source $gclk_offset [get_clocks core_gclk]
+""")
+    return path
+
+
 def clock_cases():
     cases = {"good": {}, "gray_spread": {("func", "ss"): {"gray_spread": 260.0}},
+             "gclk_late": {("func", "ss"): {"gclk_late": 2.0}},
              "unfinished": {("func", "ff"): {"finished": False}}}
-    written = []
+    written = [clock_constraints()]
     for case, changes in cases.items():
         folder = HERE / "clocks" / case
         folder.mkdir(parents=True, exist_ok=True)
