@@ -158,7 +158,7 @@ check-clocks-gclk-demo:
 	@mkdir -p $(CHECK_GCLK_DEMO)
 	@awk '$$1 == "set" && $$2 == "gclk_offset" { $$3 += $(CHECK_GCLK_DEMO_SHIFT) } { print }' $(CHECK_BANK_SDC) \
 	  > $(CHECK_GCLK_DEMO)/cpnc_bank.sdc
-	@diff $(CHECK_BANK_SDC) $(CHECK_GCLK_DEMO)/cpnc_bank.sdc | grep '^>' | sed 's/^> */check-clocks-gclk-demo: moved to /'
+	@diff $(CHECK_BANK_SDC) $(CHECK_GCLK_DEMO)/cpnc_bank.sdc | grep '^>' | sed 's/^> */check-clocks-gclk-demo: doctored line: /'
 	@$(PYTHON) scripts/checks/clocks.py --measures $(CHECK_DIR)/clocks --basis $(check_basis) --layouts "$(check_layouts)" \
 	  --trees $(check_trees) --constraints $(CHECK_GCLK_DEMO)/cpnc_bank.sdc > $(CHECK_GCLK_DEMO)/judgement.txt; status=$$?; \
 	grep 'core_gclk' $(CHECK_GCLK_DEMO)/judgement.txt; \

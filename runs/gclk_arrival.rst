@@ -307,4 +307,80 @@ Failed or not checked
   time as sign-off does. That was not changed here, and ``make checks`` was
   not run on the new layouts.
 - The offset follows the top's tree, which changes with each top layout.
-  Nothing yet checks the constraints' figures against the top that is built.
+  ``make check-clocks`` now holds the constraints' figures to the top that is
+  built (below), and on the layouts of ``63c055e`` their late edge fails at
+  both corners. The constraints were not changed, since a new pair needs the
+  partition laid out and signed off again.
+
+Check against the built top
+---------------------------
+
+``make check-clocks`` measures both edges in its flat run of the functional
+mode at SS and FF, in every bank, and reads each corner's pair from
+``constraints/cpnc_bank.sdc`` (``scripts/checks/gclk_pair.tcl``). Each edge
+must lie within the offset plus and minus the spread. The timer gives no
+dependable arrival at a hierarchical pin, so each clock is read at the
+partition's first cell on it (``core_clk_delay2178/A`` and
+``clkbuf_0_core_gclk/A``), which the partition's own timing also reaches
+through the port's wire. The two clocks part at ``clkbuf_0_core_clk/Y`` in all
+four banks, with a credit of 4.9 ps at SS and 2.5 ps at FF. The SS credit is the
+one that the timer gives a crossing path of ``u_bank2``.
+
+On the build of ``63c055e``, checked by ``3fa2f6a`` in 66 s, the early edges
+lie within the pair and the late edges lie above it in every bank. Hold from
+core_clk to core_gclk and setup from core_gclk to core_clk are therefore read
+up to 17.3 ps at SS and 12.7 ps at FF more kindly by the partition alone than
+by flat timing. At SS the new tree brings core_gclk 1 to 11 ps ahead of
+core_clk rather than about 20 ps, which moved both edges up by 12 to 21 ps. A
+pair that held all four banks would be -6.4 ps and 17.6 ps at SS and -5.5 ps
+and 12.8 ps at FF.
+
+.. list-table:: Edges of core_gclk against core_clk at the partition's pins (ps)
+   :header-rows: 1
+
+   * - corner and edge
+     - u_bank0
+     - u_bank1
+     - u_bank2
+     - u_bank3
+     - pair's window
+     - result
+   * - SS, early
+     - -20.5
+     - -24.0
+     - -19.9
+     - -13.7
+     - -38.9 to -6.1
+     - pass
+   * - SS, late
+     - +5.2
+     - +2.5
+     - +5.9
+     - +11.2
+     - -38.9 to -6.1
+     - fail
+   * - FF, early
+     - -11.6
+     - -18.3
+     - -14.2
+     - -7.3
+     - -29.1 to -5.5
+     - pass
+   * - FF, late
+     - +3.5
+     - -3.4
+     - +0.1
+     - +7.2
+     - -29.1 to -5.5
+     - fail
+
+``make check-clocks-gclk-demo`` runs the same judgement on these measurements
+against a copy of the constraints whose offsets are moved by 30 ps. It must
+fail on the early edge at both corners, and does:
+
+.. code-block:: none
+
+   clocks cpnc: core_gclk early edge against core_clk at the partition pins at SS, worst u_bank1 = -24.0 ps, limit -8.9 to 23.9 ps (offset 7.5, spread 16.4 in the partition's constraints): FAIL
+   clocks cpnc: core_gclk early edge against core_clk at the partition pins at FF, worst u_bank1 = -18.3 ps, limit 0.9 to 24.5 ps (offset 12.7, spread 11.8 in the partition's constraints): FAIL
+   clocks cpnc: core_gclk late edge against core_clk at the partition pins at FF, worst u_bank1 = -3.4 ps, limit 0.9 to 24.5 ps (offset 12.7, spread 11.8 in the partition's constraints): FAIL
+   check-clocks-gclk-demo: the judgement failed on the moved offset at both corners, as it must
