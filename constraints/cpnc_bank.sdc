@@ -25,20 +25,20 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # core_gclk against core_clk
-# The top's root gate and tree bring core_gclk to this partition's pin ahead of core_clk. The
-# source latency is the mean offset that flat timing reads on the crossings between the two
-# clocks, and the added uncertainty on those crossings alone is half the spread between its
-# early and late edges, from the derates of the top's unshared branches (runs/gclk_arrival.rst).
-# Sign-off times one corner a run and gets that corner's pair; the flow loads both corners and
-# takes a pair that covers both.
-set gclk_offset -22.2
-set gclk_spread 16.7
+# The top's root gate and tree bring core_gclk to this partition's pins within a window around
+# core_clk. The source latency is the window's middle and the added uncertainty on the crossings
+# alone is its half width. The window holds the early and late edges of both top trees measured
+# so far, because the top's tree moves with every new partition and strip (runs/gclk_arrival.rst),
+# and make check-clocks holds each built top to it. Sign-off times one corner a run and gets that
+# corner's pair; the flow loads both corners and takes a pair that covers both.
+set gclk_offset -13.9
+set gclk_spread 25.1
 if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "slow"} {
-  set gclk_offset -22.5
-  set gclk_spread 16.4
+  set gclk_offset -13.9
+  set gclk_spread 25.1
 } elseif {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "fast"} {
-  set gclk_offset -17.3
-  set gclk_spread 11.8
+  set gclk_offset -10.9
+  set gclk_spread 18.2
 }
 set_clock_latency -source $gclk_offset [get_clocks core_gclk]
 foreach {from to} {core_clk core_gclk core_gclk core_clk} {
