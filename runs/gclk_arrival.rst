@@ -308,9 +308,8 @@ Failed or not checked
   not run on the new layouts.
 - The offset follows the top's tree, which changes with each top layout.
   ``make check-clocks`` now holds the constraints' figures to the top that is
-  built (below), and on the layouts of ``63c055e`` their late edge fails at
-  both corners. The constraints were not changed, since a new pair needs the
-  partition laid out and signed off again.
+  built (below). On the layouts of ``63c055e`` their late edge failed at both
+  corners, and the window was widened to hold both trees (``d1600df``).
 
 Check against the built top
 ---------------------------
@@ -330,8 +329,9 @@ On the build of ``63c055e``, checked by ``3fa2f6a`` in 66 s, the early edges
 lie within the pair and the late edges lie above it in every bank. Hold from
 core_clk to core_gclk and setup from core_gclk to core_clk are therefore read
 up to 17.3 ps at SS and 12.7 ps at FF more kindly by the partition alone than
-by flat timing. At SS the new tree brings core_gclk 1 to 11 ps ahead of
-core_clk rather than about 20 ps, which moved both edges up by 12 to 21 ps. A
+by flat timing. At SS the middle of the two edges lies between -11 and -1 ps
+in the four banks, where the tree of ``1a44956`` gave about -20 ps, so both
+edges moved up by 12 to 21 ps. A
 pair that held all four banks would be -6.4 ps and 17.6 ps at SS and -5.5 ps
 and 12.8 ps at FF.
 
@@ -384,3 +384,106 @@ fail on the early edge at both corners, and does:
    clocks cpnc: core_gclk early edge against core_clk at the partition pins at FF, worst u_bank1 = -18.3 ps, limit 0.9 to 24.5 ps (offset 12.7, spread 11.8 in the partition's constraints): FAIL
    clocks cpnc: core_gclk late edge against core_clk at the partition pins at FF, worst u_bank1 = -3.4 ps, limit 0.9 to 24.5 ps (offset 12.7, spread 11.8 in the partition's constraints): FAIL
    check-clocks-gclk-demo: the judgement failed on the moved offset at both corners, as it must
+
+Window for both trees
+---------------------
+
+The top's tree moves with every new partition and strip, so the pair is now
+a window that holds the early and late edges of both trees measured so far,
+that of ``1a44956`` (early edges) and that of ``63c055e`` (late edges), with
+the flow's covering pair equal to the slow corner's:
+
+.. list-table:: Pairs in the partition's constraints (ps)
+   :header-rows: 1
+
+   * - corner
+     - before (offset, spread)
+     - window
+     - now (offset, spread)
+     - window
+   * - SS
+     - -22.5, 16.4
+     - -38.9 to -6.1
+     - -13.9, 25.1
+     - -39.0 to 11.2
+   * - FF
+     - -17.3, 11.8
+     - -29.1 to -5.5
+     - -10.9, 18.2
+     - -29.1 to 7.3
+   * - flow
+     - -22.2, 16.7
+     - -38.9 to -5.5
+     - -13.9, 25.1
+     - -39.0 to 11.2
+
+The wider window costs the crossings from core_gclk to core_clk at setup and
+from core_clk to core_gclk at hold up to 17.3 ps in the partition's own
+timing, which now reads them no more kindly than flat timing. Both levels
+were laid out again on ``d1600df`` and the new top's edges lie inside the
+window in every bank (``make check-clocks``):
+
+.. list-table:: Edges on the layouts of ``d1600df`` (ps)
+   :header-rows: 1
+
+   * - corner and edge
+     - u_bank0
+     - u_bank1
+     - u_bank2
+     - u_bank3
+     - window
+   * - SS, early
+     - -21.2
+     - -24.0
+     - -22.2
+     - -22.7
+     - -39.0 to 11.2
+   * - SS, late
+     - +4.8
+     - +2.8
+     - -4.1
+     - +4.5
+     - -39.0 to 11.2
+   * - FF, early
+     - -12.6
+     - -18.9
+     - -15.9
+     - -13.1
+     - -29.1 to 7.3
+   * - FF, late
+     - +2.8
+     - -3.9
+     - -5.9
+     - +2.6
+     - -29.1 to 7.3
+
+.. list-table:: Sign-off and flat timing before and after (ps)
+   :header-rows: 1
+
+   * - figure
+     - ``ec73cf1``
+     - ``d1600df``
+   * - partition setup at SS, sign-off
+     - +5.0
+     - +2.3
+   * - partition hold at FF, sign-off
+     - +13.6
+     - +9.4
+   * - top setup at SS, sign-off
+     - +16.5
+     - +20.7
+   * - top hold at FF, sign-off
+     - +10.7
+     - +8.5
+   * - flat setup at SS
+     - +16.6
+     - +14.9
+   * - flat hold at FF
+     - +10.9
+     - +8.5
+
+The partition's worst setup path is still a scan input into a core_gclk flop
+in the functional mode (``scan_in[2]`` to ``u_estimator.est_tone_c[3]``),
+whose capture edge, the window's early end, moved by 0.1 ps only. Its worst hold path
+runs from ``u_corrector.samples[55]`` to ``scan_out[2]``. The next top may
+move the edges again, and the check will then show it.
