@@ -181,6 +181,7 @@ include mk/probe.mk
 include mk/handoff.mk
 include mk/sweep.mk
 include mk/latency.mk
+include mk/formal.mk
 
 # fill, the final database, DEF and netlist, and the extracted timing
 $(BUILD)/%/final.inputs: $(BUILD)/%/9_leakage.odb FORCE

@@ -459,8 +459,9 @@ def main():
         description="Prove mutants of the RTL equivalent to the RTL, output for output, from reset on.",
         epilog="Each mutant is compared with the unmutated unit in a miter: both copies get the same inputs, "
                "start from one arbitrary state with the reset asserted in the first cycle, and every output "
-               "must be equal in every cycle. sby proves the miter with ABC's pdr. A mutant passes when sby's "
-               "verdict is the table's (PASS for 'equivalent', FAIL for 'not equivalent'). Exit 0 when every "
+               "must be equal in every cycle. sby proves the miter with ABC's pdr and k-induction side by side. "
+               "A mutant passes when sby's verdict is the table's (PASS for 'equivalent', FAIL with outputs "
+               "that differ in the counterexample for 'not equivalent'). Exit 0 when every "
                "mutant passes, 1 when one does not, 2 when a proof errs, times out or stays undecided, or an "
                "edit does not apply exactly once.")
     parser.add_argument("--table", type=Path, default=ROOT / "tests/cases/unit_mutants/equivalent.toml")
