@@ -32,6 +32,7 @@ signoff_partial() {
 
 current=model; step model python3 -m pytest -q tests
 current=unit_mutants; step unit_mutants python3 tests/unit/mutants.py
+current=mutant_proofs; step mutant_proofs make mutant-proofs
 current=signoff_cpnc; step signoff_cpnc signoff_partial signoff/cpnc.toml --only lock,design,bench,mutants --out "$out/signoff_cpnc"
 current=signoff_cpnc_bank; step signoff_cpnc_bank signoff_partial signoff/cpnc_bank.toml --only lock,design,bench,mutants --out "$out/signoff_cpnc_bank"
 current=flow_cpnc_bank; step flow_cpnc_bank make flow-ci
