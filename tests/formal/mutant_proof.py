@@ -337,7 +337,7 @@ def write_sby(path, mode, files, seconds):
 def engine(text):
     if "successful proof by k-induction" in text:
         return "k-induction"
-    found = re.findall(r"summary: engine_\d+ \((.+?)\) returned (?:PASS|FAIL)$", text, re.MULTILINE)
+    found = re.findall(r"summary: engine_\d+ \((.+?)\) returned (?:PASS|FAIL)(?: for basecase)?$", text, re.MULTILINE)
     return found[-1] if found else "?"
 
 
@@ -442,7 +442,8 @@ def job(out, mutant, seconds):
                       log=str(work / "prove.log"), engine=engine(text))
     if status == "FAIL":
         outcome.failed = sorted(set(re.findall(r"failed assertion (\S+) at \S+ step (\d+)", text)))
-        traces = re.findall(r"counterexample trace: (\S+\.vcd)", text)
+        # a failed induction step starts from an unreachable state, so its trace is no counterexample
+        traces = re.findall(r"counterexample trace(?: \[basecase\])?: (\S+\.vcd)", text)
         if not traces:
             raise Broken(f"{outcome.log}: sby FAIL without a trace")
         vcd = work / traces[-1]
