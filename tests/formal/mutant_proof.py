@@ -20,6 +20,7 @@ RESET = "rst_n"
 PROOF_SECONDS = 600
 COVER_DEPTH = 4
 INDUCTION_DEPTH = 2
+SEARCH_DEPTH = 12
 FF_TYPES = {"$ff", "$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$aldff", "$aldffe",
             "$dffsr", "$dffsre", "$dlatch", "$adlatch", "$dlatchsr", "$anyinit"}
 SBY_CODES = {"PASS": 0, "FAIL": 2, "UNKNOWN": 4, "TIMEOUT": 8, "ERROR": 16}
@@ -326,6 +327,9 @@ def write_sby(path, mode, files, seconds):
     if mode == "prove":
         options = f"mode prove\ndepth {INDUCTION_DEPTH}\n"
         engines = "abc pdr\nsmtbmc yices\n"
+    elif mode == "search":
+        options = f"mode bmc\ndepth {SEARCH_DEPTH}\n"
+        engines = "abc bmc3\n"
     else:
         options = f"mode cover\ndepth {COVER_DEPTH}\n"
         engines = "smtbmc yices\n"
@@ -436,10 +440,21 @@ def job(out, mutant, seconds):
     design.append(str(work / "miter.sv"))
 
     cover, _ = sby(work, "cover", design, seconds)
+
+    # without lemmas the proof rests on pdr alone, which took ten minutes and more to find a
+    # counterexample through the configuration unit's CRC word, so a bounded search comes first
     start = time.monotonic()
-    status, text = sby(work, "prove", design, seconds)
+    mode = "prove"
+    if not mutant.get("lemmas"):
+        status, text = sby(work, "search", design, seconds)
+        if status == "FAIL":
+            mode = "search"
+        elif status not in ("PASS", "TIMEOUT"):
+            raise Broken(f"{work / 'search.log'}: sby {status}")
+    if mode == "prove":
+        status, text = sby(work, "prove", design, seconds)
     outcome = Outcome(status, time.monotonic() - start, cover=cover, tied=count, free=free,
-                      log=str(work / "prove.log"), engine=engine(text))
+                      log=str(work / f"{mode}.log"), engine=engine(text))
     if status == "FAIL":
         outcome.failed = sorted(set(re.findall(r"failed assertion (\S+) at \S+ step (\d+)", text)))
         # a failed induction step starts from an unreachable state, so its trace is no counterexample
@@ -460,7 +475,8 @@ def main():
         description="Prove mutants of the RTL equivalent to the RTL, output for output, from reset on.",
         epilog="Each mutant is compared with the unmutated unit in a miter: both copies get the same inputs, "
                "start from one arbitrary state with the reset asserted in the first cycle, and every output "
-               "must be equal in every cycle. sby proves the miter with ABC's pdr and k-induction side by side. "
+               "must be equal in every cycle. sby proves the miter with ABC's pdr and k-induction side by side, "
+               f"after a search for a counterexample to depth {SEARCH_DEPTH} where the table gives no lemmas. "
                "A mutant passes when sby's verdict is the table's (PASS for 'equivalent', FAIL with outputs "
                "that differ in the counterexample for 'not equivalent'). Exit 0 when every "
                "mutant passes, 1 when one does not, 2 when a proof errs, times out or stays undecided, or an "
