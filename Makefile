@@ -182,6 +182,7 @@ include mk/handoff.mk
 include mk/sweep.mk
 include mk/latency.mk
 include mk/unit_formal.mk
+include mk/formal.mk
 
 # fill, the final database, DEF and netlist, and the extracted timing
 $(BUILD)/%/final.inputs: $(BUILD)/%/9_leakage.odb FORCE
