@@ -325,3 +325,56 @@ the five catches are held there. The unit testbenches' own runs above are
 made by hand, since the capture testbench fails on its listed miss, and none
 runs in sign-off. Mutants 93 (the ramp index that a restart loads) and 11 (a CORDIC
 bit) were not tried and stay argued as above.
+
+Release 1.2
+-----------
+
+The whole runs of release 1.2 pass both checks at both levels. Each of their
+survivors is now either caught by a unit testbench or proved unable to change
+an output of its unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - mutant
+     - fault
+     - what covers it
+   * - partition 8
+     - the falling synchronizer's rising-edge register bit 1 inverted
+     - capture drift testbench, slip margin (``tests/unit/mutants.py``)
+   * - partition 25
+     - the slip at a fill of six never set
+     - capture drift testbench
+   * - partition 93
+     - ``views_agreed`` stuck at 0
+     - capture drift testbench, slip report
+   * - partition 12
+     - bit 13 of the CORDIC's ``y`` at step 6 stuck at 0 where ``y`` is not
+       negative
+     - proved out of reach: ``y`` is at most 574 there
+       (``runs/unit_mutants_1_2.rst``, ``make unit-formal``)
+   * - partition 18
+     - 2 added to a four-tap lane's ``plus_sum``
+     - proved out of reach: the sum's low bits never carry it into ``hp``
+       (same record)
+   * - top 5
+     - bit 3 of the clock root's hold counter stuck at 0
+     - clock root testbench
+   * - top 13
+     - bank 1's falling synchronizer register bit 1 stuck at 0
+     - capture drift testbench
+   * - top 14
+     - a reset synchronizer's second stage never reset
+     - reset synchronizer testbench
+   * - top 93
+     - bank 3's ramp index loaded with 16 on a reset or restart
+     - proved equivalent (``runs/mutant_proofs.rst``,
+       ``make mutant-proofs``)
+   * - top 110
+     - the configuration parser's write check ignoring the op and the range
+     - proved equivalent (same record)
+
+The unit testbenches and the proofs run in the test command of every
+landing. Sign-off still counts these mutants as survivors, because its
+testbench is frozen and the unit checks stand outside it.

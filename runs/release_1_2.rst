@@ -140,6 +140,5 @@ Not checked
 - The six falling-edge synchronizer flops of each partition are not in the
   scan chains and are not tested by the scan shift simulation.
 - Sign-off's mutant run at the top left the configuration parser's
-  ``write_good`` term stuck at 1 (110) uncaught, and the unit testbench of the
-  configuration unit does not catch it either: its vectors have no write whose
-  range runs past the last register. The unit is unchanged since release 1.1.
+  ``write_good`` term stuck at 1 (110) uncaught, and no testbench can catch
+  it: it was later proved equivalent to the RTL (``runs/mutant_proofs.rst``).
