@@ -7,8 +7,7 @@ partitions and the four SRAMs. ``make handoff`` writes one folder for each
 level, ``build/handoff/cpnc_bank`` and ``build/handoff/cpnc``, from the routed
 and filled databases ``build/<level>/final.odb``. It rebuilds no layout. The
 figures in this chapter were measured by ``make handoff`` in the release
-run of commit ``63c055e`` (release 1.2), whose layouts are those of
-``ec73cf1``. The top is handed off from its best routed database and is not
+run of commit ``d1600df`` (release 1.2). The top is handed off from its best routed database and is not
 signed off (see the README).
 
 Files
@@ -100,7 +99,7 @@ the same in both runs.
 
 The check fails where any difference exceeds 5 ps, where a port is timed in
 one run only, or where a table has a line that it cannot parse. The partition
-meets setup at SS with 5 ps to spare, so a model error above 5 ps could hide a
+meets setup at SS with 2 ps to spare, so a model error above 5 ps could hide a
 miss that flat timing shows.
 
 Two kinds of slack are not compared and are listed in every report with both
@@ -108,8 +107,8 @@ values. A clock port's slack is that of the level's own register paths, which
 a model leaves out. The setup of an asynchronous reset (``bank_rst_n`` in the
 partition, ``core_rst_n`` at the top) is bounded by
 ``set_max_delay -ignore_clock_latency``, and a Liberty check holds the clock
-latency in its value, so the model reads that bound 97 ps (partition) and
-255 ps (top) looser at SS. These bounds stand in the handed-off SDC of each
+latency in its value, so the model reads that bound 96 ps (partition) and
+261 ps (top) looser at SS. These bounds stand in the handed-off SDC of each
 level. Ports without any timed path in both runs are counted: ``scan_en``,
 held by case analysis, the resets' hold, and at the top the four
 ``bank_rst_n<b>``, whose only bound ends at a partition pin.
@@ -125,33 +124,33 @@ held by case analysis, the resets' hold, and at the top the four
    * - partition
      - SS
      - 1,198
-     - 0.57
-     - ``est_phase[12]`` setup
+     - 0.67
+     - ``scan_out[0]`` setup
    * - partition
      - TT
      - 1,198
-     - 0.44
-     - ``scan_in[1]`` setup
+     - 0.54
+     - ``scan_out[0]`` setup
    * - partition
      - FF
      - 1,198
-     - 0.44
-     - ``scan_in[1]`` setup
+     - 0.43
+     - ``scan_out[0]`` setup
    * - top
      - SS
      - 1,250
-     - 1.64 (estimate)
-     - ``scan_in[17]`` setup
+     - 1.61 (estimate)
+     - ``scan_in[19]`` setup
    * - top
      - TT
      - 1,250
-     - 1.41 (estimate)
-     - ``scan_in[17]`` hold
+     - 1.59 (estimate)
+     - ``scan_in[19]`` setup
    * - top
      - FF
      - 1,250
-     - 1.84 (estimate)
-     - ``scan_in[17]`` setup
+     - 1.77 (estimate)
+     - ``scan_in[19]`` setup
 
 The top's figures are estimates, because its timing includes the SRAMs on
 their typical-only model. ``make handoff-check-demo`` shows that the check
@@ -161,13 +160,13 @@ which must fail at ``act``:
 
 .. code-block:: none
 
-   act                      setup      -70.61    -123.35      52.74
+   act                      setup      -49.25    -101.99      52.74
    largest difference: 52.74 ps (act setup), tolerance 5 ps: FAIL
    handoff-check-demo: the check failed on the doctored model at act, as it must
 
 The difference is 52.5 ps from the table and the late derate of 5%, which
 applies to the model's arcs as to any cell's, and 0.24 ps more, within the
-unchanged model's largest difference of 0.57 ps.
+unchanged model's largest difference of 0.67 ps.
 
 Constraints
 -----------
@@ -204,28 +203,28 @@ constraints (``tests/cases/handoff``), which it must reject.
    * - partition
      - functional
      - 1,845 commands, clean
-     - +5.68
-     - +7.95
+     - +12.20
+     - +7.74
      - 0.0000
    * - partition
      - shift
      - 1,845 commands, clean
-     - +249.93
-     - +7.95
+     - +242.37
+     - +7.74
      - 0.0000
    * - top
      - functional
      - 1,920 commands, clean
-     - +45.09 (estimate)
-     - -21.42 (estimate)
+     - +52.54 (estimate)
+     - -8.05 (estimate)
      - 0.0000
    * - top
      - shift
      - 1,920 commands, clean
-     - +119.11 (estimate)
-     - -21.42 (estimate)
+     - +120.06 (estimate)
+     - -8.05 (estimate)
      - 0.0000
 
-Without wires the top's worst hold path reads -21.4 ps (total -29.3 ps) in
+Without wires the top's worst hold path reads -8.0 ps (total -15.7 ps) in
 both sessions. With the extracted wires sign-off's ``slack`` passes hold at
-+10.7 ps, and flat timing of the block reads +10.9 ps at FF. The total negative setup slack was 0 in every session.
++8.5 ps, and flat timing of the block reads +8.5 ps at FF. The total negative setup slack was 0 in every session.

@@ -6,8 +6,8 @@ Release 1.2
 
 Release 1.2 holds the latency limit over a drift of the bank clocks, with
 both levels built again from RTL. Its layouts are those of commit
-``ec73cf1``, and its release runs were made on commit ``63c055e``, which
-differs from it in documents only (release runs below).
+``d1600df``, on which its release runs were made (release runs below).
+Later commits add proofs and documents only.
 
 - The specification bounds the drift (Clocks, Bank clock drift): each bank
   clock may move up to one core period (888.9 ps) either way from its phase
@@ -30,8 +30,15 @@ differs from it in documents only (release runs below).
   failing paths (``runs/route_repair.rst``), the recovery stage's floor is
   22 ps, the top strip lost nine of its twelve growth rows, and the top's ECO
   stage draws the SRAM clock pins' bridge again (``runs/release_1_2.rst``).
+- ``make check-clocks`` holds the partition's ``core_gclk`` pair to the top
+  that is built. On the layouts of ``ec73cf1`` the late edge lay up to
+  17.3 ps outside the pair, so the pair became a window that holds both top
+  trees measured so far, and both levels were laid out again on it
+  (``d1600df``, ``runs/gclk_arrival.rst``).
+- Every survivor of the mutant runs is caught by a unit testbench or proved
+  unable to change an output (``runs/mutants.rst``, Release 1.2).
 
-.. list-table:: Release 1.2 against 1.1
+.. list-table:: Release 1.2 against 1.1 (release runs on ``d1600df``)
    :header-rows: 1
 
    * - figure
@@ -39,40 +46,40 @@ differs from it in documents only (release runs below).
      - 1.2
    * - latency less the delay, fixed phases (phase sweep)
      - 24 cycles
-     - 23 cycles (``9877862``)
+     - 23 cycles
    * - latency less the delay within the drift bound (``make latency-drift``)
      - 25 with the testbench's drift, 26 with 667 ps
-     - 24 at most, 23.997 before rounding (``7db5625``)
+     - 24 at most, 23.997 before rounding
    * - slips within 1,111 ps of drift
      - from one period plus the start offset
-     - none (``7db5625``)
+     - none
    * - ``act`` lead in the capture testbench, fixed and wandering phase
      - 2.00 and 1.00 cycles
      - 3.00 and 2.00 cycles
    * - partition sign-off, setup at SS and hold at FF
      - PASS, +33.2 and +17.1 ps
-     - PASS, +5.0 and +13.6 ps
+     - PASS, +2.3 and +9.4 ps
    * - top sign-off, setup at SS and hold at FF
      - OPEN, +18.5 and +9.1 ps
-     - OPEN, +16.5 and +10.7 ps
+     - OPEN, +20.7 and +8.5 ps
    * - top router violations, all at the SRAMs' pin edge
      - 836
      - 836
    * - flat setup at SS and hold at FF (``make checks``)
      - +12.0 and +6.6 ps
-     - +16.6 and +10.9 ps
+     - +14.9 and +8.5 ps
    * - idle against full load, SS (TT)
      - 9.1% (5.3%)
-     - 9.6% (6.0%)
+     - 9.4% (5.8%)
    * - standard-cell power at SS, idle and full load (mW)
      - 4.61, 50.74
-     - 4.83, 50.02
+     - 4.65, 49.59
    * - SLVT share, partition, top, whole design
      - 13.7%, 4.3%, 12.0%
-     - 14.3%, 3.0%, 12.4%
+     - 13.5%, 3.3%, 11.7%
    * - utilization, partition and top strip
      - 58.4%, 49.1%
-     - 57.3%, 53.1%
+     - 57.7%, 53.2%
    * - static drop, partition and top
      - 0.31% and 2.24% (estimate)
      - 0.27% and 2.28% (estimate)
@@ -129,13 +136,19 @@ Known misses and weaknesses of 1.2
 - The latency at the drift bound has no margin: the worst word reads 23.997
   cycles before rounding, and a clock moved further than one period earlier
   reads 25. The ``act`` lead equals the capture testbench's least.
-- The partition's sign-off setup slack is +5.0 ps, on scan inputs into
-  ``core_gclk`` flops in the functional mode, which carry the top's clock
-  offset now.
-- Sign-off's mutant runs leave the cordic's mutant 12 in the partition and the
-  interpolator's 93 and the configuration parser's 110 in the top uncaught by
-  any testbench. The capture unit's and clock root's survivors are caught by
-  the unit testbenches (``tests/unit/mutants.py``).
+- The partition's sign-off setup slack is +2.3 ps, on scan inputs into
+  ``core_gclk`` flops in the functional mode, and its hold slack +9.4 ps. The
+  top's hold is +8.5 ps at sign-off and in flat timing.
+- The ``core_gclk`` window is drawn from two top trees. A later top may move
+  the edges outside it again, which ``make check-clocks`` then shows.
+- Sign-off counts ten survivors of its mutant runs, since its testbench is
+  frozen. Seven fail a unit testbench, the partition's 12 and 18 are proved
+  out of reach, and the top's 93 and 110 are proved equivalent, each on the
+  RTL of its unit alone (``runs/mutants.rst``).
+- The equivalence proof of the configuration unit showed that with a reset of
+  a single cycle the parser takes a word offered in the reset cycle. The top's
+  reset synchronizer holds the reset for longer, which drops that word, but no
+  top-level run was made of this case.
 - The falling-edge synchronizer's six flops of each partition are not scanned.
 
 Release 1.1

@@ -375,9 +375,44 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      -
+   * - `core_gclk arrival`_: check against the top of 63c055e, late edge
+       17.3 ps outside the pair
+     - make checks
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `core_gclk arrival`_: partition on d1600df, window for both trees,
+       release run in a fresh clone
+     - final (extracted)
+     - +2.3 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 0
+     - 0
+     - 3,614.7
+   * - `core_gclk arrival`_: top on d1600df, release run in a fresh clone
+     - final (extracted)
+     - +20.7 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 836 (sign-off's router check)
+     - 2,984.7
+   * - `Mutant equivalence proofs`_: top mutants 93 and 110, 72e8af0
+     - equivalence proofs
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. _Layouts of release 1.2: release_1_2.rst
 .. _Partition mutants of release 1.2: unit_mutants_1_2.rst
+.. _Mutant equivalence proofs: mutant_proofs.rst
 .. _Global route repair: route_repair.rst
 .. _core_gclk arrival: gclk_arrival.rst
 .. _Phase sweep: phase_sweep.rst

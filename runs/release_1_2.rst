@@ -132,6 +132,45 @@ functional mode, into ``core_gclk`` flops whose clock now arrives 22 ps
 earlier in the constraints. The top's figures at the SRAM pins and its drop
 rest on the SRAM's typical model and are estimates.
 
+Layouts of d1600df
+------------------
+
+The flat clock check was given a judgement of the partition's ``core_gclk``
+pair against the top that is built, after the layouts above were made. On
+them the late edge lay up to 17.3 ps above the pair, so the partition read
+some crossings more kindly than flat timing. The pair became a window for
+both top trees measured so far and both levels were laid out again
+(``d1600df``, ``runs/gclk_arrival.rst``). The release runs were made on these
+layouts, and every figure that 1.1 met is still met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ec73cf1``
+     - ``d1600df``
+   * - partition sign-off, setup and hold
+     - PASS, +5.0 ps, +13.6 ps
+     - PASS, +2.3 ps, +9.4 ps
+   * - top sign-off, setup and hold
+     - OPEN, +16.5 ps, +10.7 ps
+     - OPEN, +20.7 ps, +8.5 ps
+   * - flat setup at SS, hold at FF
+     - +16.6 ps, +10.9 ps
+     - +14.9 ps, +8.5 ps
+   * - idle against full load at SS (TT)
+     - 9.6% (6.0%)
+     - 9.4% (5.8%)
+   * - SLVT share, partition, top, whole design
+     - 14.3%, 3.0%, 12.4%
+     - 13.5%, 3.3%, 11.7%
+   * - utilization, partition and top strip
+     - 57.3%, 53.1%
+     - 57.7%, 53.2%
+   * - static drop, partition and top
+     - 0.27%, 2.28% (estimate)
+     - 0.27%, 2.28% (estimate)
+
 Not checked
 -----------
 
