@@ -113,7 +113,10 @@ clock and ``core_clk`` fills or empties its buffer and sets that bank's
 
 Inside the block, ``core_clk`` feeds five root clock gates at the north
 center, one for each partition's ``core_gclk`` and one for the top's data
-path. The gates close when the channel is dark. Each bank clock has its own
+path. The gates close when the channel is dark. The partition is timed with
+``core_gclk`` arriving at its pin within -39.0 to +11.2 ps of ``core_clk`` at
+SS and -29.1 to +7.3 ps at FF, and a top that places the partition anew must
+keep to that window (``make check-clocks``). Each bank clock has its own
 tree in its partition. Only the Gray write pointer, the activity flag and the
 bank reset cross from a bank clock into ``core_clk``, each through a two-flop
 synchronizer, and the pointer through a second one on the falling edge.
@@ -125,9 +128,10 @@ Idle power
 ----------
 
 A dark channel (every bank clock and ``core_clk`` running, every
-``adc_valid`` low) draws 4.83 mW of standard-cell power at SS, 9.6%
-of the full load, and 3.51 mW at TT (6.0%), with the SRAMs' 0.52 mW
-(estimate) on top (``make checks`` on commit ``ec73cf1``). The root clock gates close 128 cycles after the last
+``adc_valid`` low) draws 4.65 mW of standard-cell power at SS, 9.4%
+of the full load, and 3.37 mW at TT (5.8%), with the SRAMs' 0.52 mW
+(estimate) on top (``make checks`` on commit ``d1600df``). The root clock
+gates close 128 cycles after the last
 activity of any bank, and open again before the first valid word reaches the
 gated logic, so the chip needs no control of its own. On the bank side each
 elastic buffer entry's data flops take a clock edge only when the entry is

@@ -87,7 +87,7 @@ Later commits add proofs and documents only.
 Release runs of 1.2
 ~~~~~~~~~~~~~~~~~~~
 
-A fresh clone of ``63c055e`` beside the working checkout, with an empty build
+A fresh clone of ``d1600df`` beside the working checkout, with an empty build
 folder, ran ``SIGNOFF_JOBS=8 make signoff``, ``make handoff``, ``signoff run
 signoff/<level>.toml --release -j 8`` on both levels, ``make phase-sweep``
 and ``make latency-drift``. The clone stood where sign-off compares the
@@ -101,12 +101,13 @@ default thread counts (synthesis 4, layout 8).
    * - run
      - result
    * - ``make signoff``
-     - exit 0 in 64 minutes: ``SIGNOFF PASS cpnc_bank`` (28 passed),
+     - exit 0 in 57 minutes: ``SIGNOFF PASS cpnc_bank`` (28 passed),
        ``SIGNOFF OPEN cpnc`` (29 passed, routing open with its 836
-       violations); partition setup +5.0 ps and hold +13.6 ps, top setup
-       +16.5 ps and hold +10.7 ps; every project check passed with the
-       figures of ``runs/checks.rst``, flat setup +16.6 ps at SS and hold
-       +10.9 ps at FF, idle 9.6% at SS and 6.0% at TT
+       violations); partition setup +2.3 ps and hold +9.4 ps, top setup
+       +20.7 ps and hold +8.5 ps; every project check passed with the
+       figures of ``runs/checks.rst``, flat setup +14.9 ps at SS and hold
+       +8.5 ps at FF, idle 9.4% at SS and 5.8% at TT, the ``core_gclk``
+       edges inside the partition's window
    * - ``make handoff``
      - exit 0; every model check and constraint read-back passed
        (``handoff.rst``)
@@ -119,14 +120,19 @@ default thread counts (synthesis 4, layout 8).
    * - ``make phase-sweep``
      - exit 0: 1,008 latency points at 23 cycles, 258 deskew runs pass
    * - ``make latency-drift``
-     - exit 0: 207 runs; 24 cycles at most within the drift bound (23.9972
+     - exit 0: 207 runs; 24 cycles at most within the drift bound (23.997
        before rounding), no slip in the bound and margin runs, 14 slips among
        the larger drifts, which are recorded and not judged
 
-Both levels rebuilt to the same GDS as a second build of ``63c055e`` in the
-working checkout (sha256 ``e9a3d4cd36cedc7e...`` for the top and
-``abdaa9059f9783e2...`` for the partition), and sign-off's figures and every
-row of ``runs/checks.rst`` equal those of the layouts of ``ec73cf1``.
+Both levels rebuilt to the same GDS as the working build of ``d1600df``
+(sha256 ``3bbe52be0f14f2e8...`` for the top and ``62d42ed063b9a372...`` for
+the partition).
+
+The same runs were made first on ``63c055e``, with the layouts of
+``ec73cf1``. Each gave the result above with that commit's figures (partition
++5.0 ps and +13.6 ps, top +16.5 ps and +10.7 ps), and both levels rebuilt to
+the same GDS as a second build. The check of the ``core_gclk`` pair was added
+after them and failed on those layouts, which led to ``d1600df``.
 
 Known misses and weaknesses of 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
