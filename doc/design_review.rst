@@ -186,3 +186,210 @@ run that covers it. Testbench runs are named by their plusargs (see
        points, and the runs with resets, delay changes, retraining and
        dark periods); ``test=resets`` at start phases 2, 444 and 887 ps; the
        capture testbench's ``act`` rule at its seeds; the phase sweep
+   * - 17
+     - Neither level has spare cells, so a functional change after release
+       1.2 costs every mask. The changes expected late are status and control
+       bits in the configuration unit, a gate or a flop in a bank's deskew
+       and interpolator column, control of the capture and estimator units,
+       and setup or hold buffers anywhere.
+     - serious
+     - Release 1.3 places spare clusters after global placement on a grid
+       that puts every point of each level's standard-cell area within 25 um
+       (Manhattan) of a cluster: 3 columns by 4 rows in the partition, a row
+       along the strip in the top, a small cluster in the port rows under
+       each partition, and a double cluster inside the configuration unit's
+       fence with five core_clk flops and about forty gates. A cluster holds
+       three INVx2, two BUFx2, two NAND2xp5, two NOR2xp33, AND2x2, OR2x2,
+       AOI21xp5, OAI21xp5, two AOI22xp5 (an AOI22 with an inverter is the
+       multiplexer, which the kit lacks), OAI22xp5, XOR2xp5 and XNOR2xp5 in
+       RVT, the threshold voltage of most of the logic and the least
+       leakage, two BUFx4 in LVT as repeaters along the strip and setup
+       buffers, and one SDFHx1 of each clock domain that has flops nearby.
+       Gate inputs and each flop's D are tied low through a TIELOx1 of the
+       cluster's own, each flop's SE goes to ``scan_en`` and its SI to the
+       chain. Gates,
+       ties and tie nets are ``dont_touch``, so repair, resizing and the
+       threshold-voltage recovery leave them alone. Spare flops stay free
+       for the tree builder, which a fixed flop stops: each is clocked from
+       its domain's net before the tree is built and stitched into that
+       domain's chain with D tied, so a flop that an ECO takes is clocked
+       and scanned already and the ECO leaves the tree alone. They are
+       ``dont_touch`` from the tree on. The cost is about 1 to 2% of each
+       level's cells.
+     - the spare table and cluster distances of each level, and the cost
+       against 1.2 in area, utilization, leakage and the idle share
+       (``runs/spare_cells.rst``); both levels' sign-off and project checks
+       of release 1.3
+   * - 18
+     - The line card's power manager must read whether the channel is lit
+       and which banks carry traffic, which it can only infer today from
+       ``eq_valid`` that it cannot see.
+     - serious
+     - Release 1.3.1 adds ``STATUS`` bit 13 ``lit`` (the root clock gates'
+       enable) and bits 17:14 ``active`` (each partition's ``act`` as the top
+       registers it) as live fields captured in the read snapshot, as a
+       metal-only ECO on 1.3's final top database. The patch in ``eco/``
+       takes them into the interface, the model, the RTL and the
+       testbench of a copy. The patched RTL is synthesized, and
+       ``scripts/eco/patch.py`` simulates it against the layout's netlist,
+       puts the five new snapshot registers on spare core_clk flops of the
+       configuration cluster, re-drives each layout net at its first point
+       of difference, maps the logic in between onto spare gates by function
+       and place, adds spare repeaters on nets longer than 45 um, and checks
+       the edited netlist against the patched one before any edit is made.
+       Only the changed nets are routed, with every other net held as
+       special wiring, and the routes are spliced back. The new paths are
+       timed at SS and FF with OCV and uncertainty like the rest.
+     - the ECO's own sign-off configuration (``[frozen]``, ``equiv``, ``rtl``
+       and the patched bench); the patched testbench's runs; the record of
+       spares taken, nets rerouted and layers changed
+       (``runs/eco_status_activity.rst``)
+   * - 19
+     - A falling-edge flop first on a chain captures at half the period, so
+       the scan input's budget in func and shift leaves nothing, and one at a
+       chain's tail launches half a period late. A rising flop followed
+       directly by a falling one leaves the falling one a copy of its
+       neighbour.
+     - serious
+     - Every chain keeps a rising-edge flop at both ends. The six
+       falling-edge flops of each partition are entered from a rising-edge
+       flop through a lock-up latch (DLLx1) transparent while the clock is
+       low, and leave straight into a rising-edge flop.
+     - shift-mode timing at both corners; the scan shift simulation through
+       that chain, and its demo without the latch; the scanned share of
+       flops before and after (``runs/scan_falling_edge.rst``)
+   * - 20
+     - An incremental route moves wires that the change never named: the
+       router rips up neighbours and the clock trunks, and ``clock_tree`` in
+       ``[frozen]`` compares cells, places and sinks, not wires, so the
+       ``core_gclk`` arrival at the partitions could move unseen. The
+       database also refuses connections to a ``dont_touch`` cell.
+     - serious
+     - Only the change's nets are routed, every other net held as fixed
+       special wiring, and their routes are spliced into the patched DEF.
+       ``[frozen]`` names the layers that the change leaves alone.
+       ``dont_touch`` is cleared only on the spares taken.
+     - nets rerouted and layers changed in the ECO record; the
+       ``core_gclk`` window check and flat timing on the changed top
+   * - 21
+     - With the RTL and testbench edited in place, a fresh clone's ``make
+       signoff`` builds the new fields into the base layers, the ``[frozen]``
+       start is no longer 1.3, and nothing judges 1.3 any more.
+     - serious
+     - The base RTL, testbench and scripts stay unchanged. The change is a
+       patch in ``eco/`` that make applies to a copy, and the ECO has its
+       own sign-off configuration with the same locked limits, a
+       ``[frozen]`` table and its own targets.
+     - both configurations run from one fresh clone
+   * - 22
+     - Synthesis folds the activity and reset terms into the five gate
+       enables, so no net carries the activity term alone, and the register
+       file's snapshot needs the new bits as flops.
+     - serious
+     - ``lit`` is defined as the root gates' enable, and the interface states
+       where it differs from the activity term (during a core reset and the
+       reset pipeline's depth after it). The configuration cluster holds
+       five spare flops and about twenty gates, with repeaters along the
+       strip.
+     - ``equiv`` and ``rtl`` of the ECO configuration; the patched runs across
+       a reset and a dark-to-lit change
+   * - 23
+     - The ECO's ``[frozen]`` start is the base rebuilt in the release clone,
+       so a base that differs from the released one in a cell or a via would
+       pass.
+     - minor
+     - The 1.3 release notes record each level's GDS digest, and the ECO
+       rebuilds the base first and stops unless its digests match.
+     - the digest compare in the release 1.3.1 run
+   * - 24
+     - ``act`` has no reset and the clock root follows it again in the first
+       cycle after a core reset, so a read after a core reset in mid-traffic
+       returns ``lit`` 1 and ``active`` 1111 where a reset-0 field expects 0.
+       After a bank reset ``active[b]`` reads 0 or 1 by when words resume,
+       and the gates close about 132 cycles after the last valid word, not
+       128, a cycle either way with the bank clock's phase.
+     - serious
+     - Both fields are defined as live values: 0 while the core reset holds,
+       ``active[b]`` 0 while bank ``b`` is in reset, and their latency from a
+       bank's first and last valid word as a range of cycles. The patched
+       check accepts either value inside that range.
+     - the patched ``test=resets`` and the dark-to-lit and lit-to-dark runs
+       at several start phases
+   * - 25
+     - The routed database is followed by the timing ECO, threshold-voltage
+       recovery and final stages. An ECO on the routed database followed by
+       them resizes and swaps cells, and a ``[frozen]`` start before them
+       counts 1.3's own repairs and fill as changes.
+     - serious
+     - The ECO starts from 1.3's final database, the one its GDS is streamed
+       from, no repair, recovery or fill stage runs after it, and
+       ``[frozen]`` starts from the same database.
+     - ``[frozen]`` with placement and base layers passing, and
+       ``cells_resized`` and ``cells_moved`` at zero
+   * - 26
+     - The clusters' tie nets are ``dont_touch``, and the database refuses to
+       disconnect a pin from a ``dont_touch`` net, so the ECO's first edit of
+       a spare stops the run.
+     - serious
+     - The ECO clears ``dont_touch`` on each tie net that it edits and sets it
+       again after the edits.
+     - the ECO's connection stage on the 1.3 database, with no database
+       error in its log
+   * - 27
+     - With one flop per domain in a cluster the configuration cluster has
+       two core_clk flops, so three of the five new snapshot registers would
+       take flops up to 70 um east and use up the core_clk spares over
+       banks 0 and 1.
+     - minor
+     - The configuration cluster holds five core_clk flops, and the spare
+       table counts flops by cluster and clock.
+     - the spare table; the ECO record shows all five registers on the
+       configuration cluster's flops
+   * - 28
+     - The top's port rows under each partition (y 0.5 to 1.9 um) are
+       standard-cell area at least 105 um from any strip cluster, and their
+       region admits only its own group's cells, so hold buffers on the ADC
+       paths would have no spare. A partition grid of 4 columns by 3 rows
+       would leave corners 25.1 um from a cluster.
+     - minor
+     - A small cluster of buffers, inverters and a tie cell stands in the
+       port rows under each partition, in that region's group. The partition
+       grid is 3 columns by 4 rows (23.5 um at most).
+     - the distance check over every row of each level in the spare table's
+       generator
+   * - 29
+     - Where the remapped logic no longer reads a replaced net's old value,
+       that net keeps only its driver and no route, and the splice stopped on
+       it as unrouted.
+     - minor
+     - The splice lists nets left with one pin apart from unrouted ones and
+       passes them. The ECO record names them.
+     - the splice report of the ECO run
+   * - 30
+     - Repeaters were placed at 8 um and then at equal shares of the rest, so
+       the ``lit`` net from the north centre to the configuration fence kept
+       a gap of 60 um and ``active[3]`` one of 70 um.
+     - minor
+     - Repeaters are spaced evenly at 35 um at most, and the patch stops if a
+       segment between the spares chosen is longer than 45 um.
+     - the segment lengths in the ECO's patch report
+   * - 31
+     - ``lit`` is the gate enable, which is 1 during a core reset, so a field
+       defined as 0 in reset contradicts the RTL. No read can be answered
+       during a core reset, and a stopped bank clock leaves ``active[b]`` and
+       ``lit`` at 1.
+     - minor
+     - The interface gives ``lit`` as 1 while the gates are held open by the
+       reset pipeline and ``active`` as 0 from the third edge of a core
+       reset, states that neither can be read then, and states the stopped
+       clock case.
+     - the patched ``test=resets`` read in the first cycle after a core
+       reset in mid-traffic
+   * - 32
+     - The specification and the integration notes gave the die as 138.0 um
+       high and the west pins up to y = 135.9 um, while the strip's growth
+       left it at 135.594 um.
+     - minor
+     - Both documents give 269.568 x 135.594 um and the pin places of the
+       built layout, and the cluster pitch is derived from the built strip.
+     - the floorplan check's die figure

@@ -2,7 +2,7 @@ Integration
 ===========
 
 Cantilever-PNC is placed once per ADC of the receiver. The block ``cpnc`` is
-269.568 x 138.024 um. Its four partitions ``cpnc_bank`` stand in a row on the
+269.568 x 135.594 um. Its four partitions ``cpnc_bank`` stand in a row on the
 south edge, each above its ADC bank, and the top's strip with the four SRAMs
 runs along the north edge. Signals are routed on M1 to M7. M8 and M9 carry
 only the power grid, and the supply pins are the M9 straps. These notes give
@@ -68,22 +68,22 @@ of commit ``0b5ecf5`` (x and y in um from the south-west corner).
    * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``
      - west
      - M4, M6
-     - y = 112.0 to 126.3
+     - y = 108.4 to 124.3
      - input, 490 ps
    * - ``cfg_out_data``, ``cfg_out_valid``, ``cfg_in_ready``
      - west
      - M4, M6
-     - y = 108.4 to 135.9
+     - y = 110.3 to 133.7
      - output, 490 ps
    * - ``scan_en``, ``scan_in``
      - west
      - M4, M6
-     - y = 106.3 to 135.4
+     - y = 106.3 to 134.4
      - input; ``scan_en`` held at 0, ``scan_in`` 490 ps
    * - ``scan_out``
      - west
      - M4, M6
-     - y = 106.7 to 108.9
+     - y = 106.7 to 110.0
      - output, 440 ps
    * - ``VDD``, ``VSS``
      - over the die

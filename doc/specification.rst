@@ -341,7 +341,7 @@ SRAMs with 2 um halos take about 4 x 450 um2, so a strip of about 24 um over a
 width of 4 x 62 + 3 x 4 = 260 um holds both. The die is then about 260 x
 130 um. The outline is fixed at RTL freeze from the first synthesis and
 placement; the figures of each run are in ``runs/``. As built, the die is
-269.6 x 138.0 um (1.95:1). The strip was made twelve rows taller once the
+269.6 x 135.6 um (1.99:1). The strip was made twelve rows taller once the
 clock tree, repair and hold buffers of the routed layout had filled it to
 57%.
 
