@@ -23,3 +23,6 @@ equiv_run = bash tools/equiv.sh
 
 # one testbench run on one thread, for the phase sweep
 bench_run = SIMULATOR=$(SIMULATOR) bash tools/bench_run.sh
+
+# the changed logic of a metal-only ECO, mapped by synthesis onto the spare cells' types alone
+eco_remap_run = $(SYNTH) --goal area --effort 4
