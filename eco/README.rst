@@ -1,0 +1,87 @@
+ECO patches
+===========
+
+Release 1.3.1 adds two read-only fields to ``STATUS`` for the line card's
+power manager: bit 13 ``lit``, the enable of the root clock gates, and bits
+17:14 ``active``, each partition's activity report as the top's clock root
+registers it. The RTL, the testbench, the reference model and the interface
+document of the frozen design stay as they are. The change is kept as
+unified diffs in this folder, which ``make eco-patch`` applies to a copy under
+``build/eco/src``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - change
+   * - ``status_rtl.patch``
+     - ``cpnc_clock_root`` puts out its gate enable as ``lit`` and its
+       ``act_seen`` register as ``active``, which pass through ``cpnc`` and
+       ``cpnc_config`` to ``cpnc_register_file``. There they enter the
+       ``STATUS`` snapshot, five flops wider, and the read mux as bits 17:13.
+       No other logic changes.
+   * - ``status_model.patch``
+     - the model's ``STATUS`` packing with both fields, the interface's
+       ranges as a rule that gives 0, 1 or either value for a cycle, and a
+       cycle model of the path from the capture units, against which the
+       tests in ``tests/test_model.py`` hold the rule at random phases and
+       traffic
+   * - ``status_tb.patch``
+     - the top testbench checks ``lit`` and ``active`` in every read that
+       covers ``STATUS``, expects them live after the core reset of the
+       ``resets`` run, and gains the ``status`` run, which the ``dark`` run
+       also takes on; the configuration unit testbench holds the new inputs
+       low
+   * - ``status_doc.patch``
+     - the register table and the definition of both fields, with their
+       ranges and their behaviour in the resets, in ``doc/interface.rst``
+   * - ``cpnc_status_monitor.sv``
+     - not a patch: a monitor bound into the patched top that measures each
+       change of ``lit`` and ``active`` from the bank edge of the word that
+       caused it, for the status runs of ``make eco-bench``
+
+The copy holds ``rtl/``, ``tb/``, ``model/``, ``doc/interface.rst``,
+``tests/test_model.py``, ``tests/unit/config/`` and ``tests/cases/`` of the
+checkout. It is made again whenever a patch or one of these files changes.
+Each patch must apply exactly, without fuzz; if one does not, make stops with
+the patch's name and leaves no copy. ``designs/cpnc_eco.json`` describes the
+patched design for its sign-off configuration. It names the copy's files, so
+``make eco-patch`` must run first.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - target
+     - runs
+   * - ``eco-patch``
+     - the copy with the patches applied
+   * - ``eco-bench``
+     - every run of ``designs/cpnc_eco.json`` on the patched RTL, and the
+       ``status`` run at four more sets of bank clock phases with the
+       monitor; writes ``build/eco/bench/runs.csv`` and ``status.txt``
+   * - ``eco-bench-demo``
+     - the status runs with the hold of the bench's activity check set ten
+       cycles short, which must fail every run on a ``STATUS`` check
+   * - ``eco-model``
+     - the patched model's tests
+   * - ``eco-unit``
+     - the configuration unit and clock root testbenches on the patched RTL
+   * - ``eco-fourstate``
+     - the four-state run of the project checks on the patched RTL, with its
+       figures kept in ``build/eco/fourstate``
+   * - ``eco-checks``
+     - all of the above
+
+The bench holds at most twelve runs for sign-off, all taken by the frozen
+design's runs, so the ``dark`` run goes on with the ``status`` run, as the
+``config`` run goes on with ``cfgstream``. The status runs at other phases
+can be added to the sign-off configuration as a second bench of the same top.
+
+A change to a patch is made on a copy: ``make eco-patch``, edit the files under
+``build/eco/src``, and write each diff again against the checkout's file with
+``diff -u``, with the paths ``a/FILE`` and ``b/FILE``.
