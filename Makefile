@@ -176,6 +176,7 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.inputs
 	$(call run_stage,$*,route,$(call layout_env,$*) FLOW_LIBS_FF="$(LIBS_FF)" $(pnr_run) flow/route.tcl)
 
 include mk/eco.mk
+include mk/eco_patch.mk
 include mk/leakage.mk
 include mk/probe.mk
 include mk/handoff.mk
