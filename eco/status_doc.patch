@@ -23,7 +23,7 @@
  
  Where requests meet
  -------------------
-@@ -398,3 +400,49 @@
+@@ -398,3 +400,51 @@
  ``eq_data`` with the largest delay. While the channel is dark only the elastic
  buffers' pointers and valid bits, the activity and reset logic, and the
  configuration unit are clocked.
@@ -60,15 +60,17 @@
 +     - more than 132, at most 133
 +
 +A reset of bank ``b`` drops the bank's words from its start, so ``active[b]``
-+falls as after the last word that the bank took before the reset, and rises
-+again after the first word that it takes after the release.
++falls as after the last word that the bank took before the reset, at the
++latest 5 core cycles after the reset is asserted. It stays 0 until it rises
++after the first word that the bank takes after the release.
 +
-+The core reset clears ``active`` and the hold. ``active`` is 0 from the third
-+``core_clk`` edge after ``core_rst_n`` falls. ``lit`` differs from the activity
-+term only around the core reset. It is 1 from the second edge after
-+``core_rst_n`` falls to the fourth edge after it rises, because the gates stay
-+open for the reset pipeline's depth, and it is 0 in the cycle after that. No
-+read is answered in these cycles. From the fifth edge after the release both
++Apart from the core reset, ``lit`` is 1 exactly while an ``active`` bit is 1
++or the hold runs. The core reset clears ``active`` and the hold, and
++``active`` is 0 from the third ``core_clk`` edge after ``core_rst_n`` falls.
++``lit`` is 1 from the second edge after ``core_rst_n`` falls to the fourth
++edge after it rises, because the gates stay open for the reset pipeline's
++depth, and it is 0 in the cycle after that. No read is answered in these
++cycles. From the fifth edge after the release both
 +fields follow the reports again. The reports have no reset, so the first read
 +after a core reset returns ``lit`` set and the ``active`` bit of each bank
 +whose traffic went on through it. The hold starts again only from that edge,
