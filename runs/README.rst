@@ -409,7 +409,17 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      -
+   * - `STATUS activity fields`_: top RTL and synthesis with the patch of
+       release 1.3.1, on 84de0b1
+     - synthesis
+     - -38.8 (estimate)
+     - -117
+     -
+     -
+     -
+     - 3,114.4
 
+.. _STATUS activity fields: eco_status_patch.rst
 .. _Layouts of release 1.2: release_1_2.rst
 .. _Partition mutants of release 1.2: unit_mutants_1_2.rst
 .. _Mutant equivalence proofs: mutant_proofs.rst
