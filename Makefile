@@ -177,6 +177,7 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.inputs
 
 include mk/eco.mk
 include mk/eco_patch.mk
+include mk/eco_metal.mk
 include mk/leakage.mk
 include mk/probe.mk
 include mk/handoff.mk
