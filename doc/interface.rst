@@ -260,10 +260,45 @@ one packet at a time, so a response that ``cfg_out_ready`` holds back stops
 the next request once the response's last word cannot enter the output
 buffer. Responses leave in the order of their requests.
 
-The core reset empties both buffers and the parser. A packet that the reset
-cuts is lost with its response, and so are the words accepted in the last two
-cycles before ``cfg_in_ready`` falls for the reset. ``cfg_in_ready`` and
-``cfg_out_valid`` stay low until the configuration unit leaves the reset.
+Core reset. The core reset reaches the configuration unit through the reset
+pipeline (Resets below), and the unit's reset then empties both buffers and
+the parser. Cycles are counted from the ``core_clk`` cycle in which
+``core_rst_n`` falls or rises, which is cycle 0. The unit's reset is asserted
+from cycle 2 after the fall, clears the unit at the end of that cycle and is
+released at the end of cycle 3 after the rise. A pulse shorter than a cycle
+falls and rises in the same cycle.
+
+.. list-table:: Configuration ports across a core reset
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - cycles
+     - ``cfg_in``
+     - ``cfg_out``
+   * - 0 and 1 after the fall
+     - as before the reset; a word accepted is lost
+     - as before the reset
+   * - 2 after the fall
+     - ``cfg_in_ready`` low
+     - as before the reset, the last cycle in which a word can move
+   * - from 3 after the fall to 4 after the rise
+     - ``cfg_in_ready`` low
+     - ``cfg_out_valid`` low
+   * - from 5 after the rise
+     - ``cfg_in_ready`` high, the parser hunting
+     - as after power-up
+
+No word may be accepted while the unit is in reset, so ``cfg_in_ready`` must
+be low from cycle 2 after the fall. A word accepted in cycle 0 or 1 has no
+effect that outlasts the reset, and no response word follows it. A packet that the reset cuts is lost, and so
+is every response that has not left in full by the end of cycle 2. Response
+words accepted by then stand, so the receiver must discard a response that
+the reset cuts short. A word offered from cycle 3 after the fall on waits, and
+is accepted in cycle 5 after the rise or in its own cycle if that comes later.
+The parser hunts after the reset, so the words that remain of a cut packet
+are dropped unless one is a good header, which starts a packet. An edge of
+``core_rst_n`` inside the setup and hold window of the first flop that
+samples it can take effect one cycle later.
 
 Registers
 ---------
@@ -383,7 +418,9 @@ synchronizer on its own clock. All other flops are reset synchronously.
 
 The core reset is synchronized once in the top and reaches every core flop,
 in the top and in the partitions, through the same number of registers, so all
-leave reset in the same cycle. A packet may be sent in the first cycle in which
+leave reset in the same cycle. These flops are held in reset at every rising
+edge of ``core_clk`` from the third after ``core_rst_n`` falls to the fourth
+after it rises. A packet may be sent in the first cycle in which
 ``cfg_in_ready`` is high after a core reset. An ADC word in the first
 ``bank_clk`` cycle after a bank reset has been released through its
 synchronizer is captured.
