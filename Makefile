@@ -181,6 +181,7 @@ include mk/probe.mk
 include mk/handoff.mk
 include mk/sweep.mk
 include mk/latency.mk
+include mk/reset_word.mk
 include mk/unit_formal.mk
 include mk/formal.mk
 
