@@ -162,7 +162,10 @@ testbench holds the core reset for 16 ``core_clk`` cycles and a bank reset for
        :doc:`interface`), the training, deskew and interpolator state, the
        estimators and correctors, and the aligned state; it holds every
        elastic buffer's read side empty. ``cfg_in_ready``, ``cfg_out_valid``
-       and ``eq_valid`` are low while it lasts.
+       and ``eq_valid`` are low while it holds the core flops, from the third
+       ``core_clk`` edge after it falls. A configuration word accepted from
+       its fall until then is lost (the interface's Configuration packets
+       gives the cycles).
    * - ``bank_rst_nb``
      - bank ``b``'s elastic buffer on both sides and its ``slip`` bit, the
        aligned state and bank ``b``'s ``trained`` bit. ADC words of bank
@@ -412,7 +415,8 @@ Open items
 The partition is signed off. The top is routed, streamed to GDS and handed
 off but not signed off, and ``signoff/pending`` lists what stays open from its
 last whole run (commit ``0b5ecf5``, release 1.1): its routing, at the SRAMs'
-pin edge. Its DRC and LVS pass.
+pin edge. Its DRC and LVS pass. The same file lists the RTL's one miss of the
+interface's reset rule, which ``make reset-word`` shows.
 
 .. list-table::
    :header-rows: 1
@@ -430,3 +434,12 @@ pin edge. Its DRC and LVS pass.
      - the top's GDS breaks the technology's spacing rules between those
        SRAM pins' wires and the SRAM's supply pins, and the chip's checks
        will report every one of them; no net is shorted or open
+   * - configuration word in the core reset
+     - ``cfg_in_ready`` falls in cycle 3 after ``core_rst_n`` falls, one
+       cycle after the configuration unit's reset is asserted, so a word
+       offered in cycle 2 is accepted and then dropped by the reset
+       (``runs/reset_word.rst``)
+     - none beyond the rule's own loss: words accepted in cycles 0 and 1 are
+       lost by the rule, so the chip treats every word accepted from the fall
+       of ``core_rst_n`` on as lost and resends it once ``cfg_in_ready`` is
+       high again

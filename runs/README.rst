@@ -409,10 +409,19 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      -
+   * - `Configuration word at a core reset`_: RTL on 25b8ca1, one miss
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. _Layouts of release 1.2: release_1_2.rst
 .. _Partition mutants of release 1.2: unit_mutants_1_2.rst
 .. _Mutant equivalence proofs: mutant_proofs.rst
+.. _Configuration word at a core reset: reset_word.rst
 .. _Global route repair: route_repair.rst
 .. _core_gclk arrival: gclk_arrival.rst
 .. _Phase sweep: phase_sweep.rst

@@ -2,7 +2,8 @@
 """Judges a run of tb/cpnc_reset_word_tb.sv by its table of rules.
 
 A rule that fails passes the judgement only while a row of signoff/pending under the key
-reset_word names it ("rule NAME"), and such a row must name only rules that still fail.
+reset_word names it ("rule NAME of make reset-word"), and such a row must name only rules that
+still fail.
 Exits 0 on PASS or OPEN (every failure listed), 1 otherwise."""
 
 import argparse
@@ -33,7 +34,7 @@ def listed_rules(pending):
     for line in pending.read_text().splitlines():
         fields = line.split(None, 1)
         if len(fields) == 2 and fields[0] == KEY:
-            listed.update(re.findall(r"\brule (\w+)", fields[1]))
+            listed.update(re.findall(r"\brule (\w+) of make reset-word\b", fields[1]))
     return listed
 
 
