@@ -182,6 +182,7 @@ include mk/handoff.mk
 include mk/sweep.mk
 include mk/latency.mk
 include mk/reset_word.mk
+include mk/path_classes.mk
 include mk/unit_formal.mk
 include mk/formal.mk
 
