@@ -290,11 +290,12 @@ falls and rises in the same cycle.
 
 No word may be accepted while the unit is in reset, so ``cfg_in_ready`` must
 be low from cycle 2 after the fall. A word accepted in cycle 0 or 1 has no
-effect that outlasts the reset, and no response word follows it. A packet that the reset cuts is lost, and so
-is every response that has not left in full by the end of cycle 2. Response
-words accepted by then stand, so the receiver must discard a response that
-the reset cuts short. A word offered from cycle 3 after the fall on waits, and
-is accepted in cycle 5 after the rise or in its own cycle if that comes later.
+effect that outlasts the reset, and no response word follows it. A packet
+that the reset cuts is lost, and so is every response that has not left in
+full by the end of cycle 2. Response words accepted by then stand, so the
+receiver must discard a response that the reset cuts short. A word offered
+from cycle 2 after the fall on waits, and is accepted in cycle 5 after the
+rise or in its own cycle if that comes later.
 The parser hunts after the reset, so the words that remain of a cut packet
 are dropped unless one is a good header, which starts a packet. An edge of
 ``core_rst_n`` inside the setup and hold window of the first flop that
