@@ -417,11 +417,20 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      -
+   * - `Worst endpoint by class`_: both levels laid out again on f3a1762
+     - final (flow's extraction)
+     - +3.6 (scan input)
+     -
+     - -1.2 (output port; sign-off +9.4)
+     -
+     -
+     -
 
 .. _Layouts of release 1.2: release_1_2.rst
 .. _Partition mutants of release 1.2: unit_mutants_1_2.rst
 .. _Mutant equivalence proofs: mutant_proofs.rst
 .. _Configuration word at a core reset: reset_word.rst
+.. _Worst endpoint by class: path_classes.rst
 .. _Global route repair: route_repair.rst
 .. _core_gclk arrival: gclk_arrival.rst
 .. _Phase sweep: phase_sweep.rst
