@@ -343,6 +343,24 @@ class Patch:
                                 expression = text.replace("q", q_text).replace(
                                     "x", a_text.replace("x", "xa") + " & " + b_text.replace("x", "xb"))
                                 return (expression, {"old": old_net, "qn": qn_net, "xa": a_net, "xb": b_net})
+        # three of them, for a decode of more address bits
+        for qn_net, qn_value in register_outputs.items():
+            for q_text, q_value in (("~qn", MASK ^ qn_value), ("qn", qn_value)):
+                for text, form in forms:
+                    for first in range(len(terms)):
+                        for second in range(first + 1, len(terms)):
+                            pair = terms[first][1] & terms[second][1]
+                            if terms[first][2] == terms[second][2]:
+                                continue
+                            for third in range(second + 1, len(terms)):
+                                if terms[third][2] in (terms[first][2], terms[second][2]):
+                                    continue
+                                if form(q_value, pair & terms[third][1]) == value:
+                                    names = {"xa": terms[first], "xb": terms[second], "xc": terms[third]}
+                                    product = " & ".join(term[0].replace("x", role) for role, term in names.items())
+                                    roles = {"old": old_net, "qn": qn_net}
+                                    roles.update({role: term[2] for role, term in names.items()})
+                                    return (text.replace("q", q_text).replace("x", product), roles)
         return None
 
     def layout_net(self, value, by_value):
