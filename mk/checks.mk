@@ -16,14 +16,15 @@ CHECK_SIGNOFF_cpnc_bank ?= $(BUILD)/signoff/cpnc_bank
 CHECK_SIGNOFF_cpnc ?= $(BUILD)/signoff/cpnc
 
 # the newest layout of a level: the routed database once it exists, else the last stage
-check_def = $(or $(wildcard $(BUILD)/$(1)/final.def),$(lastword $(sort $(wildcard $(BUILD)/$(1)/[1-9]_*.def))),$(BUILD)/$(1)/final.def)
+check_def = $(or $(CHECK_DEF_$(1)),$(wildcard $(BUILD)/$(1)/final.def),$(lastword $(sort $(wildcard $(BUILD)/$(1)/[1-9]_*.def))),$(BUILD)/$(1)/final.def)
 check_netlist = $(or $(wildcard $(CHECK_SIGNOFF_$(1))/layout/final.v),$(wildcard $(BUILD)/$(1)/final.v),$(lastword $(sort $(wildcard $(BUILD)/$(1)/[1-9]_*.v))),$(BUILD)/$(1)/final.v)
 check_lefs = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(filter cpnc,$(1)),$(CHECK_BANK_LEF))
 # chains are judged from the stitch stage on
 check_unstitched = $(filter %/1_floorplan.def %/2_scan.def %/3_global_place.def,$(1))
 
 # after each check: the record, and the check's own status
-check_record = $(PYTHON) scripts/checks/record.py --results $(CHECK_RESULTS) --output runs/checks.rst
+CHECK_RECORD ?= runs/checks.rst
+check_record = $(PYTHON) scripts/checks/record.py --results $(CHECK_RESULTS) --output $(CHECK_RECORD)
 
 .PHONY: checks check-ci check-clocks check-power check-fourstate check-fourstate-rtl check-fourstate-netlist \
   $(addprefix check-floorplan-,$(CHECK_LEVELS)) $(addprefix check-slvt-,$(CHECK_LEVELS)) \
@@ -33,6 +34,14 @@ check_record = $(PYTHON) scripts/checks/record.py --results $(CHECK_RESULTS) --o
 checks:
 	$(MAKE) -k $(addprefix check-floorplan-,$(CHECK_LEVELS)) $(addprefix check-slvt-,$(CHECK_LEVELS)) \
 	  check-fourstate $(addprefix check-scan-,$(CHECK_LEVELS)) check-clocks check-power
+
+# the checks that apply to the top changed by the metal-only ECO of release 1.3.1, on its
+# sign-off output beside the unchanged partition, recorded apart from the base's
+.PHONY: checks-eco
+checks-eco:
+	$(MAKE) -k check-floorplan-cpnc check-slvt-cpnc check-clocks check-power \
+	  CHECK_SIGNOFF_cpnc=$(BUILD)/signoff/cpnc_eco CHECK_DEF_cpnc=$(BUILD)/cpnc_eco/final.def \
+	  CHECK_DIR=$(BUILD)/checks_eco CHECK_RECORD=runs/checks_eco.rst
 
 # the checks of every landing, on the partition as the CI flow places it
 check-ci:

@@ -20,4 +20,13 @@ if ! make checks; then
   status=1
 fi
 
+# release 1.3.1: the metal-only ECO on the top just built, which stops unless that top is release 1.3's
+if make eco-status; then
+  signoff run signoff/cpnc_eco.toml -j "$jobs" --out build/signoff/cpnc_eco || status=1
+  make eco-checks || status=1
+  make checks-eco || status=1
+else
+  status=1
+fi
+
 exit $status
