@@ -58,6 +58,7 @@ synth-%: $(BUILD)/%/synth.v ;
 floorplan-%: $(BUILD)/%/1_floorplan.odb ;
 scan-%: $(BUILD)/%/2_scan.odb ;
 global_place-%: $(BUILD)/%/3_global_place.odb ;
+spares-%: $(BUILD)/%/3_spares.odb ;
 stitch-%: $(BUILD)/%/3_stitch.odb ;
 place-%: $(BUILD)/%/4_place.odb ;
 cts-%: $(BUILD)/%/5_cts.odb ;
@@ -131,8 +132,15 @@ $(BUILD)/%/3_global_place.inputs: $(BUILD)/%/2_scan.odb FORCE
 $(BUILD)/%/3_global_place.odb: $(BUILD)/%/3_global_place.inputs
 	$(call run_stage,$*,global_place,$(call layout_env,$*) $(pnr_run) flow/global_place.tcl)
 
+# spare cells in clusters over the standard-cell area
+$(BUILD)/%/3_spares.inputs: $(BUILD)/%/3_global_place.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $< flow/setup.tcl flow/$*/setup.tcl flow/spares.tcl flow/$*/spares.tcl
+
+$(BUILD)/%/3_spares.odb: $(BUILD)/%/3_spares.inputs
+	$(call run_stage,$*,spares,$(call layout_env,$*) $(pnr_run) flow/spares.tcl)
+
 # scan chains stitched by location
-$(BUILD)/%/3_stitch.inputs: $(BUILD)/%/3_global_place.odb FORCE
+$(BUILD)/%/3_stitch.inputs: $(BUILD)/%/3_spares.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< flow/setup.tcl flow/$*/setup.tcl flow/chains.tcl flow/stitch.tcl \
 	  $(if $(filter cpnc,$*),$(BUILD)/cpnc_bank/scan_chains.txt)
 

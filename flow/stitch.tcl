@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/chains.tcl
 
-read_db $build_dir/3_global_place.odb
+read_db $build_dir/3_spares.odb
 
 set db_block [ord::get_db_block]
 set dbu [$db_block getDbUnitsPerMicron]

@@ -20,7 +20,7 @@ check_def = $(or $(wildcard $(BUILD)/$(1)/final.def),$(lastword $(sort $(wildcar
 check_netlist = $(or $(wildcard $(CHECK_SIGNOFF_$(1))/layout/final.v),$(wildcard $(BUILD)/$(1)/final.v),$(lastword $(sort $(wildcard $(BUILD)/$(1)/[1-9]_*.v))),$(BUILD)/$(1)/final.v)
 check_lefs = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(filter cpnc,$(1)),$(CHECK_BANK_LEF))
 # chains are judged from the stitch stage on
-check_unstitched = $(filter %/1_floorplan.def %/2_scan.def %/3_global_place.def,$(1))
+check_unstitched = $(filter %/1_floorplan.def %/2_scan.def %/3_global_place.def %/3_spares.def,$(1))
 
 # after each check: the record, and the check's own status
 check_record = $(PYTHON) scripts/checks/record.py --results $(CHECK_RESULTS) --output runs/checks.rst
@@ -108,7 +108,7 @@ check_layouts = partition: $(call check_source,cpnc_bank); top: $(call check_sou
 
 # clock trees are built from the clock tree stage on
 check_before_tree = $(if $(call check_level_routed,$(1)),,$(filter %/1_floorplan.def %/2_scan.def %/3_global_place.def \
-  %/3_stitch.def %/4_place.def,$(call check_def,$(1))))
+  %/3_spares.def %/3_stitch.def %/4_place.def,$(call check_def,$(1))))
 check_trees = $(if $(strip $(foreach level,$(CHECK_LEVELS),$(call check_before_tree,$(level)))),missing,built)
 
 # a level's parasitics estimated from its placement, redone when the layout is newer

@@ -1,0 +1,20 @@
+# Spare clusters in one row along the strip, which is 27.0 um tall, so a centre at mid-height
+# leaves 13.5 um to its edges and 11.5 um along it. Twelve columns over the strip's 268.7 um are
+# 22.4 um apart, which leaves every point within 11.2 + 13.5 um of a centre. The rows under the
+# partitions belong to the south ports' buffers and hold no spares.
+set spare_grid {12 1}
+set spare_reach 25.0
+set spare_excluded_regions {south_ports}
+
+# the column whose centre falls in the configuration unit's fence at the west end becomes a
+# double cluster with flops on the free core_clk, which clocks that unit
+set spare_fences {
+  config {copies 2 flops {core_clk 5}}
+}
+
+# spare flops on the free core_clk and on the top's gated clock, where each already has flops
+set spare_domains {
+  core_clk {clock core_clk gates 0 clusters near}
+  top_gclk {clock u_clock_root.u_gate_top.u_icg/GCLK gates 0 clusters near}
+}
+set spare_flop_neighbours 4
