@@ -46,6 +46,12 @@ proc first_stage {inst} {
   regexp {\.stage1(\[\d+\])?\$} [$inst getName]
 }
 
+# A spare flop ends no chain: it keeps its SDFHx1 through repair, too weak for the scan output's
+# wire, and an ECO may take it up.
+proc spare {inst} {
+  string match "spare_*" [$inst getName]
+}
+
 # a flop whose clock passes a clock gate of this level on the way from its port
 proc behind_gate {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -222,8 +228,8 @@ dict for {domain chain_list} $domain_chains {
   foreach chain $by_pin group [split_equal $members [llength $chain_list]] {
     set pin [bterm_centre "scan_in\[$chain\]"]
     set order [order_group $group [lindex $pin [expr {$scan_group_axis eq "x" ? 1 : 0}]]]
-    # a synchronizer's first stage goes mid-chain, never last before the scan output
-    while {[first_stage [lindex $order end]]} {
+    # a synchronizer's first stage or a spare goes mid-chain, never last before the scan output
+    while {[first_stage [lindex $order end]] || [spare [lindex $order end]]} {
       set moved [lindex $order end]
       set order [linsert [lrange $order 0 end-1] [expr {[llength $order] / 2}] $moved]
     }
@@ -233,7 +239,7 @@ dict for {domain chain_list} $domain_chains {
     if {[behind_gate $last]} {
       set nearest ""
       foreach inst $order {
-        if {[behind_gate $inst] || [first_stage $inst]} continue
+        if {[behind_gate $inst] || [first_stage $inst] || [spare $inst]} continue
         if {$nearest eq "" || [distance $inst $last] < [distance $nearest $last]} {
           set nearest $inst
         }
@@ -326,6 +332,9 @@ dict for {chain settings} $chains {
   }
   if {[first_stage [lindex $traced end]]} {
     error "chain $chain ends on the synchronizer stage [[lindex $traced end] getName]"
+  }
+  if {[spare [lindex $traced end]]} {
+    error "chain $chain ends on the spare [[lindex $traced end] getName]"
   }
   incr chained [llength $traced]
 }
