@@ -11,6 +11,13 @@ set_wire_rc -clock -layer M5
 
 source flow/$block/cts.tcl
 
+# spare flops are sinks of the trees now, and keep their master from here to the final layout
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "spare_*" [$inst getName]] && [string match "SDF*" [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # port budgets follow the tree: the constraints count them from the mean arrival at the registers
 set ::clock_tree_built 1
 read_constraints $sdc_file

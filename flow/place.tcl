@@ -33,10 +33,23 @@ if {[file exists flow/$block/place.tcl]} {
   source flow/$block/place.tcl
 }
 
+# Spare flops keep their master through repair. They are freed again before the database is
+# written, because the tree builder stops on a dont_touch flop.
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "spare_*" [$inst getName]] && [string match "SDF*" [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    lappend spare_flops $inst
+  }
+}
+
 # slew, load and fanout first, then setup on the placement's wires; hold waits for the clock tree
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+foreach inst $spare_flops {
+  $inst setDoNotTouch 0
+}
 detailed_placement
 improve_placement
 check_placement -verbose
