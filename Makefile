@@ -185,6 +185,7 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.inputs
 
 include mk/eco.mk
 include mk/leakage.mk
+include mk/spares.mk
 include mk/probe.mk
 include mk/handoff.mk
 include mk/sweep.mk
