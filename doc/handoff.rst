@@ -80,6 +80,51 @@ their own registers and, at the top, for the bound of 150 ps from each
 budget but those of the asynchronous resets, which stand in the handed-off
 SDC (see the model check below).
 
+Spare cells
+-----------
+
+Both levels carry spare cells for changes in the metal layers alone. The
+spares stage (``flow/spares.tcl``, with the level's settings in
+``flow/<level>/spares.tcl``) adds them after global placement, in clusters on a
+regular grid over the level's standard-cell area, so that no point of that
+area lies more than 25 um (Manhattan) from a cluster centre. The partition has
+3 x 4 clusters. The top has 12 in one row along its strip, and the westernmost
+falls inside the configuration unit's fence, where it holds the gates twice
+and five flops on ``core_clk``, which clocks that unit.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - INVx2, BUFx2 (RVT)
+     - 3, 2
+   * - BUFx4 (LVT)
+     - 2
+   * - NAND2xp5, NOR2xp33
+     - 3, 3
+   * - AND2x2, OR2x2, AOI21xp5, OAI21xp5, OAI22xp5, XOR2xp5, XNOR2xp5
+     - 1 each
+   * - AOI22xp5, which serves as a multiplexer with an inverter
+     - 2
+   * - TIELOx1, which ties every input of the cluster low
+     - 1
+   * - SDFHx1, one on each clock whose flops already stand in the cluster's
+       part of the area (partition: ``core_gclk`` always, ``core_clk`` and
+       ``bank_clk`` where theirs are; top: ``core_clk`` and the top's gated
+       clock where theirs are)
+     - 0 to 3
+
+``doc/spares_cpnc_bank.rst`` and ``doc/spares_cpnc.rst`` list every spare by
+name, cell, place and cluster. ``make spare-tables`` writes them from the
+final layout and fails if a spare has lost its master, is gone or has moved
+more than 8 um from where the spares stage put it. The gates, tie cells and tie
+nets are dont_touch, and the database refuses to change their pins (ODB-0370,
+ODB-0373), so an ECO script clears the mark on the cell and on its tie net
+before it connects a spare. The spare flops are clocked by their domain's tree
+and stand inside a scan chain, never at its end: a flop taken up by an ECO
+gets a new D and keeps SE on ``scan_en`` and QN on the next flop's SI.
+
 Model check
 -----------
 

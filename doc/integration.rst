@@ -321,30 +321,26 @@ the bits shifted in. The flops of each chain, in order, are listed in
    * - 4b (0, 4, 8, 12)
      - ``scan_in[4b]``, ``scan_out[4b]``
      - ``bank_clkb``
-     - 592
+     - 530
      - no
-   * - 4b+1 (1, 5, 9, 13)
-     - ``scan_in[4b+1]``, ``scan_out[4b+1]``
+   * - 4b+1 to 4b+3 (1 to 3, 5 to 7, 9 to 11, 13 to 15)
+     - ``scan_in[4b+1]``, ``scan_out[4b+1]`` and so on
      - core clocks
-     - 783
-     - yes
-   * - 4b+2, 4b+3 (2, 3, 6, 7, 10, 11, 14, 15)
-     - as above
-     - core clocks
-     - 782
+     - 788
      - no
    * - 16 to 19
      - ``scan_in[16]`` .. ``scan_in[19]``, ``scan_out[16]`` .. ``scan_out[19]``
      - core clocks
-     - 847 (16), 846 (17 to 19)
-     - 16 only
+     - 787 (16, 18), 786 (17, 19)
+     - 16 and 18
 
 The partition's chains 0 to 3 become chains ``4b`` to ``4b+3`` of partition
-``b``. The longest chain holds 847 flops, so one load takes 8.47 us at
-100 MHz. The project's scan check shifted 64 pseudo-random bits through every
-chain of the routed netlists of both levels in a simulation of the shift mode,
-and every bit came out as shifted in, complemented on the inverting chains
-(check ``scan`` on commit ``0b5ecf5``). No capture cycle and no pattern
+``b``. The spare flops (``doc/handoff.rst``) are in their clock's chains, never
+at a chain's end. The longest chain holds 788 flops, so one load takes 7.88 us
+at 100 MHz. The project's scan check shifted 64 pseudo-random bits through
+every chain of the routed netlists of both levels in a simulation of the shift
+mode, and every bit came out as shifted in, complemented on the inverting
+chains (``runs/spare_cells.rst``). No capture cycle and no pattern
 generation were run.
 
 Power grid
