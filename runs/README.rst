@@ -409,10 +409,28 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      -
+   * - `Spare cells`_: partition on 39d8d2d, 292 spares, sign-off timing and
+       layout
+     - final (extracted)
+     - +4.6 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - 0 (router)
+     - 3,682.3 (flow)
+   * - `Spare cells`_: top on 39d8d2d, 317 spares, sign-off timing
+     - final (extracted)
+     - +16.8 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     - 0
+     - 840 (router, at the SRAMs)
+     - 3,062.8 (flow)
 
 .. _Layouts of release 1.2: release_1_2.rst
 .. _Partition mutants of release 1.2: unit_mutants_1_2.rst
 .. _Mutant equivalence proofs: mutant_proofs.rst
+.. _Spare cells: spare_cells.rst
 .. _Global route repair: route_repair.rst
 .. _core_gclk arrival: gclk_arrival.rst
 .. _Phase sweep: phase_sweep.rst
