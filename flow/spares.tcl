@@ -32,6 +32,11 @@ set spare_block_width 4.32
 # sample step of the reach, in um
 set spare_sample_step 0.25
 
+# a level may add gates to each cluster of its grid, and small clusters in rows that a region keeps
+# for its own cells (spare_edge_clusters: region, clusters a box, gates)
+set spare_more_gates {}
+set spare_edge_clusters {}
+
 source flow/$block/spares.tcl
 
 proc um {value} {
@@ -125,12 +130,43 @@ dict for {name boxes} $fence_boxes {
   }
 }
 
+# small clusters in a region's own rows, spread evenly along each of its boxes
+set edge_rows {}
+foreach {name per_box gates} $spare_edge_clusters {
+  set group [$db_block findGroup $name]
+  if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+    error "no grouped region $name for spare cells"
+  }
+  set index 0
+  foreach box [region_boxes [$group getRegion]] {
+    lassign $box x0 y0 x1 y1
+    for {set part 0} {$part < $per_box} {incr part} {
+      set x [expr {$x0 + ($part + 0.5) * ($x1 - $x0) / $per_box}]
+      dict set clusters "${name}_$index" [dict create centre [list $x [expr {($y0 + $y1) / 2}]] \
+        cell [list [expr {$x0 + $part * ($x1 - $x0) / $per_box}] $y0 [expr {$x0 + ($part + 1) * ($x1 - $x0) / $per_box}] $y1] \
+        fence "" edge $name gates $gates bounds $box]
+      incr index
+    }
+  }
+  foreach row [$db_block getRows] {
+    set row_box [$row getBBox]
+    set x [um [expr {([$row_box xMin] + [$row_box xMax]) / 2}]]
+    set y [um [expr {([$row_box yMin] + [$row_box yMax]) / 2}]]
+    foreach box [region_boxes [$group getRegion]] {
+      if {[inside $x $y $box]} {
+        lappend edge_rows $row
+        break
+      }
+    }
+  }
+}
+
 # reach, the largest Manhattan distance from a point of the area to its nearest centre, sampled
 # along the lower and upper edge of every row
 set centres [lmap settings [dict values $clusters] {dict get $settings centre}]
 set reach 0.0
 set reach_point {}
-foreach row $area_rows {
+foreach row [concat $area_rows $edge_rows] {
   set box [$row getBBox]
   set x0 [um [$box xMin]]
   set x1 [um [$box xMax]]
@@ -244,7 +280,9 @@ foreach {domain count} [concat {*}[lmap settings [dict values $spare_fences] {di
 dict for {cluster settings} $clusters {
   set flops {}
   set fence [dict get $settings fence]
-  if {$fence ne ""} {
+  if {[dict exists $settings edge]} {
+    set flops {}
+  } elseif {$fence ne ""} {
     set flops [dict get $spare_fences $fence flops]
   } else {
     dict for {domain domain_settings} $spare_domains {
@@ -306,8 +344,15 @@ dict for {cluster settings} $clusters {
       lappend cells $flop
     }
   }
+  if {[dict exists $settings edge]} {
+    set gates [dict get $settings gates]
+  } elseif {$fence eq ""} {
+    set gates [concat $spare_gates $spare_more_gates]
+  } else {
+    set gates $spare_gates
+  }
   foreach low $ties {
-    foreach {master count} $spare_gates {
+    foreach {master count} $gates {
       for {set index 0} {$index < $count} {incr index} {
         set gate [new_cell $cluster $master [cell_label $master]]
         foreach iterm [$gate getITerms] {
@@ -324,8 +369,9 @@ dict for {cluster settings} $clusters {
   foreach low $ties {
     $low setDoNotTouch 1
   }
-  if {$fence ne ""} {
-    set group [$db_block findGroup $fence]
+  set group_name [expr {[dict exists $settings edge] ? [dict get $settings edge] : $fence}]
+  if {$group_name ne ""} {
+    set group [$db_block findGroup $group_name]
     foreach inst $cells {
       $group addInst $inst
     }
@@ -335,11 +381,14 @@ dict for {cluster settings} $clusters {
 }
 
 # each cluster packed around its centre, nearest row first, within its fence if it has one
-proc place_cluster {cells centre bounds} {
+proc place_cluster {cells centre bounds {rows {}}} {
   lassign $centre cx cy
   lassign $bounds bx0 by0 bx1 by1
   set candidates {}
-  foreach row $::area_rows {
+  if {![llength $rows]} {
+    set rows $::area_rows
+  }
+  foreach row $rows {
     set box [$row getBBox]
     set y0 [um [$box yMin]]
     set y1 [um [$box yMax]]
@@ -374,6 +423,10 @@ proc place_cluster {cells centre bounds} {
 
 dict for {cluster settings} $clusters {
   set fence [dict get $settings fence]
+  if {[dict exists $settings edge]} {
+    place_cluster [dict get $settings cells] [dict get $settings centre] [dict get $settings bounds] $edge_rows
+    continue
+  }
   if {$fence ne ""} {
     set bounds [lindex [dict get $fence_boxes $fence] 0]
   } else {
