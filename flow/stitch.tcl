@@ -42,8 +42,9 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
+# odb gives a bus bit's brackets escaped
 proc first_stage {inst} {
-  regexp {\.stage1(\[\d+\])?\$} [$inst getName]
+  regexp {\.stage1(\\?\[\d+\\?\])?\$} [$inst getName]
 }
 
 # a flop whose clock passes a clock gate of this level on the way from its port
