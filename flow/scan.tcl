@@ -10,21 +10,22 @@ if {$scan_enable eq "NULL"} {
   error "scan_en has no net"
 }
 
-# every plain flop becomes the scan flop of the same drive and threshold voltage.
-# ASAP7's SDFH has QN only, like DFFHQN, so data keep their polarity; the chain inverts at each stage.
+# every plain flop becomes the scan flop of the same edge, drive and threshold voltage.
+# ASAP7's SDFH and SDFL have QN only, like DFFHQN and DFFLQN, so data keep their polarity; the chain inverts at each stage.
 # The reset synchronizers' flops have an asynchronous reset that no scan flop has, and stay as they are.
 set swapped 0
+set falling 0
 set kept {}
 set domains {}
 foreach inst [$db_block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+  if {![regexp {^DFF(H|L)QNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> edge drive vt]} {
     if {[string match "DFF*" $master_name]} {
       lappend kept "[$inst getName] ($master_name)"
     }
     continue
   }
-  set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  set scan_master [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
   if {$scan_master eq "NULL"} {
     error "no scan flop for $master_name"
   }
@@ -55,11 +56,14 @@ foreach inst [$db_block getInsts] {
   set clock [[[$inst findITerm CLK] getNet] getName]
   dict incr domains $clock
   incr swapped
+  if {$edge eq "L"} {
+    incr falling
+  }
 }
 
 global_connect
 
-puts "scan flops: $swapped"
+puts "scan flops: $swapped, $falling of them on the falling edge"
 foreach {clock count} $domains {
   puts "  on $clock: $count"
 }

@@ -47,6 +47,14 @@ proc first_stage {inst} {
   regexp {\.stage1(\\?\[\d+\\?\])?\$} [$inst getName]
 }
 
+proc in_synchronizer {inst} {
+  regexp {(^|\.)u_\w*sync\.stage\d} [$inst getName]
+}
+
+proc falling {inst} {
+  string match "SDFL*" [[$inst getMaster] getName]
+}
+
 # a flop whose clock passes a clock gate of this level on the way from its port
 proc behind_gate {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -82,12 +90,18 @@ proc distance {a b} {
   expr {abs($x1 - $x0) + abs($y1 - $y0)}
 }
 
-# flops by domain
+# flops by domain; the falling-edge flops are kept apart and join a core chain as one run
 set flops {bank {} core {}}
+set falling_flops {}
 foreach inst [$db_block getInsts] {
-  if {![string match "SDFH*" [[$inst getMaster] getName]]} continue
+  if {![string match "SDF*" [[$inst getMaster] getName]]} continue
   set source [clock_source [[$inst findITerm CLK] getNet]]
-  if {[string match "bank_clk*" $source]} {
+  if {[falling $inst]} {
+    if {$source ne "core_clk"} {
+      error "falling-edge scan flop [$inst getName] is clocked from $source, not core_clk"
+    }
+    lappend falling_flops $inst
+  } elseif {[string match "bank_clk*" $source]} {
     dict lappend flops bank $inst
   } elseif {$source in {core_clk core_gclk}} {
     dict lappend flops core $inst
@@ -248,15 +262,88 @@ dict for {domain chain_list} $domain_chains {
   }
 }
 
-# stitch: scan_in, a buffer, then each flop's QN to the next one's SI, a buffer, scan_out
+# The falling-edge flops follow the free-running core_clk flop nearest to them, through a lock-up
+# latch that is transparent while the clock is low. A rising flop straight into a falling one would
+# hand it its new bit half a cycle later, which makes it a copy of its neighbour and no shift stage.
+if {[llength $falling_flops]} {
+  set x 0.0
+  set y 0.0
+  foreach inst $falling_flops {
+    lassign [centre $inst] x0 y0
+    set x [expr {$x + $x0 / [llength $falling_flops]}]
+    set y [expr {$y + $y0 / [llength $falling_flops]}]
+  }
+  set anchor ""
+  set best 0.0
+  dict for {chain settings} $chains {
+    if {[dict get $settings domain] ne "core"} continue
+    foreach inst [lrange [dict get $settings flops] 0 end-1] {
+      if {[clock_source [[$inst findITerm CLK] getNet]] ne "core_clk" || [behind_gate $inst] || [in_synchronizer $inst]} continue
+      lassign [centre $inst] x0 y0
+      set length [expr {abs($x0 - $x) + abs($y0 - $y)}]
+      if {$anchor eq "" || $length < $best} {
+        set anchor $inst
+        set anchor_chain $chain
+        set best $length
+      }
+    }
+  }
+  if {$anchor eq ""} {
+    error "no free-running core_clk flop inside a core chain to lead the falling-edge flops"
+  }
+
+  # the run, nearest flop first
+  set run {}
+  set left $falling_flops
+  set previous $anchor
+  while {[llength $left]} {
+    set next [lindex $left 0]
+    foreach inst $left {
+      if {[distance $inst $previous] < [distance $next $previous]} {
+        set next $inst
+      }
+    }
+    lappend run $next
+    set index [lsearch -exact $left $next]
+    set left [lreplace $left $index $index]
+    set previous $next
+  }
+  set order [dict get $chains $anchor_chain flops]
+  set index [lsearch -exact $order $anchor]
+  dict set chains $anchor_chain flops [linsert $order [expr {$index + 1}] {*}$run]
+  dict lappend flops core {*}$falling_flops
+}
+
+# the lock-up latch of a chain, beside the falling flop that it feeds and on that flop's clock net
+proc lockup_latch {chain from_net falling_flop} {
+  regexp {_ASAP7_75t_(R|L|SL)$} [[$falling_flop getMaster] getName] -> vt
+  set inst [odb::dbInst_create $::db_block [[ord::get_db] findMaster DLLx1_ASAP7_75t_$vt] "scan_lockup_$chain"]
+  [$inst findITerm D] connect $from_net
+  [$inst findITerm CLK] connect [[$falling_flop findITerm CLK] getNet]
+  set net [odb::dbNet_create $::db_block "scan_lockup_${chain}_out"]
+  [$inst findITerm Q] connect $net
+  set box [$falling_flop getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# stitch: scan_in, a buffer, then each flop's QN to the next one's SI, a buffer, scan_out;
+# a lock-up latch between a rising flop and a falling one
 set wire_length 0.0
 dict for {chain settings} $chains {
   set order [dict get $settings flops]
+  if {[falling [lindex $order 0]] || [falling [lindex $order end]]} {
+    error "chain $chain starts or ends on a falling-edge flop"
+  }
   set in_net [[$db_block findBTerm "scan_in\[$chain\]"] getNet]
   set net [odb::dbNet_create $db_block "scan_in_buffered_$chain"]
   buffer_between "scan_in_buffer_$chain" $in_net $net [centre [lindex $order 0]]
   set previous ""
   foreach inst $order {
+    if {$previous ne "" && ![falling $previous] && [falling $inst]} {
+      set net [lockup_latch $chain $net $inst]
+    }
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $net
@@ -272,7 +359,12 @@ dict for {chain settings} $chains {
 }
 
 # trace each chain from its scan input through the netlist: one flop after another on one domain,
-# never ending on a synchronizer's first stage, and every scan flop on exactly one chain
+# never ending on a synchronizer's first stage, and every scan flop on exactly one chain.
+# The trace lists the lock-up latch where it stands.
+proc lockup {inst} {
+  string match "DLL*" [[$inst getMaster] getName]
+}
+
 proc trace_chain {chain} {
   set net [[$::db_block findBTerm "scan_in\[$chain\]"] getNet]
   set found {}
@@ -284,12 +376,8 @@ proc trace_chain {chain} {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       set master [[$inst getMaster] getName]
-      if {[string match "SDFH*" $master] && $pin eq "SI"} {
-        if {$next ne "NULL"} {
-          error "chain $chain forks at [$net getName]"
-        }
-        set next $inst
-      } elseif {[string match "BUF*" $master] && [string match "scan_*_buffer_$chain" [$inst getName]]} {
+      if {([string match "SDF*" $master] && $pin eq "SI") || ([lockup $inst] && $pin eq "D")
+          || ([string match "BUF*" $master] && [string match "scan_*_buffer_$chain" [$inst getName]])} {
         if {$next ne "NULL"} {
           error "chain $chain forks at [$net getName]"
         }
@@ -309,13 +397,43 @@ proc trace_chain {chain} {
       continue
     }
     lappend found $next
-    set net [[$next findITerm QN] getNet]
+    if {[lockup $next]} {
+      set net [[$next findITerm Q] getNet]
+    } else {
+      set net [[$next findITerm QN] getNet]
+    }
   }
 }
 
+# a lock-up latch stands between a rising flop and the falling one on its own clock net, and a
+# falling flop follows a latch or another falling flop
 set chained 0
+set latches {}
 dict for {chain settings} $chains {
-  set traced [trace_chain $chain]
+  set elements [trace_chain $chain]
+  set traced {}
+  foreach inst $elements {
+    if {![lockup $inst]} {
+      lappend traced $inst
+    }
+  }
+  foreach previous [concat [list ""] [lrange $elements 0 end-1]] inst $elements next [concat [lrange $elements 1 end] [list ""]] {
+    if {[lockup $inst]} {
+      if {$previous eq "" || $next eq "" || [lockup $previous] || [falling $previous] || ![falling $next]} {
+        error "chain $chain has its lock-up latch [$inst getName] elsewhere than between a rising and a falling flop"
+      }
+      if {[[$inst findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} {
+        error "lock-up latch [$inst getName] is not on the clock net of [$next getName]"
+      }
+      dict set latches $chain [$inst getName]
+    } elseif {[falling $inst] && ($previous eq "" || !([lockup $previous] || [falling $previous]))} {
+      error "chain $chain takes the falling-edge flop [$inst getName] straight after a rising one"
+    }
+  }
+  if {[falling [lindex $traced 0]] || [falling [lindex $traced end]]} {
+    error "chain $chain starts or ends on a falling-edge flop"
+  }
+  dict set chains $chain elements $elements
   if {$traced ne [dict get $settings flops]} {
     error "chain $chain traces [llength $traced] flops, planned [llength [dict get $settings flops]]"
   }
@@ -334,45 +452,65 @@ set scan_flops [expr {[llength [dict get $flops bank]] + [llength [dict get $flo
 if {$chained != $scan_flops} {
   error "$chained flops on chains, $scan_flops scan flops"
 }
-puts "chains traced: [dict size $chains], $chained flops"
+puts "chains traced: [dict size $chains], $chained flops, [llength $falling_flops] of them on the falling edge; lock-up latches: [dict size $latches]"
 
 # chain lists for the shift simulation. A flop's polarity is that of the value it holds against the
-# bit shifted in, since every SDFH stage inverts; through_bank lines are a partition's chain in place.
+# bit shifted in, since every scan flop inverts and the lock-up latch does not. At the top, each
+# partition's chains stand first, in place under their instance.
 set lines {}
-lappend lines "# generated by flow/stitch.tcl: chain, domain, flops, inverting; then position, flop, polarity"
+lappend lines "# generated by flow/stitch.tcl: chain, domain, flops, inverting; then position, flop, polarity, edge;"
+lappend lines "# a lock-up latch as 'latch' and its name, before the flop that it feeds"
 set bank_chains {}
 if {$block eq "cpnc"} {
   set handle [open $::env(FLOW_BANK_CHAINS)]
   set chain ""
   foreach line [split [read $handle] "\n"] {
     if {[regexp {^chain (\d+) } $line -> chain]} continue
-    if {[regexp {^\s*(\d+) (\S+) (true|inverted)$} $line -> position name polarity]} {
-      dict lappend bank_chains $chain [list $name $polarity]
+    if {[regexp {^\s*(\d+) (\S+) (true|inverted) (rising|falling)$} $line -> position name polarity edge]} {
+      dict lappend bank_chains $chain [list $name $polarity $edge]
+    } elseif {[regexp {^\s*latch (\S+)$} $line -> name]} {
+      dict lappend bank_chains $chain [list $name latch]
+    } elseif {![regexp {^(#.*|\s*)$} $line]} {
+      error "$::env(FLOW_BANK_CHAINS): unknown line: $line"
     }
   }
   close $handle
   foreach bank {0 1 2 3} {
     foreach part {0 1 2 3} {
-      set flop_list [dict get $bank_chains $part]
+      set entries [dict get $bank_chains $part]
       set domain [expr {$part == 0 ? "bank$bank" : "core"}]
-      set count [llength $flop_list]
+      set count 0
+      foreach entry $entries {
+        if {[lindex $entry 1] ne "latch"} {
+          incr count
+        }
+      }
       lappend lines "chain [expr {4 * $bank + $part}] domain $domain flops $count inverting [expr {$count % 2}]"
       set position 0
-      foreach entry $flop_list {
-        lappend lines "  [incr position] u_bank$bank.[lindex $entry 0] [lindex $entry 1]"
+      foreach entry $entries {
+        if {[lindex $entry 1] eq "latch"} {
+          lappend lines "  latch u_bank$bank.[lindex $entry 0]"
+        } else {
+          lappend lines "  [incr position] u_bank$bank.[join $entry { }]"
+        }
       }
     }
   }
 }
 foreach chain [lsort -integer [dict keys $chains]] {
   set settings [dict get $chains $chain]
-  set order [dict get $settings flops]
-  set count [llength $order]
+  set count [llength [dict get $settings flops]]
   lappend lines "chain $chain domain [dict get $settings domain] flops $count inverting [expr {$count % 2}]"
   set position 0
-  foreach inst $order {
+  foreach inst [dict get $settings elements] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[lockup $inst]} {
+      lappend lines "  latch $name"
+      continue
+    }
     set polarity [expr {$position % 2 ? "inverted" : "true"}]
-    lappend lines "  [incr position] [string map {\\ {}} [$inst getName]] $polarity"
+    set edge [expr {[falling $inst] ? "falling" : "rising"}]
+    lappend lines "  [incr position] $name $polarity $edge"
   }
 }
 set handle [open $build_dir/scan_chains.txt w]
@@ -382,6 +520,15 @@ close $handle
 dict for {chain settings} $chains {
   set order [dict get $settings flops]
   puts [format "chain %2d: %s clocks, %d flops, ends on %s" $chain [dict get $settings domain] [llength $order] [[lindex $order end] getName]]
+}
+dict for {chain settings} $chains {
+  set previous ""
+  foreach inst [dict get $settings elements] {
+    if {[lockup $inst]} {
+      puts "chain $chain: lock-up latch [$inst getName] after [$previous getName]"
+    }
+    set previous $inst
+  }
 }
 puts [format "chain wire between flops: %.0f um" $wire_length]
 
