@@ -10,15 +10,25 @@ inverting chain.
 judge: reads the simulator's log and gives one figure a chain.
 
 The chain list gives each chain as a line of key and value pairs after its number,
-then its flops one a line with position, name and polarity:
+then its flops one a line with position, name, polarity and clock edge, and a
+lock-up latch by name before the falling-edge flop that it feeds:
 
-    chain 0 domain bank flops 592 inverting 0
-      1 u_capture.write_gray[0]$_DFF_P_ true
+    chain 2 domain core flops 789 inverting 1
+      374 u_capture.views_agreed$_DFFE_PP_ inverted rising
+      latch scan_lockup_2
+      375 u_capture.u_write_gray_falling_sync.stage2[2]$_DFF_N_ true falling
 
 Every line must be of these forms, and each chain's flop lines must number 1 to flops.
+A falling-edge flop straight after a rising-edge one takes its neighbour's new bit half a
+cycle later, so it is a copy and no shift stage; behind a lock-up latch, which holds the
+bit through the high phase, it is a stage of its own. The bench expects each chain to
+shift by its stages, and a copy also fails a figure of its own. The latch passes its bit
+without inverting it. A chain must start and end on rising-edge flops, since the bench
+drives and samples the chain's ends on the falling edge.
 """
 
 import argparse
+import dataclasses
 import pathlib
 import re
 import sys
@@ -37,10 +47,25 @@ class Unreadable(Exception):
     pass
 
 
+@dataclasses.dataclass
+class Chain:
+    flops: int
+    inverting: bool
+    listed: int = 0
+    falling: int = 0
+    latches: int = 0
+    copies: int = 0
+    last_edge: str = ""
+    latched: bool = False
+
+    @property
+    def stages(self):
+        return self.flops - self.copies
+
+
 def read_chains(path):
-    """{chain: (flops, inverting)} from a chain list; every line must parse."""
+    """{chain: Chain} from a chain list; every line must parse."""
     chains = {}
-    positions = {}
     chain = None
     try:
         lines = pathlib.Path(path).read_text().splitlines()
@@ -48,27 +73,47 @@ def read_chains(path):
         raise Unreadable(f"{path}: {error}") from error
     for number, line in enumerate(lines, 1):
         words = line.split()
+        where = f"{path} line {number}"
         if not words or words[0].startswith("#"):
             continue
         if words[0] == "chain":
             if len(words) < 2 or len(words) % 2 != 0 or not words[1].isdigit():
-                raise Unreadable(f"{path} line {number}: not 'chain N key value ...': {line.strip()}")
+                raise Unreadable(f"{where}: not 'chain N key value ...': {line.strip()}")
             pairs = dict(zip(words[2::2], words[3::2]))
             if not pairs.get("flops", "").isdigit() or pairs.get("inverting") not in ("0", "1"):
-                raise Unreadable(f"{path} line {number}: no flops count or inverting 0 or 1")
+                raise Unreadable(f"{where}: no flops count or inverting 0 or 1")
             chain = int(words[1])
             if chain in chains:
-                raise Unreadable(f"{path} line {number}: chain {chain} listed twice")
-            chains[chain] = (int(pairs["flops"]), pairs["inverting"] == "1")
-            positions[chain] = 0
-        elif (len(words) == 3 and words[0].isdigit() and words[2] in ("true", "inverted") and chain is not None
-              and int(words[0]) == positions[chain] + 1):
-            positions[chain] += 1
+                raise Unreadable(f"{where}: chain {chain} listed twice")
+            chains[chain] = Chain(int(pairs["flops"]), pairs["inverting"] == "1")
+        elif chain is not None and len(words) == 2 and words[0] == "latch":
+            current = chains[chain]
+            if current.last_edge != "rising" or current.latched:
+                raise Unreadable(f"{where}: a lock-up latch stands only between a rising-edge flop and a falling-edge one")
+            current.latched = True
+            current.latches += 1
+        elif (chain is not None and len(words) == 4 and words[0].isdigit() and words[2] in ("true", "inverted")
+              and words[3] in ("rising", "falling") and int(words[0]) == chains[chain].listed + 1):
+            current = chains[chain]
+            edge = words[3]
+            if edge == "falling":
+                if not current.last_edge:
+                    raise Unreadable(f"{where}: chain {chain} starts on a falling-edge flop")
+                current.falling += 1
+                if current.last_edge == "rising" and not current.latched:
+                    current.copies += 1
+            elif current.latched:
+                raise Unreadable(f"{where}: a lock-up latch stands only between a rising-edge flop and a falling-edge one")
+            current.listed += 1
+            current.last_edge = edge
+            current.latched = False
         else:
-            raise Unreadable(f"{path} line {number}: neither a chain nor its next flop: {line.strip()}")
-    for chain, (flops, _) in chains.items():
-        if positions[chain] != flops:
-            raise Unreadable(f"{path}: chain {chain} lists {positions[chain]} flops, its line says {flops}")
+            raise Unreadable(f"{where}: neither a chain nor its next flop or lock-up latch: {line.strip()}")
+    for chain, current in chains.items():
+        if current.listed != current.flops:
+            raise Unreadable(f"{path}: chain {chain} lists {current.listed} flops, its line says {current.flops}")
+        if current.last_edge == "falling" or current.latched:
+            raise Unreadable(f"{path}: chain {chain} ends on a falling-edge flop or a lock-up latch")
     return chains
 
 
@@ -77,7 +122,7 @@ def level_chains(level, chain_list):
     expected = list(range(CHAINS[level]))
     if sorted(chains) != expected:
         raise Unreadable(f"expected chains {expected[0]} to {expected[-1]}, {chain_list} gives {sorted(chains)}")
-    if any(length == 0 for length, _ in chains.values()):
+    if any(current.flops == 0 for current in chains.values()):
         raise Unreadable("a chain has no flops")
     return chains
 
@@ -105,9 +150,9 @@ def read_ports(path, top):
 
 def write_bench(path, top, ports, chains):
     count = len(chains)
-    lengths = ", ".join(str(chains[chain][0]) for chain in range(count))
-    polarities = ", ".join(str(int(chains[chain][1])) for chain in range(count))
-    longest = max(length for length, _ in chains.values())
+    lengths = ", ".join(str(chains[chain].stages) for chain in range(count))
+    polarities = ", ".join(str(int(chains[chain].inverting)) for chain in range(count))
+    longest = max(current.stages for current in chains.values())
     connections = []
     for direction, width, name in ports:
         if name == "scan_en":
@@ -136,7 +181,7 @@ module scan_shift_tb;
   localparam int LENGTHS [CHAINS] = '{{{lengths}}};
   localparam bit INVERTING [CHAINS] = '{{{polarities}}};
 
-  // every clock at the shift period, scan_en held high
+  // every clock at the shift period, scan_en held high; a chain's length is its shift stages
   logic clock = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
@@ -219,8 +264,9 @@ def prepare(args):
         files += [args.partition_netlist, SRAM_MODEL]
     files.append(str(work / "scan_shift_tb.sv"))
     (work / "files.f").write_text("".join(path + "\n" for path in files))
-    (work / "chains.txt").write_text("".join(f"{chain} {length} {int(inverting)}\n"
-                                             for chain, (length, inverting) in sorted(chains.items())))
+    (work / "chains.txt").write_text("".join(
+        f"{chain} {current.stages} {int(current.inverting)} {current.flops} {current.falling} {current.copies}\n"
+        for chain, current in sorted(chains.items())))
     print(f"scan {args.level}: bench for {len(chains)} chains written to {work}")
     return 0
 
@@ -230,9 +276,11 @@ def judge(args):
     report = Report("scan", args.level, [args.netlist, args.chains])
     try:
         planned = {}
+        listed = {}
         for line in (work / "chains.txt").read_text().splitlines():
-            chain, length, inverting = (int(word) for word in line.split())
-            planned[chain] = (length, inverting)
+            chain, stages, inverting, flops, falling, copies = (int(word) for word in line.split())
+            planned[chain] = (stages, inverting)
+            listed[chain] = (flops, falling, copies)
     except (OSError, ValueError):
         return report.fail("the bench was not prepared")
     if args.status != 0:
@@ -252,11 +300,19 @@ def judge(args):
         length, inverting, compared, mismatches, unknown = results[chain]
         if (length, inverting) != planned[chain]:
             return report.fail(f"chain {chain} was simulated with another length or polarity")
+        flops, falling, copies = listed[chain]
         polarity = "inverting" if inverting else "non-inverting"
+        if falling:
+            shape = f"{flops} flops, {falling} on the falling edge, {length} stages"
+        else:
+            shape = f"{flops} flops"
         good = compared - mismatches - unknown
-        report.figure(f"chain {chain} ({length} flops, {polarity}) bits out as shifted in",
+        report.figure(f"chain {chain} ({shape}, {polarity}) bits out as shifted in",
                       f"{good} of {compared}", f"{PATTERN_BITS} of {PATTERN_BITS}",
                       compared == PATTERN_BITS and good == compared)
+    falling = sum(value[1] for value in listed.values())
+    copies = sum(value[2] for value in listed.values())
+    report.figure(f"falling-edge flops without a lock-up latch ahead, of {falling}", copies, "0", copies == 0)
     return report.finish()
 
 
