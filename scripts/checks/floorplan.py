@@ -53,8 +53,6 @@ TOP_SETTINGS = ("block_halo_x", "block_halo_y")
 
 SYNC_FIRST_STAGE = re.compile(r"(^|[./])u_\w*sync\.stage1(\W|$)")
 RESET_SYNC = re.compile(r"(^|[./])u_\w*reset_sync\.stage[12](\W|$)")
-# falling-edge flops, which the rising-edge chains cannot shift
-FALLING_SYNC = re.compile(r"(^|[./])u_\w*falling_sync\.stage[12](\W|$)")
 
 
 class Unreadable(Exception):
@@ -166,6 +164,14 @@ def is_scan_flop(inst):
 
 def is_flop(inst):
     return re.match(r"^(DFF|SDF)", master_name(inst)) is not None
+
+
+def is_falling(inst):
+    return re.match(r"^(DFFL|SDFL)", master_name(inst)) is not None
+
+
+def is_lockup(inst):
+    return master_name(inst).startswith("DLL")
 
 
 def is_fill(inst):
@@ -297,6 +303,8 @@ def scan_successors(net):
             pin = iterm.getMTerm().getName()
             if is_scan_flop(inst) and pin == "SI":
                 terminals.append(("flop", inst.getName(), inst, inversions))
+            elif is_lockup(inst) and pin == "D":
+                terminals.append(("latch", inst.getName(), inst, inversions))
             elif inst.getMaster().isBlock() and pin.startswith("scan_in"):
                 terminals.append(("block", f"{inst.getName()}/{pin}", inst, inversions))
             elif is_buffer(inst):
@@ -561,13 +569,13 @@ def check_scan(report, design, level, require_stitched, banks):
     flops = [inst for inst in block.getInsts() if is_flop(inst)]
     scan_flops = [inst for inst in flops if is_scan_flop(inst)]
     resets = [inst for inst in flops if not is_scan_flop(inst) and RESET_SYNC.search(inst.getName())]
-    falling = [inst for inst in flops if not is_scan_flop(inst) and FALLING_SYNC.search(inst.getName())]
-    plain = [inst for inst in flops if not is_scan_flop(inst) and inst not in resets and inst not in falling]
-    report.note(f"scan flops {len(scan_flops)}, reset synchronizer flops {len(resets)}, "
-                f"falling-edge synchronizer flops {len(falling)}")
+    plain = [inst for inst in flops if not is_scan_flop(inst) and inst not in resets]
+    falling = [inst for inst in scan_flops if is_falling(inst)]
+    report.note(f"scan flops {len(scan_flops)}, {len(falling)} of them on the falling edge, "
+                f"reset synchronizer flops {len(resets)}")
     if plain:
         report.note("flops without scan: " + ", ".join(inst.getName() for inst in plain[:10]))
-    report.figure("flops without scan, reset and falling-edge synchronizers aside", len(plain), "0", not plain)
+    report.figure("flops without scan, reset synchronizers aside", len(plain), "0", not plain)
 
     off_enable = [inst.getName() for inst in scan_flops
                   if port_source(design, inst.findITerm("SE").getNet(), through_gates=False) != "scan_en"]
@@ -622,10 +630,15 @@ def check_scan(report, design, level, require_stitched, banks):
         plan = {chain: ("bank" if chain == 0 else "core") for chain in range(CHAINS_PER_PARTITION)}
     else:
         plan = {chain: "core" for chain in TOP_CHAINS}
+    # A falling-edge flop straight after a rising-edge one takes its new bit half a cycle later, a
+    # copy and no shift stage, so a lock-up latch must stand between them.
     chained = set()
     mixed = []
     wrong_domain = []
     sync_ends = []
+    falling_ends = []
+    unlatched = []
+    misplaced_latches = []
     broken = []
     lengths = {}
     for chain, domain in plan.items():
@@ -633,6 +646,7 @@ def check_scan(report, design, level, require_stitched, banks):
         net = bterm.getNet() if bterm is not None else None
         members = []
         inversions = 0
+        latch = None
         end = None
         while net is not None:
             ends = scan_successors(net)
@@ -641,12 +655,26 @@ def check_scan(report, design, level, require_stitched, banks):
                 break
             kind, name, inst, steps = ends[0]
             inversions += steps
+            if kind == "latch" and latch is None and name not in chained:
+                if not members or is_falling(members[-1]):
+                    misplaced_latches.append(name)
+                latch = inst
+                chained.add(name)
+                net = inst.findITerm("Q").getNet()
+                continue
             if kind == "port":
+                if latch is not None:
+                    misplaced_latches.append(latch.getName())
                 end = name
                 break
             if kind != "flop" or name in chained:
                 broken.append(f"chain {chain} reaches {name}")
                 break
+            if latch is not None and not is_falling(inst):
+                misplaced_latches.append(latch.getName())
+            if is_falling(inst) and latch is None and (not members or not is_falling(members[-1])):
+                unlatched.append(name)
+            latch = None
             members.append(inst)
             chained.add(name)
             inversions += 1
@@ -663,9 +691,16 @@ def check_scan(report, design, level, require_stitched, banks):
             wrong_domain.append(chain)
         if members and SYNC_FIRST_STAGE.search(members[-1].getName()):
             sync_ends.append(chain)
+        if members and (is_falling(members[0]) or is_falling(members[-1])):
+            falling_ends.append(chain)
 
     for chain, (length, polarity) in sorted(lengths.items()):
         report.note(f"chain {chain}: {length} flops, {'inverting' if polarity else 'non-inverting'}")
+    if unlatched:
+        report.note("falling-edge flops straight after a rising-edge one: " + ", ".join(unlatched[:10]))
+    if misplaced_latches:
+        report.note("latches elsewhere than between a rising-edge and a falling-edge flop: "
+                    + ", ".join(misplaced_latches[:10]))
     if broken:
         report.note("broken chains: " + "; ".join(broken[:10]))
     report.figure("own chains from scan_in to scan_out", f"{len(lengths)} of {len(plan)}",
@@ -673,6 +708,10 @@ def check_scan(report, design, level, require_stitched, banks):
     report.figure("chains mixing clock domains", len(mixed), "0", not mixed)
     report.figure("chains on another domain than planned", len(wrong_domain), "0", not wrong_domain)
     report.figure("chains ending on a synchronizer's first stage", len(sync_ends), "0", not sync_ends)
+    report.figure("chains starting or ending on a falling-edge flop", len(falling_ends), "0", not falling_ends)
+    report.figure("falling-edge flops in a chain without a lock-up latch ahead", len(unlatched), "0", not unlatched)
+    report.figure("lock-up latches elsewhere than between a rising-edge and a falling-edge flop",
+                  len(misplaced_latches), "0", not misplaced_latches)
     outside = [inst.getName() for inst in scan_flops if inst.getName() not in chained]
     report.figure("scan flops outside every chain", len(outside), "0", not outside)
 

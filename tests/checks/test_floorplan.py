@@ -33,6 +33,8 @@ def test_good_layout_passes(level, case):
     ("cpnc_bank", "bank_scan_enable.def", "scan flops with SE off scan_en"),
     ("cpnc_bank", "bank_mixed_chain.def", "chains mixing clock domains"),
     ("cpnc_bank", "bank_sync_end.def", "chains ending on a synchronizer's first stage"),
+    ("cpnc_bank", "bank_no_lockup.def", "falling-edge flops in a chain without a lock-up latch ahead"),
+    ("cpnc_bank", "bank_falling_end.def", "chains starting or ending on a falling-edge flop"),
     ("cpnc_bank", "bank_unstitched.def", "scan chains"),
     ("cpnc", "top_wide_channel.def", "widest channel between partitions"),
     ("cpnc", "top_sram_turned.def", "SRAMs turned R90, pins south, above their partition"),

@@ -18,7 +18,8 @@ BANK_MARGIN = (1.08, 1.08, 0.432, 0.432)
 TOP_MARGIN = (0.54, 1.08, 0.432, 0.432)
 HALO = 2.16
 
-AREA = {"SDFHx1_ASAP7_75t_R": 1.35 * 0.27, "BUFx2_ASAP7_75t_R": 0.27 * 0.27, "INVx1_ASAP7_75t_R": 0.162 * 0.27,
+AREA = {"SDFHx1_ASAP7_75t_R": 1.35 * 0.27, "SDFLx1_ASAP7_75t_R": 1.35 * 0.27, "DLLx1_ASAP7_75t_R": 0.81 * 0.27,
+        "BUFx2_ASAP7_75t_R": 0.27 * 0.27, "INVx1_ASAP7_75t_R": 0.162 * 0.27,
         "BUFx16f_ASAP7_75t_R": 1.188 * 0.27, "TIELOx1_ASAP7_75t_R": 0.162 * 0.27,
         "TAPCELL_ASAP7_75t_R": 0.108 * 0.27}
 
@@ -88,13 +89,14 @@ def core_box(width, height, margin):
     return left, bottom, width - right, height - top
 
 
-# partition: eight scan flops in four chains, chain 0 on bank_clk
+# partition: eight scan flops in four chains, chain 0 on bank_clk, and a falling-edge flop in
+# chain 1; $_DFF_N_ names a falling-edge flop
 BANK_FLOPS = [
     # chain, name, clock
     (0, "u_capture.input_valid$_DFF_P_", "bank_clk"),
     (0, "u_capture.write_gray[0]$_DFF_P_", "bank_clk"),
     (1, "u_capture.read_valid$_DFF_P_", "core_clk"),
-    (1, "u_capture.u_write_gray_sync.stage2[0]$_DFF_P_", "core_clk"),
+    (1, "u_capture.u_write_gray_falling_sync.stage2[0]$_DFF_N_", "core_clk"),
     (1, "u_capture.raw_valid$_DFF_P_", "core_clk"),
     (2, "u_estimator.valid$_DFF_P_", "core_gclk"),
     (3, "u_corrector.valid[0]$_DFF_P_", "core_gclk"),
@@ -102,8 +104,12 @@ BANK_FLOPS = [
 ]
 
 
+def falling(name):
+    return name.endswith("$_DFF_N_")
+
+
 def bank_layout(comment, stitched=True, pin_sides=None, flops=None, extra_cells=0, se_tied=None,
-                pin_layer=None):
+                pin_layer=None, lockup=True):
     flops = flops or BANK_FLOPS
     pin_sides = pin_sides or {}
     width, height = 6.8, 3.24
@@ -124,7 +130,7 @@ def bank_layout(comment, stitched=True, pin_sides=None, flops=None, extra_cells=
     for index, (chain, name, clock) in enumerate(flops):
         x = left + (index % 3) * 1.5
         y = bottom + (index // 3) * 0.27
-        layout.cell(name, "SDFHx1_ASAP7_75t_R", x, y)
+        layout.cell(name, "SDFLx1_ASAP7_75t_R" if falling(name) else "SDFHx1_ASAP7_75t_R", x, y)
         layout.connect(clock, name, "CLK")
         layout.connect(se_tied if se_tied and index == 4 else "scan_en", name, "SE")
         layout.connect(f"d_{index}", name, "D")
@@ -135,7 +141,9 @@ def bank_layout(comment, stitched=True, pin_sides=None, flops=None, extra_cells=
     layout.cell("raw_valid_inverter", "INVx1_ASAP7_75t_R", left + 4.5, bottom)
     layout.connect("raw_valid", "raw_valid_inverter", "Y")
 
-    # chains: scan_in, a buffer, the flops QN to SI, a buffer, scan_out
+    # chains: scan_in, a buffer, the flops QN to SI, a buffer, scan_out; a lock-up latch on the
+    # falling flop's clock between a rising flop and a falling one
+    clocks = {name: clock for _, name, clock in flops}
     for chain in range(4):
         members = [name for member_chain, name, _ in flops if member_chain == chain]
         buffer_in = f"scan_in_buffer_{chain}"
@@ -145,7 +153,16 @@ def bank_layout(comment, stitched=True, pin_sides=None, flops=None, extra_cells=
         layout.connect(f"scan_in[{chain}]", buffer_in, "A")
         net = f"scan_in_buffered_{chain}"
         layout.connect(net, buffer_in, "Y")
+        previous = None
         for name in members:
+            if stitched and lockup and previous and not falling(previous) and falling(name):
+                latch = f"scan_lockup_{chain}"
+                layout.cell(latch, "DLLx1_ASAP7_75t_R", left + 3.0, bottom + 0.54)
+                layout.connect(net, latch, "D")
+                layout.connect(clocks[name], latch, "CLK")
+                net = f"{latch}_out"
+                layout.connect(net, latch, "Q")
+            previous = name
             qn = name.split("$")[0].replace(".", "_").replace("[", "_").replace("]", "") + "_qn"
             layout.connect(qn if not stitched else net, name, "SI")
             layout.connect(qn, name, "QN")
@@ -178,6 +195,12 @@ def bank_cases():
     mixed[3] = (1, mixed[3][1], "bank_clk")
     cases["bank_mixed_chain.def"] = bank_layout(written + "a partition whose chain 1 takes a bank_clk flop",
                                                 flops=mixed)
+    cases["bank_no_lockup.def"] = bank_layout(written + "a partition whose chain 1 has no lock-up latch ahead of "
+                                              "its falling-edge flop", lockup=False)
+    falling_end = list(BANK_FLOPS)
+    falling_end[7] = (3, "u_capture.u_write_gray_falling_sync.stage2[1]$_DFF_N_", "core_clk")
+    cases["bank_falling_end.def"] = bank_layout(written + "a partition whose chain 3 ends on a falling-edge flop",
+                                                flops=falling_end)
     sync_end = list(BANK_FLOPS)
     sync_end[7] = (3, "u_capture.u_write_gray_sync.stage1[0]$_DFF_P_", "core_gclk")
     cases["bank_sync_end.def"] = bank_layout(written + "a partition whose chain 3 ends on a synchronizer's "

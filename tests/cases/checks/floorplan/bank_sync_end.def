@@ -5,11 +5,11 @@ BUSBITCHARS "[]" ;
 DESIGN cpnc_bank ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 6800 3240 ) ;
-COMPONENTS 17 ;
+COMPONENTS 18 ;
     - u_capture.input_valid$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 432 1080 ) N ;
     - u_capture.write_gray\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 1932 1080 ) N ;
     - u_capture.read_valid$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 3432 1080 ) N ;
-    - u_capture.u_write_gray_sync.stage2\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 432 1350 ) N ;
+    - u_capture.u_write_gray_falling_sync.stage2\[0\]$_DFF_N_ SDFLx1_ASAP7_75t_R + PLACED ( 432 1350 ) N ;
     - u_capture.raw_valid$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 1932 1350 ) N ;
     - u_estimator.valid$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 3432 1350 ) N ;
     - u_corrector.valid\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 432 1620 ) N ;
@@ -19,6 +19,7 @@ COMPONENTS 17 ;
     - scan_out_buffer_0 BUFx2_ASAP7_75t_R + PLACED ( 4932 1620 ) N ;
     - scan_in_buffer_1 BUFx2_ASAP7_75t_R + PLACED ( 5202 1350 ) N ;
     - scan_out_buffer_1 BUFx2_ASAP7_75t_R + PLACED ( 5202 1620 ) N ;
+    - scan_lockup_1 DLLx1_ASAP7_75t_R + PLACED ( 3432 1620 ) N ;
     - scan_in_buffer_2 BUFx2_ASAP7_75t_R + PLACED ( 5472 1350 ) N ;
     - scan_out_buffer_2 BUFx2_ASAP7_75t_R + PLACED ( 5472 1620 ) N ;
     - scan_in_buffer_3 BUFx2_ASAP7_75t_R + PLACED ( 5742 1350 ) N ;
@@ -86,13 +87,13 @@ PINS 15 ;
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + PLACED ( 6332 3240 ) N ;
 END PINS
-NETS 35 ;
+NETS 36 ;
     - bank_clk ( PIN bank_clk ) ( u_capture.input_valid$_DFF_P_ CLK ) ( u_capture.write_gray\[0\]$_DFF_P_ CLK ) + USE SIGNAL ;
     - adc_valid ( PIN adc_valid ) ( raw_valid_inverter A ) + USE SIGNAL ;
     - bank_rst_n ( PIN bank_rst_n ) + USE SIGNAL ;
-    - core_clk ( PIN core_clk ) ( u_capture.read_valid$_DFF_P_ CLK ) ( u_capture.u_write_gray_sync.stage2\[0\]$_DFF_P_ CLK ) ( u_capture.raw_valid$_DFF_P_ CLK ) + USE SIGNAL ;
+    - core_clk ( PIN core_clk ) ( u_capture.read_valid$_DFF_P_ CLK ) ( u_capture.u_write_gray_falling_sync.stage2\[0\]$_DFF_N_ CLK ) ( u_capture.raw_valid$_DFF_P_ CLK ) ( scan_lockup_1 CLK ) + USE SIGNAL ;
     - core_gclk ( PIN core_gclk ) ( u_estimator.valid$_DFF_P_ CLK ) ( u_corrector.valid\[0\]$_DFF_P_ CLK ) ( u_capture.u_write_gray_sync.stage1\[0\]$_DFF_P_ CLK ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) ( u_capture.input_valid$_DFF_P_ SE ) ( u_capture.write_gray\[0\]$_DFF_P_ SE ) ( u_capture.read_valid$_DFF_P_ SE ) ( u_capture.u_write_gray_sync.stage2\[0\]$_DFF_P_ SE ) ( u_capture.raw_valid$_DFF_P_ SE ) ( u_estimator.valid$_DFF_P_ SE ) ( u_corrector.valid\[0\]$_DFF_P_ SE ) ( u_capture.u_write_gray_sync.stage1\[0\]$_DFF_P_ SE ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( u_capture.input_valid$_DFF_P_ SE ) ( u_capture.write_gray\[0\]$_DFF_P_ SE ) ( u_capture.read_valid$_DFF_P_ SE ) ( u_capture.u_write_gray_falling_sync.stage2\[0\]$_DFF_N_ SE ) ( u_capture.raw_valid$_DFF_P_ SE ) ( u_estimator.valid$_DFF_P_ SE ) ( u_corrector.valid\[0\]$_DFF_P_ SE ) ( u_capture.u_write_gray_sync.stage1\[0\]$_DFF_P_ SE ) + USE SIGNAL ;
     - raw_valid ( PIN raw_valid ) ( raw_valid_inverter Y ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( scan_in_buffer_0 A ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( scan_in_buffer_1 A ) + USE SIGNAL ;
@@ -105,7 +106,7 @@ NETS 35 ;
     - d_0 ( u_capture.input_valid$_DFF_P_ D ) + USE SIGNAL ;
     - d_1 ( u_capture.write_gray\[0\]$_DFF_P_ D ) + USE SIGNAL ;
     - d_2 ( u_capture.read_valid$_DFF_P_ D ) + USE SIGNAL ;
-    - d_3 ( u_capture.u_write_gray_sync.stage2\[0\]$_DFF_P_ D ) + USE SIGNAL ;
+    - d_3 ( u_capture.u_write_gray_falling_sync.stage2\[0\]$_DFF_N_ D ) + USE SIGNAL ;
     - d_4 ( u_capture.raw_valid$_DFF_P_ D ) + USE SIGNAL ;
     - d_5 ( u_estimator.valid$_DFF_P_ D ) + USE SIGNAL ;
     - d_6 ( u_corrector.valid\[0\]$_DFF_P_ D ) + USE SIGNAL ;
@@ -114,8 +115,9 @@ NETS 35 ;
     - u_capture_input_valid_qn ( u_capture.input_valid$_DFF_P_ QN ) ( u_capture.write_gray\[0\]$_DFF_P_ SI ) + USE SIGNAL ;
     - u_capture_write_gray_0_qn ( u_capture.write_gray\[0\]$_DFF_P_ QN ) ( scan_out_buffer_0 A ) + USE SIGNAL ;
     - scan_in_buffered_1 ( scan_in_buffer_1 Y ) ( u_capture.read_valid$_DFF_P_ SI ) + USE SIGNAL ;
-    - u_capture_read_valid_qn ( u_capture.read_valid$_DFF_P_ QN ) ( u_capture.u_write_gray_sync.stage2\[0\]$_DFF_P_ SI ) + USE SIGNAL ;
-    - u_capture_u_write_gray_sync_stage2_0_qn ( u_capture.u_write_gray_sync.stage2\[0\]$_DFF_P_ QN ) ( u_capture.raw_valid$_DFF_P_ SI ) + USE SIGNAL ;
+    - u_capture_read_valid_qn ( u_capture.read_valid$_DFF_P_ QN ) ( scan_lockup_1 D ) + USE SIGNAL ;
+    - scan_lockup_1_out ( scan_lockup_1 Q ) ( u_capture.u_write_gray_falling_sync.stage2\[0\]$_DFF_N_ SI ) + USE SIGNAL ;
+    - u_capture_u_write_gray_falling_sync_stage2_0_qn ( u_capture.u_write_gray_falling_sync.stage2\[0\]$_DFF_N_ QN ) ( u_capture.raw_valid$_DFF_P_ SI ) + USE SIGNAL ;
     - u_capture_raw_valid_qn ( u_capture.raw_valid$_DFF_P_ QN ) ( scan_out_buffer_1 A ) + USE SIGNAL ;
     - scan_in_buffered_2 ( scan_in_buffer_2 Y ) ( u_estimator.valid$_DFF_P_ SI ) + USE SIGNAL ;
     - u_estimator_valid_qn ( u_estimator.valid$_DFF_P_ QN ) ( scan_out_buffer_2 A ) + USE SIGNAL ;

@@ -9,7 +9,7 @@ COMPONENTS 17 ;
     - u_capture.input_valid$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 432 1080 ) N ;
     - u_capture.write_gray\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 1932 1080 ) N ;
     - u_capture.read_valid$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 3432 1080 ) N ;
-    - u_capture.u_write_gray_sync.stage2\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 432 1350 ) N ;
+    - u_capture.u_write_gray_falling_sync.stage2\[0\]$_DFF_N_ SDFLx1_ASAP7_75t_R + PLACED ( 432 1350 ) N ;
     - u_capture.raw_valid$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 1932 1350 ) N ;
     - u_estimator.valid$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 3432 1350 ) N ;
     - u_corrector.valid\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 432 1620 ) N ;
@@ -90,9 +90,9 @@ NETS 35 ;
     - bank_clk ( PIN bank_clk ) ( u_capture.input_valid$_DFF_P_ CLK ) ( u_capture.write_gray\[0\]$_DFF_P_ CLK ) + USE SIGNAL ;
     - adc_valid ( PIN adc_valid ) ( raw_valid_inverter A ) + USE SIGNAL ;
     - bank_rst_n ( PIN bank_rst_n ) + USE SIGNAL ;
-    - core_clk ( PIN core_clk ) ( u_capture.read_valid$_DFF_P_ CLK ) ( u_capture.u_write_gray_sync.stage2\[0\]$_DFF_P_ CLK ) ( u_capture.raw_valid$_DFF_P_ CLK ) + USE SIGNAL ;
+    - core_clk ( PIN core_clk ) ( u_capture.read_valid$_DFF_P_ CLK ) ( u_capture.u_write_gray_falling_sync.stage2\[0\]$_DFF_N_ CLK ) ( u_capture.raw_valid$_DFF_P_ CLK ) + USE SIGNAL ;
     - core_gclk ( PIN core_gclk ) ( u_estimator.valid$_DFF_P_ CLK ) ( u_corrector.valid\[0\]$_DFF_P_ CLK ) ( u_corrector.valid\[1\]$_DFF_P_ CLK ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) ( u_capture.input_valid$_DFF_P_ SE ) ( u_capture.write_gray\[0\]$_DFF_P_ SE ) ( u_capture.read_valid$_DFF_P_ SE ) ( u_capture.u_write_gray_sync.stage2\[0\]$_DFF_P_ SE ) ( u_capture.raw_valid$_DFF_P_ SE ) ( u_estimator.valid$_DFF_P_ SE ) ( u_corrector.valid\[0\]$_DFF_P_ SE ) ( u_corrector.valid\[1\]$_DFF_P_ SE ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( u_capture.input_valid$_DFF_P_ SE ) ( u_capture.write_gray\[0\]$_DFF_P_ SE ) ( u_capture.read_valid$_DFF_P_ SE ) ( u_capture.u_write_gray_falling_sync.stage2\[0\]$_DFF_N_ SE ) ( u_capture.raw_valid$_DFF_P_ SE ) ( u_estimator.valid$_DFF_P_ SE ) ( u_corrector.valid\[0\]$_DFF_P_ SE ) ( u_corrector.valid\[1\]$_DFF_P_ SE ) + USE SIGNAL ;
     - raw_valid ( PIN raw_valid ) ( raw_valid_inverter Y ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( scan_in_buffer_0 A ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( scan_in_buffer_1 A ) + USE SIGNAL ;
@@ -105,7 +105,7 @@ NETS 35 ;
     - d_0 ( u_capture.input_valid$_DFF_P_ D ) + USE SIGNAL ;
     - d_1 ( u_capture.write_gray\[0\]$_DFF_P_ D ) + USE SIGNAL ;
     - d_2 ( u_capture.read_valid$_DFF_P_ D ) + USE SIGNAL ;
-    - d_3 ( u_capture.u_write_gray_sync.stage2\[0\]$_DFF_P_ D ) + USE SIGNAL ;
+    - d_3 ( u_capture.u_write_gray_falling_sync.stage2\[0\]$_DFF_N_ D ) + USE SIGNAL ;
     - d_4 ( u_capture.raw_valid$_DFF_P_ D ) + USE SIGNAL ;
     - d_5 ( u_estimator.valid$_DFF_P_ D ) + USE SIGNAL ;
     - d_6 ( u_corrector.valid\[0\]$_DFF_P_ D ) + USE SIGNAL ;
@@ -115,7 +115,7 @@ NETS 35 ;
     - u_capture_write_gray_0_qn ( u_capture.write_gray\[0\]$_DFF_P_ SI ) ( u_capture.write_gray\[0\]$_DFF_P_ QN ) + USE SIGNAL ;
     - scan_in_buffered_1 ( scan_in_buffer_1 Y ) + USE SIGNAL ;
     - u_capture_read_valid_qn ( u_capture.read_valid$_DFF_P_ SI ) ( u_capture.read_valid$_DFF_P_ QN ) + USE SIGNAL ;
-    - u_capture_u_write_gray_sync_stage2_0_qn ( u_capture.u_write_gray_sync.stage2\[0\]$_DFF_P_ SI ) ( u_capture.u_write_gray_sync.stage2\[0\]$_DFF_P_ QN ) + USE SIGNAL ;
+    - u_capture_u_write_gray_falling_sync_stage2_0_qn ( u_capture.u_write_gray_falling_sync.stage2\[0\]$_DFF_N_ SI ) ( u_capture.u_write_gray_falling_sync.stage2\[0\]$_DFF_N_ QN ) + USE SIGNAL ;
     - u_capture_raw_valid_qn ( u_capture.raw_valid$_DFF_P_ SI ) ( u_capture.raw_valid$_DFF_P_ QN ) + USE SIGNAL ;
     - scan_in_buffered_2 ( scan_in_buffer_2 Y ) + USE SIGNAL ;
     - u_estimator_valid_qn ( u_estimator.valid$_DFF_P_ SI ) ( u_estimator.valid$_DFF_P_ QN ) + USE SIGNAL ;
