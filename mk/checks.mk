@@ -93,6 +93,49 @@ $(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%:
 	fi; \
 	$(check_record) > /dev/null; exit $$status
 
+# The shift must fail on a copy of the partition's netlist without its lock-up latch, the net that
+# the latch drove joined to its input. The falling-edge flop behind it then takes the new bit of its
+# rising neighbour half a cycle later, a copy, and that chain shifts one stage short of its list.
+CHECK_SCAN_DEMO = $(CHECK_DIR)/scan_lockup_demo
+
+.PHONY: check-scan-lockup-demo
+check-scan-lockup-demo:
+	@mkdir -p $(CHECK_SCAN_DEMO)
+	@netlist=$(call check_netlist,cpnc_bank); copy=$(CHECK_SCAN_DEMO)/cpnc_bank.v; \
+	chains=$(BUILD)/cpnc_bank/scan_chains.txt; work=$(CHECK_SCAN_DEMO)/work; \
+	awk 'NR == FNR { \
+	       if ($$0 ~ /^ DLL[^ ]+ scan_lockup_/) { inside = 1; text = "" } \
+	       if (inside) { \
+	         text = text $$0; \
+	         if ($$0 ~ /\);[ ]*$$/) { \
+	           inside = 0; input = text; output = text; \
+	           sub(/.*\.D\(/, "", input); sub(/\).*/, "", input); sub(/.*\.Q\(/, "", output); sub(/\).*/, "", output); \
+	           joined["(" output ")"] = "(" input ")"; print "check-scan-lockup-demo: removed the latch driving " output " from " input > "/dev/stderr" \
+	         } \
+	       } \
+	       next \
+	     } \
+	     /^ DLL[^ ]+ scan_lockup_/ { skip = 1 } \
+	     skip { if ($$0 ~ /\);[ ]*$$/) skip = 0; next } \
+	     { for (from in joined) while ((at = index($$0, from)) > 0) $$0 = substr($$0, 1, at - 1) joined[from] substr($$0, at + length(from)); print }' \
+	  $$netlist $$netlist > $$copy; \
+	latches=$$(grep -c '^ DLL[^ ]* scan_lockup_' $$netlist); \
+	if [ $$latches -eq 0 ] || grep -q '^ DLL[^ ]* scan_lockup_' $$copy; then \
+	  echo "check-scan-lockup-demo: $$netlist has no lock-up latch to remove, or the copy kept one"; exit 1; \
+	fi; \
+	$(PYTHON) scripts/checks/scan_shift.py prepare --level cpnc_bank --netlist $$copy --chains $$chains --work $$work || exit 1; \
+	bash tools/simulate.sh $$work scan_shift_tb $$work/files.f; \
+	$(PYTHON) scripts/checks/scan_shift.py judge --level cpnc_bank --netlist $$copy --chains $$chains --work $$work \
+	  --status $$? > $(CHECK_SCAN_DEMO)/judgement.txt; status=$$?; \
+	grep ': chain ' $(CHECK_SCAN_DEMO)/judgement.txt; \
+	failed=$$(grep -c '^scan cpnc_bank: chain .* falling edge.*: FAIL$$' $(CHECK_SCAN_DEMO)/judgement.txt); \
+	others=$$(grep -c '^scan cpnc_bank: .*: FAIL$$' $(CHECK_SCAN_DEMO)/judgement.txt); \
+	if [ $$status -eq 1 ] && [ $$failed -eq $$latches ] && [ $$others -eq $$failed ]; then \
+	  echo "check-scan-lockup-demo: the shift failed on each chain whose lock-up latch was removed, and only there, as it must"; \
+	else \
+	  echo "check-scan-lockup-demo: the shift did not fail as it must (status $$status, $$failed of $$latches chains)"; exit 1; \
+	fi
+
 # flat timing of both levels: clock insertion and skew, the Gray pointer buses, worst paths.
 # A level that sign-off has run whole is timed on its routed netlist and extracted parasitics,
 # the other on its newest layout with wires estimated from the placement.
