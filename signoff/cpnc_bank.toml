@@ -15,6 +15,11 @@ sdc = ["constraints/cpnc_bank.sdc"]
 name = "shift"
 sdc = ["constraints/cpnc_bank.sdc"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lock-up latch between a rising-edge flop and the falling-edge pointer synchronizer flops, so that each falling flop shifts as a stage of its own; it feeds scan inputs alone"
+
 # the top's own models, for the bench that tests the partition in place
 [[macro]]
 name = "fakeregfile_128x64"
