@@ -152,6 +152,10 @@ proc keep_routed_database {reason} {
   puts "eco: $reason; the routed database is written unchanged"
   file copy -force $::build_dir/7_route.odb $::build_dir/8_eco.odb
   file copy -force $::build_dir/7_route.def $::build_dir/8_eco.def
+  # the copies keep the routed database's date, which make would read as out of date
+  set now [clock seconds]
+  file mtime $::build_dir/8_eco.odb $now
+  file mtime $::build_dir/8_eco.def $now
   report_worst_paths
   report_summary eco
   exit

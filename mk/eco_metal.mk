@@ -34,12 +34,12 @@ $(ECO_LEVEL)/synth.v: $(ECO_LEVEL)/synth.inputs
 $(ECO_WORK)/edits.inputs: $(ECO_LEVEL)/base.check $(ECO_LEVEL)/synth.v FORCE
 	@mkdir -p $(ECO_WORK)
 	@$(PYTHON) scripts/stamp.py $@ $(ECO_LEVEL)/synth.v $(BUILD)/cpnc/final.v $(BUILD)/cpnc/final.def \
-	  scripts/eco/patch.py scripts/eco/netlist.py tools/tools.mk
+	  scripts/eco/patch.py scripts/eco/netlist.py flow/eco_metal/slacks.tcl $(BUILD)/cpnc/final.spef tools/tools.mk
 
 $(ECO_WORK)/edits.tcl: $(ECO_WORK)/edits.inputs
-	$(call run_stage,cpnc_eco,eco_patch,$(PYTHON) scripts/eco/patch.py --liberty $(LIBS_SS_CELLS) \
+	$(call run_stage,cpnc_eco,eco_patch,$(call layout_env,cpnc) $(PYTHON) scripts/eco/patch.py --liberty $(LIBS_SS_CELLS) \
 	  --patched $(ECO_LEVEL)/synth.v --layout $(BUILD)/cpnc/final.v --layout-def $(BUILD)/cpnc/final.def \
-	  --remap "$(eco_remap_run)" --out $(ECO_WORK))
+	  --remap "$(eco_remap_run)" --timer "$(pnr_run) flow/eco_metal/slacks.tcl" --out $(ECO_WORK))
 
 # connections on the final database, then a route of the changed nets alone, spliced back
 $(ECO_WORK)/patched.def: $(ECO_WORK)/edits.tcl flow/eco_metal/apply.tcl
@@ -51,6 +51,7 @@ $(ECO_WORK)/routed_scratch.def: $(ECO_WORK)/patched.def flow/eco_metal/route.tcl
 	  ECO_LAYERS=$(ECO_LAYERS) $(pnr_run) flow/eco_metal/route.tcl)
 
 $(ECO_WORK)/eco.def: $(ECO_WORK)/routed_scratch.def scripts/eco/splice.py
+	@mkdir -p $(ECO_LEVEL)/reports
 	$(call run_stage,cpnc_eco,eco_splice,$(PYTHON) scripts/eco/splice.py --patched $(ECO_WORK)/patched.def \
 	  --routed $(ECO_WORK)/routed_scratch.def --base $(BUILD)/cpnc/final.def --changed $(ECO_WORK)/changed_nets.txt \
 	  --out $@ --report $(ECO_LEVEL)/reports/eco_layers.rpt)

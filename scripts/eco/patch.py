@@ -248,6 +248,7 @@ class Patch:
 
         # a point that is its old net with one added register's term needs no copy of the cone
         self.formulas = {}
+        options = {}
         register_outputs = {}
         for register, spare in flop_for.items():
             register_outputs[self.layout.instances[spare][1]["QN"][0]] = \
@@ -267,6 +268,43 @@ class Patch:
             if formula:
                 self.formulas[bit] = formula
                 self.log(f"  {bit} = {formula[0]} with {formula[1]}")
+                options[bit] = (layout_net, formula)
+
+        # nets that the new logic reads keep their value, so no point may change them in place
+        self.read_by_patch = set()
+        for bit, (layout_net, formula) in options.items():
+            self.read_by_patch.update(net for role, net in formula[1].items() if role != "old")
+        for register in added:
+            for gate in cone(self.patched, self.library, self.patched.instances[register][1]["D"][0], shared):
+                cell, pins = self.patched.instances[gate]
+                for pin in self.library.inputs[cell]:
+                    source = pins[pin][0]
+                    if shared(source) and simulator_patched.value(source) in by_value:
+                        self.read_by_patch.add(by_value[simulator_patched.value(source)])
+        for bit in list(options):
+            layout_net, formula = options[bit]
+            options[bit] = self.options(layout_net, formula, simulator_patched.value(bit), simulator_layout)
+
+        # each point goes where the base paths through it have the most slack
+        if options:
+            slacks = self.slacks({pin for choices in options.values() for choice in choices for pin, _ in choice[1]})
+            for bit, choices in options.items():
+                scored = [(min(slacks[pin] for pin, _ in choice[1]), index) for index, choice in enumerate(choices)]
+                slack, index = max(scored)
+                kind, parts = choices[index]
+                self.log(f"  {bit}: {kind} ({', '.join(pin for pin, _ in parts)}), {slack:.1f} ps of slack in the base"
+                         f" against {scored[0][0]:.1f} on the net itself")
+                if index == 0:
+                    continue
+                targets.pop(bit)
+                formula_roles = self.formulas.pop(bit)[1]
+                for number, (pin, (text, old)) in enumerate(parts):
+                    key = f"{bit}#{number}"
+                    name, pin_name = pin.rsplit("/", 1)
+                    targets[key] = ("pin", name, pin_name)
+                    roles = {role: net for role, net in formula_roles.items() if role != "old"}
+                    roles["old"] = old
+                    self.formulas[key] = (text, roles)
 
         gates = set()
         for bit in targets:
@@ -307,6 +345,109 @@ class Patch:
 
         # the layout with the edits against the patched netlist
         self.check(added, flop_for, held)
+
+    def depth(self, net):
+        """Gates between a layout net and the registers, ports or macros behind it."""
+        if not hasattr(self, "depths"):
+            self.depths = {}
+        stack = [net]
+        while stack:
+            bit = stack[-1]
+            if bit in self.depths:
+                stack.pop()
+                continue
+            driver = self.layout.driver.get(bit)
+            if driver is None or driver[0] == "port":
+                self.depths[bit] = 0
+                stack.pop()
+                continue
+            cell, pins = self.layout.instances[driver[0]]
+            if not self.library.has(cell) or self.library.sequential(cell):
+                self.depths[bit] = 0
+                stack.pop()
+                continue
+            inputs = [pins[pin][0] for pin in self.library.inputs[cell] if pin in pins]
+            missing = [source for source in inputs if source not in self.depths]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.depths[bit] = 1 + max([self.depths[source] for source in inputs] or [0])
+            stack.pop()
+        return self.depths[net]
+
+    def options(self, layout_net, formula, value, simulator):
+        """Where a point's term can join the base logic: on the old net itself, or on one or two
+        inputs of a gate in its cone, through nets that feed only the gate above them."""
+        text, roles = formula
+        driver = self.layout.driver.get(layout_net)
+        choices = [("on the net", [(f"{driver[0]}/{driver[1]}", (text, layout_net))])] \
+            if driver and driver[0] != "port" else []
+        term_text = re.sub(r"^old [|&^] ", "", text)
+        values = {role: simulator.value(net) for role, net in roles.items() if role != "old"}
+        expression = term_text
+        for role in sorted(values, key=len, reverse=True):
+            expression = re.sub(rf"\b{role}\b", f"values['{role}']", expression)
+        term = eval(expression, {"values": values}) & MASK
+        forms = [("old | ({})", lambda old, t: old | t), ("old & ~({})", lambda old, t: old & (MASK ^ t)),
+                 ("old & ({})", lambda old, t: old & t), ("old | ~({})", lambda old, t: old | (MASK ^ t)),
+                 ("old ^ ({})", lambda old, t: old ^ t)]
+        frontier = [(layout_net, value, 0, [layout_net])]
+        while frontier:
+            net, wanted, level, changed = frontier.pop()
+            driver = self.layout.driver.get(net)
+            if driver is None or driver[0] == "port" or level > 6:
+                continue
+            if any(path_net in self.read_by_patch for path_net in changed):
+                continue
+            name = driver[0]
+            cell, pins = self.layout.instances[name]
+            if not self.library.has(cell) or self.library.sequential(cell):
+                continue
+            output = next(pin for pin in self.library.outputs[cell] if pin in pins)
+            function = self.library.outputs[cell][output]
+            if function is None:
+                continue
+            code = compile(function.replace("!", "~").replace("*", "&").replace("+", "|"), function, "eval")
+            inputs = {pin: simulator.value(pins[pin][0]) for pin in self.library.inputs[cell] if pin in pins}
+            names = list(inputs)
+            for first in range(len(names)):
+                for second in [None] + list(range(first + 1, len(names))):
+                    group = [names[first]] if second is None else [names[first], names[second]]
+                    for form_text, form in forms:
+                        trial = dict(inputs)
+                        for pin in group:
+                            trial[pin] = form(inputs[pin], term)
+                        if eval(code, {}, trial) & MASK != wanted:
+                            continue
+                        parts = [(f"{name}/{pin}", (form_text.format(term_text), pins[pin][0])) for pin in group]
+                        choices.append((f"on {len(group)} input{'s' if len(group) > 1 else ''} of {name}", parts))
+                        source = pins[names[first]][0]
+                        if second is None and len(self.layout.loads.get(source, [])) == 1:
+                            frontier.append((source, trial[names[first]], level + 1, changed + [source]))
+                        break
+        return choices
+
+    def slacks(self, pins):
+        """Setup slack at SS through each pin of the base layout, from the timer."""
+        pin_file = os.path.join(self.args.out, "timing_pins.txt")
+        slack_file = os.path.join(self.args.out, "timing_slacks.txt")
+        with open(pin_file, "w") as handle:
+            handle.write("\n".join(sorted(pins)) + "\n")
+        environment = dict(os.environ, ECO_PINS=pin_file, ECO_SLACKS=slack_file)
+        result = subprocess.run(self.args.timer, shell=True, env=environment, capture_output=True, text=True)
+        with open(os.path.join(self.args.out, "timing.log"), "w") as handle:
+            handle.write(result.stdout + result.stderr)
+        if result.returncode != 0 or not os.path.exists(slack_file):
+            raise RuntimeError(f"the timer failed, see {self.args.out}/timing.log")
+        slacks = {}
+        for line in open(slack_file):
+            words = line.split()
+            if len(words) == 2:
+                slacks[words[0]] = float(words[1])
+        missing = sorted(set(pins) - set(slacks))
+        if missing:
+            raise RuntimeError(f"the timer gave no slack through {missing[:3]}")
+        return slacks
 
     def decompose(self, value, old_net, old_value, register_outputs, by_value, nearby):
         """The point as its old net joined with one term of an added register and one layout net."""
@@ -521,26 +662,41 @@ class Patch:
             mapped_loads.setdefault(source, [])
         fixed_all = [point for places in target_places.values() for point in places]
         estimate = {gate: self.centroid(fixed_all) for gate in order}
-        for _ in range(30):
-            for gate in order:
-                cell, pins = mapped.instances[gate]
-                points = []
-                for pin, bits in pins.items():
-                    bit = bits[0]
-                    if pin in self.library.outputs[cell]:
-                        points.extend(estimate[load] for load in mapped_loads.get(bit, []))
-                        for port, source in list(output_source.items()) + [(bit, bit)]:
-                            if source == bit and port in target_places:
-                                points.extend(target_places[port])
-                    elif bit in mapped_driver:
-                        points.append(estimate[mapped_driver[bit]])
-                    elif bit in net_of:
-                        points.extend(self.place_of_net(net_of[bit]))
-                if points:
-                    estimate[gate] = self.centroid(points)
+        # Each new cell goes where its loads are, the last cells first, and leans only on inputs near
+        # them: a far input comes over repeaters, while a cell placed between it and its loads
+        # would send its output back over the same distance.
+        for gate in reversed(order):
+            cell, pins = mapped.instances[gate]
+            loads = []
+            inputs_near = []
+            for pin, bits in pins.items():
+                bit = bits[0]
+                if pin in self.library.outputs[cell]:
+                    loads.extend(estimate[load] for load in mapped_loads.get(bit, []))
+                    for port, source in list(output_source.items()) + [(bit, bit)]:
+                        if source == bit and port in target_places:
+                            loads.extend(target_places[port])
+                elif bit in mapped_driver:
+                    continue
+                elif bit in net_of:
+                    inputs_near.extend(self.place_of_net(net_of[bit]))
+            if not loads:
+                loads = inputs_near
+            centre = self.centroid(loads)
+            near = [point for point in inputs_near
+                    if abs(point[0] - centre[0]) + abs(point[1] - centre[1]) <= self.args.reach_um]
+            estimate[gate] = self.centroid(loads + near)
 
+        # cells that re-drive a net of the base logic sit on its timed paths, so they choose first
+        replacing = set()
+        for bit, target in targets.items():
+            if not isinstance(target, tuple) or target[0] == "pin":
+                port = self.output_port[bit]
+                source = output_source.get(port, port)
+                if source in mapped_driver:
+                    replacing.add(mapped_driver[source])
         placed = {}
-        for gate in order:
+        for gate in sorted(order, key=lambda gate: 0 if gate in replacing else 1):
             cell, pins = mapped.instances[gate]
             point = estimate[gate]
             out_pin = next(pin for pin in self.library.outputs[cell] if pin in pins)
@@ -567,7 +723,9 @@ class Patch:
             net = net_of.get(source) or net_of.get(port)
             if net is None:
                 raise RuntimeError(f"no mapped net for {port}")
-            if isinstance(target, tuple):
+            if isinstance(target, tuple) and target[0] == "pin":
+                self.edits.append(["connect", target[1], target[2], net])
+            elif isinstance(target, tuple):
                 self.edits.append(["connect", target[1], "D", net])
             else:
                 self.edits.append(["move_loads", target, net])
@@ -608,18 +766,26 @@ class Patch:
             if not far:
                 continue
             goal = self.centroid([point for _, point in far])
-            length = abs(goal[0] - start[0]) + abs(goal[1] - start[1])
-            stages = int(math.ceil(length / step)) - 1 if length > step else 1
+            reach = max(abs(point[0] - goal[0]) + abs(point[1] - goal[1]) for _, point in far)
             source = net
             previous = start
             segments = []
-            for stage in range(stages):
-                share = (stage + 1) / (stages + 1)
-                point = (start[0] + (goal[0] - start[0]) * share, start[1] + (goal[1] - start[1]) * share)
-                buffers = [(self.distance(name, point) + (0 if cell.startswith("BUFx4") else 5), name)
-                           for name, cell in self.free_gates.items() if cell.startswith("BUF")]
+            # each repeater is the free spare buffer within a segment's length of the last one that
+            # comes nearest the far loads
+            while abs(goal[0] - previous[0]) + abs(goal[1] - previous[1]) + reach > limit:
+                here = abs(goal[0] - previous[0]) + abs(goal[1] - previous[1])
+                buffers = []
+                for name, cell in self.free_gates.items():
+                    if not cell.startswith("BUF"):
+                        continue
+                    place = self.positions[name]
+                    hop = abs(place[0] - previous[0]) + abs(place[1] - previous[1])
+                    left = abs(goal[0] - place[0]) + abs(goal[1] - place[1])
+                    if hop <= self.args.segment_um and left < here - 5.0:
+                        buffers.append((left + (0 if cell.startswith("BUFx4") else 2), name))
                 if not buffers:
-                    raise RuntimeError(f"no spare buffer left to repeat {net}")
+                    raise RuntimeError(f"no spare buffer within {self.args.segment_um} um to repeat {net} "
+                                       f"from ({previous[0]:.1f}, {previous[1]:.1f})")
                 _, chosen = min(buffers)
                 del self.free_gates[chosen]
                 count += 1
@@ -630,8 +796,7 @@ class Patch:
                 place = self.positions[chosen]
                 segments.append(abs(place[0] - previous[0]) + abs(place[1] - previous[1]))
                 previous = place
-                self.log(f"  {chosen} ({spare_gates[chosen]}) repeats {net} at ({point[0]:.1f}, {point[1]:.1f}), "
-                         f"{self.distance(chosen, point):.1f} um away")
+                self.log(f"  {chosen} ({spare_gates[chosen]}) repeats {net} at ({place[0]:.1f}, {place[1]:.1f})")
                 source = output
             segments.append(max(abs(point[0] - previous[0]) + abs(point[1] - previous[1]) for _, point in far))
             self.log(f"  {net}: segments of {', '.join(f'{length:.1f}' for length in segments)} um")
@@ -738,10 +903,11 @@ def main():
     parser.add_argument("--layout", required=True, help="netlist of the layout to patch")
     parser.add_argument("--layout-def", required=True)
     parser.add_argument("--remap", required=True, help="synthesis command for the changed logic")
+    parser.add_argument("--timer", required=True, help="command that times the base through the pins in ECO_PINS")
     parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--repeat-um", type=float, default=45.0, help="longest net of the patch without a repeater")
     parser.add_argument("--repeat-step-um", type=float, default=35.0)
-    parser.add_argument("--reach-um", type=float, default=30.0, help="farthest spare taken for a gate of the patch")
+    parser.add_argument("--reach-um", type=float, default=36.0, help="farthest spare taken for a gate of the patch")
     parser.add_argument("--segment-um", type=float, default=45.0, help="longest segment left between repeaters")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
