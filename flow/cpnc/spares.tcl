@@ -10,6 +10,25 @@ set spare_edge_clusters {
   south_ports 2 {BUFx2_ASAP7_75t_R 2 BUFx4_ASAP7_75t_L 1 INVx2_ASAP7_75t_R 1}
 }
 
+# The top's spares are the smallest drives that synthesis itself may use (x1, not xp), because an
+# ECO's nets run along the strip and between clusters 22 um apart: on the first ECO, NOR2xp33 and
+# AOI21xp5 spares drove such wires with slews of 200 to 250 ps.
+set spare_gates {
+  INVx2_ASAP7_75t_R 3
+  BUFx2_ASAP7_75t_R 2
+  BUFx4_ASAP7_75t_L 2
+  NAND2x1_ASAP7_75t_R 3
+  NOR2x1_ASAP7_75t_R 3
+  AND2x2_ASAP7_75t_R 1
+  OR2x2_ASAP7_75t_R 1
+  AOI21x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 2
+  OAI22x1_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R 1
+  XNOR2x1_ASAP7_75t_R 1
+}
+
 # Five nets of an ECO may run from the root gates at the north centre to the configuration unit at
 # the west end, each repeated every 35 um or so, so every cluster of the strip holds six buffers.
 set spare_more_gates {BUFx4_ASAP7_75t_L 2}
