@@ -197,14 +197,17 @@ run that covers it. Testbench runs are named by their plusargs (see
        that puts every point of each level's standard-cell area within 25 um
        (Manhattan) of a cluster: 3 columns by 4 rows in the partition, a row
        along the strip in the top, a small cluster in the port rows under
-       each partition, and a double cluster inside the configuration unit's
-       fence with five core_clk flops and about forty gates. A cluster holds
-       three INVx2, two BUFx2, two NAND2xp5, two NOR2xp33, AND2x2, OR2x2,
-       AOI21xp5, OAI21xp5, two AOI22xp5 (an AOI22 with an inverter is the
+       each partition, and a triple cluster inside the configuration unit's
+       fence with five core_clk flops and three copies of the gate mix. A
+       partition cluster holds three INVx2, two BUFx2, three NAND2xp5, three
+       NOR2xp33, AND2x2, OR2x2, AOI21xp5, OAI21xp5, two AOI22xp5 (an AOI22
+       with an inverter is the
        multiplexer, which the kit lacks), OAI22xp5, XOR2xp5 and XNOR2xp5 in
        RVT, the threshold voltage of most of the logic and the least
-       leakage, two BUFx4 in LVT as repeaters along the strip and setup
-       buffers, and one SDFHx1 of each clock domain that has flops nearby.
+       leakage, two BUFx4 in LVT as setup buffers, and one SDFHx1 of each
+       clock domain that has flops nearby. The top's clusters take the same
+       gates in x1 drives and four BUFx4, because an ECO's nets there run
+       between clusters 22 um apart and along the strip.
        Gate inputs and each flop's D are tied low through a TIELOx1 of the
        cluster's own, each flop's SE goes to ``scan_en`` and its SI to the
        chain. Gates,
@@ -234,9 +237,12 @@ run that covers it. Testbench runs are named by their plusargs (see
        ``scripts/eco/patch.py`` simulates it against the layout's netlist,
        puts the five new snapshot registers on spare core_clk flops of the
        configuration cluster, re-drives each layout net at its first point
-       of difference, maps the logic in between onto spare gates by function
-       and place, adds spare repeaters on nets longer than 45 um, and checks
-       the edited netlist against the patched one before any edit is made.
+       of difference, joins each change to the base logic on the net or on the
+       gate inputs in its cone where the base timing leaves the most slack,
+       maps the logic in between onto spare gates by synthesis and places it
+       by its loads, keeps every segment between spare repeaters within
+       45 um, and checks the edited netlist against the patched one before
+       any edit is made.
        Only the changed nets are routed, with every other net held as
        special wiring, and the routes are spliced back. The new paths are
        timed at SS and FF with OCV and uncertainty like the rest.
