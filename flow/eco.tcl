@@ -216,6 +216,32 @@ if {$cell_work} {
     repair_timing -hold -hold_margin $eco_hold_margin {*}$routed_repair_options
   }
 
+  # Paths from input ports left under the setup margin run mostly through hold buffers, which
+  # setup repair leaves alone because a faster buffer costs hold. Each RVT buffer on them moves to
+  # LVT, and back again if a path through it then falls under the hold margin at the fast corner.
+  if {$setup_work} {
+    set swapped 0
+    foreach path [find_timing_paths -from [all_inputs] -path_delay max -slack_max $eco_setup_margin \
+        -group_path_count 100 -corner ss] {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {![llength $cell]} continue
+        set master [get_property $cell ref_name]
+        if {![regexp {^(BUF\w+)_ASAP7_75t_R$} $master -> base]} continue
+        set name [get_full_name $cell]
+        if {[[[ord::get_db_block] findInst $name] isDoNotTouch]} continue
+        replace_cell $cell [get_lib_cells */${base}_ASAP7_75t_L]
+        set hold [get_property [lindex [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner ff] 0] slack]
+        if {$hold < $eco_hold_margin} {
+          replace_cell $cell [get_lib_cells */$master]
+        } else {
+          incr swapped
+        }
+      }
+    }
+    puts "eco: $swapped buffers on paths from input ports swapped to LVT"
+  }
+
   # Hold repair shifts neighbours to make room for its buffers, and locked cells would not be
   # resized at all. Cells that kept their master go back to where they were and are locked, so
   # that only new and resized cells move while they are legalized.

@@ -97,7 +97,7 @@ reason = "scan flops are swapped in and chains stitched after placement"
 [frozen]
 start = "build/cpnc/final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
 reason = "metal-only ECO on release 1.3's base layers: spares are connected, no cell is added, moved, resized or swapped, and only the changed nets are routed"
 
 # the status runs of the patched testbench at further bank clock phases
