@@ -301,14 +301,16 @@ Scan
 ----
 
 The block has 20 scan chains. None mixes clock domains, none ends on a
-synchronizer's first stage, and the reset synchronizers and each partition's
-six falling-edge pointer synchronizer flops are not scanned. In
-the shift mode ``scan_en`` is 1, every clock runs at 100 MHz and the root
-clock gates are held open through their test enable, so every chain shifts
-on the clock named below. A chain marked inverting delivers the complement of
-the bits shifted in. The flops of each chain, in order, are listed in
+synchronizer's first stage and every one starts and ends on a rising-edge
+flop. Only the reset synchronizers are not scanned. In the shift mode
+``scan_en`` is 1, every clock runs at 100 MHz and the root clock gates are
+held open through their test enable, so every chain shifts on the clock named
+below. A chain marked inverting delivers the complement of the bits shifted
+in. The flops of each chain, in order, are listed in
 ``build/cpnc/scan_chains.txt`` (top) and ``build/cpnc_bank/scan_chains.txt``
 (partition), which the stitch stage writes and the pattern generator needs.
+Each line gives a flop's clock edge, and a ``latch`` line stands where a
+lock-up latch does.
 
 .. list-table::
    :header-rows: 1
@@ -321,31 +323,47 @@ the bits shifted in. The flops of each chain, in order, are listed in
    * - 4b (0, 4, 8, 12)
      - ``scan_in[4b]``, ``scan_out[4b]``
      - ``bank_clkb``
-     - 592
+     - 528
      - no
    * - 4b+1 (1, 5, 9, 13)
      - ``scan_in[4b+1]``, ``scan_out[4b+1]``
      - core clocks
-     - 783
+     - 784
+     - no
+   * - 4b+2 (2, 6, 10, 14)
+     - as above
+     - core clocks, six flops on the falling edge of ``core_clk``
+     - 789
      - yes
-   * - 4b+2, 4b+3 (2, 3, 6, 7, 10, 11, 14, 15)
+   * - 4b+3 (3, 7, 11, 15)
      - as above
      - core clocks
-     - 782
-     - no
+     - 783
+     - yes
    * - 16 to 19
      - ``scan_in[16]`` .. ``scan_in[19]``, ``scan_out[16]`` .. ``scan_out[19]``
      - core clocks
-     - 847 (16), 846 (17 to 19)
-     - 16 only
+     - 782
+     - no
 
 The partition's chains 0 to 3 become chains ``4b`` to ``4b+3`` of partition
-``b``. The longest chain holds 847 flops, so one load takes 8.47 us at
-100 MHz. The project's scan check shifted 64 pseudo-random bits through every
-chain of the routed netlists of both levels in a simulation of the shift mode,
-and every bit came out as shifted in, complemented on the inverting chains
-(check ``scan`` on commit ``0b5ecf5``). No capture cycle and no pattern
-generation were run.
+``b``. Chain ``4b+2`` holds the six flops of the partition's falling-edge
+pointer synchronizer as one run after its 374th flop, a ``core_clk`` flop of
+the capture unit. Between the two stands the lock-up latch
+``u_bankb.scan_lockup_2``, which is transparent while ``core_clk`` is low.
+It holds the rising-edge flop's bit through the high phase, so that the first
+falling-edge flop takes the bit of the previous cycle and each of the six is
+a shift stage of its own. The latch does not invert. The run ends in a
+rising-edge flop, which takes the last falling-edge flop's bit half a cycle
+after it changes. A tester therefore loads chain ``4b+2`` with 789 shift
+cycles like any other chain.
+
+The longest chain holds 789 flops, so one load takes 7.89 us at 100 MHz.
+The project's scan check shifted 64 pseudo-random bits through every chain of
+the routed netlists of both levels in a simulation of the shift mode, and
+every bit came out as shifted in, complemented on the inverting chains
+(check ``scan`` on commit ``fd7165d``). No capture cycle and no pattern generation
+were run.
 
 Power grid
 ----------

@@ -1,6 +1,22 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is in progress.
+
+- The six flops of each partition's falling-edge pointer synchronizer are
+  scanned. They form one run in the partition's chain 2 behind a lock-up
+  latch (``scan_lockup_2``), so each is a shift stage of its own. Of the
+  design's 14,682 flops only the 18 of the reset synchronizers stay out of
+  the chains (``runs/scan_falling_edge.rst``). The partition signs off with
+  the latch (setup +1.8 ps, hold +9.9 ps).
+- The top built on that partition fails sign-off by 2.2 ps of setup on
+  three scan input wires to the partitions, and flat timing reads -46.8 ps
+  on another. Its repair buffered these wires more weakly than in 1.2, by
+  the partition's views, which hide about 130 ps of that flat path.
+
 Release 1.2
 -----------
 
@@ -155,7 +171,8 @@ Known misses and weaknesses of 1.2
   a single cycle the parser takes a word offered in the reset cycle. The top's
   reset synchronizer holds the reset for longer, which drops that word, but no
   top-level run was made of this case.
-- The falling-edge synchronizer's six flops of each partition are not scanned.
+- The falling-edge synchronizer's six flops of each partition are not scanned
+  (scanned from release 1.3 on).
 
 Release 1.1
 -----------

@@ -186,10 +186,12 @@ The modes are ``func`` and ``shift``. In ``shift`` every clock runs at
 100 MHz, ``scan_en`` is 1 and the clock gates are held open. Scan chains never
 mix clock domains. Each partition has one chain on ``bank_clk`` and three on
 the core clocks, and the top has four, 20 chains in all. No chain ends on a
-synchronizer's first stage. The reset synchronizers, which have asynchronous
-resets, are not scanned, and neither are the six flops of each partition's
-falling-edge pointer synchronizer, which a chain of rising-edge flops cannot
-shift.
+synchronizer's first stage, and every chain starts and ends on a rising-edge
+flop. The six flops of each partition's falling-edge pointer synchronizer are
+scanned as one run in a core chain. A lock-up latch, transparent while
+``core_clk`` is low, stands between the rising-edge flop before the run and
+its first flop, so that each falling-edge flop is a shift stage of its own.
+The reset synchronizers, which have asynchronous resets, are not scanned.
 
 Memories
 --------

@@ -409,7 +409,26 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      -
+   * - `Scan of the falling-edge flops`_: partition on 3baa682, lock-up latch
+       in chain 2, whole sign-off
+     - sign-off
+     - +1.8
+     - 0
+     - +9.9
+     -
+     - 0
+     - 3,612.5
+   * - `Scan of the falling-edge flops`_: top on that partition, whole
+       sign-off
+     - sign-off
+     - -2.2
+     - -4.7
+     - +10.3
+     -
+     - 837
+     - 3,001.9
 
+.. _Scan of the falling-edge flops: scan_falling_edge.rst
 .. _Layouts of release 1.2: release_1_2.rst
 .. _Partition mutants of release 1.2: unit_mutants_1_2.rst
 .. _Mutant equivalence proofs: mutant_proofs.rst
