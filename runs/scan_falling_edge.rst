@@ -233,13 +233,12 @@ What failed or was not checked
 - None of these top paths reaches the run, and the top was not built again.
   The top's repair judges the scan input wires by the partition's view, which
   hid about 130 ps on ``scan_in[12]``; that is the next work on the top.
-
 - The flow's own final report reads ``scan_out[1]`` of the partition at
   -4.1 ps in the functional mode at SS, where sign-off reads +19.0 ps. The
   flow counts the port budget from another register's clock (134.3 ps of
   insertion against sign-off's 156.4 ps). Repair left the stitch stage's
   ``scan_out_buffer_1`` in that path and hung a functional load behind it.
 - No capture cycle, no pattern generation and no fault count were run. The
-  shift simulation runs without delays, so it does not show the half-cycle
-  hold that the run relies on; that rests on the timing above.
+  shift simulation runs without delays, so it does not show the hold margins
+  into and out of the latch, which rest on the timing above.
 - ``runs/signoff.csv`` still holds release 1.2's figures.
