@@ -66,3 +66,9 @@ $(ECO_LEVEL)/final.gds: $(ECO_LEVEL)/final.odb flow/gds.py $(BUILD)/cpnc_bank/fi
 	$(call run_stage,cpnc_eco,gds,$(KLAYOUT) -zz -r flow/gds.py -rd def=$(ECO_LEVEL)/final.def -rd top=cpnc -rd out=$@ \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(ECO_LEFS)" \
 	  -rd gds="$(GDS_FILES) $(BUILD)/cpnc_bank/final.gds" -rd empty="$(GDS_EMPTY)")
+
+# picture of the changed top
+doc/images/cpnc_eco_routed.png: $(ECO_LEVEL)/final.odb flow/image.tcl
+	@mkdir -p $(dir $@)
+	FLOW_DEF=$(ECO_LEVEL)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=1200 FLOW_TECH_LEF=$(TECH_LEF) \
+	  FLOW_LEFS="$(ECO_LEFS)" $(viewer_run) flow/image.tcl > $(ECO_LEVEL)/logs/image.log 2>&1

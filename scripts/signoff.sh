@@ -4,12 +4,14 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-4}
+# further options of every sign-off run, such as --release or --record
+flags=${SIGNOFF_FLAGS:-}
 status=0
 
 make gds-cpnc_bank views gds-cpnc || exit 1
 
 for level in cpnc_bank cpnc; do
-  signoff run signoff/$level.toml -j "$jobs" --out build/signoff/$level
+  signoff run signoff/$level.toml -j "$jobs" $flags --out build/signoff/$level
   code=$?
   if [ $code -ne 0 ]; then
     status=1
@@ -22,7 +24,7 @@ fi
 
 # release 1.3.1: the metal-only ECO on the top just built, which stops unless that top is release 1.3's
 if make eco-status; then
-  signoff run signoff/cpnc_eco.toml -j "$jobs" --out build/signoff/cpnc_eco || status=1
+  signoff run signoff/cpnc_eco.toml -j "$jobs" $flags --out build/signoff/cpnc_eco || status=1
   make eco-checks || status=1
   make checks-eco || status=1
 else
