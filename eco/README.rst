@@ -85,3 +85,48 @@ can be added to the sign-off configuration as a second bench of the same top.
 A change to a patch is made on a copy: ``make eco-patch``, edit the files under
 ``build/eco/src``, and write each diff again against the checkout's file with
 ``diff -u``, with the paths ``a/FILE`` and ``b/FILE``.
+
+The metal-only change
+---------------------
+
+``make eco-status`` builds release 1.3.1 from release 1.3's final top
+database, the one whose GDS is streamed, in these stages (``mk/eco_metal.mk``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - stage
+     - what it does
+   * - base check
+     - compares the GDS of both levels with ``base_digests.txt``, the SHA-256
+       digests of release 1.3's layouts written by ``sha256sum``, and stops if
+       either differs
+   * - synthesis
+     - synthesizes the patched RTL with the base's settings; this netlist is
+       ``files.synth`` of ``signoff/cpnc_eco.toml``
+   * - patch
+     - ``scripts/eco/patch.py`` simulates the patched netlist and the layout's
+       netlist on the same random register states, puts the added registers
+       on spare flops of their clock, finds where each changed net first
+       differs from a layout net, joins the change there or on gate inputs
+       in that net's cone where the base timing has the most slack, maps the
+       logic in between onto the spare cells' types by synthesis, places it
+       on free spares by its loads, adds spare repeaters so that no segment
+       exceeds 45 um, and simulates the edited netlist against the patched one
+       again before it writes the edits
+   * - connections
+     - ``flow/eco_metal/apply.tcl`` makes the edits on the final database,
+       clears ``dont_touch`` on the spares taken and, for the edit alone, on
+       their tie nets, and removes the wires of every net whose pins changed
+   * - route
+     - ``flow/eco_metal/route.tcl`` reads the patched DEF, turns every other
+       net into special wiring so that the router keeps it, and routes the
+       changed nets on M2 to M5
+   * - splice
+     - ``scripts/eco/splice.py`` puts the new routes into the patched DEF and
+       reports the nets rerouted and the layers that changed
+   * - final
+     - ``flow/eco_metal/final.tcl`` reads the spliced DEF, writes the final
+       database, netlist and parasitics, and times the paths through the
+       cells taken; the GDS follows. No repair, recovery or fill stage runs.
