@@ -95,7 +95,7 @@ reason = "scan flops are swapped in and chains stitched after placement"
 # Release 1.3.1 changes connections and the wires of the changed nets alone, on the final database
 # that release 1.3's GDS is streamed from.
 [frozen]
-start = "build/cpnc/final.odb"
+start = "build/cpnc/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
 reason = "metal-only ECO on release 1.3's base layers: spares are connected, no cell is added, moved, resized or swapped, and only the changed nets are routed"
