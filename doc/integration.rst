@@ -326,42 +326,43 @@ lock-up latch does.
    * - 4b (0, 4, 8, 12)
      - ``scan_in[4b]``, ``scan_out[4b]``
      - ``bank_clkb``
-     - 528
+     - 530
      - no
    * - 4b+1 (1, 5, 9, 13)
      - ``scan_in[4b+1]``, ``scan_out[4b+1]``
      - core clocks
-     - 784
+     - 788
      - no
    * - 4b+2 (2, 6, 10, 14)
      - as above
      - core clocks, six flops on the falling edge of ``core_clk``
-     - 789
+     - 794
      - yes
    * - 4b+3 (3, 7, 11, 15)
      - as above
      - core clocks
-     - 783
+     - 788
      - yes
    * - 16 to 19
      - ``scan_in[16]`` .. ``scan_in[19]``, ``scan_out[16]`` .. ``scan_out[19]``
      - core clocks
-     - 782
+     - 787 (16, 18), 786 (17, 19)
      - no
 
 The partition's chains 0 to 3 become chains ``4b`` to ``4b+3`` of partition
 ``b``. Chain ``4b+2`` holds the six flops of the partition's falling-edge
-pointer synchronizer as one run after its 374th flop, a ``core_clk`` flop of
+pointer synchronizer as one run after its 377th flop, a ``core_clk`` flop of
 the capture unit. Between the two stands the lock-up latch
 ``u_bankb.scan_lockup_2``, which is transparent while ``core_clk`` is low.
 It holds the rising-edge flop's bit through the high phase, so that the first
 falling-edge flop takes the bit of the previous cycle and each of the six is
 a shift stage of its own. The latch does not invert. The run ends in a
 rising-edge flop, which takes the last falling-edge flop's bit half a cycle
-after it changes. A tester therefore loads chain ``4b+2`` with 789 shift
-cycles like any other chain.
+after it changes. A tester therefore loads chain ``4b+2`` with 794 shift
+cycles like any other chain. Every chain also holds its clock's spare flops
+(``doc/handoff.rst``), never at an end.
 
-The longest chain holds 789 flops, so one load takes 7.89 us at 100 MHz.
+The longest chain holds 794 flops, so one load takes 7.94 us at 100 MHz.
 The project's scan check shifted 64 pseudo-random bits through every chain of
 the routed netlists of both levels in a simulation of the shift mode, and
 every bit came out as shifted in, complemented on the inverting chains
