@@ -334,3 +334,179 @@ class Simulator:
         """The data pin of a register with scan held off."""
         cell, pins = self.netlist.instances[register]
         return self.value(pins["D"][0])
+
+
+def function_terms(text):
+    """Liberty function text to a prefix tree: ('not', a), ('and', a, b), ('xor', a, b), ('or', a, b) or a pin."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[!()*+^&|~01]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def unary():
+        token = take()
+        if token in ("!", "~"):
+            return ("not", unary())
+        if token == "(":
+            value = either()
+            take()
+            return value
+        if token == "1":
+            return ("true",)
+        if token == "0":
+            return ("false",)
+        return token
+
+    def both():
+        value = unary()
+        while peek() in ("*", "&") or (peek() is not None and peek() not in (")", "+", "|", "^")):
+            if peek() in ("*", "&"):
+                take()
+            value = ("and", value, unary())
+        return value
+
+    def exclusive():
+        value = both()
+        while peek() == "^":
+            take()
+            value = ("xor", value, both())
+        return value
+
+    def either():
+        value = exclusive()
+        while peek() in ("+", "|"):
+            take()
+            value = ("or", value, exclusive())
+        return value
+
+    return either()
+
+
+def smt_quote(name):
+    return "|" + name.replace("|", "_").replace("\\", "_") + "|"
+
+
+class Formula:
+    """SMT-LIB definitions of nets of a netlist over its registers, ports and macro pins."""
+
+    def __init__(self, netlist, prefix, states=None, held=None):
+        self.netlist = netlist
+        self.library = netlist.library
+        self.prefix = prefix
+        self.states = states or {}
+        self.held = held or {}
+        self.names = {}
+        self.lines = []
+        self.free = set()
+
+    def free_variable(self, name):
+        self.free.add(name)
+        return smt_quote(name)
+
+    def state(self, register):
+        return self.free_variable("state:" + self.states.get(register, register))
+
+    def net(self, bit):
+        stack = [bit]
+        while stack:
+            net = stack[-1]
+            if net in self.names:
+                stack.pop()
+                continue
+            result, needed = self._define(net)
+            if needed:
+                stack.extend(needed)
+                continue
+            self.names[net] = result
+            stack.pop()
+        return self.names[bit]
+
+    def _define(self, net):
+        if net == "1'b0":
+            return "false", None
+        if net == "1'b1":
+            return "true", None
+        if net in self.held:
+            return ("true" if self.held[net] else "false"), None
+        if net in self.netlist.alias:
+            source = self.netlist.alias[net]
+            return (self.names[source], None) if source in self.names else (None, [source])
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            return self.free_variable(f"undriven:{self.prefix}:{net}"), None
+        name, pin, index = driver
+        if name == "port":
+            return self.free_variable("port:" + net), None
+        cell, pins = self.netlist.instances[name]
+        if not self.library.has(cell):
+            return self.free_variable(f"macro:{name}/{pin}/{len(pins[pin]) - 1 - index}"), None
+        if self.library.sequential(cell):
+            if pin == "QN":
+                return f"(not {self.state(name)})", None
+            if pin in ("Q", "IQ"):
+                return self.state(name), None
+            return self.free_variable(f"clock:{name}/{pin}"), None
+        function = self.library.outputs[cell][pin]
+        inputs = {}
+        needed = []
+        for input_pin in self.library.inputs[cell]:
+            bits = pins.get(input_pin)
+            if not bits:
+                inputs[input_pin] = "false"
+                continue
+            if bits[0] in self.names:
+                inputs[input_pin] = self.names[bits[0]]
+            else:
+                needed.append(bits[0])
+        if needed:
+            return None, needed
+
+        def build(term):
+            if isinstance(term, str):
+                return inputs[term]
+            if term[0] in ("true", "false"):
+                return term[0]
+            if term[0] == "not":
+                return f"(not {build(term[1])})"
+            return f"({term[0]} {build(term[1])} {build(term[2])})"
+
+        symbol = smt_quote(f"{self.prefix}:{net}")
+        self.lines.append(f"(define-fun {symbol} () Bool {build(function_terms(function))})")
+        return symbol, None
+
+    def register_next(self, register):
+        cell, pins = self.netlist.instances[register]
+        return self.net(pins["D"][0])
+
+
+def prove_equal(pairs, formulas, solver="z3", timeout=600):
+    """True when every pair of SMT terms is equal for all free variables, False when one is not;
+    an unknown answer raises."""
+    import subprocess
+    free = set()
+    lines = ["(set-logic QF_UF)"]
+    for formula in formulas:
+        free |= formula.free
+    for name in sorted(free):
+        lines.append(f"(declare-fun {smt_quote(name)} () Bool)")
+    for formula in formulas:
+        lines.extend(formula.lines)
+    differences = [f"(not (= {left} {right}))" for left, right in pairs]
+    if not differences:
+        return True
+    lines.append(f"(assert (or {' '.join(differences)}))" if len(differences) > 1 else f"(assert {differences[0]})")
+    lines.append("(check-sat)")
+    result = subprocess.run([solver, "-in", f"-T:{timeout}"], input="\n".join(lines) + "\n",
+                            capture_output=True, text=True)
+    answer = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else ""
+    if answer == "unsat":
+        return True
+    if answer == "sat":
+        return False
+    raise RuntimeError(f"the solver gave no answer ({answer or result.stderr.strip()[:200]})")
