@@ -6,26 +6,26 @@ cpnc,core_area_um2,35985
 cpnc,die_area_um2,36552
 cpnc,excepted_endpoints,24
 cpnc,exceptions,6
-cpnc,hold_slack_ns,0.008479
+cpnc,hold_slack_ns,0.009261
 cpnc,max_delays_ns,0.75
 cpnc,period_ns,0.8889
-cpnc,power_mw,84.424
-cpnc,setup_slack_ns,0.020742
+cpnc,power_mw,84.8308
+cpnc,setup_slack_ns,0.019531
 cpnc,synth_cells,14252
-cpnc,timed_endpoints,17206
-cpnc,wire_length_um,1.9948e+05
+cpnc,timed_endpoints,17242
+cpnc,wire_length_um,198599
 cpnc_bank,bench_latency_cycles,23
 cpnc_bank,bench_samples_per_cycle,32
-cpnc_bank,cell_area_um2,3614.7
-cpnc_bank,core_area_um2,6325.4
+cpnc_bank,cell_area_um2,3653.09
+cpnc_bank,core_area_um2,6325.39
 cpnc_bank,die_area_um2,6549.8
 cpnc_bank,excepted_endpoints,308
 cpnc_bank,exceptions,10
-cpnc_bank,hold_slack_ns,0.009421
+cpnc_bank,hold_slack_ns,0.011409
 cpnc_bank,max_delays_ns,1.05
 cpnc_bank,period_ns,0.8889
-cpnc_bank,power_mw,9.4373
-cpnc_bank,setup_slack_ns,0.002265
+cpnc_bank,power_mw,9.56697
+cpnc_bank,setup_slack_ns,0.00584
 cpnc_bank,synth_cells,22193
-cpnc_bank,timed_endpoints,11894
-cpnc_bank,wire_length_um,93620
+cpnc_bank,timed_endpoints,11940
+cpnc_bank,wire_length_um,93098.3
