@@ -1,21 +1,115 @@
 Release notes
 =============
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 was to add ``STATUS`` bit 13 ``lit`` and bits 17:14 ``active``
+(design review rows 18 to 25) as a metal-only ECO on release 1.3. It is not
+released. The ECO stage built the change on spares of the configuration
+cluster (52 spares, 80 nets rerouted, masks M1 to M5 and V1 to V4, every
+cell in place), but its sign-off run fails: four registers of the
+configuration parser differ from the patched netlist in one narrow
+condition, which the stage's random-state check did not reach
+(``runs/eco_status_activity.rst``). The stage now proves every edit and
+stops. With the proofs the change needs more logic than the spares near the
+configuration unit hold, so it needs either a smaller cone or a base with a
+larger configuration cluster. The patch itself (``eco/``) passes the patched
+testbench, model and unit checks on the patched RTL.
+
 Release 1.3
 -----------
 
-Release 1.3 is in progress.
+Release 1.3 is a base-layer revision with spare cells in both levels and the
+falling-edge flops scanned. Its layouts are those of commit ``76f1ab1``; a
+fresh clone of ``116ac14`` rebuilt both levels to the same GDS.
 
-- The six flops of each partition's falling-edge pointer synchronizer are
-  scanned. They form one run in the partition's chain 2 behind a lock-up
-  latch (``scan_lockup_2``), so each is a shift stage of its own. Of the
-  design's 14,682 flops only the 18 of the reset synchronizers stay out of
-  the chains (``runs/scan_falling_edge.rst``). The partition signs off with
-  the latch (setup +1.8 ps, hold +9.9 ps).
-- The top built on that partition fails sign-off by 2.2 ps of setup on
-  three scan input wires to the partitions, and flat timing reads -46.8 ps
-  on another. Its repair buffered these wires more weakly than in 1.2, by
-  the partition's views, which hide about 130 ps of that flat path.
+- Spare clusters (design review row 17, ``runs/spare_cells.rst``,
+  ``doc/spares_cpnc_bank.rst``, ``doc/spares_cpnc.rst``): 292 in the
+  partition (1.06% of its cells, every point within 23.1 um of a cluster) and
+  402 in the top (1.77%, within 24.7 um), with a triple cluster and five
+  core_clk flops in the configuration fence and small clusters in the port
+  rows under the partitions. The top's spares are x1 drives.
+- The six falling-edge flops of each partition are scanned behind a lock-up
+  latch in chain 2 (row 19, ``runs/scan_falling_edge.rst``). Only the 18 flops
+  of the reset synchronizers stay out of the chains.
+- The partition's routed ECO stage repairs to 5 ps and swaps to LVT the
+  buffers on input-port paths left under that margin (nine, on the scan
+  inputs), which the scan input of chain 2 needed (``runs/release_1_3.rst``).
+- The interface states what a core reset does to a configuration word offered
+  around it; one rule fails on the frozen RTL and is listed
+  (``runs/reset_word.rst``).
+
+.. list-table:: Release 1.3 against 1.2
+   :header-rows: 1
+
+   * - figure
+     - 1.2 (``d1600df``)
+     - 1.3 (``76f1ab1``)
+   * - partition sign-off, setup at SS and hold at FF
+     - PASS, +2.3 and +9.4 ps
+     - PASS, +5.8 and +11.4 ps
+   * - top sign-off
+     - OPEN on 836 SRAM pin-edge markers, +20.7 and +8.5 ps
+     - OPEN on 836 SRAM pin-edge markers, +19.5 and +9.3 ps
+   * - flat setup at SS, flat hold at FF
+     - +14.9 and +8.5 ps
+     - +11.8 and +9.2 ps
+   * - idle against full load, SS and TT
+     - 9.4% and 5.8%
+     - 9.4% and 5.9%
+   * - SLVT share: partition, top, whole design
+     - 13.5%, 3.3%, 11.7%
+     - 13.1%, 3.6%, 11.5%
+   * - utilization, partition and top strip
+     - 57.7% and 53.2%
+     - 58.3% and 53.2%
+   * - drop, partition and top (estimate, typical-only SRAM model)
+     - 0.27% and 2.28%
+     - 0.28% and 2.28%
+   * - power at SS (estimate)
+     - 84.424 mW
+     - 84.831 mW
+   * - core_gclk edges against the window, SS
+     - early -24.0, late +4.8 ps within -39.0 to +11.2
+     - early -30.3, late +10.8 ps within -39.0 to +11.2
+   * - flops in scan chains
+     - 14,640 of 14,682
+     - 14,664 of 14,682
+
+Release runs of 1.3
+-------------------
+
+The runs were made on ``116ac14`` in a fresh clone. ``make signoff`` rebuilt
+both levels, and their GDS matched the digests in ``eco/base_digests.txt``
+(partition ``747727fd048445e0``, top ``9b6c4a39831ab843``). Its sign-off runs
+were given ``--release --record`` together, which sign-off refuses
+(``SIGNOFF ERROR``), so the release bars were then run on their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make signoff`` (builds, digests)
+     - both levels rebuilt to the working build's GDS; the sign-off runs in
+       it stopped on the option error above
+   * - ``signoff run signoff/cpnc_bank.toml --release``
+     - ``SIGNOFF PASS``, 28 passed
+   * - ``signoff run signoff/cpnc.toml --release``
+     - RELEASE_TOP
+   * - ``make handoff``
+     - exit 0
+   * - ``make phase-sweep``
+     - PASS: 23 cycles at all 1,008 points, 258 deskew runs pass
+   * - ``make latency-drift``
+     - PASS
+   * - ``make eco-bench`` (patched RTL)
+     - 16 of 16 runs pass
+
+The whole sign-off runs of both levels and ``make checks`` on the same
+layouts were made in the working tree on ``76f1ab1`` (partition
+``SIGNOFF PASS``, top ``SIGNOFF OPEN`` on routing alone, every check passing).
 
 Release 1.2
 -----------

@@ -451,8 +451,6 @@ DRC are empty. Area is standard-cell area with taps.
      - 0
      - 840 (router, at the SRAMs)
      - 3,062.8 (flow)
-
-.. _STATUS activity fields: eco_status_patch.rst
    * - `Scan of the falling-edge flops`_: partition on 3baa682, lock-up latch
        in chain 2, whole sign-off
      - sign-off
@@ -471,7 +469,26 @@ DRC are empty. Area is standard-cell area with taps.
      -
      - 837
      - 3,001.9
+   * - `Layouts of release 1.3`_: both levels on 76f1ab1
+     - final
+     - +5.8 (partition), +19.5 (top)
+     -
+     - +11.4, +9.3
+     - 0
+     - 836 (top, pending)
+     - 3,653.1, 2,983.8
+   * - `ECO of release 1.3.1`_: changed top on 76f1ab1, sign-off FAIL
+     - final
+     - +16.1
+     -
+     - +9.3
+     - 0
+     - 836
+     - 2,983.8
 
+.. _STATUS activity fields: eco_status_patch.rst
+.. _Layouts of release 1.3: release_1_3.rst
+.. _ECO of release 1.3.1: eco_status_activity.rst
 .. _Scan of the falling-edge flops: scan_falling_edge.rst
 .. _Layouts of release 1.2: release_1_2.rst
 .. _Partition mutants of release 1.2: unit_mutants_1_2.rst
