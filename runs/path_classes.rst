@@ -229,3 +229,43 @@ timing view, not flat. The sign-off comparison rests on the endpoints that
 sign-off names, since its reports list the five worst paths of each clock
 group only, so the worst functional endpoint at sign-off may differ from the
 one listed.
+
+Release 1.3
+-----------
+
+``make path-classes`` on the layouts of ``76f1ab1`` (flow's extraction,
+functional mode; setup at SS, hold at FF, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - check
+     - functional data
+     - scan data
+     - output ports
+   * - partition
+     - setup
+     - +6.0
+     - +25.8
+     - -18.5 (timer reference; sign-off passes)
+   * - partition
+     - hold
+     - +23.1
+     - +10.4
+     - +4.5
+   * - top
+     - setup
+     - +14.0
+     - +61.2
+     - +50.1
+   * - top
+     - hold
+     - +21.6
+     - +8.9
+     - +51.4
+
+The scan input of chain 2, the partition's worst sign-off path in 1.2 and in
+the first build of 1.3, is no longer its worst class: its LVT buffers leave
+the scan data pins at +25.8 ps, and in the flow's timing the worst setup of
+a data pin is now a corrector path.
