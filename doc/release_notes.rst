@@ -97,7 +97,8 @@ were given ``--release --record`` together, which sign-off refuses
    * - ``signoff run signoff/cpnc_bank.toml --release``
      - ``SIGNOFF PASS``, 28 passed
    * - ``signoff run signoff/cpnc.toml --release``
-     - RELEASE_TOP
+     - ``SIGNOFF FAIL`` on the routing row alone (its 836 SRAM pin-edge
+       markers), 29 passed, as in 1.2
    * - ``make handoff``
      - exit 0
    * - ``make phase-sweep``
