@@ -39,6 +39,10 @@ fresh clone of ``116ac14`` rebuilt both levels to the same GDS.
 - The interface states what a core reset does to a configuration word offered
   around it; one rule fails on the frozen RTL and is listed
   (``runs/reset_word.rst``).
+- Known weakness found by reasoning on the clock root's RTL and its cycle
+  model, not tested at gate level: in the fourth cycle after a core reset
+  is released, ``act_seen`` is still clear and the reset term has ended, so
+  the root gates close for one cycle even with traffic running.
 
 .. list-table:: Release 1.3 against 1.2
    :header-rows: 1
