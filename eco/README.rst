@@ -107,14 +107,22 @@ database, the one whose GDS is streamed, in these stages (``mk/eco_metal.mk``):
        ``files.synth`` of ``signoff/cpnc_eco.toml``
    * - patch
      - ``scripts/eco/patch.py`` simulates the patched netlist and the layout's
-       netlist on the same random register states, puts the added registers
-       on spare flops of their clock, finds where each changed net first
-       differs from a layout net, joins the change there or on gate inputs
-       in that net's cone where the base timing has the most slack, maps the
-       logic in between onto the spare cells' types by synthesis, places it
-       on free spares by its loads, adds spare repeaters so that no segment
-       exceeds 45 um, and simulates the edited netlist against the patched one
-       again before it writes the edits
+       netlist on the same random register states (a quarter of them each
+       with registers at 1 by a chance of 1/2, 1/8, 7/8 and 1/32, so that wide
+       AND and OR terms take both values), puts the added registers on spare
+       flops of their clock, and takes a net of the patched netlist for a
+       layout net, or drops a point of difference, only where z3 proves it.
+       Where a changed net is its old net joined with one added register's
+       term, it joins that term on the old net or on gate inputs in its cone
+       where the base timing has the most slack. The rest is synthesized again
+       from the spare types, timed by the base's arrival at each input and
+       required time at each join; a cell of a type whose spares within 30 um
+       run short is rewritten in another form of the spare types. Logic whose
+       inputs all come from one far place is built there. The cells take the
+       nearest free spares, those of the join with the least base slack first;
+       spare repeaters keep every segment within 45 um. The edited netlist is
+       simulated against the patched one and every register that an edit
+       reaches is proved equal before the edits are written
    * - connections
      - ``flow/eco_metal/apply.tcl`` makes the edits on the final database,
        clears ``dont_touch`` on the spares taken and, for the edit alone, on

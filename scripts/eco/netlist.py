@@ -70,14 +70,30 @@ def compile_function(text):
     return compile(expression, text, "eval")
 
 
-def variable(name):
-    """Deterministic random bits for a free variable."""
+def _stream(name, salt):
     digest = b""
     counter = 0
     while len(digest) * 8 < WIDTH:
-        digest += hashlib.sha256(f"{name}/{counter}".encode()).digest()
+        digest += hashlib.sha256(f"{name}/{salt}/{counter}".encode()).digest()
         counter += 1
     return int.from_bytes(digest[: WIDTH // 8], "little")
+
+
+def variable(name):
+    """Deterministic random bits for a free variable. A quarter of the states each holds the
+    variable at 1 with a chance of 1/2, 1/8, 7/8 and 1/32, so that a wide AND or OR of
+    registers, such as a count at zero, takes both values somewhere."""
+    quarter = WIDTH // 4
+    lanes = (1 << quarter) - 1
+    words = [_stream(name, salt) for salt in range(5)]
+    half = words[0]
+    eighth = words[0] & words[1] & words[2]
+    seven_eighths = words[0] | words[1] | words[2]
+    thirty_second = words[0] & words[1] & words[2] & words[3] & words[4]
+    value = 0
+    for index, word in enumerate((half, eighth, seven_eighths, thirty_second)):
+        value |= ((word >> (index * quarter)) & lanes) << (index * quarter)
+    return value
 
 
 class Netlist:
