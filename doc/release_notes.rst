@@ -4,18 +4,24 @@ Release notes
 Release 1.3.1
 -------------
 
-Release 1.3.1 was to add ``STATUS`` bit 13 ``lit`` and bits 17:14 ``active``
-(design review rows 18 to 25) as a metal-only ECO on release 1.3. It is not
-released. The ECO stage built the change on spares of the configuration
-cluster (52 spares, 80 nets rerouted, masks M1 to M5 and V1 to V4, every
-cell in place), but its sign-off run fails: four registers of the
-configuration parser differ from the patched netlist in one narrow
-condition, which the stage's random-state check did not reach
-(``runs/eco_status_activity.rst``). The stage now proves every edit and
-stops. With the proofs the change needs more logic than the spares near the
-configuration unit hold, so it needs either a smaller cone or a base with a
-larger configuration cluster. The patch itself (``eco/``) passes the patched
-testbench, model and unit checks on the patched RTL.
+Release 1.3.1 adds ``STATUS`` bit 13 ``lit`` and bits 17:14 ``active``
+(design review rows 18 to 25) as a metal-only ECO on release 1.3. The ECO
+stage of commit ``b631133``, run in the working tree on the base layouts of
+``76f1ab1`` (their GDS digests equal ``eco/base_digests.txt``), took 71
+spares (5 flops, 41 gates, 25 repeaters; 39 in the configuration cluster)
+and rerouted 113 nets. The change needs new masks for M1 to M5 and V1 to V4;
+M6 to M9 and V5 to V8 are unchanged, and no cell was added, removed, moved
+or resized. Its whole sign-off run (``signoff/cpnc_eco.toml``) gives
+``SIGNOFF OPEN`` on the routing row alone, which holds the base's 836 SRAM
+pin-edge markers: ``frozen``, ``equiv``, ``rtl``, ``bench``, ``gatesim``,
+``power`` and ``ir`` pass, setup +9.3 ps at SS and hold +9.3 ps at FF, power
+84.839 mW (an estimate, since the SRAM has a typical view only). Left in the
+configuration cluster: 8 NAND2, 5 AOI22, 2 AOI21, 3 XOR2, 3 XNOR2, 6 BUFx2
+and 5 BUFx4, and no flop (``runs/eco_status_activity.rst``).
+
+Not yet done: the release run of 1.3.1 from a fresh clone with both the base
+and the ECO configurations, and ``make checks-eco`` (flat timing and the
+``core_gclk`` window on the changed top).
 
 Release 1.3
 -----------
