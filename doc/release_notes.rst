@@ -19,9 +19,11 @@ pin-edge markers: ``frozen``, ``equiv``, ``rtl``, ``bench``, ``gatesim``,
 configuration cluster: 8 NAND2, 5 AOI22, 2 AOI21, 3 XOR2, 3 XNOR2, 6 BUFx2
 and 5 BUFx4, and no flop (``runs/eco_status_activity.rst``).
 
+``make checks-eco`` on the same output passes all its checks (``runs/checks_eco.rst``): flat hold +9.2 ps at FF, idle 9.4% at SS, the ``core_gclk`` window (SS late edge +10.9 ps against +11.2 ps).
+Flat setup at SS is +4.7 ps: it passes the check's limit of 0 ps but misses the +10 ps that release 1.3 holds, a listed miss of 1.3.1 whose worst path has not yet been read.
+
 Not yet done: the release run of 1.3.1 from a fresh clone with both the base
-and the ECO configurations, and ``make checks-eco`` (flat timing and the
-``core_gclk`` window on the changed top).
+and the ECO configurations.
 
 Release 1.3
 -----------

@@ -85,12 +85,14 @@ A copy of the script with both OR2 rewrites made wrong (a buffer for the
 inverter, an AND2 for the NAND2) stopped with five registers differing in its
 own check, so the check fails on a bad rewrite.
 
+``make checks-eco`` on the same output passes all its checks (``runs/checks_eco.rst``): flat hold +9.2 ps at FF, idle 9.4% at SS, the ``core_gclk`` window (SS late edge +10.9 ps against +11.2 ps).
+Flat setup at SS is +4.7 ps: it passes the check's limit of 0 ps but misses the +10 ps that release 1.3 holds, a listed miss of 1.3.1 whose worst path has not yet been read.
+
 Not run
 -------
 
 The release run of 1.3.1 from a fresh clone, with the base and the ECO
-configurations, has not been made for this build, and neither has
-``make checks-eco`` (flat timing and the ``core_gclk`` window on the changed
-top). The patched testbench and unit checks pass on the patched RTL
+configurations, has not been made for this build. The patched testbench and
+unit checks pass on the patched RTL
 (``make eco-bench`` in the fresh clone of ``116ac14``; the patches have not
 changed since).
