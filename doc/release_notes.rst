@@ -6,24 +6,27 @@ Release 1.3.1
 
 Release 1.3.1 adds ``STATUS`` bit 13 ``lit`` and bits 17:14 ``active``
 (design review rows 18 to 25) as a metal-only ECO on release 1.3. The ECO
-stage of commit ``b631133``, run in the working tree on the base layouts of
-``76f1ab1`` (their GDS digests equal ``eco/base_digests.txt``), took 71
-spares (5 flops, 41 gates, 25 repeaters; 39 in the configuration cluster)
-and rerouted 113 nets. The change needs new masks for M1 to M5 and V1 to V4;
-M6 to M9 and V5 to V8 are unchanged, and no cell was added, removed, moved
-or resized. Its whole sign-off run (``signoff/cpnc_eco.toml``) gives
-``SIGNOFF OPEN`` on the routing row alone, which holds the base's 836 SRAM
-pin-edge markers: ``frozen``, ``equiv``, ``rtl``, ``bench``, ``gatesim``,
-``power`` and ``ir`` pass, setup +9.3 ps at SS and hold +9.3 ps at FF, power
-84.839 mW (an estimate, since the SRAM has a typical view only). Left in the
-configuration cluster: 8 NAND2, 5 AOI22, 2 AOI21, 3 XOR2, 3 XNOR2, 6 BUFx2
-and 5 BUFx4, and no flop (``runs/eco_status_activity.rst``).
+stage with the script of commit ``33d7966``, run in the working tree on the
+base layouts of ``76f1ab1`` (their GDS digests equal
+``eco/base_digests.txt``), took 57 spares (5 flops, 30 gates, 22 repeaters;
+33 in the configuration cluster) and rerouted 93 nets. The change needs new
+masks for M1 to M5 and V1 to V4; M6 to M9 and V5 to V8 are unchanged, and no
+cell was added, removed, moved or resized. Its whole sign-off run
+(``signoff/cpnc_eco.toml``) gives ``SIGNOFF OPEN`` on the routing row alone,
+which holds the base's 836 SRAM pin-edge markers: ``frozen``, ``equiv``,
+``rtl``, ``bench``, ``gatesim``, ``power`` and ``ir`` pass, setup +15.4 ps
+at SS and hold +9.3 ps at FF, power 84.836 mW (an estimate, since the SRAM
+has a typical view only). Left in the configuration cluster: 8 NAND2,
+5 AOI22, 2 AOI21, 3 INV, 2 NOR2, 3 XOR2, 3 XNOR2, 6 BUFx2 and 6 BUFx4, and no
+flop (``runs/eco_status_activity.rst``). A further change that needs a flop
+near the configuration unit therefore takes one from the strip clusters
+farther east, or needs base layers.
 
-``make checks-eco`` on the same output passes all its checks (``runs/checks_eco.rst``): flat hold +9.2 ps at FF, idle 9.4% at SS, the ``core_gclk`` window (SS late edge +10.9 ps against +11.2 ps).
-Flat setup at SS is +4.7 ps: it passes the check's limit of 0 ps but misses the +10 ps that release 1.3 holds, a listed miss of 1.3.1 whose worst path has not yet been read.
-
-Not yet done: the release run of 1.3.1 from a fresh clone with both the base
-and the ECO configurations.
+``make checks-eco`` on the same output passes all its checks
+(``runs/checks_eco.rst``) and holds every figure of release 1.3 on the
+changed top: flat setup +11.8 ps at SS and flat hold +9.2 ps at FF, idle
+9.4% at SS, SLVT 3.6% of the top's cells, utilization 53.2%, and the
+``core_gclk`` window (SS late edge +10.9 ps against +11.2 ps).
 
 Release 1.3
 -----------

@@ -114,7 +114,10 @@ database, the one whose GDS is streamed, in these stages (``mk/eco_metal.mk``):
        layout net, or drops a point of difference, only where z3 proves it.
        Where a changed net is its old net joined with one added register's
        term, it joins that term on the old net or on gate inputs in its cone
-       where the base timing has the most slack. The rest is synthesized again
+       where the base timing has the most slack. A point with no such form
+       tries the selects proved for the other points, and one whose old net
+       lies behind another point's join takes its change through that join.
+       The rest is synthesized again
        from the spare types, timed by the base's arrival at each input and
        required time at each join; a cell of a type whose spares within 30 um
        run short is rewritten in another form of the spare types. Logic whose

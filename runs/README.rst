@@ -485,6 +485,22 @@ DRC are empty. Area is standard-cell area with taps.
      - 0
      - 836
      - 2,983.8
+   * - `ECO of release 1.3.1`_: script of b631133, sign-off OPEN, flat setup +4.7
+     - final
+     - +9.3 (sign-off)
+     -
+     - +9.3 (sign-off)
+     - 0
+     - 836
+     - 2,983.8
+   * - `ECO of release 1.3.1`_: script of 33d7966, sign-off OPEN, flat setup +11.8
+     - final
+     - +15.4 (sign-off)
+     -
+     - +9.3 (sign-off)
+     - 0
+     - 836
+     - 2,983.8
 
 .. _STATUS activity fields: eco_status_patch.rst
 .. _Layouts of release 1.3: release_1_3.rst

@@ -3,12 +3,13 @@ STATUS activity fields as a metal-only ECO
 
 Release 1.3.1 adds ``STATUS`` bits 13 (``lit``) and 17:14 (``active``) on
 release 1.3's final top database (``eco/README.rst``). The figures below come
-from ``make eco-status`` at commit ``b631133`` in the working tree, on the base
-layouts of ``76f1ab1`` (both GDS digests equal ``eco/base_digests.txt``), and
-from the whole run ``signoff run signoff/cpnc_eco.toml -j 8 --record`` on its
-output: ``SIGNOFF OPEN`` on the routing row alone (30 checks passed). The
-first build, on the same base with the script of ``676cf55``, failed sign-off
-and is described further down.
+from ``make eco-status`` with the script of commit ``33d7966`` in the working
+tree, on the base layouts of ``76f1ab1`` (both GDS digests equal
+``eco/base_digests.txt``), and from the whole run ``signoff run
+signoff/cpnc_eco.toml -j 8 --record`` on its output: ``SIGNOFF OPEN`` on the
+routing row alone (30 checks passed). The first build, on the same base with
+the script of ``676cf55``, failed sign-off and is described further down, as
+is the build of ``b631133``, whose flat setup missed +10 ps.
 
 What the stage did
 ------------------
@@ -19,9 +20,10 @@ configuration cluster. Seven nets of the read path first differ from the
 base. Five were written as the old net joined with a term of one added
 register and the address decode (for example ``old | (~qn & ~xa & ~xb)``),
 each proved by z3, and joined on the net or on gate inputs in its cone where
-the base timing left the most slack. The other two, which reach
-``folded[13]``, ``folded[17]``, ``out_data[13]`` and ``out_data[17]`` only in
-one state of the parser, had no such form and their cones were copied. The
+the base timing left the most slack. The point of ``out_data[17]`` has no
+such form, but its old net is driven through the join of the ``active[3]``
+point, which carries the change to it, so it needs no logic of its own. The
+point of ``out_data[13]`` had no form either and its cone was copied. The
 ``lit`` term is the root gates' enable, a base net near the clock root; it
 and the four ``act_seen`` outputs each run to the configuration unit over
 spare repeaters.
@@ -32,28 +34,35 @@ spare repeaters.
    * - figure
      - value
    * - spares taken
-     - 71: 5 flops, 41 gates, 25 repeaters; 39 in the configuration cluster,
-       13 in strip cluster 1, the rest in strip clusters 2 to 8
+     - 57: 5 flops, 30 gates, 22 repeaters; 33 in the configuration cluster,
+       6 in strip cluster 1, the rest in strip clusters 2 to 8
    * - spares left in the configuration cluster
-     - 32 gates (NAND2 8, AOI22 5, AOI21 2, XOR2 3, XNOR2 3, BUFx2 6,
-       BUFx4 5), no flop
+     - 38 gates (NAND2 8, AOI22 5, AOI21 2, INV 3, NOR2 2, XOR2 3, XNOR2 3,
+       BUFx2 6, BUFx4 6), no flop
    * - nets rerouted
-     - 113, with every other net held as special wiring
+     - 93, with every other net held as special wiring; ``_05019_``, the old
+       net of the ``out_data[13]`` point, keeps its driver alone
    * - layers changed
      - M1 to M5 and V1 to V4; M6 to M9 and V5 to V8 unchanged
    * - cells added, removed, resized, moved
      - 0, 0, 0, 0 (sign-off ``frozen``, 15 items, and the goals)
    * - check inside the stage
-     - 5,722 points simulated equal; 256 registers reached by an edit proved
+     - 5,722 points simulated equal; 253 registers reached by an edit proved
        equal by z3
    * - new paths, the stage's extraction
-     - setup +30.8 ps at SS (``folded[15]``), hold +25.8 ps at FF
+     - setup +30.9 ps at SS (``remaining[1]`` to ``out_data[13]``), hold
+       +26.0 ps at FF
    * - sign-off of the changed top
-     - ``SIGNOFF OPEN``: setup +9.3 ps, hold +9.3 ps (whole design, OCV and
+     - ``SIGNOFF OPEN``: setup +15.4 ps, hold +9.3 ps (whole design, OCV and
        uncertainty as in the base); ``frozen``, ``equiv``, ``rtl``,
-       ``bench``, ``gatesim``, ``power`` (84.839 mW, an estimate: typical SRAM
-       view), ``ir``, ``drc``, ``lvs`` pass; ``routing`` keeps the base's 836
-       SRAM pin-edge markers and the ECO's route added none
+       ``bench``, ``gatesim``, ``power`` (84.836 mW, an estimate: typical SRAM
+       view), ``ir``, ``drc``, ``lvs``, ``faults`` and ``mutants`` pass;
+       ``routing`` keeps the base's 836 SRAM pin-edge markers and the ECO's
+       route added none
+   * - ``make checks-eco`` (``runs/checks_eco.rst``)
+     - every check passes: flat setup +11.8 ps at SS and flat hold +9.2 ps at
+       FF (release 1.3: +11.8 and +9.2), idle 9.4% at SS and 5.9% at TT,
+       ``core_gclk`` late edge +10.9 ps against +11.2 ps at SS
 
 How the script got there
 ------------------------
@@ -81,18 +90,50 @@ Each step below was a cause read off a run, and its fix:
   -8.4 ps on 13 endpoints). A late net from a complex gate is now read as its
   proved complement where an inverter drives it (``_05072_``).
 
+- The build of ``b631133`` passed sign-off, but ``make checks-eco`` gave
+  flat setup +4.7 ps at SS, from ``folded[27]`` in the parser to
+  ``delay[17]`` in the register file. In the base that path has 28.3 ps: the
+  copied cone of ``out_data[17]`` read ``_05072_``, the CRC net that an
+  INVx1 drives on that path, from the nearest AOI21 spare 10 um away. The
+  net's wire went from 0.7 to 2.4 fF, the inverter from 28.8 to 44.7 ps and
+  the next gate lost 5.6 ps to the slower edge. That point's form was never
+  found because the first 40 forms tried each held on the random states. Its
+  old net, though, is driven through the join of the ``active[3]`` point
+  (``_05073_``, joined with the same select as the other bits), so that join
+  alone carries the change. The script now tries the selects of the proved
+  points for such a point (here they gave no form either), and drops one
+  whose old net lies behind a proved join, leaving the decision to the proof
+  after the edits. Flat setup came
+  back to +11.8 ps, the partition's own worst path, as in release 1.3.
+
+.. list-table:: Release 1.3.1's ECO, before and after
+   :header-rows: 1
+
+   * - figure
+     - ``b631133``
+     - ``33d7966``
+   * - spares taken (flops, gates, repeaters)
+     - 71 (5, 41, 25)
+     - 57 (5, 30, 22)
+   * - nets rerouted
+     - 113
+     - 93
+   * - sign-off setup SS, hold FF
+     - +9.3, +9.3 ps
+     - +15.4, +9.3 ps
+   * - flat setup SS, flat hold FF
+     - +4.7, +9.2 ps
+     - +11.8, +9.2 ps
+
 A copy of the script with both OR2 rewrites made wrong (a buffer for the
 inverter, an AND2 for the NAND2) stopped with five registers differing in its
-own check, so the check fails on a bad rewrite.
-
-``make checks-eco`` on the same output passes all its checks (``runs/checks_eco.rst``): flat hold +9.2 ps at FF, idle 9.4% at SS, the ``core_gclk`` window (SS late edge +10.9 ps against +11.2 ps).
-Flat setup at SS is +4.7 ps: it passes the check's limit of 0 ps but misses the +10 ps that release 1.3 holds, a listed miss of 1.3.1 whose worst path has not yet been read.
+own check, so the check fails on a bad rewrite. A copy that also dropped the
+``out_data[13]`` point, whose old net lies behind no join, stopped in the
+proof after the edits with ``out_data[13]`` differing, though all 5,722
+simulated points were equal, so a point dropped without cause is caught.
 
 Not run
 -------
 
-The release run of 1.3.1 from a fresh clone, with the base and the ECO
-configurations, has not been made for this build. The patched testbench and
-unit checks pass on the patched RTL
-(``make eco-bench`` in the fresh clone of ``116ac14``; the patches have not
-changed since).
+The release run of 1.3.1 from a fresh clone is recorded in
+``doc/release_notes.rst`` (Release runs of 1.3.1) once made.

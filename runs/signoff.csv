@@ -36,11 +36,11 @@ cpnc_eco,core_area_um2,35984.8
 cpnc_eco,die_area_um2,36551.8
 cpnc_eco,excepted_endpoints,24
 cpnc_eco,exceptions,6
-cpnc_eco,hold_slack_ns,0.009256
+cpnc_eco,hold_slack_ns,0.009271
 cpnc_eco,max_delays_ns,0.75
 cpnc_eco,period_ns,0.8889
-cpnc_eco,power_mw,84.8388
-cpnc_eco,setup_slack_ns,0.009331
+cpnc_eco,power_mw,84.8365
+cpnc_eco,setup_slack_ns,0.015377
 cpnc_eco,synth_cells,14281
 cpnc_eco,timed_endpoints,17252
-cpnc_eco,wire_length_um,200394
+cpnc_eco,wire_length_um,200008
