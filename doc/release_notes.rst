@@ -28,6 +28,49 @@ changed top: flat setup +11.8 ps at SS and flat hold +9.2 ps at FF, idle
 9.4% at SS, SLVT 3.6% of the top's cells, utilization 53.2%, and the
 ``core_gclk`` window (SS late edge +10.9 ps against +11.2 ps).
 
+Release runs of 1.3.1
+---------------------
+
+The runs were made on ``33d7966`` in a fresh clone with an empty build
+folder. ``make signoff`` with ``SIGNOFF_FLAGS=--release`` rebuilt both
+levels, whose GDS matched ``eco/base_digests.txt``, and then built the ECO
+on that top. The ECO's GDS has the SHA-256 digest ``30cbab6ba7fd2c3b``
+(``30cbab6ba7fd2c3b4a844f403ba7f3b0ab3a789a0b920f2731c3c2fdac9d209c``), the
+same as the working tree's build. ``make signoff`` exits 2, because the
+release runs of the top and of the changed top fail on their routing rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - base check inside ``make signoff``
+     - both levels rebuilt to release 1.3's digests
+   * - ``signoff run signoff/cpnc_bank.toml --release``
+     - ``SIGNOFF PASS``, 28 passed
+   * - ``signoff run signoff/cpnc.toml --release``
+     - ``SIGNOFF FAIL`` on the routing row alone (836 SRAM pin-edge
+       markers), 29 passed, as in 1.3
+   * - ``make checks``
+     - every check passes
+   * - ``signoff run signoff/cpnc_eco.toml --release``
+     - ``SIGNOFF FAIL`` on the routing row alone (the base's 836 markers),
+       31 passed with ``frozen``, ``equiv``, ``rtl``, ``bench`` and
+       ``record``; setup +15.4 ps, hold +9.3 ps
+   * - ``make eco-checks``
+     - model tests 174 passed, unit and four-state checks pass,
+       ``eco-bench`` 16 of 16 runs pass, its demo fails all 4 doctored runs
+       as it must
+   * - ``make checks-eco``
+     - every check passes: flat setup +11.8 ps at SS, flat hold +9.2 ps at
+       FF, idle 9.4% at SS
+   * - ``make phase-sweep``
+     - PASS: 23 cycles at all 1,008 points, 258 deskew runs pass
+   * - ``make latency-drift``
+     - PASS
+   * - ``make handoff``
+     - exit 0
+
 Release 1.3
 -----------
 

@@ -132,8 +132,11 @@ own check, so the check fails on a bad rewrite. A copy that also dropped the
 proof after the edits with ``out_data[13]`` differing, though all 5,722
 simulated points were equal, so a point dropped without cause is caught.
 
-Not run
--------
+Release run
+-----------
 
-The release run of 1.3.1 from a fresh clone is recorded in
-``doc/release_notes.rst`` (Release runs of 1.3.1) once made.
+A fresh clone of ``33d7966`` rebuilt both levels to release 1.3's digests and
+the ECO to the same GDS as above. Its release runs give the same figures:
+``SIGNOFF FAIL`` of the changed top on the routing row alone, 31 checks
+passed, and every project check passing (``doc/release_notes.rst``, Release
+runs of 1.3.1).
