@@ -195,6 +195,7 @@ include mk/handoff.mk
 include mk/sweep.mk
 include mk/latency.mk
 include mk/reset_word.mk
+include mk/gate_release.mk
 include mk/path_classes.mk
 include mk/unit_formal.mk
 include mk/formal.mk
