@@ -40,6 +40,13 @@ unified diffs in this folder, which ``make eco-patch`` applies to a copy under
      - not a patch: a monitor bound into the patched top that measures each
        change of ``lit`` and ``active`` from the bank edge of the word that
        caused it, for the status runs of ``make eco-bench``
+   * - ``cpnc_gate_release_tb.sv``
+     - not a patch: a testbench of the top, copied beside the copy's
+       testbench, that resets the core under traffic on every bank in 16
+       trials and counts every ``core_clk`` edge after the release at each of
+       the five root gate outputs, with every word, ``eq_valid``, the
+       ``STATUS`` alignment bits and the latency against the ``resets`` case
+       (``mk/gate_release.mk``, ``runs/gate_release.rst``)
 
 The copy holds ``rtl/``, ``tb/``, ``model/``, ``doc/interface.rst``,
 ``tests/test_model.py``, ``tests/unit/config/`` and ``tests/cases/`` of the
@@ -76,6 +83,19 @@ Targets
        figures kept in ``build/eco/fourstate``
    * - ``eco-checks``
      - all of the above
+   * - ``gate-release``
+     - the root gate testbench on the RTL of release 1.3.1, judged by
+       ``scripts/gate_release.py``; a failing rule passes only while
+       ``signoff/pending`` lists it under ``gate_release``
+   * - ``gate-release-eco2``
+     - the same on the RTL of release 1.3.2, with no allowance
+   * - ``gate-release-eco2-netlist``
+     - the same on the changed top's netlist ``GATE_RELEASE_NETLIST`` with
+       the partition's ``GATE_RELEASE_BANK_NETLIST``, with no allowance
+   * - ``gate-release-demo``
+     - the testbench on a copy of release 1.3.2's RTL whose ``act_seen`` is
+       cleared by ``rst_n`` again; passes only if the judgement fails on the
+       edge rule
 
 The bench holds at most twelve runs for sign-off, all taken by the frozen
 design's runs, so the ``dark`` run goes on with the ``status`` run, as the

@@ -501,8 +501,18 @@ DRC are empty. Area is standard-cell area with taps.
      - 0
      - 836
      - 2,983.8
+   * - `Root gates at the release of a core reset`_: RTL of releases 1.3.1 and
+       1.3.2 on e3ac567, 1.3.1 OPEN on one missing edge at each gate
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. _STATUS activity fields: eco_status_patch.rst
+.. _Root gates at the release of a core reset: gate_release.rst
 .. _Layouts of release 1.3: release_1_3.rst
 .. _ECO of release 1.3.1: eco_status_activity.rst
 .. _Scan of the falling-edge flops: scan_falling_edge.rst
