@@ -3,7 +3,7 @@
 
 A rule that fails passes the judgement only while a row of signoff/pending under the key
 reset_word names it ("rule NAME of make reset-word"), and such a row must name only rules that
-still fail.
+still fail. With --no-pending every rule must pass, whatever signoff/pending lists.
 Exits 0 on PASS or OPEN (every failure listed), 1 otherwise."""
 
 import argparse
@@ -43,6 +43,8 @@ def main():
     parser.add_argument("log", type=pathlib.Path, help="the simulator's log of the run")
     parser.add_argument("--status", type=int, required=True, help="the simulator's exit status")
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
+    parser.add_argument("--no-pending", action="store_true",
+                        help="judge without the rows of signoff/pending, for a design that must pass every rule")
     args = parser.parse_args()
 
     if not args.log.exists():
@@ -56,7 +58,7 @@ def main():
         print(f"reset word: simulator status {args.status} does not match '{verdict}', see {args.log}")
         return 1
 
-    listed = listed_rules(args.pending)
+    listed = set() if args.no_pending else listed_rules(args.pending)
     problems = []
     for name, (checks, failures) in rules.items():
         if checks == 0:
