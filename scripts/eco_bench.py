@@ -52,8 +52,8 @@ def run(simulate, out, files, plusargs):
     except OSError as error:
         return plusargs, log, f"can't start: {error}", time.monotonic() - start
     lines = log.read_text(errors="replace").splitlines() if log.exists() else []
-    # the monitor of the status runs prints its figures after the verdict
-    lines = [line for line in lines if not line.startswith("STATUS_LATENCY")]
+    # the monitors bound into the top print their figures after the verdict
+    lines = [line for line in lines if not line.startswith(("STATUS_LATENCY", "RESET_MONITOR"))]
     if status == 0 and lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in lines:
         verdict = "pass"
     else:
