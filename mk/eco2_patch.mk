@@ -4,7 +4,8 @@
 
 ECO2_DIR = $(BUILD)/eco2
 ECO2_SRC = $(ECO2_DIR)/src
-ECO2_PATCHES := $(ECO_PATCHES) eco/reset_rtl.patch eco/reset_model.patch eco/reset_tb.patch
+ECO2_PATCHES := $(ECO_PATCHES) eco/reset_rtl.patch eco/reset_model.patch eco/reset_tb.patch \
+  eco/reset_doc.patch
 ECO2_BASE = $(ECO_BASE) doc/specification.rst doc/integration.rst $(sort $(wildcard tests/unit/clock_root/*))
 ECO2_DESIGN := designs/cpnc_eco2.json
 ECO2_RTL_FILES = $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
