@@ -503,6 +503,8 @@ DRC are empty. Area is standard-cell area with taps.
      - 2,983.8
    * - `Root gates at the release of a core reset`_: RTL of releases 1.3.1 and
        1.3.2 on e3ac567, 1.3.1 OPEN on one missing edge at each gate
+   * - `Configuration word at a core reset, release 1.3.2`_: patched RTL on
+       f5bbe20 passes every rule, release 1.3.1's netlist misses one
      - testbench
      -
      -
@@ -519,6 +521,7 @@ DRC are empty. Area is standard-cell area with taps.
 .. _Layouts of release 1.2: release_1_2.rst
 .. _Partition mutants of release 1.2: unit_mutants_1_2.rst
 .. _Mutant equivalence proofs: mutant_proofs.rst
+.. _Configuration word at a core reset, release 1.3.2: reset_word_eco2.rst
 .. _Configuration word at a core reset: reset_word.rst
 .. _Worst endpoint by class: path_classes.rst
 .. _Spare cells: spare_cells.rst
