@@ -10,7 +10,7 @@
      .cfg_in_ready  (cfg_in_ready),
 --- a/rtl/cpnc_clock_root.sv
 +++ b/rtl/cpnc_clock_root.sv
-@@ -36,17 +36,23 @@
+@@ -36,17 +36,25 @@
    logic [BANKS-1:0]     act_seen;
    logic [HOLD_BITS-1:0] hold_count;
  
@@ -31,9 +31,11 @@
 +    end
 +  end
 +
++  // the hold restarts in reset, so the gates stay open for the whole hold after a release
++  // even where the traffic pauses in the cycles around it
 +  always_ff @(posedge core_clk) begin
 +    if (!rst_n) begin
-+      hold_count <= '0;
++      hold_count <= HOLD_BITS'(HOLD_CYCLES);
 +    end else if (|act_seen) begin
 +      hold_count <= HOLD_BITS'(HOLD_CYCLES);
 +    end else if (hold_count != '0) begin
