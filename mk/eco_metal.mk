@@ -72,3 +72,5 @@ doc/images/cpnc_eco_routed.png: $(ECO_LEVEL)/final.odb flow/image.tcl
 	@mkdir -p $(dir $@)
 	FLOW_DEF=$(ECO_LEVEL)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=1200 FLOW_TECH_LEF=$(TECH_LEF) \
 	  FLOW_LEFS="$(ECO_LEFS)" $(viewer_run) flow/image.tcl > $(ECO_LEVEL)/logs/image.log 2>&1
+
+$(ECO_WORK)/registers.txt: $(ECO_WORK)/edits.tcl ;

@@ -31,4 +31,16 @@ else
   status=1
 fi
 
+# release 1.3.2: the second metal-only ECO, which stops unless release 1.3.1's layout is the recorded one
+make reset-word || status=1
+make gate-release || status=1
+if make eco-reset; then
+  signoff run signoff/cpnc_eco2.toml -j "$jobs" $flags --out build/signoff/cpnc_eco2 || status=1
+  make -k eco2-checks reset-word-eco2 reset-word-eco2-demo gate-release-eco2 gate-release-demo \
+    gate-release-eco2-netlist reset-word-eco2-netlist || status=1
+  make checks-eco2 || status=1
+else
+  status=1
+fi
+
 exit $status
