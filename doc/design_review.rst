@@ -399,3 +399,156 @@ run that covers it. Testbench runs are named by their plusargs (see
      - Both documents give 269.568 x 135.594 um and the pin places of the
        built layout, and the cluster pitch is derived from the built strip.
      - the floorplan check's die figure
+   * - 33
+     - Release 1.3.1 ships with two defects at a core reset. ``cfg_in_ready``
+       falls in cycle 3 after ``core_rst_n`` falls while the configuration
+       unit's reset is asserted from cycle 2, so a word offered in cycle 2 is
+       accepted and then dropped (rule ``ready_in_reset`` of ``make
+       reset-word``, 167 of 192 trials). With traffic running through a core
+       reset, the root gates' enable is 0 in cycle r4, so the fifth
+       ``core_clk`` edge after the release does not reach the gated clocks,
+       because ``act_seen`` is cleared with ``rst_n`` and refilled one edge
+       after it rises while the hold count is zero.
+     - serious
+     - Release 1.3.2 fixes both as a metal-only ECO on 1.3.1's final top
+       database, with patches in ``eco/`` stacked on 1.3.1's for the RTL,
+       model, testbenches, interface, specification and integration notes.
+       ``cfg_in_ready`` stays a registered port, because the fabric's 490 ps
+       leaves about 372 ps for a gate after the flop and the root's reset
+       tree to the west end. The parser's ready flop takes its old data term
+       ANDed with the clock root's ``bank_rst_n`` (low from cycle 1), so it
+       falls in cycle 2, while its ``rst_n`` term keeps the rise in cycle r5.
+       The join is made on spare gates of the configuration cluster, fed from
+       the west end of the existing ``bank_rst_n`` tree to the partitions
+       through spare repeaters at most 45 um apart. ``make gate-release``
+       showed the closed cycle without an effect on data (row 38), and the
+       fix is still made, because a clock gate must not close on a running
+       channel: the clock plan opens the gates before the first valid word
+       and closes them only after the last one has left. ``act_seen`` is
+       cleared by ``bank_rst_n`` instead of ``rst_n`` and follows ``act``
+       from Er4, the edge at which the reset term drops, which is four gate
+       inputs at the clock root reconnected to ``bank_rst_n`` with no spare.
+       ``hold_count`` is set to its full count while ``rst_n`` is low
+       (row 39), so the gates stay open for the hold after every release.
+       ``active`` is 0 from the second edge after the fall and follows the
+       reports from Er4, and ``lit`` reads 1 for the hold after every core
+       reset, also on a dark channel. No new flop is needed. The new paths
+       (the join into the ready flop's D, ``bank_rst_n`` to the four
+       ``act_seen`` flops and to the hold count) and the existing
+       ``bank_rst_n`` paths into the partitions (row 40) are timed at SS and
+       FF with OCV and uncertainty like the rest. The gate enable check at SS
+       and FF, scan shift with ``scan_en`` high and the ``core_gclk`` window
+       at the partitions are rechecked on the changed top.
+     - the ECO's own sign-off configuration (``signoff/cpnc_eco2.toml``:
+       ``[frozen]`` from 1.3.1's final DEF, ``equiv`` and ``rtl`` against the
+       twice-patched RTL, its bench, timing with the port budget of
+       ``cfg_in_ready``); ``make reset-word-eco2`` and ``make
+       gate-release-eco2`` on the twice-patched RTL and on the changed top's
+       netlist; ``make checks-eco2``; the record of spares, nets, paths and
+       layers (``runs/eco_reset.rst``)
+   * - 34
+     - ``make reset-word`` simulates the checkout's RTL and testbench, not
+       the patched copy. With its pending row removed, a fresh clone's
+       release run fails ``ready_in_reset`` in 167 of 192 trials, although
+       1.3 and 1.3.1 still ship the miss.
+     - serious
+     - The base's target and its ``reset_word`` row stay. A target of its
+       own runs the reset-word testbench, patched through ``eco/``, on the
+       twice-patched RTL, with no row, and the release runs both.
+     - ``make reset-word`` and ``make reset-word-eco2`` in the 1.3.2 release
+       run; ``make reset-word-eco2-demo`` fails on a doctored case
+   * - 35
+     - The first edit disconnects a spare input from its ``dont_touch`` tie
+       net, so the database refuses it and the stage stops, or the stage
+       breaks the rule that only the spares taken lose ``dont_touch``.
+     - serious
+     - ``dont_touch`` is cleared on the spares taken and, for the edit alone,
+       on their tie nets, as in 1.3.1.
+     - the connection stage's log; ``[frozen]`` passing with
+       ``cells_added`` at 0
+   * - 36
+     - ``cfg_in_ready`` as the ready flop ANDed with ``rst_n`` puts the
+       root's ``rst_n`` tree to the west end and a spare x1 gate inside
+       888.9 - 490 - 27 = 372 ps, while the one-gate ``cfg_out_ready`` path
+       already leaves 14.2 ps, and the specification and integration notes
+       state that the port comes straight from a flop.
+     - serious
+     - The port stays registered. The ready flop's D takes its old term
+       ANDed with ``bank_rst_n`` (low from cycle 1) and ``rst_n``, so it
+       falls in cycle 2 and still rises in cycle 5 after the release.
+     - the sign-off port budget of ``cfg_in_ready``; the reset-word rules on
+       the twice-patched RTL and netlist
+   * - 37
+     - A testbench added to ``tb/`` enters 1.3.1's copy through the ECO's
+       base file list, and a test change of an ECO belongs in ``eco/``.
+     - moderate
+     - The root-gate run's testbench lives in ``eco/`` and make puts it
+       beside the copy's files.
+     - the 1.3.1 build in the 1.3.2 release run, its GDS digest equal to the
+       recorded one
+   * - 38
+     - The reset term does hold the enable through cycle 3 after the release.
+       The lost edge, which ends cycle 4, comes from ``act_seen`` being
+       cleared in reset and refilled one edge after ``rst_n`` rises, and the
+       capture's read side cannot read before cycle 6, so no data may be
+       lost. Row 4 set the enable across a reset for a dark channel and did
+       not cover a running one.
+     - minor
+     - The run of the gates across a release decides whether there is an
+       effect, and row 33 decides the fix with that evidence. A
+       reconnection that releases ``act_seen`` from ``bank_rst_n`` needs no
+       spare flop but moves ``active``'s cycles as well as ``lit``'s, so the
+       row covers both.
+     - ``make gate-release`` on 1.3.1's RTL, ``make gate-release-eco2`` on
+       the twice-patched RTL and on the changed top's netlist
+   * - 39
+     - The first form of the fix cleared ``act_seen`` with ``bank_rst_n``
+       alone. With a bank's traffic paused around the release (two invalid
+       words, after which its report drops for one bank cycle), ``act`` is 0
+       in cycle r3, ``act_seen`` is 0 at Er4 and the hold count is 0, so the
+       enable is 0 in cycle r4 and the gates still close on a running
+       channel. With one valid word in three, a third of the phases close a
+       cycle.
+     - moderate
+     - ``hold_count`` is set to its full count while ``rst_n`` is low, a
+       change of its data logic on spare gates at the clock root. The gates
+       then stay open for the hold after every release, and the interface
+       states that ``lit`` reads 1 through it on a dark channel.
+     - the gap trials of ``make gate-release-eco2`` on the RTL and the
+       netlist; ``make gate-release-demo`` with the hold's reset value put
+       back to 0
+   * - 40
+     - A tap on the output of the INVx1 after ``bank_rst_n`` loads the net
+       that feeds every partition's ``core_rst_n`` pin, so the existing reset
+       paths into the partitions slow down (``u_bank0/core_rst_n`` went from
+       +98.8 ps to a violation in the ECO's own report of a first run).
+     - moderate
+     - The patch taps a changed register's inputs only where the driver's
+       setup slack at SS keeps the tap margin (80 ps), prefers drivers
+       stronger than x1 and then the nearest one, and the join of the ready
+       flop reads ``bank_rst_n`` from the tree's west end, near the
+       configuration unit.
+     - setup and hold at ``u_bank0`` to ``u_bank3/core_rst_n`` in the ECO
+       sign-off, against 1.3.1's figures
+   * - 41
+     - The repeater chain from the clock root to the west end took five
+       strip repeaters with a last segment 0.5 um inside the 45 um rule,
+       and a later run stopped with no spare buffer in reach, because the
+       strip's repeaters near the clusters that 1.3.1 used were taken.
+     - moderate
+     - The west-end tap needs one repeater. The record gives the segments
+       and the spares left in each strip cluster.
+     - the patch report's segment list; the spare count per cluster in the
+       record
+   * - 42
+     - The specification's "every core flop leaves reset in the same cycle",
+       the interface's reset window (third edge after the fall to the
+       fourth after the rise), its "``cfg_in_ready`` is high while the parser
+       hunts" and 1.3.1's activity text ("0 in the cycle after that", "reads
+       dark at once") become false with the change, and row 33 had the
+       closed cycle at the fourth edge instead of the fifth.
+     - minor
+     - The document patch states each of them for 1.3.2, and row 33 is
+       corrected.
+     - the document patch against the runs of ``make gate-release-eco2`` and
+       ``make reset-word-eco2``

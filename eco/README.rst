@@ -161,3 +161,66 @@ database, the one whose GDS is streamed, in these stages (``mk/eco_metal.mk``):
      - ``flow/eco_metal/final.tcl`` reads the spliced DEF, writes the final
        database, netlist and parasitics, and times the paths through the
        cells taken; the GDS follows. No repair, recovery or fill stage runs.
+
+Release 1.3.2
+-------------
+
+Release 1.3.2 fixes two defects of a core reset. ``cfg_in_ready`` falls a
+cycle earlier, with the clock root's ``bank_rst_n``, so no word is accepted
+in the first cycle of the configuration unit's reset. The root gates stay
+open through the release on a running channel, because ``act_seen`` leaves
+reset with ``bank_rst_n`` and the activity hold is set to its full count in
+reset. The patches below are applied after release 1.3.1's, by ``make
+eco2-patch``, to a copy under ``build/eco2/src`` that also holds
+``doc/specification.rst`` and ``doc/integration.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - change
+   * - ``reset_rtl.patch``
+     - the parser's ready flop takes ``early_rst_n`` (the clock root's
+       ``bank_rst_n``) in its data term, ``act_seen`` is cleared by
+       ``bank_rst_n`` and ``hold_count`` is set to 128 while ``rst_n`` is low
+   * - ``reset_model.patch``
+     - the activity cycle model with the new reset cycles, and its tests
+   * - ``reset_tb.patch``
+     - the top, configuration unit, clock root and reset-word testbenches
+       with the new cycles; the reset-word testbench reads the unit's reset
+       from the netlist's register when ``RESET_WORD_NETLIST`` is defined
+   * - ``reset_doc.patch``
+     - the interface, the specification and the integration notes
+   * - ``cpnc_reset_monitor.sv``
+     - not a patch: a monitor bound into the twice-patched top that holds
+       ``lit`` and ``active`` to the interface's cycles across every core
+       reset of a run
+
+``make eco-reset`` builds release 1.3.2 in the stages of release 1.3.1
+(``mk/eco2_metal.mk``), with these differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - stage
+     - what differs
+   * - base check
+     - builds release 1.3.1 first, from release 1.3 as checked against
+       ``base_digests.txt``, and stops unless its GDS matches
+       ``status_digests.txt``
+   * - patch
+     - ``scripts/eco/patch.py`` runs on release 1.3.1's final netlist and
+       DEF. The registers that 1.3.1 put on spare flops take their names
+       from 1.3.1's ``registers.txt``, and spare gates whose outputs have
+       loads are taken already. A register whose data changes where no added
+       register reaches is changed at its own data pin: one input of the gate
+       that drives it takes another base net where a proof confirms it, or
+       its old net is joined with one base net on spare gates. A base net
+       that the patch reads is chosen among the nets of its value by the
+       driver's setup slack (at least 80 ps), its drive and its distance,
+       and feeds only a spare buffer beside its driver, which takes the
+       patch's loads. No net of the patch may have wires on M6 to M9
+   * - connections to final
+     - as for release 1.3.1, on release 1.3.1's final database
