@@ -43,10 +43,10 @@ checks-eco:
 	  CHECK_SIGNOFF_cpnc=$(BUILD)/signoff/cpnc_eco CHECK_DEF_cpnc=$(BUILD)/cpnc_eco/final.def \
 	  CHECK_DIR=$(BUILD)/checks_eco CHECK_RECORD=runs/checks_eco.rst
 
-# the same checks on the top changed again by release 1.3.2
+# the same checks on the top changed again by release 1.3.2, with the scan shift through its chains
 .PHONY: checks-eco2
 checks-eco2:
-	$(MAKE) -k check-floorplan-cpnc check-slvt-cpnc check-clocks check-power \
+	$(MAKE) -k check-floorplan-cpnc check-slvt-cpnc check-scan-cpnc check-clocks check-power \
 	  CHECK_SIGNOFF_cpnc=$(BUILD)/signoff/cpnc_eco2 CHECK_DEF_cpnc=$(BUILD)/cpnc_eco2/final.def \
 	  CHECK_DIR=$(BUILD)/checks_eco2 CHECK_RECORD=runs/checks_eco2.rst
 

@@ -35,6 +35,7 @@ current=unit_mutants; step unit_mutants python3 tests/unit/mutants.py
 current=unit_formal; step unit_formal python3 tests/formal/unit_formal.py
 current=mutant_proofs; step mutant_proofs make mutant-proofs
 current=reset_word; step reset_word make reset-word
+current=reset_eco2; step reset_eco2 make -k reset-word-eco2 gate-release gate-release-eco2
 current=signoff_cpnc; step signoff_cpnc signoff_partial signoff/cpnc.toml --only lock,design,bench,mutants --out "$out/signoff_cpnc"
 current=signoff_cpnc_bank; step signoff_cpnc_bank signoff_partial signoff/cpnc_bank.toml --only lock,design,bench,mutants --out "$out/signoff_cpnc_bank"
 current=flow_cpnc_bank; step flow_cpnc_bank make flow-ci
