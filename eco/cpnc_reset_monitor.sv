@@ -17,6 +17,10 @@ module cpnc_reset_monitor
   // core edge after the release, whatever its phase
   localparam int RUNNING_EDGES = 6;
 
+  // the hold is loaded in the reset and runs out at this edge after the rise, unless an
+  // active bit was set from the fourth edge on
+  localparam int HOLD_END_EDGE = 132;
+
   // core edges since core_rst_n fell and since it rose, -1 while it is low. A reset held
   // from time 0 has no falling edge, and its cycles are not judged.
   int since_fall = -1;
@@ -52,6 +56,8 @@ module cpnc_reset_monitor
   int resets = 0;
   int releases = 0;
   int banks_running = 0;
+  int holds_ended = 0;
+  bit active_since_release = 1'b0;
   int checks = 0;
   int failures = 0;
 
@@ -75,9 +81,17 @@ module cpnc_reset_monitor
             $sformatf("edge %0d after the %s: lit %b, active %b, expected lit 1, active 0",
                       since_rise < 0 ? since_fall : since_rise, since_rise < 0 ? "fall" : "rise", lit, active));
     end
+    if (since_rise >= 4 && since_rise < HOLD_END_EDGE) begin
+      check(lit === 1'b1, $sformatf("edge %0d after the rise: lit %b inside the hold, active %b", since_rise, lit, active));
+      active_since_release = (since_rise > 4 && active_since_release) || |active;
+    end
+    if (since_rise == HOLD_END_EDGE && !active_since_release) begin
+      holds_ended++;
+      check(lit === |active, $sformatf("edge %0d after the rise: lit %b with active %b after the hold", since_rise, lit,
+                                       active));
+    end
     if (since_rise == 4) begin
       releases++;
-      check(lit === |active, $sformatf("fourth edge after the rise: lit %b with active %b", lit, active));
       for (int b = 0; b < BANKS; b++) begin
         if (running[b] >= RUNNING_EDGES) begin
           banks_running++;
@@ -90,8 +104,8 @@ module cpnc_reset_monitor
   end
 
   final begin
-    $display("RESET_MONITOR %0d core resets, %0d releases, %0d running banks at the fourth edge, %0d checks, %0d failures",
-             resets, releases, banks_running, checks, failures);
+    $display("RESET_MONITOR %0d core resets, %0d releases, %0d running banks at the fourth edge, %0d holds run out, %0d checks, %0d failures",
+             resets, releases, banks_running, holds_ended, checks, failures);
   end
 
 endmodule

@@ -1,17 +1,40 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -213,8 +213,8 @@
+@@ -58,8 +58,9 @@
+    * - ``+test=dark``
+      - dark and wake with the first and last valid words checked; a bank
+        reset on the dark channel, after which the output stays invalid
+-       because no training word follows; then a core reset on a dark channel
+-       (``dark_train``) and light with training, bit exact; then the
++       because no training word follows; then a core reset on a dark channel,
++       read lit for the hold after it and dark after the hold, and light with
++       training (``dark_train``), bit exact; then the
+        ``status`` run, because the bench holds at most twelve runs for
+        sign-off
+      - 3, 4, 12
+@@ -71,7 +72,8 @@
+        six bursts; a reset of each bank in mid-traffic with reads stepped
+        across its fall and its rise; a core reset with the traffic going on,
+        after which the first read sees every field live, and one that stops
+-       the traffic, after which the channel reads dark at once; prints a
++       the traffic, after which the channel reads lit with ``active`` clear
++       and then dark once the hold has run out; prints a
+        ``STATUS_READ`` line for each read
+      -
+    * - ``+test=config``
+@@ -213,8 +215,9 @@
  read's CRC word: 1 where the ranges fix it at 1, 0 where they fix it at 0, and
  either value inside a range. The bank's rising and falling edges and the core
  clock's are taken to within 2 ps, the bench's rounding. After a core reset the
 -fields count as live from 3.5 to 5.5 cycles after the release, which
 -includes the fifth edge after it.
 +fields count as live from 2.5 to 4.5 cycles after the release, which
-+includes the fourth edge after it.
++includes the fourth edge after it, and ``lit`` is held for the hold from
++there as if an ``active`` bit had been set in the cycle before.
  
  The core reset passes through synchronous stages, so its effects are judged
  from the seventh clock edge after it is asserted, and ``cfg_in_ready`` must
-@@ -300,6 +300,11 @@
+@@ -300,6 +303,11 @@
  (``build/reset_word``) and judges its table with ``scripts/reset_word.py``. A
  failing rule passes the judgement only while ``signoff/pending`` names it in
  a row under ``reset_word``, and such a row must go once its rule passes.
@@ -39,6 +62,68 @@
  
    // an edge within this many ns of a range's end may go either way
    localparam real EDGE_MARGIN = 0.002;
+@@ -535,6 +535,15 @@
+     result.edge_time = edge_time;
+     live_early = core_release_time + RELEASE_LIVE_EARLY * period;
+     live_late = core_release_time + RELEASE_LIVE_LATE * period;
++
++    // the core reset loads the hold, which runs from the fourth edge after the release
++    // as if active had been set in the cycle before it
++    if (edge_time <= live_early + (HOLD_CYCLES - 1) * period - EDGE_MARGIN) begin
++      result.lit_certain = 1'b1;
++    end
++    if (edge_time <= live_late + (HOLD_CYCLES - 1) * period + EDGE_MARGIN) begin
++      result.lit_possible = 1'b1;
++    end
+     for (int b = 0; b < BANK_COUNT; b++) begin
+       for (int i = 0; i < report_rise[b].size(); i++) begin
+         rise = report_rise[b][i];
+@@ -1560,7 +1569,8 @@
+   // A core reset in mid-traffic. With the traffic going on, the read offered during the
+   // reset and answered first after it sees every field live, and the hold then runs
+   // from the last word as usual. With the traffic stopped inside the reset, the hold
+-  // was cleared, so the channel reads dark at once.
++  // runs from the release, so the channel reads lit with active clear, and dark after
++  // the hold.
+   task automatic status_core_reset(int offset);
+     int awaited;
+     real stop;
+@@ -1606,9 +1616,14 @@
+     wait_cycles(8);
+     release_core_reset();
+     receive_response(OP_READ, REG_STATUS, 1, awaited);
+-    if (response_data.size() != 1 || response_data[0][STATUS_ACTIVE + 3:STATUS_LIT] !== 5'b00000
++    if (response_data.size() != 1 || response_data[0][STATUS_ACTIVE + 3:STATUS_LIT] !== 5'b00001
++        || last_activity.active_possible !== 4'h0 || last_activity.lit_certain !== 1'b1) begin
++      fail("STATUS after a core reset that stopped the traffic: not lit with active clear");
++    end
++    status_read(core_release_time + (RELEASE_LIVE_LATE + HOLD_CYCLES + offset) * period);
++    if (response_data[0][STATUS_ACTIVE + 3:STATUS_LIT] !== 5'b00000
+         || {last_activity.active_possible, last_activity.lit_possible} !== 5'b00000) begin
+-      fail("STATUS after a core reset that stopped the traffic: the channel does not read dark");
++      fail("STATUS after the hold that follows a core reset that stopped the traffic: the channel does not read dark");
+     end
+     wait_cycles(20);
+   endtask
+@@ -1728,6 +1743,18 @@
+     assert_core_reset();
+     wait_cycles(10);
+     release_core_reset();
++
++    // the gates stay open for the hold after the release, and then close
++    check_status(1'b0, 4'h0);
++    if (response_data[0][STATUS_ACTIVE + 3:STATUS_LIT] !== 5'b00001 || last_activity.lit_certain !== 1'b1) begin
++      fail($sformatf("STATUS %08h after a core reset on a dark channel, expected lit set for the hold",
++                     response_data[0]));
++    end
++    status_read(core_release_time + (RELEASE_LIVE_LATE + HOLD_CYCLES) * period);
++    if (response_data[0][STATUS_ACTIVE + 3:STATUS_LIT] !== 5'b00000 || last_activity.lit_possible !== 1'b0) begin
++      fail($sformatf("STATUS %08h after the hold that follows a core reset on a dark channel, expected dark",
++                     response_data[0]));
++    end
+     wait_cycles(40);
+     set_window();
+     play_streams();
 --- a/tb/cpnc_reset_word_tb.sv
 +++ b/tb/cpnc_reset_word_tb.sv
 @@ -71,6 +71,16 @@
@@ -180,19 +265,51 @@
      $finish;
 --- a/tests/unit/clock_root/README.rst
 +++ b/tests/unit/clock_root/README.rst
-@@ -29,6 +29,9 @@
+@@ -21,14 +21,22 @@
+    * - reset copies
+      - the partitions' copy of the core reset leaves reset one cycle ahead of
+        the top's own copy
+-   * - dark after the reset
+-     - no gated edge in 300 cycles
++   * - hold after the reset
++     - exactly 129 gated edges from the fourth edge after the release, the
++       last at the 132nd
++   * - dark after the hold
++     - no gated edge in the next 300 cycles
+    * - single ``act``
+      - exactly 129 gated edges after one cycle of ``act``
+    * - ``act`` held
       - 49 more edges when ``act`` is held for 50 cycles
     * - ``scan_en``
       - the gates pass every edge while it is high
 +   * - core reset with ``act`` held
 +     - the gates pass all 33 edges of 5 cycles before, 8 in and 20 after a
 +       core reset, with no edge missing after the release
++   * - core reset with ``act`` pausing
++     - the same 33 edges with ``act`` low in cycles 3 and 4 after the release
     * - activity hold
       - at every edge of 200 ``act`` pulses of 1 to 4 cycles on random banks,
         at gaps below, near and beyond the hold, a gated edge exactly when the
 --- a/tests/unit/clock_root/cpnc_clock_root_tb.sv
 +++ b/tests/unit/clock_root/cpnc_clock_root_tb.sv
-@@ -155,6 +155,20 @@
+@@ -127,10 +127,14 @@
+       errors++;
+       $display("BENCH FAIL the partition copy must leave reset one cycle ahead of the top's");
+     end
+-    cycles(20);
++
++    // the hold is loaded in the reset and runs from the fourth edge after the release
++    clear_counts();
++    cycles(300);
++    expect_edges("hold after the reset", HOLD_EDGES);
+     clear_counts();
+     cycles(300);
+-    expect_edges("dark after reset", 0);
++    expect_edges("dark after the hold", 0);
+ 
+     // one cycle of act on one bank holds every gate open for 128 cycles after it is seen
+     act[2] = 1'b1;
+@@ -155,6 +159,33 @@
      cycles(5);
      expect_edges("scan_en", 20);
  
@@ -207,6 +324,19 @@
 +    core_rst_n = 1'b1;
 +    cycles(20);
 +    expect_edges("core reset with act held", 33);
++
++    // act low in the third and fourth cycles after the release, as two invalid words give
++    clear_counts();
++    cycles(5);
++    core_rst_n = 1'b0;
++    cycles(8);
++    core_rst_n = 1'b1;
++    cycles(3);
++    act = '0;
++    cycles(2);
++    act = 4'b0110;
++    cycles(15);
++    expect_edges("core reset with act pausing", 33);
 +    act = '0;
 +    cycles(300);
 +
