@@ -128,11 +128,16 @@ not run the metal-only change.
 Other checks of release 1.3.2
 -----------------------------
 
-``make eco2-checks`` passed on the same commit in 82 s. The core reset
-monitor (``eco/cpnc_reset_monitor.sv``), bound into every run of
+The RTL patch now also loads the clock root's hold with its full count while
+``rst_n`` is low, so the gates stay open for 128 cycles from the fourth edge
+after every release. The figures below were taken after the model, testbench
+and document patches followed it. ``make eco2-checks`` passed in 67 s. The
+core reset monitor (``eco/cpnc_reset_monitor.sv``), bound into every run of
 ``eco2-bench``, holds ``lit`` and ``active`` to the interface's table across
-each core reset. The unit and model checks hold the enable's new cycles
-exactly. Each was also run once on release 1.3.1's logic, where it must fail.
+each core reset, ``lit`` at 1 from the fourth to the 131st edge after the rise,
+and ``lit`` equal to the OR of ``active`` at the 132nd where no ``active`` bit
+was set in between. Each check was also run once on release 1.3.1's logic,
+where it must fail.
 
 .. list-table::
    :header-rows: 1
@@ -142,40 +147,40 @@ exactly. Each was also run once on release 1.3.1's logic, where it must fail.
      - release 1.3.2
      - on release 1.3.1's logic
    * - ``eco2-bench``
-     - 16 of 16 runs pass; the monitor made 24 checks in the ``resets`` run
-       and 1033 in each ``status`` run, with no failure
-     - the monitor fails the ``resets`` run 5 times (``active`` still set at
-       the second edge after the fall, and 0 for all four running banks at
-       the fourth edge after the rise) and a ``status`` run 144 times
+     - 16 of 16 runs pass; the monitor made 278 checks in the ``resets`` run,
+       7280 in each ``status`` run and 7570 in the ``dark`` run, with no
+       failure, and saw the hold run out on a dark channel 24 and 25 times
+     - 0 of 16 runs pass: the monitor fails every run at the power-up
+       release (``lit`` 0 inside the hold), the bench fails the ``dark`` run's
+       read after its core reset and 44 reads after a core reset that stopped
+       the traffic
    * - ``eco2-unit``
-     - both pass; 3 resets checked against ``early_rst_n``, 33 gated edges
-       through a core reset with ``act`` held
+     - both pass; 3 resets checked against ``early_rst_n``, 129 gated edges
+       after a release on a dark channel, 33 through a core reset with ``act``
+       held and 33 with ``act`` low in cycles 3 and 4 after the release
      - with the frozen ready line, ``cfg_in_ready`` high in 2 of the 3
-       resets; the frozen clock root passes 32 edges
+       resets; the frozen clock root passes 1, 32 and 31 edges
    * - ``eco2-model``
-     - 175 tests pass, the committed cases generated identically
-     - the cycle model of 1.3.1 fails the two core reset tests
+     - 176 tests pass, the committed cases generated identically
+     - the cycle model of 1.3.1 fails the 64 latency tests, which now hold
+       the power-up hold, and the three core reset tests
    * - ``eco2-bench-demo``
-     - all 4 status runs fail on an activity check, as they must
+     - all 4 status runs fail on an activity check, as they must, among them
+       the read after the hold that follows a core reset
      -
    * - ``eco2-fourstate``
      - PASS, no control output unknown after the reset
      -
 
-The status monitor of release 1.3.1 excludes changes near a core reset. In
-the ``status`` run at phases 0, 310, 555 and 777 ps it excluded 169 changes on
-release 1.3.1 and 121 on release 1.3.2. The 48 fewer are the drop and rise of
-``lit`` after each of the 24 releases with the traffic going on, which the
-root gates no longer make.
-
-The top testbench judges ``lit`` and ``active`` through ``STATUS`` reads alone,
-and the earliest read after a release reports cycle 7 after it. Its ranges
-allow a cycle either way, so it passes on release 1.3.1's RTL too. The
-one-cycle change is held by the monitor, the unit testbenches and the model.
+The reads that expect the channel dark once the hold has run out pass on
+release 1.3.1's logic, which is dark earlier. They fail in
+``eco2-bench-demo``, whose hold is ten cycles short of the design's.
 
 Not checked
 -----------
 
 The netlist runs are zero-delay. The 1.3.2 netlist is not the signed-off
-layout, so its row is to be run again on the final one. The banks are dark and
+layout, so its row is to be run again on the final one. That netlist was
+synthesized before the hold was loaded in the reset, and no netlist of the
+present RTL patch has been run. The banks are dark and
 ``cfg_out_ready`` stays high, as in ``runs/reset_word.rst``.
