@@ -12,7 +12,10 @@ module cpnc_gate_release_tb;
   localparam int EXPECT_DEPTH = 16384;
   localparam int SEGMENT_DEPTH = 16;
   localparam int PARAMETER_COUNT = 9;
-  localparam int TRIAL_LIMIT = 16;
+  localparam int PLAIN_TRIALS = 16;
+  localparam int PAUSE_TRIALS = 9;
+  localparam int THIRDS_TRIALS = 3;
+  localparam int TRIAL_LIMIT = PLAIN_TRIALS + PAUSE_TRIALS + THIRDS_TRIALS;
   localparam int MESSAGE_LIMIT = 8;
   localparam string CASE_NAME = "resets";
 
@@ -22,6 +25,20 @@ module cpnc_gate_release_tb;
   // cycles from the traffic's start to the release of the core reset
   localparam int LEADS [4] = '{14, 40, 85, 140};
   localparam int RESET_CYCLES = 10;
+
+  // pauses of the gap trials: the launch cycle of the first invalid word from the release,
+  // and the number of invalid words; a pause launched from r(k) keeps act low from r(k + 4)
+  // to r(k + words + 2), so the first four put act low in r3 alone
+  localparam int PAUSE_FROM [PAUSE_TRIALS] = '{-1, -1, -1, -1, -2, -1, -3, -2, 0};
+  localparam int PAUSE_WORDS [PAUSE_TRIALS] = '{2, 2, 2, 2, 3, 3, 4, 2, 2};
+
+  // gaps stop this many lines before a bank's first training word, because the case's
+  // expected words hold for segments without gaps and take the entry before the training
+  // word from the stream
+  localparam int GAP_MARGIN = 8;
+
+  // cycles after the release in which the gap rule compares the reports with the plan
+  localparam int GAP_WINDOW = 8;
 
   // the core reset reaches the flops through synchronous stages, so the output is
   // judged from the seventh edge after the fall, as in the top testbench
@@ -119,10 +136,12 @@ module cpnc_gate_release_tb;
     RULE_LATENCY,
     RULE_STATUS,
     RULE_KNOWN,
+    RULE_GAP,
     RULE_COUNT
   } rule_t;
 
-  string rule_name [RULE_COUNT] = '{"edge", "word", "valid", "complete", "latency", "status", "known"};
+  string rule_name [RULE_COUNT] = '{"edge", "word", "valid", "complete", "latency", "status", "known",
+                                  "gap"};
   int rule_checks [RULE_COUNT] = '{default: 0};
   int rule_failures [RULE_COUNT] = '{default: 0};
   int trial_failures [RULE_COUNT] = '{default: 0};
@@ -158,7 +177,18 @@ module cpnc_gate_release_tb;
   int word_count = 0;
 
   // playback
+  typedef enum int {
+    GAP_NONE,
+    GAP_PAUSE,
+    GAP_THIRDS
+  } gap_t;
+
   bit stream_run = 1'b0;
+  gap_t gap_kind = GAP_NONE;
+  longint gap_origin = 0;
+  int gap_from = 0;
+  int gap_words = 0;
+  int gap_phase = 0;
   int line_index [BANK_COUNT] = '{default: 0};
   int stream_end [BANK_COUNT] = '{default: 0};
   real launch_time [BANK_COUNT][SEGMENTS_PLAYED];
@@ -199,15 +229,17 @@ module cpnc_gate_release_tb;
       logic [31:0] noise;
       logic [67:0] line;
       real launch;
+      longint launch_core_cycle;
       wait (setup_done);
       noise = seed_state(seed, 10 + b);
       forever begin
         @(posedge bank_clk[b]);
         launch = $realtime;
+        launch_core_cycle = cycle;
         #(drive_delay);
         if (stream_run && line_index[b] < stream_end[b]) begin
           line = stream_memory[b * STREAM_DEPTH + line_index[b]];
-          adc_valid[b] = line[64];
+          adc_valid[b] = line[64] && !gap_word(b, launch_core_cycle);
           adc_data[b] = line[63:0];
           for (int s = 0; s < SEGMENTS_PLAYED; s++) begin
             if (line_index[b] == training_line[b][s]) begin
@@ -224,6 +256,21 @@ module cpnc_gate_release_tb;
     end
 
   end
+
+  // whether the word that bank b launches at its edge in core cycle launch_core_cycle is
+  // dropped for a gap; cycles count from the planned release, and in a third's pattern the
+  // valid words leave where since mod 3 is gap_phase
+  function automatic bit gap_word(int b, longint launch_core_cycle);
+    longint since;
+    if (gap_kind == GAP_NONE || line_index[b] >= training_line[b][0] - GAP_MARGIN) begin
+      return 1'b0;
+    end
+    since = launch_core_cycle - gap_origin;
+    if (gap_kind == GAP_PAUSE) begin
+      return since >= gap_from && since < gap_from + gap_words;
+    end
+    return ((since % 3) + 3) % 3 != gap_phase;
+  endfunction
 
   function automatic bit streams_finished();
     for (int b = 0; b < BANK_COUNT; b++) begin
@@ -344,9 +391,12 @@ module cpnc_gate_release_tb;
     return 1'b1;
   endfunction
 
-  // trial plan: each bank clock takes 16 phases, 55 or 56 ps apart, over the 16
-  // trials, in orders that differ between banks
+  // trial plan: each bank clock takes 16 phases, 55 or 56 ps apart, over the first 16
+  // trials, in orders that differ between banks; the gap trials take them again
   function automatic int phase_ps(int bank_index, int trial_index);
+    if (trial_index >= PLAIN_TRIALS) begin
+      return phase_ps(bank_index, (3 * (trial_index - PLAIN_TRIALS) + 1) % PLAIN_TRIALS);
+    end
     if (trial_index < 8) begin
       return ((3 * trial_index + 2 * bank_index) % 8) * 111 + 17;
     end
@@ -377,6 +427,23 @@ module cpnc_gate_release_tb;
   logic [3:0] trained_seen = '0;
   bit aligned_seen = 1'b0;
   longint aligned_from = -1;
+
+  // the partitions' activity reports as the clock root takes them
+  logic [BANK_COUNT-1:0] act;
+  string act_low;
+
+  assign act = {dut.u_bank3.act, dut.u_bank2.act, dut.u_bank1.act, dut.u_bank0.act};
+
+  // whether the plan has every report low in cycle r(since)
+  function automatic bit planned_low(longint since);
+    if (gap_kind == GAP_PAUSE) begin
+      return since >= gap_from + 4 && since <= gap_from + gap_words + 2;
+    end
+    if (gap_kind == GAP_THIRDS) begin
+      return ((since - gap_phase - 2) % 3 + 3) % 3 == 0;
+    end
+    return 1'b0;
+  endfunction
 
   for (genvar g = 0; g < GATE_COUNT; g++) begin : gate
     always @(posedge gate_clk[g]) begin
@@ -414,6 +481,14 @@ module cpnc_gate_release_tb;
         end
         check(RULE_KNOWN, gate_clk[g] === 1'b0, $sformatf("gate %s is %b at the falling edge", gate_name[g], gate_clk[g]));
       end
+    end
+
+    if (edge_window && since >= 1 && since <= GAP_WINDOW) begin
+      if (act === '0) begin
+        act_low = {act_low, $sformatf(" r%0d", since)};
+      end
+      check(RULE_GAP, (act === '0) == planned_low(since), $sformatf("act %b in cycle r%0d, planned %s", act, since,
+                                                                   planned_low(since) ? "all low" : "not all low"));
     end
 
     if (!output_window) begin
@@ -614,6 +689,16 @@ module cpnc_gate_release_tb;
     return text.substr(1, text.len() - 1);
   endfunction
 
+  function automatic string gap_report();
+    if (gap_kind == GAP_NONE) begin
+      return "none";
+    end
+    if (gap_kind == GAP_PAUSE) begin
+      return $sformatf("%0d invalid words launched from r%0d", gap_words, gap_from);
+    end
+    return $sformatf("one valid word in three, launched in r%0d mod 3", gap_phase);
+  endfunction
+
   function automatic string failure_report();
     string text;
     text = "";
@@ -654,6 +739,16 @@ module cpnc_gate_release_tb;
     trained_seen = '0;
     aligned_seen = 1'b0;
     aligned_from = -1;
+    gap_kind = GAP_NONE;
+    act_low = "";
+    if (trial_index >= PLAIN_TRIALS + PAUSE_TRIALS) begin
+      gap_kind = GAP_THIRDS;
+      gap_phase = trial_index - PLAIN_TRIALS - PAUSE_TRIALS;
+    end else if (trial_index >= PLAIN_TRIALS) begin
+      gap_kind = GAP_PAUSE;
+      gap_from = PAUSE_FROM[trial_index - PLAIN_TRIALS];
+      gap_words = PAUSE_WORDS[trial_index - PLAIN_TRIALS];
+    end
 
     // the bank clocks settle at their new phases on the dark channel
     wait_cycles(20);
@@ -661,6 +756,7 @@ module cpnc_gate_release_tb;
     // traffic, then the core reset across it
     @(negedge core_clk);
     traffic_start = cycle;
+    gap_origin = traffic_start + longint'(lead);
     for (int b = 0; b < BANK_COUNT; b++) begin
       line_index[b] = 0;
     end
@@ -674,6 +770,9 @@ module cpnc_gate_release_tb;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     release_cycle = cycle;
+    if (release_cycle != gap_origin) begin
+      $error("trial %0d released in cycle %0d, the gaps were planned from %0d", trial_index, release_cycle, gap_origin);
+    end
     for (int g = 0; g < GATE_COUNT; g++) begin
       gate_seen[g] = gate_edges[g];
     end
@@ -702,9 +801,10 @@ module cpnc_gate_release_tb;
           $sformatf("latency %0d cycles at the training after the release, %0d at the next training word, limit %0d",
                     latency_first, latency_steady, LATENCY_LIMIT));
 
-    $display("trial %0d: phases %0d %0d %0d %0d ps, traffic from %0d cycles before the release, reset %0d cycles; missing gate edges: %s; first word r%0d, latency %0d and %0d steady; %0d of %0d words; %0d STATUS reads, aligned from r%0d; failures: %s",
+    $display("trial %0d: phases %0d %0d %0d %0d ps, traffic from %0d cycles before the release, reset %0d cycles, gaps: %s, every act low in:%s; missing gate edges: %s; first word r%0d, latency %0d and %0d steady; %0d of %0d words; %0d STATUS reads, aligned from r%0d; failures: %s",
              trial_index, phase_ps(0, trial_index), phase_ps(1, trial_index), phase_ps(2, trial_index),
-             phase_ps(3, trial_index), release_cycle - traffic_start, release_cycle - fall_cycle, gate_report(),
+             phase_ps(3, trial_index), release_cycle - traffic_start, release_cycle - fall_cycle, gap_report(),
+             act_low == "" ? " none" : act_low, gate_report(),
              first_word_cycle < 0 ? -1 : first_word_cycle - release_cycle, latency_first, latency_steady, pointer,
              word_count, status_reads, aligned_from, failure_report());
 
