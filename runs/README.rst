@@ -502,7 +502,15 @@ DRC are empty. Area is standard-cell area with taps.
      - 836
      - 2,983.8
    * - `Root gates at the release of a core reset`_: RTL of releases 1.3.1 and
-       1.3.2 on e3ac567, 1.3.1 OPEN on one missing edge at each gate
+       1.3.2 on e3ac567, and with gaps in the traffic on 0f51c6f, 1.3.1 OPEN
+       on one or two missing edges at each gate
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     -
    * - `Configuration word at a core reset, release 1.3.2`_: patched RTL on
        f5bbe20 passes every rule, release 1.3.1's netlist misses one
      - testbench

@@ -6,9 +6,11 @@ The clock root opens its five gates with ``|act_seen | (hold_count != 0) |
 ``core_clk`` edge after ``core_rst_n`` rises, while ``act_seen`` takes its last
 clear at that same edge, so the enable is 0 until the fifth edge even on a
 running channel. Release 1.3.2 lets ``act_seen`` leave reset with
-``bank_rst_n``, one edge earlier. ``eco/cpnc_gate_release_tb.sv`` measures the
-gates and the data across such a release on the top ``cpnc``, and the runs
-below were made on commit ``e3ac567``.
+``bank_rst_n``, one edge earlier, and sets ``hold_count`` to its full count
+while ``rst_n`` is low. ``eco/cpnc_gate_release_tb.sv`` measures the gates and
+the data across such a release on the top ``cpnc``. The first 16 trials were
+run on commit ``e3ac567`` with the first change alone, and the gap trials of
+the last section on ``0f51c6f`` with both.
 
 Method
 ------
@@ -345,11 +347,236 @@ end of the traffic. The demo copy, the same RTL with ``act_seen`` reset by
 ``rst_n`` again, missed ``r5`` at all five gates in every trial, as release
 1.3.1 does, and the judgement failed on ``edge`` alone.
 
+Gaps around the release
+-----------------------
+
+The first change alone still closed the gates for ``r4`` where a bank's
+traffic paused around the release. Each partition stretches a valid word's
+report over two bank cycles, so two invalid words in a row drop the report for
+one bank cycle. When that cycle puts ``act`` low on every bank in ``r3``,
+``act_seen`` is 0 at ``r4``, the hold is 0 from the reset, and ``r5`` is lost.
+The second change starts the hold at its full count of 128 in reset, which
+keeps the gates open through any pause shorter than the hold.
+
+Twelve trials were added to the 16. Nine drop two to four words on every bank,
+launched at each bank's edges in core cycles counted from the release, and
+three drop two words in every three from the start of the traffic. The gaps end
+8 lines before each bank's first training word, because the case's expected
+words hold for segments without gaps and take the entry before the training
+word from the stream. The output, its latency and ``STATUS`` are therefore
+the same as without gaps, and the ``word``, ``valid``, ``status`` and
+``latency`` rules stand as they are. A pause launched from ``r(k)`` with ``w``
+invalid words keeps every report low from ``r(k + 4)`` to ``r(k + w + 2)``.
+The new ``gap`` rule compares the cycles ``r1`` to ``r8`` in which all four
+``act`` inputs of the clock root are low with that plan, so a trial cannot
+silently miss its timing. The ``edge`` rule counts every edge from the release
+to the end of the traffic, through the gaps. The gap trials take the bank clock
+phases of trials ``3i + 1 mod 16`` for ``i`` from 0 to 11.
+
+.. list-table:: Gap trials, with the edges missing at every gate
+   :header-rows: 1
+
+   * - trial
+     - phases (ps)
+     - gaps
+     - every report low in
+     - release 1.3.1
+     - hold reset to 0
+   * - 16 to 19
+     - four sets
+     - 2 words from ``r-1``
+     - ``r3``
+     - ``r5``
+     - ``r5``
+   * - 20
+     - 294, 516, 738, 72
+     - 3 words from ``r-2``
+     - ``r2``, ``r3``
+     - ``r5``
+     - ``r5``
+   * - 21
+     - 17, 239, 461, 683
+     - 3 words from ``r-1``
+     - ``r3``, ``r4``
+     - ``r5``, ``r6``
+     - ``r5``, ``r6``
+   * - 22
+     - 128, 350, 572, 794
+     - 4 words from ``r-3``
+     - ``r1`` to ``r3``
+     - ``r5``
+     - ``r5``
+   * - 23
+     - 239, 461, 683, 17
+     - 2 words from ``r-2``
+     - ``r2``
+     - ``r5``
+     - none
+   * - 24
+     - 738, 72, 294, 516
+     - 2 words from ``r0``
+     - ``r4``
+     - ``r5``, ``r6``
+     - none
+   * - 25
+     - 627, 849, 183, 405
+     - one in three, valid from ``r0``
+     - ``r2``, ``r5``, ``r8``
+     - ``r5``
+     - none
+   * - 26
+     - 516, 738, 72, 294
+     - one in three, valid from ``r1``
+     - ``r3``, ``r6``
+     - ``r5``
+     - ``r5``
+   * - 27
+     - 683, 17, 239, 461
+     - one in three, valid from ``r2``
+     - ``r1``, ``r4``, ``r7``
+     - ``r5``, ``r6``
+     - none
+
+Trials 16 to 19 put the bank clocks at 350, 572, 794 and 128 ps, at 461, 683,
+17 and 239 ps, at 572, 794, 128 and 350 ps, and at 405, 627, 849 and 183 ps.
+Release 1.3.1 also loses ``r6`` wherever every report is low in ``r4``,
+because its ``act_seen`` takes that cycle's reports at ``r5``. The copy with
+``hold_count`` reset to 0 again fails in exactly the trials whose reports are
+all low in ``r3``, and passes the rest. A copy with ``act_seen`` cleared by
+``rst_n`` and the full hold in reset, run in the build folder and not kept,
+passed every rule in all 28 trials, so the hold alone now keeps the gates open.
+
+.. list-table:: Runs of the 28 trials on ``0f51c6f``
+   :header-rows: 1
+   :widths: 34 30 10 26
+
+   * - target
+     - design
+     - time
+     - judgement
+   * - ``make gate-release``
+     - release 1.3.1's RTL
+     - 12 s
+     - OPEN, ``edge`` listed in ``signoff/pending``
+   * - ``make gate-release-eco2``
+     - release 1.3.2's RTL
+     - 9 s
+     - PASS
+   * - ``make gate-release-eco2-netlist``
+     - ``cpnc_eco2/synth.v``, whose stamp gives the digest of this clock root,
+       and ``cpnc_bank/final.v``
+     - 15 s
+     - PASS
+   * - the same with release 1.3.1's netlists
+     - ``cpnc_eco/final.v`` and ``cpnc_bank/final.v``
+     - 15 s
+     - FAIL on ``edge`` alone, as on its RTL
+   * - ``make gate-release-demo-hold``
+     - release 1.3.2's RTL with ``hold_count`` cleared by ``rst_n``
+     - 14 s
+     - FAIL on ``edge`` in trials 16 to 22 and 26, so the target passes
+   * - ``make gate-release-demo``
+     - release 1.3.2's RTL with ``act_seen`` and ``hold_count`` cleared by
+       ``rst_n``
+     - 9 s
+     - FAIL on ``edge`` in every trial, so the target passes
+
+.. list-table:: Failures by rule over the 28 trials
+   :header-rows: 1
+
+   * - rule
+     - checks
+     - 1.3.1 RTL
+     - 1.3.2 RTL
+     - 1.3.1 netlist
+     - 1.3.2 synthesized
+     - hold reset to 0
+     - both reset
+   * - ``edge``
+     - 414,640
+     - 155
+     - 0
+     - 155
+     - 0
+     - 45
+     - 155
+   * - ``word``
+     - 78,400
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``valid``
+     - 78,820
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``complete``
+     - 28
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``latency``
+     - 28
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``status``
+     - 3,446
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``known``
+     - 498,852
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``gap``
+     - 224
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+The netlists gave the same missing edges and the same low reports as the RTL in
+every trial. The first version of the gap trials read the core cycle 100 ps
+after the bank edge, when the word is driven, so a bank at 794 or 849 ps took
+its pause a cycle late. The ``gap`` rule failed 7 times in 224 checks on
+release 1.3.2's RTL until the launch cycle was taken at the edge itself.
+
+One line of the bench on release 1.3.1:
+
+.. code-block:: none
+
+   trial 21: phases 17 239 461 683 ps, traffic from 85 cycles before the release, reset 10 cycles,
+     gaps: 3 invalid words launched from r-1, every act low in: r3 r4; missing gate edges:
+     bank0 r5 r6 bank1 r5 r6 bank2 r5 r6 bank3 r5 r6 top r5 r6; first word r171, latency 23 and 23
+     steady; 2800 of 2800 words; 60 STATUS reads, aligned from r170; failures: edge 10
+
 Checks of the run
 -----------------
 
-``make gate-release-demo`` shows the ``edge`` rule failing on a clock root
-that closes at the release. A second copy of release 1.3.2's RTL, run in the
+``make gate-release-demo`` and ``make gate-release-demo-hold`` show the
+``edge`` rule failing on a clock root that closes at the release. A second copy of release 1.3.2's RTL, run in the
 build folder and not kept, held the enable low in the cycle 400 edges after
 ``rst_n`` rises, where words flow. In each of four trials all five gates
 missed ``r405`` and the ``word`` rule failed from that point to the next
@@ -361,9 +588,10 @@ each fail the judgement.
 Not run
 -------
 
-The changed top of release 1.3.2 has not been laid out, so
-``make gate-release-eco2-netlist`` with its default netlist stops with ``no
-netlist at build/cpnc_eco2/final.v``. The netlist runs are in zero delay,
+The gap trials were not run on a routed netlist of release 1.3.2's changed
+top, whose ``cpnc_eco2/final.v`` was being rebuilt. No trial pauses the traffic
+inside a played segment, since the case has no expected words for one, and every
+pause starts between ``r-3`` and ``r0``. The netlist runs are in zero delay,
 without the clock tree's arrival times. The ``valid``, ``complete``, ``latency``,
 ``status`` and ``known`` rules have not been shown to fail on a doctored
 design. ``eq_data`` is not checked while ``eq_valid`` is low, because
