@@ -42,10 +42,12 @@ unified diffs in this folder, which ``make eco-patch`` applies to a copy under
        caused it, for the status runs of ``make eco-bench``
    * - ``cpnc_gate_release_tb.sv``
      - not a patch: a testbench of the top, copied beside the copy's
-       testbench, that resets the core under traffic on every bank in 16
+       testbench, that resets the core under traffic on every bank in 28
        trials and counts every ``core_clk`` edge after the release at each of
        the five root gate outputs, with every word, ``eq_valid``, the
-       ``STATUS`` alignment bits and the latency against the ``resets`` case
+       ``STATUS`` alignment bits and the latency against the ``resets`` case.
+       Twelve trials drop words on every bank before the training, so that
+       the activity reports fall in chosen cycles after the release
        (``mk/gate_release.mk``, ``runs/gate_release.rst``)
 
 The copy holds ``rtl/``, ``tb/``, ``model/``, ``doc/interface.rst``,
@@ -93,9 +95,14 @@ Targets
      - the same on the changed top's netlist ``GATE_RELEASE_NETLIST`` with
        the partition's ``GATE_RELEASE_BANK_NETLIST``, with no allowance
    * - ``gate-release-demo``
-     - the testbench on a copy of release 1.3.2's RTL whose ``act_seen`` is
-       cleared by ``rst_n`` again; passes only if the judgement fails on the
-       edge rule
+     - the testbench on a copy of release 1.3.2's RTL whose ``act_seen`` and
+       ``hold_count`` are cleared by ``rst_n`` again; passes only if the
+       judgement fails on the edge rule, and runs ``gate-release-demo-hold``
+       first
+   * - ``gate-release-demo-hold``
+     - the same with ``hold_count`` alone cleared by ``rst_n``; passes only if
+       the edge rule fails in exactly the trials whose activity reports are
+       all low in the third cycle after the release
 
 The bench holds at most twelve runs for sign-off, all taken by the frozen
 design's runs, so the ``dark`` run goes on with the ``status`` run, as the
