@@ -467,6 +467,10 @@ passed every rule in all 28 trials, so the hold alone now keeps the gates open.
        and ``cpnc_bank/final.v``
      - 15 s
      - PASS
+   * - the same with release 1.3.2's routed top
+     - ``cpnc_eco2/final.v`` and ``cpnc_bank/final.v``
+     - 17 s
+     - PASS
    * - the same with release 1.3.1's netlists
      - ``cpnc_eco/final.v`` and ``cpnc_bank/final.v``
      - 15 s
@@ -557,8 +561,8 @@ passed every rule in all 28 trials, so the hold alone now keeps the gates open.
      - 0
      - 0
 
-The netlists gave the same missing edges and the same low reports as the RTL in
-every trial. The first version of the gap trials read the core cycle 100 ps
+The netlists, the routed top included, gave the same missing edges and the
+same low reports as the RTL in every trial. The first version of the gap trials read the core cycle 100 ps
 after the bank edge, when the word is driven, so a bank at 794 or 849 ps took
 its pause a cycle late. The ``gap`` rule failed 7 times in 224 checks on
 release 1.3.2's RTL until the launch cycle was taken at the edge itself.
@@ -588,8 +592,9 @@ each fail the judgement.
 Not run
 -------
 
-The gap trials were not run on a routed netlist of release 1.3.2's changed
-top, whose ``cpnc_eco2/final.v`` was being rebuilt. No trial pauses the traffic
+The routed top of release 1.3.2 was taken from its build folder after a
+rebuild, whose synthesis read this clock root, and was not checked against a
+digest of its own. No trial pauses the traffic
 inside a played segment, since the case has no expected words for one, and every
 pause starts between ``r-3`` and ``r0``. The netlist runs are in zero delay,
 without the clock tree's arrival times. The ``valid``, ``complete``, ``latency``,
