@@ -36,7 +36,7 @@ make reset-word || status=1
 make gate-release || status=1
 if make eco-reset; then
   signoff run signoff/cpnc_eco2.toml -j "$jobs" $flags --out build/signoff/cpnc_eco2 || status=1
-  make -k eco2-checks reset-word-eco2 reset-word-eco2-demo gate-release-eco2 gate-release-demo \
+  make -k eco2-checks reset-word-eco2 reset-word-eco2-demo gate-release-eco2 gate-release-demo gate-release-demo-hold \
     gate-release-eco2-netlist reset-word-eco2-netlist || status=1
   make checks-eco2 || status=1
 else
