@@ -520,11 +520,30 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      -
+   * - `ECO of release 1.3.2`_: first build on 1.3.1's final top, tap on the
+       INVx1 after bank_rst_n, u_bank0/core_rst_n -54.5 in the stage's timing
+     - final
+     - -54.5 (stage)
+     -
+     -
+     - 0
+     -
+     - 2,983.8
+   * - `ECO of release 1.3.2`_: taps by slack, drive and distance, each behind
+       a spare buffer, on b2d013c, sign-off OPEN
+     - final
+     - +15.1 (sign-off)
+     -
+     - +9.3 (sign-off)
+     - 0
+     - 836
+     - 2,983.8
 
 .. _STATUS activity fields: eco_status_patch.rst
 .. _Root gates at the release of a core reset: gate_release.rst
 .. _Layouts of release 1.3: release_1_3.rst
 .. _ECO of release 1.3.1: eco_status_activity.rst
+.. _ECO of release 1.3.2: eco_reset.rst
 .. _Scan of the falling-edge flops: scan_falling_edge.rst
 .. _Layouts of release 1.2: release_1_2.rst
 .. _Partition mutants of release 1.2: unit_mutants_1_2.rst

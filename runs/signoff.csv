@@ -44,3 +44,18 @@ cpnc_eco,setup_slack_ns,0.015377
 cpnc_eco,synth_cells,14281
 cpnc_eco,timed_endpoints,17252
 cpnc_eco,wire_length_um,200008
+cpnc_eco2,bench_latency_cycles,23
+cpnc_eco2,bench_samples_per_cycle,32
+cpnc_eco2,cell_area_um2,2983.78
+cpnc_eco2,core_area_um2,35984.8
+cpnc_eco2,die_area_um2,36551.8
+cpnc_eco2,excepted_endpoints,24
+cpnc_eco2,exceptions,6
+cpnc_eco2,hold_slack_ns,0.009286
+cpnc_eco2,max_delays_ns,0.75
+cpnc_eco2,period_ns,0.8889
+cpnc_eco2,power_mw,85.015
+cpnc_eco2,setup_slack_ns,0.015058
+cpnc_eco2,synth_cells,14278
+cpnc_eco2,timed_endpoints,17252
+cpnc_eco2,wire_length_um,200322
