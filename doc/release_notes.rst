@@ -1,6 +1,100 @@
 Release notes
 =============
 
+Release 1.3.2
+-------------
+
+Release 1.3.2 fixes two defects of a core reset (design review rows 33 to
+42) as a second metal-only ECO, on release 1.3.1's final top database.
+``cfg_in_ready`` now falls in the first cycle of the configuration unit's
+reset, so no word is accepted and then dropped, and the root gates stay open
+through the release on a running channel, also where a bank's traffic pauses
+around it. ``active`` follows the reports from the fourth edge after the
+release, and ``lit`` reads 1 for the 128-cycle hold after every core reset,
+also on a dark channel (``doc/interface.rst`` of the patched copy). The ECO
+stage on commit ``b2d013c`` took 9 spares in the strip clusters (3 gates, 3
+tap buffers, 3 repeaters), none in the configuration cluster and no flop,
+reconnected 4 gate inputs at the clock root and rerouted 22 nets. It needs
+new masks for M1 to M5 and V1 to V4, the same layers as release 1.3.1
+against release 1.3; M6 to M9 and V5 to V8 are unchanged, and no cell was
+added, removed, moved or resized. Its whole sign-off run
+(``signoff/cpnc_eco2.toml``) gives ``SIGNOFF OPEN`` on the routing row alone,
+which holds the base's 836 SRAM pin-edge markers, with setup +15.1 ps at SS,
+hold +9.3 ps at FF and power 85.015 mW (an estimate). ``make checks-eco2``
+holds every release 1.3 figure (``runs/eco_reset.rst``). Releases 1.3 and
+1.3.1 keep both defects, listed under ``reset_word`` and ``gate_release`` in
+``signoff/pending``.
+
+Release runs of 1.3.2
+---------------------
+
+The runs were made in a fresh clone of ``b2d013c`` with an empty build
+folder, fast-forwarded to ``579d16a`` (records, the README and the
+``cpnc_eco2:routing`` row of ``signoff/pending`` only) before the sign-off of
+release 1.3.2 began. ``make signoff`` with ``SIGNOFF_FLAGS=--release``
+rebuilt both levels to release 1.3's digests, built release 1.3.1 to its
+recorded digest and then release 1.3.2. It exits 2, because the release runs
+of the three tops fail on their routing rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - SHA-256 of the GDS
+   * - ``cpnc_bank`` (releases 1.3 to 1.3.2)
+     - ``747727fd048445e0f48025dbabe3382c67aec173ca07dfaa54d481769a83a1cd``
+   * - ``cpnc``, release 1.3
+     - ``9b6c4a39831ab843544eee4739e00c07d6dd224eb88f9e78ca04c6f85ce78889``
+   * - ``cpnc``, release 1.3.1
+     - ``30cbab6ba7fd2c3b4a844f403ba7f3b0ab3a789a0b920f2731c3c2fdac9d209c``
+   * - ``cpnc``, release 1.3.2
+     - ``fed02e421d44259c700847714d54ac82ab34003d301896c0c6d638dbad0d0f4f``,
+       the same as the working tree's build
+
+Release 1.3.2 needs new masks for M1 to M5 and V1 to V4 against release
+1.3.1, and the same layers against release 1.3. The partition is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``signoff run signoff/cpnc_bank.toml --release``
+     - ``SIGNOFF PASS``, 28 passed
+   * - ``signoff run signoff/cpnc.toml --release``
+     - ``SIGNOFF FAIL`` on the routing row alone (836 SRAM pin-edge
+       markers), 29 passed, as in 1.3
+   * - ``make checks``
+     - every check passes
+   * - ``signoff run signoff/cpnc_eco.toml --release``
+     - ``SIGNOFF FAIL`` on the routing row alone, 31 passed, as in 1.3.1
+   * - ``make eco-checks``, ``make checks-eco``
+     - pass, as in 1.3.1
+   * - ``make reset-word``, ``make gate-release``
+     - OPEN on their rows ``reset_word`` and ``gate_release``: releases 1.3
+       and 1.3.1 keep both defects
+   * - ``signoff run signoff/cpnc_eco2.toml --release``
+     - ``SIGNOFF FAIL`` on the routing row alone (the base's 836 markers),
+       31 passed with ``frozen``, ``equiv``, ``rtl``, ``bench``, ``gatesim``
+       and ``record``
+   * - ``make eco2-checks``
+     - model tests 176 passed, unit and four-state checks pass,
+       ``eco2-bench`` 16 of 16 runs pass, its demo fails all 4 doctored runs
+       as it must
+   * - ``make reset-word-eco2``, ``make gate-release-eco2`` and their
+       ``-netlist`` runs on the changed top
+     - PASS, every rule, no pending row; the three demos fail as they must
+   * - ``make checks-eco2``
+     - every check passes: flat setup +11.8 ps at SS, flat hold +9.3 ps at
+       FF, idle 9.4% at SS and 5.9% at TT, scan shift through all 20 chains
+   * - ``make phase-sweep``
+     - PASS: 23 cycles at all 1,008 points, 258 deskew runs pass
+   * - ``make latency-drift``
+     - PASS
+   * - ``make handoff``
+     - exit 0; the hand-off views are those of release 1.3's top and the
+       partition, and none are written for the changed tops
+
 Release 1.3.1
 -------------
 
