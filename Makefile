@@ -186,6 +186,7 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.inputs
 include mk/eco.mk
 include mk/eco_patch.mk
 include mk/eco2_patch.mk
+include mk/eco3_patch.mk
 include mk/eco2_checks.mk
 include mk/eco_metal.mk
 include mk/eco2_metal.mk
