@@ -48,7 +48,10 @@ the partition's ``act`` output.
 The read side runs on the free ``core_clk``. After a core reset or a reset of
 its bank it reads nothing until the synchronized write pointer is three
 entries ahead of the read pointer. From then on it reads one entry in every
-cycle, so the read schedule is fixed until the next reset. Because both
+cycle, so the read schedule is fixed until the next reset. After a core reset
+the first words read are those captured in the few cycles before the reset
+releases the read side, which ones depending on the bank clock's phase, and
+each estimator's first window starts at the first valid one. Because both
 clocks have the same frequency, the fill at the read stays at three entries
 while the bank clock keeps the phase it had at the start. A clock that moves
 later empties the buffer by one entry for every period it moves, and one
@@ -87,9 +90,10 @@ contributes
 
 where ``xp`` is lane ``p``. Invalid words contribute nothing and are not
 counted. A window is ``N = 2^n`` valid words, with ``n`` taken from the
-``WINDOW`` register at the first word of the window. The sums are ``SC`` (of
-``a``) and ``SS`` (of ``s``); with a tone of amplitude ``A`` they approach
-``4NA cos(phi)`` and ``4NA sin(phi)``.
+``WINDOW`` register as it stood in the cycle before the first word of the
+window is at the raw word port, because the partition registers the value on
+arrival. The sums are ``SC`` (of ``a``) and ``SS`` (of ``s``); with a tone of
+amplitude ``A`` they approach ``4NA cos(phi)`` and ``4NA sin(phi)``.
 
 A valid training word restarts the window: the sums and the word count are
 cleared, and the training word itself is not counted. The first window after it
@@ -139,29 +143,39 @@ the estimator and interpolator latency. A valid bit per entry is kept in flops
 beside each SRAM. The read address is always at least one entry behind the
 write address, so a read never meets a write on one address. Bank 0 is read one
 cycle early and held for one cycle, so that bank 3 can have bank 0's next word.
+A word leaves the delay line as the deskewed word 12 + ``D_b`` cycles after it
+is at the raw word port. That cycle is the word's deskewed read, and a cycle
+count from a word's read, below and in :doc:`interface`, starts there.
 
 Training. When a valid training word is written for bank ``b``, the write
-pointer is recorded as its arrival. Once all four banks have arrived, the
-delays are ``D_b = L - arrival_b`` modulo 128, where ``L`` is the latest
-arrival. If the arrivals spread over more than 63 cycles, or the fourth arrival
-does not come within 64 cycles of the first, the measurement fails: the
-``skew_error`` status bit is set and no delay is changed. A good measurement
-clears ``skew_error``, sets every bank's ``trained`` bit, stores the delays in
-the ``MEASURED`` registers and, with ``auto_align`` set, writes them to the
-``DELAY`` registers. New delays are in force before the training word of the
-latest bank reaches its read, so with correct delays the four training words
-are read in the same cycle.
+pointer is recorded as its arrival. A further training word of a bank that
+has already arrived is ignored by the measurement. Once all four banks have
+arrived, the delays are ``D_b = L - arrival_b`` modulo 128, where ``L`` is the
+latest arrival. If the arrivals spread over more than 63 cycles, or the fourth
+arrival does not come within 64 cycles of the first, the measurement fails:
+the ``skew_error`` status bit is set and no delay is changed. A failed
+measurement ends, and the next training word starts a new one. A bank reset
+does not end a measurement, and an arrival recorded before it counts. A good
+measurement clears ``skew_error``, sets every bank's ``trained`` bit, stores
+the delays in the ``MEASURED`` registers and, with ``auto_align`` set, writes
+them to the ``DELAY`` registers. ``MEASURED`` takes the result in the second
+cycle after the latest bank's training word is at the raw word port, and
+``DELAY``, ``trained`` and ``skew_error`` a cycle later. New delays are in
+force before the training word of the latest bank reaches its read, so with
+correct delays the four training words are read in the same cycle.
 
-Alignment. The aligned state is set in the cycle in which all four delayed
+Alignment. Each entry's valid and training flags are read five cycles before
+its deskewed read, and the aligned state and the word's valid are decided at
+that flag read. The aligned state is set in the cycle in which all four delayed
 reads present a valid training word. It is cleared by a core reset, by a reset
 of any bank, by any change of a ``DELAY`` value (by a packet or by training),
 and by a read cycle in which one to three of the four reads present a valid
 training word. The aligned state is kept on the free ``core_clk``, so a reset
 clears it even while the data path clock is stopped. An output word is valid
-when it was read in the aligned state (the cycle that sets the state included)
-and all four of its bank words are valid. After any reset the output therefore
-stays invalid until the training pattern has passed through the delays
-aligned.
+when it was read in the aligned state (the cycle that sets the state included,
+the cycle that clears it excluded) and all four of its bank words are valid.
+After any reset the output therefore stays invalid until the training pattern
+has passed through the delays aligned.
 
 Neighbor words. The samples of an invalid word are taken as zero. For output
 cycle ``c`` the top forms, for each bank ``b`` and lane ``p``, the samples
@@ -191,11 +205,13 @@ Here ``c-1`` and ``c+1`` are the previous and next entries of the deskewed
 stream. Only the samples that the filter uses (see Corrector) are sent to the
 partitions.
 
-Estimate delay. Each estimate passes through the same delay ``D_b`` as its
-bank's samples, taken from the same write pointer and switched in the same
-cycle as the SRAM read. The net effect, which the model follows, is stated on
-words: an estimate from the window whose last word is ``w`` starts its ramp at
-the next entry ``w + 1`` of the bank's stream (valid or not).
+Estimate delay. Each estimate is released to the interpolator ``D_b`` cycles
+after it arrives, with the delay in force at its arrival, so that it stays
+with its bank's samples. A ``DELAY`` change in mid-traffic is given in
+:doc:`interface` (Where requests meet). While the delays stay unchanged the
+net effect, which the model follows, is stated on words: an estimate from the
+window whose last word is ``w`` starts its ramp at the next entry ``w + 1`` of
+the bank's stream (valid or not).
 
 Interpolator
 ------------
@@ -213,8 +229,9 @@ would start its ramp at the same word is discarded.
 Ramp start. When bank ``b``'s delayed estimate starts its ramp, the phase,
 flag and tone values are replaced by the estimate's, ``e_prev_b`` takes the old
 ``e_new_b``, ``j_b`` is cleared and ``n_b`` is taken from the ``WINDOW``
-register. ``e_new_b`` is then computed from the phases in force for all four
-banks, those that start in the same cycle included. If any bank has no
+register as it stands two cycles before the deskewed read of the word that
+starts the ramp. ``e_new_b`` is then computed from the phases in force for all
+four banks, those that start in the same cycle included. If any bank has no
 estimate, ``e_new_b = 0``. Otherwise
 
 .. code-block:: none
@@ -280,7 +297,8 @@ filtered sample:
    z    = sat8(y - tone)
 
 otherwise ``z = y``. The tone values are the bank's own, from the estimate in
-force for the word.
+force for the word. ``tone_enable`` applies to the words on ``eq_data`` from
+the second cycle after ``CONTROL`` changes.
 
 Output
 ------

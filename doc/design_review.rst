@@ -21,8 +21,8 @@ run that covers it. Testbench runs are named by their plusargs (see
        the SRAMs, but estimates that skip the delay correct 24 of 32 samples
        with an estimate 32 cycles early.
      - serious
-     - Each estimate is delayed by its bank's ``D_b`` from the SRAM's write
-       pointer and switched with the SRAM read.
+     - Each estimate is delayed by its bank's ``D_b`` like the bank's samples,
+       so that it starts its ramp at the word after its window.
      - ``test=deskew``: skews 32, 0, 17 and 5, changing jitter, 40,000
        cycles bit exact; ``test=spread``
    * - 2
@@ -67,8 +67,8 @@ run that covers it. Testbench runs are named by their plusargs (see
        to short delays. A change in mid-traffic had no defined cycle.
      - minor
      - ``D_b`` is 0 to 63, a larger write is refused with ``BAD_VALUE``, and
-       a change takes effect on the read and the estimate delay in the next
-       cycle.
+       the cycles of a change in mid-traffic are defined in :doc:`interface`
+       (Where requests meet).
      - ``test=delay``
    * - 8
      - Point bumps 50 um apart read 2.0 to 2.4% at the top against a top

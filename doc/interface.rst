@@ -354,7 +354,8 @@ above 63, or a ``WINDOW`` value outside 6 to 10, is refused with
      - ``PHASE0`` .. ``PHASE3``
      - RO
      - 0
-     - bits 15:0 the bank's latest delayed phase estimate
+     - bits 15:0 the bank's latest delayed phase estimate, held from the
+       fourth cycle before the deskewed read of the word that starts its ramp
 
 ``trained`` bit ``b`` is set by a good training measurement and cleared by a
 reset of bank ``b`` or the core. ``slip`` bit ``b`` follows the bank's slip
@@ -364,33 +365,48 @@ a core reset.
 Where requests meet
 -------------------
 
+In this chapter a word is read in the cycle of its deskewed read, and a
+training result is counted from the cycle in which ``DELAY``, ``trained`` and
+``skew_error`` take it (:doc:`datapath`, Deskew).
+
 .. list-table::
    :header-rows: 1
 
    * - requests
      - outcome
-   * - a packet write and a training result on the same ``DELAY`` register in
-       the cycle after the packet's CRC word is accepted, or earlier
+   * - a packet write and a training result on the same ``DELAY`` register,
+       the result in the second cycle after the packet's CRC word is accepted
+       (the cycle in which the write takes effect) or earlier
      - the packet's value is kept; either change clears the aligned state
    * - a ``DELAY`` write in mid-traffic
-     - the new value selects the entries read from the next cycle on, and
-       each entry's valid and training flags, estimate release and SRAM word
-       are taken with the same delay; the aligned state is cleared, so the
-       output stays invalid until the training pattern passes aligned
+     - with ``W`` the first cycle in which the register holds the new value,
+       the words read in ``W+1`` to ``W+4`` still leave valid with the old
+       delays, the word read in ``W+5`` is invalid, and the new value selects
+       the entries read from ``W+6``. Each entry's valid and training flags
+       and its SRAM word are taken with the same delay. A change of any
+       ``DELAY`` value drops the estimates that wait for their release, so
+       ``PHASE`` keeps the older estimate. The aligned state is cleared, so
+       the output stays invalid until the training pattern passes aligned.
+       ``DELAY`` values meant to align training words already in the delay
+       line must therefore hold from six cycles before their read.
    * - a ``DELAY`` write of the value it already holds
      - no change: the aligned state is kept
    * - a ``WINDOW`` write in mid-traffic
-     - each estimator takes the new ``n`` at the start of its next window, and
-       the interpolator at its next ramp start
+     - ``n`` changes for an estimator only at the first word of a window and
+       for the interpolator only at a ramp start, taken from the register in
+       the cycles that :doc:`datapath` gives (Estimator, Interpolator)
    * - an SRAM read and write of one address
      - cannot occur: the read lags the write by ``D_b + M`` with ``M = 11``;
        the macro model returns the old word
    * - a training word while aligned with unchanged delays
      - the output stays valid; each bank's estimator and interpolator restart
        at the training word
-   * - a training result in the cycle after a read packet's CRC word is
-       accepted
-     - the read returns the values held before that update
+   * - a training result in the second cycle after a read packet's CRC word
+       is accepted
+     - the read returns the new ``MEASURED`` values with the ``DELAY``,
+       ``trained`` and ``skew_error`` values held before that update. A
+       result in the cycle after the CRC word or earlier is read in full, and
+       a later one not at all.
 
 Resets
 ------
@@ -413,7 +429,10 @@ synchronizer on its own clock. All other flops are reset synchronously.
    * - ``bank_rst_nb``
      - flushes bank ``b``'s elastic buffer on both sides and clears its slip
        flag; ADC words of that bank are dropped while it lasts. In the top it
-       clears the aligned state and the bank's ``trained`` bit. The other banks
+       clears the aligned state and the bank's ``trained`` bit. Words read up
+       to the sixth cycle after the one in which ``bank_rst_nb`` falls still
+       leave valid, and none read later. With ``TAPS = 4`` the last valid word
+       is on ``eq_data`` in the eleventh cycle after the fall. The other banks
        go on, but the output stays invalid until the training pattern passes
        aligned again.
 

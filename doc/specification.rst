@@ -259,7 +259,8 @@ waits almost a whole cycle in the buffer. The fill at the read is then four
 entries at the earlier bound and two at the later one. ``M`` covers the
 estimator's latency (8 cycles from a window's last raw word to its estimate)
 and the interpolator's three stages, so that a window's estimate starts its
-ramp at the word after the window. ``TAPS = 3`` takes one cycle less.
+ramp at the word after the window. ``TAPS = 3`` takes one cycle less, and
+``TAPS = 2`` two.
 
 Timing budgets
 --------------
