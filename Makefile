@@ -190,6 +190,7 @@ include mk/eco3_patch.mk
 include mk/eco2_checks.mk
 include mk/eco_metal.mk
 include mk/eco2_metal.mk
+include mk/eco3_metal.mk
 include mk/leakage.mk
 include mk/spares.mk
 include mk/probe.mk
