@@ -1,0 +1,110 @@
+# Bank reset pulses on the partition alone, with eco/cpnc_bank_pulse_tb.sv run once a bank clock
+# phase and judged by scripts/bank_pulse.py. The frozen RTL fails the judgement and release
+# 1.3.3's copy must pass it. The Makefile includes this file after mk/eco3_patch.mk.
+
+BANK_PULSE_DIR = $(BUILD)/bank_pulse
+BANK_PULSE_TB := eco/cpnc_bank_pulse_tb.sv
+BANK_PULSE_TOP := cpnc_bank_pulse_tb
+
+# sixteen phases 55.6 ps apart, and 600 ps
+BANK_PULSE_PHASES ?= 22 78 133 189 244 300 355 411 466 522 578 600 633 689 744 800 855
+
+# fourstate, or verilator for the two-state mode of the same simulator
+BANK_PULSE_MODE ?= fourstate
+BANK_PULSE_TIME_LIMIT ?= 300
+
+# Run the bench at every phase on the RTL under folder $(1) into folder $(2). The file list is
+# made by the shell, because a copy made in the same recipe does not exist yet when make expands
+# it; the cell model comes from tools/unit_bench.sh.
+define bank_pulse_run
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@{ echo $(abspath $(1))/rtl/cpnc_pkg.sv; ls $(abspath $(1))/rtl/*.sv | grep -v '/cpnc_pkg\.sv$$'; \
+	  echo $(abspath $(1))/rtl/macro/fakeregfile_128x64.sv; echo $(abspath $(BANK_PULSE_TB)); } > $(2)/files.f
+	@start=$$(date +%s); \
+	if [ "$(BANK_PULSE_MODE)" = verilator ]; then \
+	  THREADS=$(THREADS) bash tools/unit_bench.sh build $(2)/verilator $(BANK_PULSE_TOP) $(2)/files.f \
+	    > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }; \
+	fi; \
+	for phase in $(BANK_PULSE_PHASES); do \
+	  if [ "$(BANK_PULSE_MODE)" = verilator ]; then \
+	    timeout $(BANK_PULSE_TIME_LIMIT) bash tools/unit_bench.sh run $(2)/verilator $(BANK_PULSE_TOP) \
+	      +phase_ps=$$phase > $(2)/$$phase.log 2>&1; \
+	  else \
+	    THREADS=$(THREADS) timeout $(BANK_PULSE_TIME_LIMIT) bash tools/unit_bench.sh sim $(BANK_PULSE_TOP) \
+	      $(2)/files.f +phase_ps=$$phase > $(2)/$$phase.log 2>&1; \
+	  fi; \
+	  echo $$? > $(2)/$$phase.status; \
+	  grep '^trial ' $(2)/$$phase.log >> $(2)/trials.txt; \
+	done; \
+	echo "$(BANK_PULSE_MODE) runs of $(words $(BANK_PULSE_PHASES)) phases: $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: bank-pulse bank-pulse-eco3 bank-pulse-demo bank-pulse-unit
+
+bank-pulse:
+	$(call bank_pulse_run,.,$(BANK_PULSE_DIR)/frozen)
+	@$(PYTHON) scripts/bank_pulse.py $(BANK_PULSE_DIR)/frozen --phases "$(BANK_PULSE_PHASES)"
+
+bank-pulse-eco3: $(ECO3_SRC)/applied
+	$(call bank_pulse_run,$(ECO3_SRC),$(BANK_PULSE_DIR)/eco3)
+	@$(PYTHON) scripts/bank_pulse.py $(BANK_PULSE_DIR)/eco3 --phases "$(BANK_PULSE_PHASES)"
+
+# Release 1.3.3's copy with the core copy released by the pin again, through all three flops.
+# The third stage alone is not doctored, because zero-delay simulation cannot show what it
+# adds: with it bypassed every rule passes at every phase.
+BANK_PULSE_DEMO_DIR = $(BANK_PULSE_DIR)/demo
+BANK_PULSE_DEMO_LINE := 's/^    \.release_n   (bank_reset_n),$$/    .release_n   (1'"'"'b1),/'
+
+bank-pulse-demo: $(ECO3_SRC)/applied
+	@rm -rf $(BANK_PULSE_DEMO_DIR)
+	@mkdir -p $(BANK_PULSE_DEMO_DIR)/src
+	@cp -r $(ECO3_SRC)/rtl $(BANK_PULSE_DEMO_DIR)/src
+	@sed -i -e $(BANK_PULSE_DEMO_LINE) $(BANK_PULSE_DEMO_DIR)/src/rtl/cpnc_bank.sv
+	@changed=$$(diff $(ECO3_SRC)/rtl/cpnc_bank.sv $(BANK_PULSE_DEMO_DIR)/src/rtl/cpnc_bank.sv | grep -c '^>'); \
+	if [ "$$changed" != 1 ]; then echo "bank-pulse-demo: $$changed lines of the partition changed, not 1"; exit 1; fi
+	@diff $(ECO3_SRC)/rtl/cpnc_bank.sv $(BANK_PULSE_DEMO_DIR)/src/rtl/cpnc_bank.sv | grep '^>' \
+	  | sed 's/^> */bank-pulse-demo: doctored line: /'
+	$(call bank_pulse_run,$(BANK_PULSE_DEMO_DIR)/src,$(BANK_PULSE_DEMO_DIR)/runs)
+	@$(PYTHON) scripts/bank_pulse.py $(BANK_PULSE_DEMO_DIR)/runs --phases "$(BANK_PULSE_PHASES)" \
+	  > $(BANK_PULSE_DEMO_DIR)/judgement.txt; \
+	judged=$$?; cat $(BANK_PULSE_DEMO_DIR)/judgement.txt; \
+	if [ $$judged -eq 1 ]; then \
+	  echo "bank-pulse-demo: the judgement failed with the core copy released by the pin, as it must"; \
+	else \
+	  echo "bank-pulse-demo: the judgement did not fail on a rule (status $$judged)"; exit 1; \
+	fi
+
+# The capture unit's documented runs on release 1.3.3's copy, whose file lists name the copy's
+# rtl/, from the copy's root in both modes. Every run must pass and print the same figures in
+# both modes.
+BANK_PULSE_UNIT_DIR = $(BANK_PULSE_DIR)/unit
+BANK_PULSE_UNIT_RUNS := capture:+seed=1 capture:+seed=2,+phase_ps=700,+wander_ps=400 \
+  capture:+seed=3,+wander_ps=2500,+slip=1 drift:+phase_ps=355,+late_ps=1111,+early_ps=1111 \
+  drift:+phase_ps=800,+late_ps=1111,+early_ps=1111 drift:+phase_ps=800,+late_ps=1778,+slip=1 \
+  drift:+phase_ps=355,+late_ps=1778,+slip=1 drift:+phase_ps=355,+early_ps=2844,+slip=1
+
+bank-pulse-unit: $(ECO3_SRC)/applied
+	@rm -rf $(BANK_PULSE_UNIT_DIR)
+	@mkdir -p $(BANK_PULSE_UNIT_DIR)
+	@out=$(abspath $(BANK_PULSE_UNIT_DIR)); cd $(ECO3_SRC) || exit 1; status=0; \
+	THREADS=$(THREADS) bash $(CURDIR)/tools/unit_bench.sh build $$out/capture cpnc_capture_tb \
+	  tests/unit/capture/files.f > $$out/capture.build.log 2>&1 || status=1; \
+	THREADS=$(THREADS) bash $(CURDIR)/tools/unit_bench.sh build $$out/drift cpnc_capture_drift_tb \
+	  tests/unit/capture/drift_files.f > $$out/drift.build.log 2>&1 || status=1; \
+	count=0; \
+	for run in $(BANK_PULSE_UNIT_RUNS); do \
+	  count=$$((count + 1)); bench=$${run%%:*}; args=$$(echo $${run#*:} | tr , ' '); \
+	  if [ $$bench = capture ]; then top=cpnc_capture_tb; list=tests/unit/capture/files.f; \
+	  else top=cpnc_capture_drift_tb; list=tests/unit/capture/drift_files.f; fi; \
+	  bash $(CURDIR)/tools/unit_bench.sh run $$out/$$bench $$top $$args > $$out/$$count.verilator.log 2>&1; \
+	  THREADS=$(THREADS) bash $(CURDIR)/tools/unit_bench.sh sim $$top $$list $$args > $$out/$$count.fourstate.log 2>&1; \
+	  for mode in verilator fourstate; do \
+	    grep -v -e '^- ' -e 'warning:' -e '^$$' $$out/$$count.$$mode.log > $$out/$$count.$$mode.txt; \
+	  done; \
+	  if [ "$$(tail -1 $$out/$$count.verilator.txt)" = "BENCH PASS" ] && cmp -s $$out/$$count.verilator.txt \
+	    $$out/$$count.fourstate.txt; then result=pass; else result=FAIL; status=1; fi; \
+	  echo "bank-pulse-unit: $$top $$args: $$result"; \
+	  sed 's/^/  /' $$out/$$count.verilator.txt; \
+	done; \
+	exit $$status
