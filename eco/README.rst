@@ -231,3 +231,129 @@ eco2-patch``, to a copy under ``build/eco2/src`` that also holds
        patch's loads. No net of the patch may have wires on M6 to M9
    * - connections to final
      - as for release 1.3.1, on release 1.3.1's final database
+
+Release 1.3.3
+-------------
+
+Release 1.3.3 makes a bank reset of any width flush the partition's elastic
+buffer on both sides. The core copy of the bank reset in ``cpnc_bank`` is
+released by the bank copy instead of the pin, through two flops and a third
+edge on ``core_clk`` (``cpnc_reset_sync_chained``), so the read side holds
+until the write pointer cleared by the bank copy has crossed. ``make
+eco3-patch`` applies the patches below after release 1.3.2's to a copy under
+``build/eco3/src``, which also holds ``tests/unit/capture/`` and
+``tests/unit/reset_sync/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - change
+   * - ``capture_rtl.patch``
+     - ``cpnc_reset_sync_chained``, and the partition's core copy of the bank
+       reset built from it
+   * - ``capture_tb.patch``
+     - the capture unit and drift testbenches build the core copy as the
+       patched partition does, with the new module in their file lists
+   * - ``cpnc_bank_pulse_tb.sv``
+     - not a patch: a testbench of ``cpnc_bank`` alone that pulses the bank
+       reset for 50 ps to two periods in mid-traffic (``mk/bank_pulse.mk``,
+       ``runs/bank_pulse.rst``)
+
+Bank pulse testbench
+~~~~~~~~~~~~~~~~~~~~
+
+The testbench observes only the partition's ports, so it can also run on the
+partition's netlist. ``core_clk`` also drives ``core_gclk``, and ``bank_clk``
+follows it by ``+phase_ps`` (300 ps unless given), both at 888.889 ps.
+Every bank clock edge launches the next word 310 ps later, the
+specification's input delay, with ``adc_valid`` high. The upper half of
+``adc_data`` holds the word's index and the lower half the index XOR
+``A5C35A3C``, so no word is the training word. ``core_rst_n`` changes 100 ps
+after a ``core_clk`` edge, as the top's register drives it. ``scan_en`` and
+the other inputs are held low, and ``WINDOW`` at 6.
+
+After a power-up reset the traffic runs for 96 cycles, and a bank reset of
+six bank cycles follows with 96 more. The latency of every word in these two
+stages must take one value, the phase's reference. Then come 1,344 trials:
+14 widths (50, 100, 150, 220, 300, 450, 600, 750, 889, 1,000, 1,150, 1,300,
+1,550 and 1,778 ps), each at 12 offsets after a ``core_clk`` rising edge (37
+ps and then every 74.07 ps), each after 41 to 48 cycles of traffic since the
+last restore (97 before the first trial), so that the pulse meets every value
+of the write pointer. A
+trial is the pulse, 60 cycles of traffic, the checks, and a restore: a bank
+reset of six bank cycles and 40 to 47 cycles of settling. ``+trials=N`` runs
+the first ``N``. Each trial prints one line with its phase, width, offset,
+lost words, first word after the pulse, latency range and slip flag, and
+its result. The first five misses of each rule are reported as errors when
+they occur, and the run ends with a ``RULE`` line for each rule, giving its
+checks, misses and failing trials, and ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - rule
+     - what it holds
+   * - ``once``
+     - no word index leaves ``raw_data`` twice in the run
+   * - ``order``
+     - indices leave ``raw_data`` in increasing order
+   * - ``word``
+     - every valid raw word is a launched word with its check half, and
+       ``raw_train`` is low
+   * - ``latency``
+     - every word from the first pulse on takes the phase's reference
+       latency, counted as the ``core_clk`` edges after its launching bank
+       edge up to the one that puts it on ``raw_data``
+   * - ``slip``
+     - ``sts_slip`` is low in every cycle from the power-up reset on
+   * - ``loss``
+     - a word not out 16 cycles after its launch was launched in the window
+       of one of the last three resets, from the reference latency before the
+       reset starts to two cycles after it ends
+   * - ``known``
+     - ``raw_valid`` and ``sts_slip`` are known in every cycle, ``raw_data``
+       and ``raw_train`` with every valid word
+
+The loss window follows from the latency. A word launched earlier than the
+reference latency before the reset has left ``raw_data`` before it, and the
+first word captured after the release is launched at the second bank clock
+edge after it. A pulse of width ``W`` can therefore lose at most ``L + 2 +
+ceil(W / T)`` words, where ``L`` is the reference latency and ``T`` the
+period: 11 for the widest pulse at a latency of 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - target
+     - runs
+   * - ``bank-pulse``
+     - the testbench on the frozen RTL, one run a phase of
+       ``BANK_PULSE_PHASES`` (sixteen phases from 22 ps, 55.6 ps apart, and
+       600 ps), judged by ``scripts/bank_pulse.py``. It fails, because the
+       frozen partition has the defect.
+   * - ``bank-pulse-eco3``
+     - the same on release 1.3.3's copy, which must pass
+   * - ``bank-pulse-demo``
+     - the same on a copy of release 1.3.3 whose core copy takes ``1'b1`` as
+       its release, so that it is released by the pin through three flops;
+       passes only if the judgement fails on a rule
+   * - ``bank-pulse-unit``
+     - the capture unit's three documented runs and the drift testbench's
+       five on release 1.3.3's copy, from the copy's root in both modes, each
+       of which must pass with the same figures in both
+
+``BANK_PULSE_MODE=verilator`` builds the testbench once in the Verilator mode
+of the simulator and runs the binary at each phase, in place of the
+four-state runs. Each run stops after ``BANK_PULSE_TIME_LIMIT`` seconds (300).
+The judgement exits with 1 when a rule fails and with 2 when a run is broken:
+a missing or unparsed log, an exit status other than 0 or 1 (a crash, or the
+time limit), a trial or rule missing, or a verdict that the counts
+contradict.
+
+Zero-delay simulation cannot show what the third edge of the core copy adds.
+With it bypassed every rule passes at every phase, so the demo releases the
+core copy by the pin instead.

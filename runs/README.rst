@@ -538,8 +538,18 @@ DRC are empty. Area is standard-cell area with taps.
      - 0
      - 836
      - 2,983.8
+   * - `Bank reset pulses on the partition`_: frozen RTL FAIL in 10,699 of
+       22,848 trials, release 1.3.3's copy PASS, on 9839a79
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. _STATUS activity fields: eco_status_patch.rst
+.. _Bank reset pulses on the partition: bank_pulse.rst
 .. _Root gates at the release of a core reset: gate_release.rst
 .. _Layouts of release 1.3: release_1_3.rst
 .. _ECO of release 1.3.1: eco_status_activity.rst
