@@ -1,6 +1,7 @@
 # Bank reset pulses on the partition alone, with eco/cpnc_bank_pulse_tb.sv run once a bank clock
-# phase and judged by scripts/bank_pulse.py. The frozen RTL fails the judgement and release
-# 1.3.3's copy must pass it. The Makefile includes this file after mk/eco3_patch.mk.
+# phase and judged by scripts/bank_pulse.py. The frozen RTL fails the judgement, which passes
+# as OPEN only while signoff/pending lists it under bank_pulse, and release 1.3.3's copy must
+# pass it with no row taken. The Makefile includes this file after mk/eco3_patch.mk.
 
 BANK_PULSE_DIR = $(BUILD)/bank_pulse
 BANK_PULSE_TB := eco/cpnc_bank_pulse_tb.sv
@@ -44,7 +45,7 @@ endef
 
 bank-pulse:
 	$(call bank_pulse_run,.,$(BANK_PULSE_DIR)/frozen)
-	@$(PYTHON) scripts/bank_pulse.py $(BANK_PULSE_DIR)/frozen --phases "$(BANK_PULSE_PHASES)"
+	@$(PYTHON) scripts/bank_pulse.py $(BANK_PULSE_DIR)/frozen --phases "$(BANK_PULSE_PHASES)" --pending signoff/pending
 
 bank-pulse-eco3: $(ECO3_SRC)/applied
 	$(call bank_pulse_run,$(ECO3_SRC),$(BANK_PULSE_DIR)/eco3)

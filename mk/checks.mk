@@ -8,7 +8,8 @@ CHECK_RESULTS = $(CHECK_DIR)/results
 CHECK_LEVELS := cpnc_bank cpnc
 CHECK_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_SRAM_MODEL := rtl/macro/fakeregfile_128x64.sv
-CHECK_BANK_LEF = $(BUILD)/cpnc_bank/views/cpnc_bank.lef
+CHECK_BANK_VIEWS = $(BUILD)/cpnc_bank/views
+CHECK_BANK_LEF = $(CHECK_BANK_VIEWS)/cpnc_bank.lef
 CHECK_BANK_SDC := constraints/cpnc_bank.sdc
 
 # sign-off's output of each level, which holds the routed netlist and extracted parasitics
@@ -49,6 +50,17 @@ checks-eco2:
 	$(MAKE) -k check-floorplan-cpnc check-slvt-cpnc check-scan-cpnc check-clocks check-power \
 	  CHECK_SIGNOFF_cpnc=$(BUILD)/signoff/cpnc_eco2 CHECK_DEF_cpnc=$(BUILD)/cpnc_eco2/final.def \
 	  CHECK_DIR=$(BUILD)/checks_eco2 CHECK_RECORD=runs/checks_eco2.rst
+
+# Every check on release 1.3.3: the changed partition with its views under the top of release
+# 1.3.2, both on their sign-off output; the four-state run is eco3-fourstate on the patched RTL.
+.PHONY: checks-eco3
+checks-eco3:
+	$(MAKE) -k $(addprefix check-floorplan-,$(CHECK_LEVELS)) $(addprefix check-slvt-,$(CHECK_LEVELS)) \
+	  $(addprefix check-scan-,$(CHECK_LEVELS)) check-clocks check-power \
+	  CHECK_SIGNOFF_cpnc_bank=$(BUILD)/signoff/cpnc_bank_eco3 CHECK_DEF_cpnc_bank=$(BUILD)/cpnc_bank_eco3/final.def \
+	  CHECK_BANK_VIEWS=$(BUILD)/cpnc_bank_eco3/views \
+	  CHECK_SIGNOFF_cpnc=$(BUILD)/signoff/cpnc_eco3 CHECK_DEF_cpnc=$(BUILD)/cpnc_eco3/final.def \
+	  CHECK_DIR=$(BUILD)/checks_eco3 CHECK_RECORD=runs/checks_eco3.rst
 
 # the checks of every landing, on the partition as the CI flow places it
 check-ci:
@@ -175,7 +187,7 @@ define check_estimate
 	def=$(call check_def,$(1)); spef=$(CHECK_DIR)/parasitics/$(1).spef; mkdir -p $(CHECK_DIR)/parasitics; \
 	if [ ! -f $$def ]; then echo "checks: $$def does not exist"; exit 1; fi; \
 	if [ ! $$spef -nt $$def ]; then \
-	  CHECK_DEF=$$def CHECK_LEFS="$(call check_lefs,$(1))" CHECK_LIBS="$(LIBS_SS) $(if $(filter cpnc,$(1)),$(BUILD)/cpnc_bank/views/cpnc_bank_ss.lib)" \
+	  CHECK_DEF=$$def CHECK_LEFS="$(call check_lefs,$(1))" CHECK_LIBS="$(LIBS_SS) $(if $(filter cpnc,$(1)),$(CHECK_BANK_VIEWS)/cpnc_bank_ss.lib)" \
 	  CHECK_SPEF=$$spef $(CHECK_TIMER) scripts/checks/estimate_parasitics.tcl > $(CHECK_DIR)/parasitics/$(1).log 2>&1 \
 	  || { tail -5 $(CHECK_DIR)/parasitics/$(1).log; rm -f $$spef; exit 1; }; \
 	fi
@@ -197,7 +209,7 @@ check-clocks:
 	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
 	      CHECK_NETLISTS="$(call check_flat_netlist,cpnc_bank) $(call check_flat_netlist,cpnc)" \
 	      CHECK_SPEFS="$(call check_flat_spef,cpnc,$$corner) $(call check_flat_spef,cpnc_bank,$$corner)" \
-	      CHECK_BANK_LIB=$(BUILD)/cpnc_bank/views/cpnc_bank_$${corner,,}.lib CHECK_TREES=$(check_trees) \
+	      CHECK_BANK_LIB=$(CHECK_BANK_VIEWS)/cpnc_bank_$${corner,,}.lib CHECK_TREES=$(check_trees) \
 	      CHECK_REPORTS=$(CHECK_DIR)/clocks $(CHECK_TIMER) scripts/checks/clocks.tcl \
 	      > $(CHECK_DIR)/clocks/$${mode}_$${corner,,}.log 2>&1 || { status=$$?; tail -5 $(CHECK_DIR)/clocks/$${mode}_$${corner,,}.log; }; \
 	  done; \
@@ -250,7 +262,7 @@ check-power: check-cell-models
 	    echo "power: $$run at $$corner"; \
 	    CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_NETLISTS="$$netlists" \
 	      CHECK_SPEFS="$(call check_flat_spef,cpnc,$$corner) $(call check_flat_spef,cpnc_bank,$$corner)" \
-	      CHECK_BANK_LIB=$(BUILD)/cpnc_bank/views/cpnc_bank_$${corner,,}.lib CHECK_VCD=$$work/$$run.vcd CHECK_TREES=$(check_trees) \
+	      CHECK_BANK_LIB=$(CHECK_BANK_VIEWS)/cpnc_bank_$${corner,,}.lib CHECK_VCD=$$work/$$run.vcd CHECK_TREES=$(check_trees) \
 	      CHECK_SCOPE=cpnc_power_tb/dut CHECK_REPORT=$$work/$${run}_$${corner,,}.rpt $(CHECK_TIMER) scripts/checks/power.tcl \
 	      > $$work/$${run}_$${corner,,}.log 2>&1 || { status=1; tail -5 $$work/$${run}_$${corner,,}.log; }; \
 	  done; \
@@ -287,7 +299,7 @@ power-breakdown:
 	    echo "power breakdown: $$run at $$corner"; \
 	    CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_NETLISTS="$$netlists" \
 	      CHECK_SPEFS="$(call check_flat_spef,cpnc,$$corner) $(call check_flat_spef,cpnc_bank,$$corner)" \
-	      CHECK_BANK_LIB=$(BUILD)/cpnc_bank/views/cpnc_bank_$${corner,,}.lib CHECK_VCD=$(POWER_ACTIVITY)/$$run.vcd \
+	      CHECK_BANK_LIB=$(CHECK_BANK_VIEWS)/cpnc_bank_$${corner,,}.lib CHECK_VCD=$(POWER_ACTIVITY)/$$run.vcd \
 	      CHECK_TREES=$(check_trees) CHECK_SCOPE=cpnc_power_tb/dut CHECK_REPORT=$$work/$${run}_$${corner,,}.rpt \
 	      CHECK_CELL_POWER=$$work/$${run}_$${corner,,}.json CHECK_CONNECTIONS=$$work/connections.tsv \
 	      $(CHECK_TIMER) scripts/checks/power_breakdown.tcl > $$work/$${run}_$${corner,,}.log 2>&1 \

@@ -4,8 +4,8 @@
 
 ECO3_DIR = $(BUILD)/eco3
 ECO3_SRC = $(ECO3_DIR)/src
-ECO3_PATCHES := $(ECO2_PATCHES) eco/capture_rtl.patch eco/capture_tb.patch
-ECO3_BASE = $(ECO2_BASE) $(sort $(wildcard tests/unit/capture/* tests/unit/reset_sync/*))
+ECO3_PATCHES := $(ECO2_PATCHES) eco/capture_rtl.patch eco/capture_tb.patch eco/capture_doc.patch
+ECO3_BASE = $(ECO2_BASE) doc/datapath.rst $(sort $(wildcard tests/unit/capture/* tests/unit/reset_sync/*))
 ECO3_RTL_FILES = $(ECO3_SRC)/rtl/cpnc_pkg.sv $(filter-out %/cpnc_pkg.sv,$(sort $(wildcard $(ECO3_SRC)/rtl/*.sv)))
 
 .PHONY: eco3-patch

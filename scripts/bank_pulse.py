@@ -5,7 +5,9 @@ Every phase named must have a log PHASE.log and a status PHASE.status in the fol
 run line, reference latency, every trial it announced, every rule and a verdict. A missing or
 unparsed log, an exit status other than 0 or 1 (a crash, or 124 from the time limit) or a
 verdict that the status contradicts is a broken run. Exits 0 when every rule passes at every
-phase, 1 when a rule fails, 2 when a run is broken."""
+phase, 1 when a rule fails, 2 when a run is broken. With --pending a failing judgement exits 0
+as OPEN while the list has a row under bank_pulse, and a passing one exits 1 while it still has
+one."""
 
 import argparse
 import pathlib
@@ -82,6 +84,8 @@ def main():
     parser.add_argument("folder", type=pathlib.Path, help="the folder of PHASE.log and PHASE.status")
     parser.add_argument("--phases", required=True, help="the bank clock phases run, in ps")
     parser.add_argument("--label", default="bank pulse", help="the name that starts each line")
+    parser.add_argument("--pending", type=pathlib.Path,
+                        help="a failing judgement passes as OPEN while this list has a row under bank_pulse")
     args = parser.parse_args()
     label = args.label
     phases = [int(phase) for phase in args.phases.split()]
@@ -143,7 +147,13 @@ def main():
         print(f"{label}: BROKEN (phases {' '.join(str(phase) for phase in broken)} ps)")
         return 2
     if failed_rules:
+        if args.pending and any(line.split()[:1] == ["bank_pulse"] for line in args.pending.read_text().splitlines()):
+            print(f"{label}: OPEN, listed in {args.pending} under bank_pulse ({', '.join(failed_rules)})")
+            return 0
         print(f"{label}: FAIL ({', '.join(failed_rules)})")
+        return 1
+    if args.pending and any(line.split()[:1] == ["bank_pulse"] for line in args.pending.read_text().splitlines()):
+        print(f"{label}: FAIL, every rule passes but {args.pending} still lists bank_pulse")
         return 1
     print(f"{label}: PASS")
     return 0

@@ -43,4 +43,17 @@ else
   status=1
 fi
 
+# release 1.3.3: the partition's metal-only ECO under release 1.3.2's top, which stops unless release
+# 1.3's partition and release 1.3.2's top are the recorded ones
+make bank-pulse || status=1
+if make eco-bank-reset; then
+  for level in cpnc_bank_eco3 cpnc_eco3; do
+    signoff run signoff/$level.toml -j "$jobs" $flags --out build/signoff/$level || status=1
+  done
+  make -k eco3-checks bank-pulse-eco3-netlist || status=1
+  make checks-eco3 || status=1
+else
+  status=1
+fi
+
 exit $status
