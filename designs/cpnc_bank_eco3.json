@@ -90,7 +90,8 @@
   "flow": {
     "config": "flow/cpnc_bank/setup.tcl",
     "sdc": [
-      "constraints/cpnc_bank.sdc"
+      "constraints/cpnc_bank.sdc",
+      "constraints/cpnc_bank_eco3.sdc"
     ]
   },
   "goal": {

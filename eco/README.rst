@@ -241,8 +241,8 @@ released by the bank copy instead of the pin, through two flops and a third
 edge on ``core_clk`` (``cpnc_reset_sync_chained``), so the read side holds
 until the write pointer cleared by the bank copy has crossed. ``make
 eco3-patch`` applies the patches below after release 1.3.2's to a copy under
-``build/eco3/src``, which also holds ``tests/unit/capture/`` and
-``tests/unit/reset_sync/``.
+``build/eco3/src``, which also holds ``doc/datapath.rst``,
+``tests/unit/capture/`` and ``tests/unit/reset_sync/``.
 
 .. list-table::
    :header-rows: 1
@@ -252,10 +252,20 @@ eco3-patch`` applies the patches below after release 1.3.2's to a copy under
      - change
    * - ``capture_rtl.patch``
      - ``cpnc_reset_sync_chained``, and the partition's core copy of the bank
-       reset built from it
+       reset built from it; while that copy holds, ``cpnc_capture`` keeps its
+       read pointer at zero, where the write pointer restarts
+   * - ``capture_edits.json``
+     - not a patch: the metal-only change of the partition on its spares,
+       as connections (one spare flop and eight gates of cluster 1, the
+       first flop of the core copy reconnected to the bank copy)
    * - ``capture_tb.patch``
      - the capture unit and drift testbenches build the core copy as the
        patched partition does, with the new module in their file lists
+   * - ``capture_doc.patch``
+     - the interface's Resets, the specification's Resets and modes, the
+       integration notes' Resets and Scan, the data path's Capture and the
+       reset synchronizer testbench's notes: a bank reset of any width
+       flushes the buffer, and the core copy's third stage is a scanned flop
    * - ``cpnc_bank_pulse_tb.sv``
      - not a patch: a testbench of ``cpnc_bank`` alone that pulses the bank
        reset for 50 ps to two periods in mid-traffic (``mk/bank_pulse.mk``,
@@ -333,8 +343,9 @@ period: 11 for the widest pulse at a latency of 6.
    * - ``bank-pulse``
      - the testbench on the frozen RTL, one run a phase of
        ``BANK_PULSE_PHASES`` (sixteen phases from 22 ps, 55.6 ps apart, and
-       600 ps), judged by ``scripts/bank_pulse.py``. It fails, because the
-       frozen partition has the defect.
+       600 ps), judged by ``scripts/bank_pulse.py``. The frozen partition
+       has the defect, so the judgement fails, and the target passes as
+       OPEN only while ``signoff/pending`` lists it under ``bank_pulse``.
    * - ``bank-pulse-eco3``
      - the same on release 1.3.3's copy, which must pass
    * - ``bank-pulse-demo``
@@ -357,3 +368,49 @@ contradict.
 Zero-delay simulation cannot show what the third edge of the core copy adds.
 With it bypassed every rule passes at every phase, so the demo releases the
 core copy by the pin instead.
+
+Metal-only change of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-bank-reset`` (``mk/eco3_metal.mk``) checks release 1.3's partition
+and release 1.3.2's top against ``eco/base_digests.txt`` and
+``eco/reset_digests.txt``, synthesizes the patched partition with the base's
+settings, and patches release 1.3's final partition database on its own
+spares with the edits of ``capture_edits.json``, which are written by hand:
+synthesis folds the read side's hold into the pointer logic, where the search
+of ``scripts/eco/patch.py`` for points of difference finds none that a few
+gates can carry. The script (``--given``) simulates the edited netlist against
+the patched one and proves every register that an edit reaches. The edits are
+applied, only the changed nets are routed on M2 to M5 and spliced back, and
+the final stage extracts and writes the netlist with no repair or fill. The
+changed partition's GDS, abstract and timing views at SS, TT and FF follow.
+The top is release 1.3.2's DEF, netlist and SPEF, copied unchanged, streamed
+with the changed partition's layout. ``constraints/cpnc_bank_eco3.sdc`` adds
+the exception of the new crossing, from the bank copy of the reset to the
+core copy's first flop, after ``constraints/cpnc_bank.sdc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target or file
+     - runs
+   * - ``signoff/cpnc_bank_eco3.toml``
+     - the changed partition against the patched RTL, with ``[frozen]``
+       from release 1.3's final partition DEF, zero-change goals, the new
+       crossing, and the bank pulse testbench at eight phases as an extra
+       bench
+   * - ``signoff/cpnc_eco3.toml``
+     - release 1.3.2's top with the changed partition's views, with
+       ``[frozen]`` from release 1.3.2's final DEF on every layer
+   * - ``eco3-checks``
+     - the patched model's tests, the reset synchronizer testbench, the
+       four-state run, every run of ``designs/cpnc_eco3.json`` with the
+       status and reset monitors, and ``bank-pulse-eco3``,
+       ``bank-pulse-demo`` and ``bank-pulse-unit``
+   * - ``bank-pulse-eco3-netlist``
+     - the bank pulse testbench at every phase on the changed partition's
+       routed netlist, with the kit's cell models and no delays
+   * - ``checks-eco3``
+     - the project checks on both levels of release 1.3.3, each on its
+       sign-off output (``runs/checks_eco3.rst``)

@@ -15,6 +15,25 @@
      .sync_rst_n  (bank_core_reset_n)
    );
  
+--- a/rtl/cpnc_capture.sv
++++ b/rtl/cpnc_capture.sv
+@@ -144,12 +144,14 @@
+   // that drift; otherwise the falling view, one entry behind, falls to none.
+   assign drained = (fill == 3'd0) | ((fill == 3'd1) & (views_agreed | (falling_fill == 3'd0)));
+ 
+-  // while held, the read pointer follows the write pointer so that the buffer restarts empty
++  // While held, the read pointer follows the write pointer so that the buffer restarts empty.
++  // A bank reset restarts the write pointer at zero, so the read pointer waits there: the
++  // synchronized pointer may already show the first word after the release when the hold ends.
+   always_ff @(posedge core_clk) begin
+     if (hold) begin
+       running <= 1'b0;
+       views_agreed <= 1'b0;
+-      read_pointer <= write_sync_pointer;
++      read_pointer <= bank_core_rst_n ? write_sync_pointer : '0;
+       slip <= 1'b0;
+     end else if (reading) begin
+       running <= 1'b1;
 --- /dev/null
 +++ b/rtl/cpnc_reset_sync_chained.sv
 @@ -0,0 +1,31 @@

@@ -11,6 +11,8 @@ CHECK_SRAM_MODEL := rtl/macro/fakeregfile_128x64.sv
 CHECK_BANK_VIEWS = $(BUILD)/cpnc_bank/views
 CHECK_BANK_LEF = $(CHECK_BANK_VIEWS)/cpnc_bank.lef
 CHECK_BANK_SDC := constraints/cpnc_bank.sdc
+# the partition's constraints whose inner exceptions flat timing applies to each instance
+CHECK_BANK_SDCS = $(CHECK_BANK_SDC)
 
 # sign-off's output of each level, which holds the routed netlist and extracted parasitics
 CHECK_SIGNOFF_cpnc_bank ?= $(BUILD)/signoff/cpnc_bank
@@ -58,7 +60,7 @@ checks-eco3:
 	$(MAKE) -k $(addprefix check-floorplan-,$(CHECK_LEVELS)) $(addprefix check-slvt-,$(CHECK_LEVELS)) \
 	  $(addprefix check-scan-,$(CHECK_LEVELS)) check-clocks check-power \
 	  CHECK_SIGNOFF_cpnc_bank=$(BUILD)/signoff/cpnc_bank_eco3 CHECK_DEF_cpnc_bank=$(BUILD)/cpnc_bank_eco3/final.def \
-	  CHECK_BANK_VIEWS=$(BUILD)/cpnc_bank_eco3/views \
+	  CHECK_BANK_VIEWS=$(BUILD)/cpnc_bank_eco3/views CHECK_BANK_SDCS="$(CHECK_BANK_SDC) constraints/cpnc_bank_eco3.sdc" \
 	  CHECK_SIGNOFF_cpnc=$(BUILD)/signoff/cpnc_eco3 CHECK_DEF_cpnc=$(BUILD)/cpnc_eco3/final.def \
 	  CHECK_DIR=$(BUILD)/checks_eco3 CHECK_RECORD=runs/checks_eco3.rst
 
@@ -210,7 +212,7 @@ check-clocks:
 	      CHECK_NETLISTS="$(call check_flat_netlist,cpnc_bank) $(call check_flat_netlist,cpnc)" \
 	      CHECK_SPEFS="$(call check_flat_spef,cpnc,$$corner) $(call check_flat_spef,cpnc_bank,$$corner)" \
 	      CHECK_BANK_LIB=$(CHECK_BANK_VIEWS)/cpnc_bank_$${corner,,}.lib CHECK_TREES=$(check_trees) \
-	      CHECK_REPORTS=$(CHECK_DIR)/clocks $(CHECK_TIMER) scripts/checks/clocks.tcl \
+	      CHECK_BANK_SDCS="$(CHECK_BANK_SDCS)" CHECK_REPORTS=$(CHECK_DIR)/clocks $(CHECK_TIMER) scripts/checks/clocks.tcl \
 	      > $(CHECK_DIR)/clocks/$${mode}_$${corner,,}.log 2>&1 || { status=$$?; tail -5 $(CHECK_DIR)/clocks/$${mode}_$${corner,,}.log; }; \
 	  done; \
 	done; \

@@ -51,13 +51,14 @@ eco3-fourstate: $(ECO3_SRC)/applied
 BANK_PULSE_NETLIST ?= $(BANK3_LEVEL)/final.v
 BANK_PULSE_NETLIST_DIR = $(BANK_PULSE_DIR)/netlist
 
-bank-pulse-eco3-netlist:
+bank-pulse-eco3-netlist: $(ECO3_SRC)/applied
 	@if [ ! -f $(BANK_PULSE_NETLIST) ]; then echo "bank-pulse-eco3-netlist: no netlist at $(BANK_PULSE_NETLIST)"; exit 1; fi
 	@rm -rf $(BANK_PULSE_NETLIST_DIR)
 	@mkdir -p $(BANK_PULSE_NETLIST_DIR)/runs
 	@$(PYTHON) scripts/checks/cell_models.py --output $(BANK_PULSE_NETLIST_DIR)/cells \
 	  --list $(BANK_PULSE_NETLIST_DIR)/cells.f > /dev/null
-	@{ cat $(BANK_PULSE_NETLIST_DIR)/cells.f; printf '%s\n' $(abspath $(BANK_PULSE_NETLIST) $(BANK_PULSE_TB)); } \
+	@{ cat $(BANK_PULSE_NETLIST_DIR)/cells.f; \
+	  printf '%s\n' $(abspath $(ECO3_SRC)/rtl/cpnc_pkg.sv $(BANK_PULSE_NETLIST) $(BANK_PULSE_TB)); } \
 	  > $(BANK_PULSE_NETLIST_DIR)/runs/files.f
 	@echo "bank-pulse-eco3-netlist: $(BANK_PULSE_NETLIST)"
 	@start=$$(date +%s); status=0; \

@@ -32,16 +32,19 @@ $(BANK3_LEVEL)/synth.v: $(BANK3_LEVEL)/synth.inputs
 	  SYNTH_LIBS="$(LIBS_SS)" SYNTH_FILES="$(ECO3_RTL_FILES)" SYNTH_BLACKBOXES="" SYNTH_DONT_USE="$(DONT_USE) SDF*" \
 	  THREADS=$(THREADS) $(synth_run))
 
-# the patch on the partition's spares
+# The patch on the partition's spares is written by hand in eco/capture_edits.json: synthesis
+# folds the read side's hold into the pointer logic, which the search for points of difference
+# cannot follow. The script only checks it against the patched netlist by simulation and proves
+# every register that an edit reaches.
 $(BANK3_WORK)/edits.inputs: $(BANK3_LEVEL)/base.check $(BANK3_LEVEL)/synth.v FORCE
 	@mkdir -p $(BANK3_WORK)
 	@$(PYTHON) scripts/stamp.py $@ $(BANK3_LEVEL)/synth.v $(BUILD)/cpnc_bank/final.v $(BUILD)/cpnc_bank/final.def \
-	  scripts/eco/patch.py scripts/eco/netlist.py flow/eco_metal/slacks.tcl $(BUILD)/cpnc_bank/final.spef tools/tools.mk
+	  eco/capture_edits.json scripts/eco/patch.py scripts/eco/netlist.py tools/tools.mk
 
 $(BANK3_WORK)/edits.tcl: $(BANK3_WORK)/edits.inputs
 	$(call run_stage,cpnc_bank_eco3,eco_patch,$(call layout_env,cpnc_bank) $(PYTHON) scripts/eco/patch.py \
 	  --liberty $(LIBS_SS_CELLS) --patched $(BANK3_LEVEL)/synth.v --layout $(BUILD)/cpnc_bank/final.v \
-	  --layout-def $(BUILD)/cpnc_bank/final.def --net-prefix eco3 --joins-carry \
+	  --layout-def $(BUILD)/cpnc_bank/final.def --given eco/capture_edits.json \
 	  --remap "$(eco_remap_run)" --timer "$(pnr_run) flow/eco_metal/slacks.tcl" --out $(BANK3_WORK))
 
 # connections on the partition's final database, then a route of the changed nets alone, spliced back

@@ -10,11 +10,11 @@ gds = "build/cpnc_bank_eco3/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/cpnc_bank.sdc"]
+sdc = ["constraints/cpnc_bank.sdc", "constraints/cpnc_bank_eco3.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/cpnc_bank.sdc"]
+sdc = ["constraints/cpnc_bank.sdc", "constraints/cpnc_bank_eco3.sdc"]
 
 [[allow]]
 what = "latch"

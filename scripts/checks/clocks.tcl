@@ -50,9 +50,16 @@ read_sdc constraints/cpnc.sdc
 proc prefixed {instance patterns} {
   return [lmap pattern $patterns {string cat $instance / $pattern}]
 }
-set handle [open constraints/cpnc_bank.sdc]
-set text [read $handle]
-close $handle
+set bank_constraints {constraints/cpnc_bank.sdc}
+if {[info exists ::env(CHECK_BANK_SDCS)]} {
+  set bank_constraints $::env(CHECK_BANK_SDCS)
+}
+set text ""
+foreach file $bank_constraints {
+  set handle [open $file]
+  append text [read $handle] "\n"
+  close $handle
+}
 set command ""
 set applied 0
 foreach line [split $text "\n"] {
