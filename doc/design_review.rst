@@ -552,3 +552,78 @@ run that covers it. Testbench runs are named by their plusargs (see
        corrected.
      - the document patch against the runs of ``make gate-release-eco2`` and
        ``make reset-word-eco2``
+   * - 43
+     - Releases 1.3 to 1.3.2 restart the elastic buffer from stale entries
+       after a bank reset pulse with no bank clock edge inside. The write
+       pointer is cleared only at the first bank edge after the release, but
+       the core copy of the reset, released by the pin, ends the read side's
+       hold at the second core edge, while the synchronizer still shows the
+       old pointer. The read pointer keeps it, the fill jumps to ``(0 - old)
+       mod 8``, and words leave ``raw_data`` twice, up to 8 cycles late, with
+       the slip flag set.
+     - serious
+     - Release 1.3.3, a metal-only ECO of the partition under release
+       1.3.2's top. The core copy is released by the bank copy through its
+       two flops and a third edge, so the hold ends only after the cleared
+       pointer has crossed, and the interface states that a bank reset of any
+       width flushes the buffer.
+     - ``make bank-pulse`` (OPEN on the frozen RTL), ``make bank-pulse-eco3``
+       on the patched RTL and ``make bank-pulse-eco3-netlist`` on the
+       changed partition's netlist, the extra bench of
+       ``signoff/cpnc_bank_eco3.toml``; ``make bank-pulse-demo`` with the
+       core copy released by the pin
+   * - 44
+     - Two core flops after the bank copy are not enough. The last pointer
+       taken in the hold is the one the Gray synchronizer's first flop took
+       one edge before the core copy's first flop saw the release, which can
+       be the edge at which the cleared pointer changes several bits at once.
+     - moderate
+     - A third flop, without reset, after the core copy's two; its output is
+       ANDed with the second's, so the copy still falls at once with the pin.
+     - reasoning only: the bank pulse runs are zero-delay and pass with the
+       third flop bypassed (``runs/bank_pulse.rst``)
+   * - 45
+     - With the third edge the read pointer is taken from the Gray value of
+       the edge at which the core copy's first flop sees the bank copy's
+       release. Where the bank copy reaches that flop later than the
+       pointer's first increment reaches its synchronizer, the read pointer
+       starts at 1, and the first word accepted after the reset is never
+       read. On the routed partition the reset path is 12.5 ps slower at SS,
+       which skips that word at 12 of 888 bank clock phases in a delay model
+       of the two paths.
+     - moderate
+     - While the core copy of the bank reset holds, the read pointer is kept
+       at 0, where the write pointer restarts, so the ordering of the two
+       paths no longer matters. A core reset alone still follows the
+       synchronized pointer.
+     - rule ``first`` of the bank pulse testbench; ``make
+       bank-pulse-delays`` with both paths modelled, and its demo without
+       the zeroing
+   * - 46
+     - The new crossing from the bank copy into the core copy's first flop
+       has no exception in the partition's constraints, so it is timed as a
+       synchronous path and misses hold by 6.5 ps at FF in both modes.
+     - serious
+     - ``constraints/cpnc_bank_eco3.sdc`` bounds it to 600 ps with no hold
+       check, like the partition's other ``bank_clk`` crossings, and sign-off
+       and flat timing read it after the partition's constraints.
+     - the ``slack``, ``constrained`` and ``crossings`` checks of
+       ``signoff/cpnc_bank_eco3.toml``; ``make checks-eco3``
+   * - 47
+     - The bank pulse testbench allowed the first word after a reset to be
+       lost, because its loss window ran to two cycles after the reset
+       ended, so it could not see row 45.
+     - minor
+     - The testbench requires that word to leave ``raw_data`` once at the
+       reference latency, and the loss window ends before it.
+     - ``make bank-pulse-delays-demo``
+   * - 48
+     - The interface, specification and integration notes say every reset is
+       released through a two-flop synchronizer on its own clock and that
+       the reset synchronizers are not scanned, which the core copy of the
+       bank reset and its third flop make false.
+     - minor
+     - ``eco/capture_doc.patch`` states the core copy's release and its
+       scanned third flop, and that a bank reset of any width flushes the
+       buffer.
+     - the patched copy's documents against the patched RTL

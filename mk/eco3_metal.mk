@@ -88,6 +88,7 @@ $(BANK3_LEVEL)/views/cpnc_bank_ff.lib: $(BANK3_LEVEL)/final.odb flow/views.tcl
 $(TOP3_LEVEL)/final.def: $(BANK3_LEVEL)/base.check $(ECO2_LEVEL)/final.odb
 	@mkdir -p $(TOP3_LEVEL)
 	cp $(ECO2_LEVEL)/final.def $(ECO2_LEVEL)/final.v $(ECO2_LEVEL)/final.spef $(ECO2_LEVEL)/synth.v $(TOP3_LEVEL)/
+	for file in final.def final.v final.spef synth.v; do cmp $(ECO2_LEVEL)/$$file $(TOP3_LEVEL)/$$file || exit 1; done
 
 $(TOP3_LEVEL)/final.gds: $(TOP3_LEVEL)/final.def $(BANK3_LEVEL)/final.gds $(BANK3_VIEWS) flow/gds.py
 	$(call run_stage,cpnc_eco3,gds,$(KLAYOUT) -zz -r flow/gds.py -rd def=$(TOP3_LEVEL)/final.def -rd top=cpnc -rd out=$@ \

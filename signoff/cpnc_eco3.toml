@@ -92,13 +92,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
-# Release 1.3.3 leaves the top as release 1.3.2 has it, cell for cell and wire for wire; only the
-# partition's layout and timing views change.
-[frozen]
-start = "build/cpnc_eco2/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "release 1.3.3 changes the partition alone: the top is release 1.3.2's final layout with the changed partition's views"
+# Release 1.3.3 changes only the partition. The top is release 1.3.2's final layout byte for byte,
+# which make checks when it copies it, so it has no [frozen] table: sign-off refuses a start that
+# is the final layout itself. signoff/cpnc_bank_eco3.toml holds the ECO's [frozen] table and goals.
 
 # the status runs of the patched testbench at further bank clock phases
 [[extra_bench]]
@@ -110,24 +106,3 @@ plusargs = [
   "+test=status +drift_ps=0 +phase0=222 +phase1=600 +phase2=50 +phase3=700",
   "+test=status +drift_ps=0 +phase0=400 +phase1=150 +phase2=820 +phase3=30",
 ]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[fault]]
-name = "eco_moves_a_cell"
-build = "python3 scripts/eco/fault_move.py build/cpnc_eco3/final.def"
-fails = "frozen"
