@@ -12,7 +12,10 @@ module cpnc_bank_pulse_tb;
   localparam int WIDTH_COUNT = 14;
   localparam int WIDTHS [WIDTH_COUNT] = '{50, 100, 150, 220, 300, 450, 600, 750, 889, 1000, 1150, 1300, 1550, 1778};
   localparam int OFFSET_COUNT = 12;
-  localparam real OFFSET_FIRST = 37.0;
+
+  // Half a picosecond keeps the end of every pulse off the bank clock edges of whole-picosecond
+  // phases, where the order of the release and the edge would be the simulator's choice.
+  localparam real OFFSET_FIRST = 37.5;
 
   // the settling after each restore is lengthened by 0 to 7 cycles, so that the pulses of
   // every width and offset meet each value of the write pointer
@@ -26,10 +29,10 @@ module cpnc_bank_pulse_tb;
   localparam int SETTLE_CYCLES = 40;
   localparam real RESTORE_OFFSET = 0.37 * PERIOD;
 
-  // A reset may lose only the words launched from the reference latency before it starts to
-  // LOSS_AFTER cycles after it ends. An earlier word has left raw_data before the reset, and the
-  // first word captured after the release was launched at the second bank edge after it.
-  localparam int LOSS_AFTER = 2;
+  // A reset may lose only the words launched from the reference latency before it starts up to the
+  // first word that it accepts. The bank copy of the reset rises at the second bank edge after the
+  // pin, and the word launched at that edge is on the port at the next one, where it is written.
+  localparam int FIRST_EDGE = 2;
 
   // a word not out this many cycles after its launch counts as lost
   localparam int OUT_LIMIT = 16;
@@ -103,11 +106,12 @@ module cpnc_bank_pulse_tb;
     RULE_LATENCY,
     RULE_SLIP,
     RULE_LOSS,
+    RULE_FIRST,
     RULE_KNOWN,
     RULE_COUNT
   } rule_t;
 
-  string rule_name [RULE_COUNT] = '{"once", "order", "word", "latency", "slip", "loss", "known"};
+  string rule_name [RULE_COUNT] = '{"once", "order", "word", "latency", "slip", "loss", "first", "known"};
   int rule_checks [RULE_COUNT] = '{default: 0};
   int rule_failures [RULE_COUNT] = '{default: 0};
   int rule_trials [RULE_COUNT] = '{default: 0};
@@ -162,10 +166,23 @@ module cpnc_bank_pulse_tb;
     return {index[31:0], index[31:0] ^ CHECK_MASK};
   endfunction
 
+  // bank edges since the latest release, and the first word that each reset accepts
+  localparam int RESET_LIMIT = 2 * TRIAL_LIMIT + 4;
+
+  int first_word [RESET_LIMIT];
+  int release_edges = FIRST_EDGE;
+  int resets = 0;
+
   always @(posedge bank_clk) begin
     if (launched < MAX_WORDS) begin
       launch_time[launched] = $realtime;
       launch_cycle[launched] = cycle;
+      if (release_edges < FIRST_EDGE) begin
+        release_edges++;
+        if (release_edges == FIRST_EDGE) begin
+          first_word[resets - 1] = launched;
+        end
+      end
       adc_data <= #(INPUT_DELAY) word_of(launched);
       adc_valid <= #(INPUT_DELAY) 1'b1;
       launched++;
@@ -175,23 +192,28 @@ module cpnc_bank_pulse_tb;
   end
 
   // resets in the run, with the window of launches that each may lose
-  localparam int RESET_LIMIT = 2 * TRIAL_LIMIT + 4;
-
   real reset_start [RESET_LIMIT];
   real reset_end [RESET_LIMIT];
   int reset_lost [RESET_LIMIT];
   int reset_window_words [RESET_LIMIT];
-  int resets = 0;
 
-  task automatic bank_reset(real width);
-    reset_start[resets] = $realtime;
-    bank_rst_n = 1'b0;
-    #(width);
+  task automatic release_bank_reset(real start);
+    reset_start[resets] = start;
     bank_rst_n = 1'b1;
     reset_end[resets] = $realtime;
     reset_lost[resets] = 0;
     reset_window_words[resets] = 0;
+    first_word[resets] = -1;
+    release_edges = 0;
     resets++;
+  endtask
+
+  task automatic bank_reset(real width);
+    real start;
+    start = $realtime;
+    bank_rst_n = 1'b0;
+    #(width);
+    release_bank_reset(start);
   endtask
 
   // raw words, sampled in the middle of each cycle
@@ -205,6 +227,7 @@ module cpnc_bank_pulse_tb;
   stage_t stage = STAGE_NONE;
   bit seen [MAX_WORDS];
   int out_cycle [MAX_WORDS];
+  int out_count [MAX_WORDS];
   int last_index = -1;
   int first_index = -1;
   int reference = -1;
@@ -235,6 +258,7 @@ module cpnc_bank_pulse_tb;
       out_cycle[index] = cycle;
     end
     seen[index] = 1'b1;
+    out_count[index]++;
     last_index = index;
     if (first_index < 0) begin
       first_index = index;
@@ -273,18 +297,65 @@ module cpnc_bank_pulse_tb;
     end
   end
 
+  // launches in a reset's loss window, which ends before the reset's first word
+  function automatic bit in_window(int index, int r);
+    return launch_time[index] >= reset_start[r] - reference * PERIOD && (first_word[r] < 0 || index < first_word[r]);
+  endfunction
+
+  // The first word that each reset accepts has left raw_data exactly once, at the reference
+  // latency, by the time it is due.
+  int first_checked = 0;
+  int first_latency [RESET_LIMIT];
+  int first_count [RESET_LIMIT];
+
+  function automatic string outcome(int r);
+    if (first_count[r] == 0) begin
+      return "never left raw_data";
+    end
+    if (first_count[r] > 1) begin
+      return $sformatf("left raw_data %0d times", first_count[r]);
+    end
+    return $sformatf("left raw_data once, %0d cycles after its launch", first_latency[r]);
+  endfunction
+
+  task automatic check_first();
+    while (first_checked < resets && first_word[first_checked] >= 0
+           && launch_cycle[first_word[first_checked]] + OUT_LIMIT <= cycle) begin
+      int index;
+      bit race;
+      index = first_word[first_checked];
+      first_count[first_checked] = out_count[index];
+      first_latency[first_checked] = out_count[index] > 0 ? out_cycle[index] - launch_cycle[index] : -1;
+      race = 1'b0;
+      for (int i = index - FIRST_EDGE; i < index; i++) begin
+        if (i >= 0 && launch_time[i] > reset_end[first_checked] - 0.001 && launch_time[i] < reset_end[first_checked] + 0.001) begin
+          race = 1'b1;
+        end
+      end
+      if (race) begin
+        check(RULE_FIRST, 1'b0, $sformatf("reset %0d ends on a bank clock edge, where the simulator picks its first word",
+                                          first_checked));
+      end else begin
+        check(RULE_FIRST, out_count[index] == 1 && first_latency[first_checked] == reference,
+              $sformatf("word %0d, the first accepted after reset %0d, %s, %0d before", index, first_checked,
+                        outcome(first_checked), reference));
+      end
+      first_checked++;
+    end
+  endtask
+
   // Every word launched since the last scan and due out by now has left raw_data, or lies in
   // the window of one of the latest resets.
   int scanned = 0;
 
   task automatic check_losses();
+    check_first();
     while (scanned < launched && launch_cycle[scanned] + OUT_LIMIT <= cycle) begin
       if (!seen[scanned]) begin
         int owner;
         owner = -1;
         for (int r = resets - 1; r >= 0 && r >= resets - 3; r--) begin
-          if (launch_time[scanned] >= reset_start[r] - reference * PERIOD
-              && launch_time[scanned] < reset_end[r] + LOSS_AFTER * PERIOD) begin
+          if (in_window(scanned, r)) begin
             owner = r;
           end
         end
@@ -298,16 +369,22 @@ module cpnc_bank_pulse_tb;
     end
   endtask
 
-  // launches in a reset's loss window
   function automatic int window_words(int r);
     int count;
     count = 0;
     for (int i = launched - 1; i >= 0 && launch_time[i] >= reset_start[r] - (reference + 1) * PERIOD; i--) begin
-      if (launch_time[i] >= reset_start[r] - reference * PERIOD && launch_time[i] < reset_end[r] + LOSS_AFTER * PERIOD) begin
+      if (in_window(i, r)) begin
         count++;
       end
     end
     return count;
+  endfunction
+
+  function automatic string first_report(int r);
+    if (r >= first_checked) begin
+      return "first accepted word not yet due";
+    end
+    return {"first accepted word ", outcome(r)};
   endfunction
 
   task automatic wait_cycles(int count);
@@ -374,10 +451,10 @@ module cpnc_bank_pulse_tb;
       end
     end
     reset_window_words[pulse] = window_words(pulse);
-    $display("trial %0d: phase %0.0f ps, width %0.0f ps, offset %0.0f ps, %0d cycles after the last restore, lost %0d of %0d in the window, %0d at the restore, first word %0d cycles after the pulse, latency %0d to %0d over %0d words, slip %0s: %s",
+    $display("trial %0d: phase %0.0f ps, width %0.0f ps, offset %0.1f ps, %0d cycles after the last restore, lost %0d of %0d in the window, %0d at the restore, first word %0d cycles after the pulse, %s, latency %0d to %0d over %0d words, slip %0s: %s",
              trial_index, phase, width, offset, settled + 1, reset_lost[pulse], reset_window_words[pulse], reset_lost[pulse + 1],
-             trial_first_cycle < 0 ? -1 : trial_first_cycle - pulse_cycle, trial_latency_min, trial_latency_max,
-             trial_words, trial_slip ? "set" : "clear", failure_report());
+             trial_first_cycle < 0 ? -1 : trial_first_cycle - pulse_cycle, first_report(pulse), trial_latency_min,
+             trial_latency_max, trial_words, trial_slip ? "set" : "clear", failure_report());
   endtask
 
   // run time limit, for a run that stops advancing
@@ -415,7 +492,7 @@ module cpnc_bank_pulse_tb;
     core_rst_n <= #(DRIVE_DELAY) 1'b1;
     wait_cycles(4);
     #(RESTORE_OFFSET);
-    bank_rst_n = 1'b1;
+    release_bank_reset(0.0);
     wait_cycles(4);
     monitor_on = 1'b1;
     stage = STAGE_POWER_UP;
@@ -450,6 +527,9 @@ module cpnc_bank_pulse_tb;
     for (int t = 0; t < trial_count; t++) begin
       run_trial(t);
     end
+    trial = -1;
+    check(RULE_FIRST, first_checked == resets, $sformatf("the first words of %0d of %0d resets were never due",
+                                                         resets - first_checked, resets));
 
     failures = 0;
     for (int rule = 0; rule < RULE_COUNT; rule++) begin

@@ -14,9 +14,10 @@ BANK_PULSE_PHASES ?= 22 78 133 189 244 300 355 411 466 522 578 600 633 689 744 8
 BANK_PULSE_MODE ?= fourstate
 BANK_PULSE_TIME_LIMIT ?= 300
 
-# Run the bench at every phase on the RTL under folder $(1) into folder $(2). The file list is
-# made by the shell, because a copy made in the same recipe does not exist yet when make expands
-# it; the cell model comes from tools/unit_bench.sh.
+# Run the bench on the RTL under folder $(1) into folder $(2), at the phases $(3) (every phase of
+# BANK_PULSE_PHASES unless given) with the plusargs $(4). The file list is made by the shell,
+# because a copy made in the same recipe does not exist yet when make expands it; the cell model
+# comes from tools/unit_bench.sh.
 define bank_pulse_run
 	@rm -rf $(2)
 	@mkdir -p $(2)
@@ -27,21 +28,21 @@ define bank_pulse_run
 	  THREADS=$(THREADS) bash tools/unit_bench.sh build $(2)/verilator $(BANK_PULSE_TOP) $(2)/files.f \
 	    > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }; \
 	fi; \
-	for phase in $(BANK_PULSE_PHASES); do \
+	for phase in $(or $(3),$(BANK_PULSE_PHASES)); do \
 	  if [ "$(BANK_PULSE_MODE)" = verilator ]; then \
 	    timeout $(BANK_PULSE_TIME_LIMIT) bash tools/unit_bench.sh run $(2)/verilator $(BANK_PULSE_TOP) \
-	      +phase_ps=$$phase > $(2)/$$phase.log 2>&1; \
+	      +phase_ps=$$phase $(4) > $(2)/$$phase.log 2>&1; \
 	  else \
 	    THREADS=$(THREADS) timeout $(BANK_PULSE_TIME_LIMIT) bash tools/unit_bench.sh sim $(BANK_PULSE_TOP) \
-	      $(2)/files.f +phase_ps=$$phase > $(2)/$$phase.log 2>&1; \
+	      $(2)/files.f +phase_ps=$$phase $(4) > $(2)/$$phase.log 2>&1; \
 	  fi; \
 	  echo $$? > $(2)/$$phase.status; \
 	  grep '^trial ' $(2)/$$phase.log >> $(2)/trials.txt; \
 	done; \
-	echo "$(BANK_PULSE_MODE) runs of $(words $(BANK_PULSE_PHASES)) phases: $$(( $$(date +%s) - start )) s"
+	echo "$(BANK_PULSE_MODE) runs of $(words $(or $(3),$(BANK_PULSE_PHASES))) phases: $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: bank-pulse bank-pulse-eco3 bank-pulse-demo bank-pulse-unit
+.PHONY: bank-pulse bank-pulse-eco3 bank-pulse-demo bank-pulse-unit bank-pulse-delays bank-pulse-delays-demo
 
 bank-pulse:
 	$(call bank_pulse_run,.,$(BANK_PULSE_DIR)/frozen)
@@ -51,27 +52,32 @@ bank-pulse-eco3: $(ECO3_SRC)/applied
 	$(call bank_pulse_run,$(ECO3_SRC),$(BANK_PULSE_DIR)/eco3)
 	@$(PYTHON) scripts/bank_pulse.py $(BANK_PULSE_DIR)/eco3 --phases "$(BANK_PULSE_PHASES)"
 
-# Release 1.3.3's copy with the core copy released by the pin again, through all three flops.
-# The third stage alone is not doctored, because zero-delay simulation cannot show what it
-# adds: with it bypassed every rule passes at every phase.
+# Release 1.3.3's copy with the core copy released by the pin again, through all three flops, and
+# the read pointer following the synchronized write pointer in hold. Both lines are doctored,
+# because zero-delay simulation passes every rule at every phase with either change alone: the
+# zeroing covers the pin release there, and the chained release covers the missing zeroing.
 BANK_PULSE_DEMO_DIR = $(BANK_PULSE_DIR)/demo
-BANK_PULSE_DEMO_LINE := 's/^    \.release_n   (bank_reset_n),$$/    .release_n   (1'"'"'b1),/'
+BANK_PULSE_DEMO_RELEASE := 's/^    \.release_n   (bank_reset_n),$$/    .release_n   (1'"'"'b1),/'
+BANK_PULSE_DEMO_POINTER := 's/^      read_pointer <= bank_core_rst_n ? write_sync_pointer : '"'"'0;$$/      read_pointer <= write_sync_pointer;/'
 
 bank-pulse-demo: $(ECO3_SRC)/applied
 	@rm -rf $(BANK_PULSE_DEMO_DIR)
 	@mkdir -p $(BANK_PULSE_DEMO_DIR)/src
 	@cp -r $(ECO3_SRC)/rtl $(BANK_PULSE_DEMO_DIR)/src
-	@sed -i -e $(BANK_PULSE_DEMO_LINE) $(BANK_PULSE_DEMO_DIR)/src/rtl/cpnc_bank.sv
-	@changed=$$(diff $(ECO3_SRC)/rtl/cpnc_bank.sv $(BANK_PULSE_DEMO_DIR)/src/rtl/cpnc_bank.sv | grep -c '^>'); \
-	if [ "$$changed" != 1 ]; then echo "bank-pulse-demo: $$changed lines of the partition changed, not 1"; exit 1; fi
-	@diff $(ECO3_SRC)/rtl/cpnc_bank.sv $(BANK_PULSE_DEMO_DIR)/src/rtl/cpnc_bank.sv | grep '^>' \
-	  | sed 's/^> */bank-pulse-demo: doctored line: /'
+	@sed -i -e $(BANK_PULSE_DEMO_RELEASE) $(BANK_PULSE_DEMO_DIR)/src/rtl/cpnc_bank.sv
+	@sed -i -e $(BANK_PULSE_DEMO_POINTER) $(BANK_PULSE_DEMO_DIR)/src/rtl/cpnc_capture.sv
+	@for file in cpnc_bank.sv cpnc_capture.sv; do \
+	  changed=$$(diff $(ECO3_SRC)/rtl/$$file $(BANK_PULSE_DEMO_DIR)/src/rtl/$$file | grep -c '^>'); \
+	  if [ "$$changed" != 1 ]; then echo "bank-pulse-demo: $$changed lines of $$file changed, not 1"; exit 1; fi; \
+	  diff $(ECO3_SRC)/rtl/$$file $(BANK_PULSE_DEMO_DIR)/src/rtl/$$file | grep '^>' \
+	    | sed "s/^> */bank-pulse-demo: doctored line of $$file: /"; \
+	done
 	$(call bank_pulse_run,$(BANK_PULSE_DEMO_DIR)/src,$(BANK_PULSE_DEMO_DIR)/runs)
 	@$(PYTHON) scripts/bank_pulse.py $(BANK_PULSE_DEMO_DIR)/runs --phases "$(BANK_PULSE_PHASES)" \
 	  > $(BANK_PULSE_DEMO_DIR)/judgement.txt; \
 	judged=$$?; cat $(BANK_PULSE_DEMO_DIR)/judgement.txt; \
 	if [ $$judged -eq 1 ]; then \
-	  echo "bank-pulse-demo: the judgement failed with the core copy released by the pin, as it must"; \
+	  echo "bank-pulse-demo: the judgement failed with the core copy released by the pin and no zeroing, as it must"; \
 	else \
 	  echo "bank-pulse-demo: the judgement did not fail on a rule (status $$judged)"; exit 1; \
 	fi
@@ -108,4 +114,62 @@ bank-pulse-unit: $(ECO3_SRC)/applied
 	  echo "bank-pulse-unit: $$top $$args: $$result"; \
 	  sed 's/^/  /' $$out/$$count.verilator.txt; \
 	done; \
+	exit $$status
+
+# Delay model of release 1.3.3: scripts/bank_pulse_delays.py copies the RTL with two transport
+# delays from the bank clock edge, +reset_path_ps on the bank copy of the bank reset into the core
+# copy's first flop and +gray_path_ps on all three Gray pointer bits into both synchronizers.
+# Nothing else is delayed. Both clocks reach every flop at their pins, and a flop takes its input
+# exactly at its edge, with no setup, hold or metastability, so the model shows which core_clk edge
+# first sees each path and nothing of a flop that is caught changing.
+#
+# The layout set takes the paths at SS from the bank clock pin, and runs every phase across the band
+# in which a core_clk edge falls between their arrivals. The other two move the reset path 500 ps
+# after and before the Gray path.
+BANK_PULSE_DELAY_SETS := layout reset_late reset_early
+BANK_PULSE_DELAYS_layout := 252.6 240.1
+BANK_PULSE_DELAYS_reset_late := 740.1 240.1
+BANK_PULSE_DELAYS_reset_early := 252.6 752.6
+BANK_PULSE_DELAY_PHASES_layout := 22 300 600 $(shell seq 630 655) 800
+BANK_PULSE_DELAY_PHASES_reset_late := 100 300 500 640 700
+BANK_PULSE_DELAY_PHASES_reset_early := 100 300 500 640 700
+
+bank_pulse_delay_args = +reset_path_ps=$(word 1,$(BANK_PULSE_DELAYS_$(1))) +gray_path_ps=$(word 2,$(BANK_PULSE_DELAYS_$(1)))
+
+# the judgement of delay set $(2) in folder $(1), with more options $(3)
+bank_pulse_delays_judge = $(PYTHON) scripts/bank_pulse.py $(1)/$(2) --phases "$(BANK_PULSE_DELAY_PHASES_$(2))" \
+  --delays "$(BANK_PULSE_DELAYS_$(2))" --label "bank pulse delays $(2)" $(3)
+
+BANK_PULSE_DELAYS_DIR = $(BANK_PULSE_DIR)/delays
+
+bank-pulse-delays: $(ECO3_SRC)/applied
+	@rm -rf $(BANK_PULSE_DELAYS_DIR)
+	@$(PYTHON) scripts/bank_pulse_delays.py $(ECO3_SRC)/rtl $(BANK_PULSE_DELAYS_DIR)/src/rtl
+	$(call bank_pulse_run,$(BANK_PULSE_DELAYS_DIR)/src,$(BANK_PULSE_DELAYS_DIR)/layout,$(BANK_PULSE_DELAY_PHASES_layout),$(call bank_pulse_delay_args,layout))
+	$(call bank_pulse_run,$(BANK_PULSE_DELAYS_DIR)/src,$(BANK_PULSE_DELAYS_DIR)/reset_late,$(BANK_PULSE_DELAY_PHASES_reset_late),$(call bank_pulse_delay_args,reset_late))
+	$(call bank_pulse_run,$(BANK_PULSE_DELAYS_DIR)/src,$(BANK_PULSE_DELAYS_DIR)/reset_early,$(BANK_PULSE_DELAY_PHASES_reset_early),$(call bank_pulse_delay_args,reset_early))
+	@status=0; \
+	$(call bank_pulse_delays_judge,$(BANK_PULSE_DELAYS_DIR),layout) || status=1; \
+	$(call bank_pulse_delays_judge,$(BANK_PULSE_DELAYS_DIR),reset_late) || status=1; \
+	$(call bank_pulse_delays_judge,$(BANK_PULSE_DELAYS_DIR),reset_early) || status=1; \
+	exit $$status
+
+# The same on the copy whose read pointer follows the synchronized write pointer in hold, as
+# before the zeroing. It passes only if the layout set and the late reset set fail on rule first.
+# The early reset set, where no word can be skipped, is judged for the record and must not be broken.
+BANK_PULSE_DELAYS_DEMO_DIR = $(BANK_PULSE_DIR)/delays_demo
+
+bank-pulse-delays-demo: $(ECO3_SRC)/applied
+	@rm -rf $(BANK_PULSE_DELAYS_DEMO_DIR)
+	@$(PYTHON) scripts/bank_pulse_delays.py $(ECO3_SRC)/rtl $(BANK_PULSE_DELAYS_DEMO_DIR)/src/rtl --follow-write-pointer
+	$(call bank_pulse_run,$(BANK_PULSE_DELAYS_DEMO_DIR)/src,$(BANK_PULSE_DELAYS_DEMO_DIR)/layout,$(BANK_PULSE_DELAY_PHASES_layout),$(call bank_pulse_delay_args,layout))
+	$(call bank_pulse_run,$(BANK_PULSE_DELAYS_DEMO_DIR)/src,$(BANK_PULSE_DELAYS_DEMO_DIR)/reset_late,$(BANK_PULSE_DELAY_PHASES_reset_late),$(call bank_pulse_delay_args,reset_late))
+	$(call bank_pulse_run,$(BANK_PULSE_DELAYS_DEMO_DIR)/src,$(BANK_PULSE_DELAYS_DEMO_DIR)/reset_early,$(BANK_PULSE_DELAY_PHASES_reset_early),$(call bank_pulse_delay_args,reset_early))
+	@status=0; \
+	$(call bank_pulse_delays_judge,$(BANK_PULSE_DELAYS_DEMO_DIR),layout,--must-fail first) || status=1; \
+	$(call bank_pulse_delays_judge,$(BANK_PULSE_DELAYS_DEMO_DIR),reset_late,--must-fail first) || status=1; \
+	$(call bank_pulse_delays_judge,$(BANK_PULSE_DELAYS_DEMO_DIR),reset_early); \
+	[ $$? != 2 ] || status=1; \
+	if [ $$status = 0 ]; then echo "bank-pulse-delays-demo: rule first failed without the zeroing, as it must"; \
+	else echo "bank-pulse-delays-demo: rule first did not fail in both sets that skip a word, or a run is broken"; fi; \
 	exit $$status

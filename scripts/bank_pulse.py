@@ -4,27 +4,29 @@
 Every phase named must have a log PHASE.log and a status PHASE.status in the folder, with its
 run line, reference latency, every trial it announced, every rule and a verdict. A missing or
 unparsed log, an exit status other than 0 or 1 (a crash, or 124 from the time limit) or a
-verdict that the status contradicts is a broken run. Exits 0 when every rule passes at every
-phase, 1 when a rule fails, 2 when a run is broken. With --pending a failing judgement exits 0
-as OPEN while the list has a row under bank_pulse, and a passing one exits 1 while it still has
-one."""
+verdict that the status contradicts is a broken run, and so is a run of the delay model whose
+log does not give the delays named with --delays. Exits 0 when every rule passes at every phase,
+1 when a rule fails, 2 when a run is broken. With --pending a failing judgement exits 0 as OPEN
+while the list has a row under bank_pulse, and a passing one exits 1 while it still has one. With
+--must-fail RULE it exits 0 only when that rule fails, and 1 when it passes."""
 
 import argparse
 import pathlib
 import re
 import sys
 
-RULES = ("once", "order", "word", "latency", "slip", "loss", "known")
+RULES = ("once", "order", "word", "latency", "slip", "loss", "first", "known")
 RUN_LINE = re.compile(r"^run: phase (\d+) ps, (\d+) trials,")
 REFERENCE_LINE = re.compile(r"^reference: phase (\d+) ps, latency (-?\d+) to (-?\d+) cycles after power-up, "
                             r"(-?\d+) to (-?\d+) after a long bank reset$")
-TRIAL_LINE = re.compile(r"^trial (\d+): phase (\d+) ps, width (\d+) ps, offset (\d+) ps, .*: (pass|FAIL \(([a-z ]+)\))$")
+TRIAL_LINE = re.compile(r"^trial (\d+): phase (\d+) ps, width (\d+) ps, offset ([\d.]+) ps, .*: (pass|FAIL \(([a-z ]+)\))$")
+DELAY_LINE = re.compile(r"^delay model: (reset|Gray) path (-?[\d.]+) ps$")
 RULE_LINE = re.compile(r"^RULE (\w+) checks (\d+) failures (\d+) trials (\d+)$")
 MISS_LINE = re.compile(r"cycle (\d+), trial (-?\d+): (\w+): (.*)$")
 MISSES_SHOWN = 3
 
 
-def read_run(folder, phase):
+def read_run(folder, phase, delays):
     """The parsed run of one phase, or a string that says why it is broken."""
     log = folder / f"{phase}.log"
     status_file = folder / f"{phase}.status"
@@ -34,7 +36,7 @@ def read_run(folder, phase):
         status = int(status_file.read_text().strip())
     except ValueError:
         return f"no exit status in {status_file}"
-    run = {"announced": None, "reference": None, "trials": {}, "rules": {}, "verdict": None, "misses": []}
+    run = {"announced": None, "reference": None, "trials": {}, "rules": {}, "verdict": None, "misses": [], "delays": {}}
     for line in log.read_text(errors="replace").splitlines():
         line = line.strip()
         match = RUN_LINE.match(line)
@@ -45,6 +47,10 @@ def read_run(folder, phase):
         match = REFERENCE_LINE.match(line)
         if match:
             run["reference"] = tuple(int(value) for value in match.groups()[1:])
+            continue
+        match = DELAY_LINE.match(line)
+        if match:
+            run["delays"][match.group(1)] = float(match.group(2))
             continue
         match = TRIAL_LINE.match(line)
         if match:
@@ -69,6 +75,8 @@ def read_run(folder, phase):
         return f"exit status 1 with BENCH PASS, see {log}"
     if run.get("phase") != phase:
         return f"the log is of phase {run.get('phase')} ps, see {log}"
+    if delays is not None and run["delays"] != delays:
+        return f"delays {run['delays']} in the log, {delays} named, see {log}"
     if set(run["trials"]) != set(range(run["announced"])):
         return f"{run['announced']} trials announced, {len(run['trials'])} reported, see {log}"
     if set(run["rules"]) != set(RULES):
@@ -86,17 +94,26 @@ def main():
     parser.add_argument("--label", default="bank pulse", help="the name that starts each line")
     parser.add_argument("--pending", type=pathlib.Path,
                         help="a failing judgement passes as OPEN while this list has a row under bank_pulse")
+    parser.add_argument("--delays", help="the delay model's reset path and Gray path in ps, which every log must give")
+    parser.add_argument("--must-fail", choices=RULES, help="the judgement passes only if this rule fails")
     args = parser.parse_args()
     label = args.label
     phases = [int(phase) for phase in args.phases.split()]
     if not phases:
         print(f"{label}: no phase named")
         return 2
+    delays = None
+    if args.delays is not None:
+        values = [float(value) for value in args.delays.split()]
+        if len(values) != 2:
+            print(f"{label}: --delays takes the reset path and the Gray path")
+            return 2
+        delays = {"reset": values[0], "Gray": values[1]}
 
     runs = {}
     broken = []
     for phase in phases:
-        run = read_run(args.folder, phase)
+        run = read_run(args.folder, phase, delays)
         if isinstance(run, str):
             print(f"{label}: phase {phase} ps: {run}: BROKEN")
             broken.append(phase)
@@ -146,6 +163,12 @@ def main():
     if broken:
         print(f"{label}: BROKEN (phases {' '.join(str(phase) for phase in broken)} ps)")
         return 2
+    if args.must_fail:
+        if args.must_fail in failed_rules:
+            print(f"{label}: rule {args.must_fail} fails, as it must ({', '.join(failed_rules)})")
+            return 0
+        print(f"{label}: FAIL, rule {args.must_fail} passes where it must fail")
+        return 1
     if failed_rules:
         if args.pending and any(line.split()[:1] == ["bank_pulse"] for line in args.pending.read_text().splitlines()):
             print(f"{label}: OPEN, listed in {args.pending} under bank_pulse ({', '.join(failed_rules)})")
