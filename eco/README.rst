@@ -284,21 +284,23 @@ specification's input delay, with ``adc_valid`` high. The upper half of
 after a ``core_clk`` edge, as the top's register drives it. ``scan_en`` and
 the other inputs are held low, and ``WINDOW`` at 6.
 
-After a power-up reset the traffic runs for 96 cycles, and a bank reset of
-six bank cycles follows with 96 more. The latency of every word in these two
-stages must take one value, the phase's reference. Then come 1,344 trials:
-14 widths (50, 100, 150, 220, 300, 450, 600, 750, 889, 1,000, 1,150, 1,300,
-1,550 and 1,778 ps), each at 12 offsets after a ``core_clk`` rising edge (37
-ps and then every 74.07 ps), each after 41 to 48 cycles of traffic since the
-last restore (97 before the first trial), so that the pulse meets every value
-of the write pointer. A
-trial is the pulse, 60 cycles of traffic, the checks, and a restore: a bank
-reset of six bank cycles and 40 to 47 cycles of settling. ``+trials=N`` runs
-the first ``N``. Each trial prints one line with its phase, width, offset,
-lost words, first word after the pulse, latency range and slip flag, and
-its result. The first five misses of each rule are reported as errors when
-they occur, and the run ends with a ``RULE`` line for each rule, giving its
-checks, misses and failing trials, and ``BENCH PASS`` or ``BENCH FAIL``.
+After a power-up reset the traffic runs for 96 cycles, and a bank reset of six
+bank cycles follows with 96 more. The latency of every word in these two
+stages must take one value, the phase's reference. Then come 1,344 trials: 14
+widths (50, 100, 150, 220, 300, 450, 600, 750, 889, 1,000, 1,150, 1,300, 1,550
+and 1,778 ps), each at 12 offsets after a ``core_clk`` rising edge (37.5 ps
+and then every 74.07 ps), each after 41 to 48 cycles of traffic since the last
+restore (97 before the first trial), so that the pulse meets every value of
+the write pointer. The half picosecond keeps the end of every pulse off the
+bank clock edges of a phase in whole picoseconds. A trial is the pulse, 60
+cycles of traffic, the checks, and a restore: a bank reset of six bank cycles
+and 40 to 47 cycles of settling. ``+trials=N`` runs the first ``N``. Each
+trial prints one line with its phase, width, offset, lost words, first word
+after the pulse, what became of the first word that the pulse let in, latency
+range and slip flag, and its result. The first five misses of each rule are
+reported as errors when they occur, and the run ends with a ``RULE`` line for
+each rule, giving its checks, misses and failing trials, and ``BENCH PASS`` or
+``BENCH FAIL``.
 
 .. list-table::
    :header-rows: 1
@@ -322,17 +324,24 @@ checks, misses and failing trials, and ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``loss``
      - a word not out 16 cycles after its launch was launched in the window
        of one of the last three resets, from the reference latency before the
-       reset starts to two cycles after it ends
+       reset starts up to the reset's first word
+   * - ``first``
+     - the first word of every bank reset (the power-up reset, the long
+       reset, each pulse and each restore) leaves ``raw_data`` exactly once,
+       at the reference latency
    * - ``known``
      - ``raw_valid`` and ``sts_slip`` are known in every cycle, ``raw_data``
        and ``raw_train`` with every valid word
 
-The loss window follows from the latency. A word launched earlier than the
-reference latency before the reset has left ``raw_data`` before it, and the
-first word captured after the release is launched at the second bank clock
-edge after it. A pulse of width ``W`` can therefore lose at most ``L + 2 +
-ceil(W / T)`` words, where ``L`` is the reference latency and ``T`` the
-period: 11 for the widest pulse at a latency of 6.
+A reset's first word is the word launched at the second bank clock edge
+after the pin rises. The bank copy of the reset rises at that edge, so the
+word is on the port, and accepted, at the next one. A word launched earlier
+than the reference latency before the reset has left ``raw_data`` before it.
+A pulse of width ``W`` can therefore lose at most ``L + ceil(W / T) + 1``
+words, where ``L`` is the reference latency and ``T`` the period: 10 for the
+widest pulse at a latency of 6, and 13 for a restore. A reset that ends on a
+bank clock edge fails ``first``, because the simulator then chooses whether
+that edge releases the bank copy.
 
 .. list-table::
    :header-rows: 1
@@ -350,8 +359,17 @@ period: 11 for the widest pulse at a latency of 6.
      - the same on release 1.3.3's copy, which must pass
    * - ``bank-pulse-demo``
      - the same on a copy of release 1.3.3 whose core copy takes ``1'b1`` as
-       its release, so that it is released by the pin through three flops;
-       passes only if the judgement fails on a rule
+       its release, so that it is released by the pin through three flops,
+       and whose read pointer follows ``write_sync_pointer`` in hold; passes
+       only if the judgement fails on a rule
+   * - ``bank-pulse-delays``
+     - the delay model of release 1.3.3 in three sets of delays and phases
+       (below), each judged with its delays; all must pass
+   * - ``bank-pulse-delays-demo``
+     - the same on the delay model with the read pointer following
+       ``write_sync_pointer`` in hold; passes only if ``first`` fails in the
+       layout set and the late reset set, and no run of the early reset set
+       is broken
    * - ``bank-pulse-unit``
      - the capture unit's three documented runs and the drift testbench's
        five on release 1.3.3's copy, from the copy's root in both modes, each
@@ -365,9 +383,76 @@ a missing or unparsed log, an exit status other than 0 or 1 (a crash, or the
 time limit), a trial or rule missing, or a verdict that the counts
 contradict.
 
-Zero-delay simulation cannot show what the third edge of the core copy adds.
-With it bypassed every rule passes at every phase, so the demo releases the
-core copy by the pin instead.
+Delay model
+^^^^^^^^^^^
+
+Zero-delay simulation gives every path from a bank clock edge the same time,
+so it cannot show which ``core_clk`` edge first sees each of two such paths.
+There, release 1.3.3 passes every rule with any one of its three changes
+undone: the release by the bank copy, the third edge of the core copy, or the
+zeroing of the read pointer in hold. The demo therefore undoes two.
+
+``scripts/bank_pulse_delays.py`` copies release 1.3.3's RTL with two
+transport delays, each taken from the bank clock edge that changes the net
+and read from a plusarg that the run must give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - plusarg
+     - net and loads
+     - layout, SS
+   * - ``+reset_path_ps``
+     - ``bank_reset_n``, the bank copy of the bank reset, into the core
+       copy's first flop
+     - 252.6 ps
+   * - ``+gray_path_ps``
+     - ``write_gray``, all three bits together, into the rising and falling
+       synchronizers
+     - 240.1 ps
+
+The layout's figures run from the bank clock pin. Nothing else is delayed.
+Both clocks reach every flop at their pins, and a flop takes its input
+exactly at its edge, with no setup, hold or metastability. The model shows
+which edge first sees each path, and nothing of a flop whose input changes
+at its edge.
+
+The bank copy rises at the second bank clock edge after the pin, and the write
+pointer takes its first step one period later. Where a ``core_clk`` edge falls
+after the Gray path's arrival and before the reset path's, the core copy's
+first flop takes the release one edge later, against the pointer's
+synchronizer, than with no delays. At the end of the hold the synchronized
+pointer then already shows the reset's first word. Without the zeroing the
+read pointer takes 1 there, and that word is never read. In the model this
+happens at the phases from ``T - 252.6`` to ``T - 240.1`` ps, 637 to 648 ps.
+The layout's core clock reaches these flops about 159 ps after its pin
+(sign-off's arrival at ``u_capture.u_write_gray_sync``, Worst endpoint by
+class), so its band lies near 796 to 807 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - set
+     - reset path (ps)
+     - Gray path (ps)
+     - phases (ps)
+   * - ``layout``
+     - 252.6
+     - 240.1
+     - every phase from 630 to 655, and 22, 300, 600 and 800
+   * - ``reset_late``
+     - 740.1
+     - 240.1
+     - 100, 300, 500, 640 and 700; the band runs from 149 to 648
+   * - ``reset_early``
+     - 252.6
+     - 752.6
+     - 100, 300, 500, 640 and 700; no word can be skipped
+
+The judgement fails a delay run as broken unless its log gives both delays
+of its set.
 
 Metal-only change of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -407,7 +492,8 @@ core copy's first flop, after ``constraints/cpnc_bank.sdc``.
      - the patched model's tests, the reset synchronizer testbench, the
        four-state run, every run of ``designs/cpnc_eco3.json`` with the
        status and reset monitors, and ``bank-pulse-eco3``,
-       ``bank-pulse-demo`` and ``bank-pulse-unit``
+       ``bank-pulse-demo``, ``bank-pulse-unit``, ``bank-pulse-delays`` and
+       ``bank-pulse-delays-demo``
    * - ``bank-pulse-eco3-netlist``
      - the bank pulse testbench at every phase on the changed partition's
        routed netlist, with the kit's cell models and no delays

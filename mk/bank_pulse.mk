@@ -55,7 +55,7 @@ bank-pulse-eco3: $(ECO3_SRC)/applied
 # Release 1.3.3's copy with the core copy released by the pin again, through all three flops, and
 # the read pointer following the synchronized write pointer in hold. Both lines are doctored,
 # because zero-delay simulation passes every rule at every phase with either change alone: the
-# zeroing covers the pin release there, and the chained release covers the missing zeroing.
+# zeroing masks the pin release there, and the chained release masks the missing zeroing.
 BANK_PULSE_DEMO_DIR = $(BANK_PULSE_DIR)/demo
 BANK_PULSE_DEMO_RELEASE := 's/^    \.release_n   (bank_reset_n),$$/    .release_n   (1'"'"'b1),/'
 BANK_PULSE_DEMO_POINTER := 's/^      read_pointer <= bank_core_rst_n ? write_sync_pointer : '"'"'0;$$/      read_pointer <= write_sync_pointer;/'

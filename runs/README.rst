@@ -547,6 +547,17 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      -
+   * - `Bank reset pulses on the partition`_: rule first and the delay model
+       on ee3a986, frozen RTL FAIL in 10,609 of 22,848 trials, release
+       1.3.3's copy PASS at zero delay and in 40 delay runs, FAIL on first
+       without its zeroing from 637 to 648 ps
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. _STATUS activity fields: eco_status_patch.rst
 .. _Bank reset pulses on the partition: bank_pulse.rst
