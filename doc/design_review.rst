@@ -588,9 +588,9 @@ run that covers it. Testbench runs are named by their plusargs (see
        release. Where the bank copy reaches that flop later than the
        pointer's first increment reaches its synchronizer, the read pointer
        starts at 1, and the first word accepted after the reset is never
-       read. On the routed partition the reset path is 12.5 ps slower at SS,
-       which skips that word at 12 of 888 bank clock phases in a delay model
-       of the two paths.
+       read. On the routed partition the reset path is 12.5 ps slower at SS.
+       With both paths modelled as transport delays, the copy without the fix
+       loses that word in every trial at bank clock phases of 637 to 648 ps.
      - moderate
      - While the core copy of the bank reset holds, the read pointer is kept
        at 0, where the write pointer restarts, so the ordering of the two

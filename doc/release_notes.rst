@@ -1,6 +1,38 @@
 Release notes
 =============
 
+Release 1.3.3
+-------------
+
+Release 1.3.3 makes a bank reset of any width flush the partition's elastic
+buffer on both sides (design review rows 43 to 48). It is a metal-only ECO
+of release 1.3's final partition database, built from the patches and the
+hand-written edits in ``eco/``, and the top is release 1.3.2's layout byte
+for byte with the changed partition's layout and views. The partition's core
+copy of the bank reset is released by the bank copy through two flops and a
+third edge, and the read pointer stays at zero while it holds. The change
+takes one spare flop and eight spare gates of cluster 1, reconnects the core
+copy's first flop to the bank copy and reroutes 16 nets. It needs new masks
+for M1 to M5 and V1 to V4 of the partition; no cell was added, removed, moved
+or resized (``runs/eco_bank_reset.rst``). The interface states that a bank
+reset of any width flushes the buffer and restarts it at a fill of three,
+and that the first word accepted after the reset is read. Releases 1.3 to
+1.3.2 keep the defect, listed under ``bank_pulse`` in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - SHA-256 of the GDS, built in the working tree from the inputs of ``3522a2e``
+   * - ``cpnc_bank``, release 1.3.3
+     - ``f94265748ef3fb3947912a78f61049c3c5f53928d08a463a600efba7ee5a108a``
+   * - ``cpnc``, release 1.3.3
+     - ``2ea0616207f30b8a06ba02d37d57a4375f41477d4eddf77d225a83b0ae5f6cbc``
+
+No release run from a fresh clone was made for 1.3.3; the runs above are of
+the working tree, whose release 1.3, 1.3.1 and 1.3.2 layouts were rebuilt to
+their recorded digests first.
+
 Release 1.3.2
 -------------
 

@@ -484,7 +484,8 @@ core copy's first flop, after ``constraints/cpnc_bank.sdc``.
      - the changed partition against the patched RTL, with ``[frozen]``
        from release 1.3's final partition DEF, zero-change goals, the new
        crossing, and the bank pulse testbench at eight phases as an extra
-       bench
+       bench, which sign-off runs in its coverage and mutant checks (its
+       ``bench`` and ``gatesim`` run the design's own bench alone)
    * - ``signoff/cpnc_eco3.toml``
      - release 1.3.2's top with the changed partition's views, with
        ``[frozen]`` from release 1.3.2's final DEF on every layer

@@ -539,7 +539,7 @@ DRC are empty. Area is standard-cell area with taps.
      - 836
      - 2,983.8
    * - `Bank reset pulses on the partition`_: frozen RTL FAIL in 10,699 of
-       22,848 trials, release 1.3.3's copy PASS, on 9839a79
+       22,848 trials, release 1.3.3's copy PASS, on e5a3562
      - testbench
      -
      -
@@ -548,7 +548,7 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
    * - `Bank reset pulses on the partition`_: rule first and the delay model
-       on ee3a986, frozen RTL FAIL in 10,609 of 22,848 trials, release
+       on 2fc3ed6, frozen RTL FAIL in 10,609 of 22,848 trials, release
        1.3.3's copy PASS at zero delay and in 40 delay runs, FAIL on first
        without its zeroing from 637 to 648 ps
      - testbench
@@ -558,9 +558,28 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      -
+   * - `ECO of release 1.3.3`_: the partition on its spares, one flop and
+       eight gates by hand, on 7f7d764, sign-off PASS
+     - final
+     - +5.8 (sign-off)
+     -
+     - +11.4 (sign-off)
+     - 0
+     - 0
+     - 3,653.1
+   * - `ECO of release 1.3.3`_: release 1.3.2's top with the changed
+       partition, on 7f7d764, sign-off OPEN on the SRAM pin-edge row alone
+     - final
+     - +15.1 (sign-off)
+     -
+     - +9.3 (sign-off)
+     - 0
+     - 836
+     - 2,983.8
 
 .. _STATUS activity fields: eco_status_patch.rst
 .. _Bank reset pulses on the partition: bank_pulse.rst
+.. _ECO of release 1.3.3: eco_bank_reset.rst
 .. _Root gates at the release of a core reset: gate_release.rst
 .. _Layouts of release 1.3: release_1_3.rst
 .. _ECO of release 1.3.1: eco_status_activity.rst

@@ -15,15 +15,15 @@ that copy holds (``eco/capture_rtl.patch``).
 
 ``eco/cpnc_bank_pulse_tb.sv`` pulses the bank reset of ``cpnc_bank`` alone
 and judges its ports (ECO patches, Release 1.3.3, which gives the trials, the
-rules and the delay model). The first runs, on commit ``9839a79``, had no
+rules and the delay model). The first runs, on commit ``e5a3562``, had no
 rule for the first word after a reset, and their loss window ran to two
 cycles after each reset. A transport delay on each of two paths then showed
 a fault that they passed: without the zeroing, the read side skips the first
 word after a bank reset when a ``core_clk`` edge falls between the Gray
 pointer's arrival at its synchronizer and the bank copy's arrival at the core
 copy's first flop. That word lay inside the old loss window. Commit
-``ee3a986`` adds rule ``first``, ends the loss window before that word, and
-adds the delay model. Every run below is of ``ee3a986``, in the four-state
+``2fc3ed6`` adds rule ``first``, ends the loss window before that word, and
+adds the delay model. Every run below is of ``2fc3ed6``, in the four-state
 simulator on four threads and again with ``BANK_PULSE_MODE=verilator``, and
 both modes gave the same counts in every target.
 
@@ -74,7 +74,7 @@ under 4 s.
    :header-rows: 1
 
    * - rule
-     - frozen RTL, ``9839a79``
+     - frozen RTL, ``e5a3562``
      - frozen RTL
      - release 1.3.3
      - demo
@@ -207,7 +207,7 @@ width, and no pulse of 1,778 ps failed:
      - 0
      - 0
 
-The 90 trials fewer than on ``9839a79`` are all 1,000 ps pulses at the
+The 90 trials fewer than on ``e5a3562`` are all 1,000 ps pulses at the
 778 ps offset. At 37 ps offsets those pulses ended 0.07 ps before a
 ``core_clk`` edge, and at 37.5 ps they end 0.42 ps after it. The frozen core
 copy, released by the pin, then leaves reset one edge later, late enough for
@@ -219,11 +219,11 @@ Demo
 
 Since release 1.3.3 zeroes the read pointer in hold, a core copy released by
 the pin through three flops passes every rule at every phase at zero delay.
-The demo of ``9839a79``, which doctored only that release, therefore passed
+The demo of ``e5a3562``, which doctored only that release, therefore passed
 the judgement, and ``make bank-pulse-demo`` failed, both with the previous
 testbench (4 phases by hand) and with this one (all 17). The demo now also
 puts back ``read_pointer <= write_sync_pointer;``, and gives exactly the
-figures that the first demo gave on ``9839a79``, with 1,492 misses of
+figures that the first demo gave on ``e5a3562``, with 1,492 misses of
 ``first`` added. It fails 366 trials at 22 ps, falling to 12 at 744 ps, and
 none at 800 and 855 ps.
 
