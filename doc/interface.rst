@@ -388,7 +388,12 @@ training result is counted from the cycle in which ``DELAY``, ``trained`` and
        ``PHASE`` keeps the older estimate. The aligned state is cleared, so
        the output stays invalid until the training pattern passes aligned.
        ``DELAY`` values meant to align training words already in the delay
-       line must therefore hold from six cycles before their read.
+       line must therefore hold from six cycles before their read. The one
+       exception is a cycle ``W`` in which all four flags read with the old
+       delays are training flags: the word read in ``W+5`` then leaves valid
+       and the aligned state is set again, so the words read from ``W+6``
+       leave valid with the new delays before any training pattern has
+       passed them.
    * - a ``DELAY`` write of the value it already holds
      - no change: the aligned state is kept
    * - a ``WINDOW`` write in mid-traffic

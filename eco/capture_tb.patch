@@ -34,7 +34,7 @@
 -in four states, with ``FLOW_HOME`` at ``/opt/orfs/flow``). Both modes print
 -the same figures, and every run ends with ``BENCH PASS``.
 +The three runs above were played by ``make bank-pulse-unit`` on commit
-+``9839a79``, on the copy of release 1.3.3 that ``make eco3-patch`` makes,
++``7f7d764``, on the copy of release 1.3.3 that ``make eco3-patch`` makes,
 +from the copy's root in both modes through ``tools/unit_bench.sh`` (``build``
 +and ``run`` in the Verilator mode, ``sim`` in four states, with ``FLOW_HOME``
 +at ``/opt/orfs/flow``). Both modes print the same figures, and every run ends
