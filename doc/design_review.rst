@@ -580,8 +580,9 @@ run that covers it. Testbench runs are named by their plusargs (see
      - moderate
      - A third flop, without reset, after the core copy's two; its output is
        ANDed with the second's, so the copy still falls at once with the pin.
-     - reasoning only: the bank pulse runs are zero-delay and pass with the
-       third flop bypassed (``runs/bank_pulse.rst``)
+     - ``make bank-pulse-delays-demo-chain``: the delay model fails the copy
+       released from the second flop, where zero-delay runs pass it
+       (``runs/bank_pulse.rst``)
    * - 45
      - With the third edge the read pointer is taken from the Gray value of
        the edge at which the core copy's first flop sees the bank copy's

@@ -370,6 +370,12 @@ that edge releases the bank copy.
        ``write_sync_pointer`` in hold; passes only if ``first`` fails in the
        layout set and the late reset set, and no run of the early reset set
        is broken
+   * - ``bank-pulse-delays-demo-chain``
+     - the delay model's three sets on two more copies, each with one other
+       change of release 1.3.3 undone and the zeroing kept: the core copy
+       released by the pin through its three flops, and the core copy
+       released from its second flop; passes only if each fails the
+       judgement in some set and no run is broken
    * - ``bank-pulse-unit``
      - the capture unit's three documented runs and the drift testbench's
        five on release 1.3.3's copy, from the copy's root in both modes, each

@@ -42,7 +42,7 @@ define bank_pulse_run
 	echo "$(BANK_PULSE_MODE) runs of $(words $(or $(3),$(BANK_PULSE_PHASES))) phases: $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: bank-pulse bank-pulse-eco3 bank-pulse-demo bank-pulse-unit bank-pulse-delays bank-pulse-delays-demo
+.PHONY: bank-pulse bank-pulse-eco3 bank-pulse-demo bank-pulse-unit bank-pulse-delays-demo-chain bank-pulse-delays bank-pulse-delays-demo
 
 bank-pulse:
 	$(call bank_pulse_run,.,$(BANK_PULSE_DIR)/frozen)
@@ -172,4 +172,42 @@ bank-pulse-delays-demo: $(ECO3_SRC)/applied
 	[ $$? != 2 ] || status=1; \
 	if [ $$status = 0 ]; then echo "bank-pulse-delays-demo: rule first failed without the zeroing, as it must"; \
 	else echo "bank-pulse-delays-demo: rule first did not fail in both sets that skip a word, or a run is broken"; fi; \
+	exit $$status
+
+# Release 1.3.3's other two changes undone one at a time on the delay model, with the zeroing kept:
+# the core copy released by the pin through its three flops, and the core copy released from its
+# second flop. Zero-delay runs pass with either. Each passes only if some rule fails in some set,
+# and no run is broken.
+BANK_PULSE_CHAIN_DEMOS := pin-release no-third-stage
+BANK_PULSE_CHAIN_DEMO_DIR = $(BANK_PULSE_DIR)/delays_chain_demo
+
+bank-pulse-delays-demo-chain: $(ECO3_SRC)/applied
+	@rm -rf $(BANK_PULSE_CHAIN_DEMO_DIR)
+	@for demo in $(BANK_PULSE_CHAIN_DEMOS); do \
+	  $(PYTHON) scripts/bank_pulse_delays.py $(ECO3_SRC)/rtl $(BANK_PULSE_CHAIN_DEMO_DIR)/$$demo/src/rtl --$$demo \
+	    || exit 1; \
+	done
+	$(call bank_pulse_run,$(BANK_PULSE_CHAIN_DEMO_DIR)/pin-release/src,$(BANK_PULSE_CHAIN_DEMO_DIR)/pin-release/layout,$(BANK_PULSE_DELAY_PHASES_layout),$(call bank_pulse_delay_args,layout))
+	$(call bank_pulse_run,$(BANK_PULSE_CHAIN_DEMO_DIR)/pin-release/src,$(BANK_PULSE_CHAIN_DEMO_DIR)/pin-release/reset_late,$(BANK_PULSE_DELAY_PHASES_reset_late),$(call bank_pulse_delay_args,reset_late))
+	$(call bank_pulse_run,$(BANK_PULSE_CHAIN_DEMO_DIR)/pin-release/src,$(BANK_PULSE_CHAIN_DEMO_DIR)/pin-release/reset_early,$(BANK_PULSE_DELAY_PHASES_reset_early),$(call bank_pulse_delay_args,reset_early))
+	$(call bank_pulse_run,$(BANK_PULSE_CHAIN_DEMO_DIR)/no-third-stage/src,$(BANK_PULSE_CHAIN_DEMO_DIR)/no-third-stage/layout,$(BANK_PULSE_DELAY_PHASES_layout),$(call bank_pulse_delay_args,layout))
+	$(call bank_pulse_run,$(BANK_PULSE_CHAIN_DEMO_DIR)/no-third-stage/src,$(BANK_PULSE_CHAIN_DEMO_DIR)/no-third-stage/reset_late,$(BANK_PULSE_DELAY_PHASES_reset_late),$(call bank_pulse_delay_args,reset_late))
+	$(call bank_pulse_run,$(BANK_PULSE_CHAIN_DEMO_DIR)/no-third-stage/src,$(BANK_PULSE_CHAIN_DEMO_DIR)/no-third-stage/reset_early,$(BANK_PULSE_DELAY_PHASES_reset_early),$(call bank_pulse_delay_args,reset_early))
+	@status=0; \
+	for demo in $(BANK_PULSE_CHAIN_DEMOS); do \
+	  failed=0; \
+	  for set in $(BANK_PULSE_DELAY_SETS); do \
+	    case $$set in \
+	      layout) phases="$(BANK_PULSE_DELAY_PHASES_layout)"; delays="$(BANK_PULSE_DELAYS_layout)";; \
+	      reset_late) phases="$(BANK_PULSE_DELAY_PHASES_reset_late)"; delays="$(BANK_PULSE_DELAYS_reset_late)";; \
+	      reset_early) phases="$(BANK_PULSE_DELAY_PHASES_reset_early)"; delays="$(BANK_PULSE_DELAYS_reset_early)";; \
+	    esac; \
+	    $(PYTHON) scripts/bank_pulse.py $(BANK_PULSE_CHAIN_DEMO_DIR)/$$demo/$$set --phases "$$phases" --delays "$$delays" \
+	      --label "bank pulse delays $$demo $$set" > $(BANK_PULSE_CHAIN_DEMO_DIR)/$$demo/$$set.judgement.txt; judged=$$?; \
+	    grep -E ': (rule [a-z]+: .*FAIL|PASS|FAIL|BROKEN)' $(BANK_PULSE_CHAIN_DEMO_DIR)/$$demo/$$set.judgement.txt; \
+	    if [ $$judged -eq 2 ]; then status=1; elif [ $$judged -eq 1 ]; then failed=1; fi; \
+	  done; \
+	  if [ $$failed -eq 1 ]; then echo "bank-pulse-delays-demo-chain: $$demo fails the judgement, as it must"; \
+	  else echo "bank-pulse-delays-demo-chain: $$demo passes every set"; status=1; fi; \
+	done; \
 	exit $$status

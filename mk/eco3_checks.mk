@@ -75,4 +75,4 @@ bank-pulse-eco3-netlist: $(ECO3_SRC)/applied
 # every check of the copy; the netlist run needs the metal-only change's netlist
 eco3-checks:
 	$(MAKE) -k eco3-model eco3-unit eco3-fourstate eco3-bench bank-pulse-eco3 bank-pulse-demo bank-pulse-unit \
-	  bank-pulse-delays bank-pulse-delays-demo
+	  bank-pulse-delays bank-pulse-delays-demo bank-pulse-delays-demo-chain

@@ -195,9 +195,9 @@ run's. Every check passes (``runs/checks_eco3.rst``):
 What was not checked
 --------------------
 
-- No simulation shows what the third flop adds: with it bypassed every
-  zero-delay run passes, and the delay model, which has no metastability,
-  shows it only in runs made by hand (``runs/bank_pulse.rst``).
+- Zero-delay runs cannot show what the third flop adds; only the delay
+  model, which has no metastability, fails the copy without it (``make
+  bank-pulse-delays-demo-chain``, ``runs/bank_pulse.rst``).
 - The delay model covers two paths; the clock trees, the spread between the
   Gray bits and the reset pin's own paths are not modelled, nor is the FF
   corner's 5.3 ps difference.

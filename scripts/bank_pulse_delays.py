@@ -65,6 +65,10 @@ CAPTURE_EDITS = [
 ZEROING = ("replace", "      read_pointer <= bank_core_rst_n ? write_sync_pointer : '0;\n",
            "      read_pointer <= write_sync_pointer;\n", 1)
 
+# release 1.3.3's other two changes undone, each alone
+PIN_RELEASE = ("replace", "    .release_n   (bank_reset_late_n),\n", "    .release_n   (1'b1),\n", 1)
+NO_THIRD_STAGE = ("replace", "  assign sync_rst_n = stage2 & stage3;\n", "  assign sync_rst_n = stage2;\n", 1)
+
 
 def edit(path, edits):
     text = path.read_text()
@@ -87,15 +91,22 @@ def main():
     parser.add_argument("target", type=pathlib.Path, help="the rtl/ folder to write")
     parser.add_argument("--follow-write-pointer", action="store_true",
                         help="the read pointer follows the synchronized write pointer in hold again, as before 1.3.3")
+    parser.add_argument("--pin-release", action="store_true",
+                        help="the pin releases the core copy of the bank reset through its three flops, as before 1.3.3")
+    parser.add_argument("--no-third-stage", action="store_true",
+                        help="the core copy of the bank reset is released from its second flop")
     args = parser.parse_args()
 
     if args.target.exists():
         shutil.rmtree(args.target)
     shutil.copytree(args.source, args.target)
     capture_edits = CAPTURE_EDITS + ([ZEROING] if args.follow_write_pointer else [])
+    bank_edits = BANK_EDITS + ([PIN_RELEASE] if args.pin_release else [])
     try:
-        edit(args.target / "cpnc_bank.sv", BANK_EDITS)
+        edit(args.target / "cpnc_bank.sv", bank_edits)
         edit(args.target / "cpnc_capture.sv", capture_edits)
+        if args.no_third_stage:
+            edit(args.target / "cpnc_reset_sync_chained.sv", [NO_THIRD_STAGE])
     except (OSError, ValueError) as error:
         print(f"bank pulse delays: {error}")
         shutil.rmtree(args.target, ignore_errors=True)
