@@ -309,7 +309,7 @@ Release 1.3.3's other two changes were undone by hand on the same model, each
 alone, with the zeroing kept, and run over the three sets. At zero delay
 both pass every rule at the 17 phases, as does the copy without the zeroing.
 ``make bank-pulse-delays-demo-chain`` now makes both copies and passes only
-where each fails the judgement in some set. On ``fb088d9`` it took 143 s and
+where each fails the judgement in some set. On ``5b41377`` it took 143 s and
 gave the second column's figures for the pin release, and for the copy
 without the third flop 300 failing trials in the layout set (5 on
 ``once``, ``order``, ``latency`` and ``first``, 300 on ``slip``), 280 in the
