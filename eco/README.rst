@@ -471,7 +471,10 @@ spares with the edits of ``capture_edits.json``, which are written by hand:
 synthesis folds the read side's hold into the pointer logic, where the search
 of ``scripts/eco/patch.py`` for points of difference finds none that a few
 gates can carry. The script (``--given``) simulates the edited netlist against
-the patched one and proves every register that an edit reaches. The edits are
+the patched one and proves every register that an edit reaches. The script's
+``--joins-carry`` option, which leaves the points past a proved join to that
+join, built the patch of the first version of the change (without the
+zeroing) at commit ``1212943``; no build uses it now. The edits are
 applied, only the changed nets are routed on M2 to M5 and spliced back, and
 the final stage extracts and writes the netlist with no repair or fill. The
 changed partition's GDS, abstract and timing views at SS, TT and FF follow.
