@@ -10,6 +10,17 @@ figures in this chapter were measured by ``make handoff`` in the release
 run of commit ``d1600df`` (release 1.2). The top is handed off from its best routed database and is not
 signed off (see the README).
 
+``make handoff-eco3`` writes the same two folders for release 1.3.3 under
+``build/handoff/release_1.3.3``: the partition from its changed database
+``build/cpnc_bank_eco3/final.odb``, with ``constraints/cpnc_bank_eco3.sdc``
+read after the partition's constraints, and the top from release 1.3.2's
+database (``build/cpnc_eco3``, a byte copy) on the changed partition's views.
+Its GDS files carry the digests of the release notes. On commit ``c2d19fb``
+in the working tree both folders passed every check: the model checks differ
+from the layout by at most 0.59 ps for the partition and 1.40 ps for the top
+(both at the scan ports), and both modes' constraints read back with no
+difference.
+
 Files
 -----
 

@@ -11,7 +11,9 @@ link_design $block
 if {[info exists ::env(HANDOFF_SDC_OUT)]} {
   set ::env(SIGNOFF_MODE) $::env(HANDOFF_MODE)
   set ::clock_tree_built 1
-  read_constraints $::env(HANDOFF_SDC_IN)
+  foreach file $::env(HANDOFF_SDC_IN) {
+    read_constraints $file
+  }
   write_sdc -digits 4 $::env(HANDOFF_SDC_OUT)
 } else {
   unset -nocomplain ::env(SIGNOFF_MODE)

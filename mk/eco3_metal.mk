@@ -90,6 +90,11 @@ $(TOP3_LEVEL)/final.def: $(BANK3_LEVEL)/base.check $(ECO2_LEVEL)/final.odb
 	cp $(ECO2_LEVEL)/final.def $(ECO2_LEVEL)/final.v $(ECO2_LEVEL)/final.spef $(ECO2_LEVEL)/synth.v $(TOP3_LEVEL)/
 	for file in final.def final.v final.spef synth.v; do cmp $(ECO2_LEVEL)/$$file $(TOP3_LEVEL)/$$file || exit 1; done
 
+# the database too, which the top's views are written from
+$(TOP3_LEVEL)/final.odb: $(TOP3_LEVEL)/final.def $(ECO2_LEVEL)/final.odb
+	cp $(ECO2_LEVEL)/final.odb $@
+	cmp $(ECO2_LEVEL)/final.odb $@
+
 $(TOP3_LEVEL)/final.gds: $(TOP3_LEVEL)/final.def $(BANK3_LEVEL)/final.gds $(BANK3_VIEWS) flow/gds.py
 	$(call run_stage,cpnc_eco3,gds,$(KLAYOUT) -zz -r flow/gds.py -rd def=$(TOP3_LEVEL)/final.def -rd top=cpnc -rd out=$@ \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BANK3_LEVEL)/views/cpnc_bank.lef" \

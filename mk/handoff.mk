@@ -1,8 +1,9 @@
-# The hand-off folder of each level, $(BUILD)/handoff/<level>. Its rules name BUILD, the libraries
-# and the partition's views, so the Makefile includes this file after it sets them.
+# The hand-off folders: $(BUILD)/handoff/<level> for release 1.3, which the later releases build on,
+# and $(BUILD)/handoff/release_1.3.3/<level> for release 1.3.3. Their rules name BUILD, the libraries
+# and the partition's views, so the Makefile includes this file after it sets them and after
+# mk/eco3_metal.mk.
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_LEVELS := cpnc_bank cpnc
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_LIBS_ss = $(LIBS_SS)
@@ -16,9 +17,40 @@ HANDOFF_MODEL_TOLERANCE := 5
 # the written constraints must time the netlist as the level's own constraints do
 HANDOFF_SDC_TOLERANCE := 0.1
 
-.PHONY: handoff handoff-check-demo $(addprefix handoff-,$(HANDOFF_LEVELS))
+# Each hand-off level has a key: its block, the build folder that it comes from (whose logs also
+# take its sessions), its constraints, its folder, and at the top the partition's views.
+HANDOFF_LEVELS := cpnc_bank cpnc
+HANDOFF_LEVELS_ECO3 := cpnc_bank_eco3 cpnc_eco3
+HANDOFF_BLOCK_cpnc_bank := cpnc_bank
+HANDOFF_BLOCK_cpnc := cpnc
+HANDOFF_BLOCK_cpnc_bank_eco3 := cpnc_bank
+HANDOFF_BLOCK_cpnc_eco3 := cpnc
+HANDOFF_SDC_cpnc_bank := $(SDC_cpnc_bank)
+HANDOFF_SDC_cpnc := $(SDC_cpnc)
+HANDOFF_SDC_cpnc_bank_eco3 := $(SDC_cpnc_bank) constraints/cpnc_bank_eco3.sdc
+HANDOFF_SDC_cpnc_eco3 := $(SDC_cpnc)
+HANDOFF_OUT_cpnc_bank := $(HANDOFF)/cpnc_bank
+HANDOFF_OUT_cpnc := $(HANDOFF)/cpnc
+HANDOFF_OUT_cpnc_bank_eco3 := $(HANDOFF)/release_1.3.3/cpnc_bank
+HANDOFF_OUT_cpnc_eco3 := $(HANDOFF)/release_1.3.3/cpnc
+HANDOFF_BANK_cpnc_bank := $(BUILD)/cpnc_bank/views
+HANDOFF_BANK_cpnc := $(BUILD)/cpnc_bank/views
+HANDOFF_BANK_cpnc_bank_eco3 := $(BUILD)/cpnc_bank_eco3/views
+HANDOFF_BANK_cpnc_eco3 := $(BUILD)/cpnc_bank_eco3/views
+HANDOFF_BANK_VIEWS_cpnc := $(BANK_VIEWS)
+HANDOFF_BANK_VIEWS_cpnc_eco3 := $(BANK3_VIEWS)
+HANDOFF_RUN_cpnc_bank := make handoff
+HANDOFF_RUN_cpnc := make handoff
+HANDOFF_RUN_cpnc_bank_eco3 := make handoff-eco3
+HANDOFF_RUN_cpnc_eco3 := make handoff-eco3
+$(foreach key,$(HANDOFF_LEVELS) $(HANDOFF_LEVELS_ECO3),$(eval HANDOFF_SRC_$(key) := $(BUILD)/$(key)) \
+  $(eval HANDOFF_STAGE_$(key) := $(key)))
 
-handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/manifest.json)
+.PHONY: handoff handoff-eco3 handoff-check-demo $(addprefix handoff-,$(HANDOFF_LEVELS))
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT_$(level))/manifest.json)
+
+handoff-eco3: $(foreach level,$(HANDOFF_LEVELS_ECO3),$(HANDOFF_OUT_$(level))/manifest.json)
 
 $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: $(HANDOFF)/%/manifest.json
 
@@ -38,90 +70,103 @@ $(TOP_VIEWS) &: $(BUILD)/cpnc/views.inputs
 	$(call run_stage,cpnc,views_ff,$(call layout_env,cpnc) FLOW_BANK_VIEWS="$(call bank_views_at,ff)" \
 	  FLOW_LIBS="$(LIBS_FF)" FLOW_CORNER=ff $(pnr_run) flow/views.tcl)
 
+# the same for release 1.3.3's top, which is release 1.3.2's layout on the changed partition's views
+TOP3_VIEWS := $(TOP3_LEVEL)/views/cpnc.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP3_LEVEL)/views/cpnc_$(corner).lib)
+bank3_views_at = $(BANK3_LEVEL)/views/cpnc_bank.lef $(BANK3_LEVEL)/views/cpnc_bank_$(1).lib
+top3_env = $(call layout_env,cpnc) FLOW_BUILD=$(TOP3_LEVEL)
+
+$(TOP3_VIEWS) &: $(TOP3_LEVEL)/final.odb $(BANK3_VIEWS) $(BANK3_CORNER_VIEWS) flow/views.tcl
+	$(call run_stage,cpnc_eco3,views,$(top3_env) FLOW_BANK_VIEWS="$(call bank3_views_at,ss)" FLOW_CORNER=ss \
+	  $(pnr_run) flow/views.tcl)
+	$(call run_stage,cpnc_eco3,views_tt,$(top3_env) FLOW_BANK_VIEWS="$(call bank3_views_at,tt)" \
+	  FLOW_LIBS="$(LIBS_TT)" FLOW_CORNER=tt $(pnr_run) flow/views.tcl)
+	$(call run_stage,cpnc_eco3,views_ff,$(top3_env) FLOW_BANK_VIEWS="$(call bank3_views_at,ff)" \
+	  FLOW_LIBS="$(LIBS_FF)" FLOW_CORNER=ff $(pnr_run) flow/views.tcl)
+
 # The partition's views are the ones that the top was built and timed on, copied in unchanged.
 # Each corner's SPEF comes from the session that wrote that corner's model.
-HANDOFF_VIEW_cpnc_bank_ss := $(BUILD)/cpnc_bank/views/cpnc_bank_ss.lib
-HANDOFF_VIEW_cpnc_bank_tt := $(BUILD)/cpnc_bank/views/cpnc_bank_tt.lib
-HANDOFF_VIEW_cpnc_bank_ff := $(BUILD)/cpnc_bank/views/cpnc_bank_ff.lib
-HANDOFF_VIEW_cpnc_ss := $(BUILD)/cpnc/views/cpnc_ss.lib
-HANDOFF_VIEW_cpnc_tt := $(BUILD)/cpnc/views/cpnc_tt.lib
-HANDOFF_VIEW_cpnc_ff := $(BUILD)/cpnc/views/cpnc_ff.lib
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval HANDOFF_VIEW_cpnc_bank_$(corner) := $(BUILD)/cpnc_bank/views/cpnc_bank_$(corner).lib) \
+  $(eval HANDOFF_VIEW_cpnc_$(corner) := $(BUILD)/cpnc/views/cpnc_$(corner).lib) \
+  $(eval HANDOFF_VIEW_cpnc_bank_eco3_$(corner) := $(BANK3_LEVEL)/views/cpnc_bank_$(corner).lib) \
+  $(eval HANDOFF_VIEW_cpnc_eco3_$(corner) := $(TOP3_LEVEL)/views/cpnc_$(corner).lib))
 
 # libraries of a corner for the sessions of a level: the cells, and at the top the partition's model
-handoff_env = $(call layout_env,$(1)) FLOW_LIBS="$(HANDOFF_LIBS_$(2))" FLOW_BANK_VIEWS="$(call bank_views_at,$(2))"
+handoff_env = $(call layout_env,$(HANDOFF_BLOCK_$(1))) FLOW_BUILD=$(HANDOFF_SRC_$(1)) FLOW_LIBS="$(HANDOFF_LIBS_$(2))" \
+  FLOW_BANK_VIEWS="$(HANDOFF_BANK_$(1))/cpnc_bank.lef $(HANDOFF_BANK_$(1))/cpnc_bank_$(2).lib"
 
 handoff_files = $(1).gds $(1).v $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc reports/sdc_$(mode).rpt) \
   $(foreach corner,$(HANDOFF_CORNERS),reports/model_$(corner).rpt)
 
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF_OUT_$(1))/$(HANDOFF_BLOCK_$(1)).gds: $(HANDOFF_SRC_$(1))/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb
+$(HANDOFF_OUT_$(1))/$(HANDOFF_BLOCK_$(1)).v: $(HANDOFF_SRC_$(1))/final.odb
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/final.v $$@
+	cp $(HANDOFF_SRC_$(1))/final.v $$@
 
-$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_VIEW_$(1)_ss)
+$(HANDOFF_OUT_$(1))/$(HANDOFF_BLOCK_$(1)).lef: $(HANDOFF_VIEW_$(1)_ss)
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/views/$(1).lef $$@
+	cp $(HANDOFF_SRC_$(1))/views/$(HANDOFF_BLOCK_$(1)).lef $$@
 
-$(HANDOFF)/$(1)/$(1)_%.lib: $$$$(HANDOFF_VIEW_$(1)_$$$$*)
+$(HANDOFF_OUT_$(1))/$(HANDOFF_BLOCK_$(1))_%.lib: $$$$(HANDOFF_VIEW_$(1)_$$$$*)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_%.spef: $$$$(HANDOFF_VIEW_$(1)_$$$$*)
+$(HANDOFF_OUT_$(1))/$(HANDOFF_BLOCK_$(1))_%.spef: $$$$(HANDOFF_VIEW_$(1)_$$$$*)
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/views/$(1)_$$*.spef $$@
+	cp $(HANDOFF_SRC_$(1))/views/$(HANDOFF_BLOCK_$(1))_$$*.spef $$@
 
 # constraints of one mode, resolved to plain SDC from the netlist and the SS libraries
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/$(1).v $(SDC_$(1)) flow/handoff_sdc.tcl $(if $(filter cpnc,$(1)),$(BANK_VIEWS))
-	@mkdir -p $(BUILD)/$(1)/handoff
-	$$(call run_stage,$(1),handoff_sdc_$$*,$$(call handoff_env,$(1),ss) HANDOFF_NETLIST=$$< HANDOFF_MODE=$$* \
-	  HANDOFF_SDC_IN=$(SDC_$(1)) HANDOFF_SDC_OUT=$$@ HANDOFF_SLACKS=$(BUILD)/$(1)/handoff/sdc_$$*_original.txt \
+$(HANDOFF_OUT_$(1))/$(HANDOFF_BLOCK_$(1))_%.sdc: $(HANDOFF_OUT_$(1))/$(HANDOFF_BLOCK_$(1)).v $(HANDOFF_SDC_$(1)) flow/handoff_sdc.tcl $(HANDOFF_BANK_VIEWS_$(1))
+	@mkdir -p $(HANDOFF_SRC_$(1))/handoff
+	$$(call run_stage,$(HANDOFF_STAGE_$(1)),handoff_sdc_$$*,$$(call handoff_env,$(1),ss) HANDOFF_NETLIST=$$< HANDOFF_MODE=$$* \
+	  HANDOFF_SDC_IN="$(HANDOFF_SDC_$(1))" HANDOFF_SDC_OUT=$$@ HANDOFF_SLACKS=$(HANDOFF_SRC_$(1))/handoff/sdc_$$*_original.txt \
 	  $$(pnr_run) flow/handoff_sdc.tcl)
 
 # lint, and a fresh session on the written file alone
-$(HANDOFF)/$(1)/reports/sdc_%.rpt: $(HANDOFF)/$(1)/$(1)_%.sdc scripts/handoff_sdc.py
+$(HANDOFF_OUT_$(1))/reports/sdc_%.rpt: $(HANDOFF_OUT_$(1))/$(HANDOFF_BLOCK_$(1))_%.sdc scripts/handoff_sdc.py
 	@mkdir -p $$(@D)
-	$$(call run_stage,$(1),handoff_readback_$$*,$$(call handoff_env,$(1),ss) HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
-	  HANDOFF_SDC_IN=$$< HANDOFF_SLACKS=$(BUILD)/$(1)/handoff/sdc_$$*_written.txt $$(pnr_run) flow/handoff_sdc.tcl)
-	$(PYTHON) scripts/handoff_sdc.py readback $$< --original $(BUILD)/$(1)/handoff/sdc_$$*_original.txt \
-	  --written $(BUILD)/$(1)/handoff/sdc_$$*_written.txt --tolerance $(HANDOFF_SDC_TOLERANCE) -o $$@
+	$$(call run_stage,$(HANDOFF_STAGE_$(1)),handoff_readback_$$*,$$(call handoff_env,$(1),ss) HANDOFF_NETLIST=$(HANDOFF_OUT_$(1))/$(HANDOFF_BLOCK_$(1)).v \
+	  HANDOFF_SDC_IN=$$< HANDOFF_SLACKS=$(HANDOFF_SRC_$(1))/handoff/sdc_$$*_written.txt $$(pnr_run) flow/handoff_sdc.tcl)
+	$(PYTHON) scripts/handoff_sdc.py readback $$< --original $(HANDOFF_SRC_$(1))/handoff/sdc_$$*_original.txt \
+	  --written $(HANDOFF_SRC_$(1))/handoff/sdc_$$*_written.txt --tolerance $(HANDOFF_SDC_TOLERANCE) -o $$@
 
 # the port constraints of the functional mode, which the layout and the model are both timed with
-$(BUILD)/$(1)/handoff/ports.sdc: $(HANDOFF)/$(1)/$(1)_func.sdc scripts/handoff_sdc.py
+$(HANDOFF_SRC_$(1))/handoff/ports.sdc: $(HANDOFF_OUT_$(1))/$(HANDOFF_BLOCK_$(1))_func.sdc scripts/handoff_sdc.py
 	@mkdir -p $$(@D)
 	$(PYTHON) scripts/handoff_sdc.py ports $$< -o $$@
 
-$(BUILD)/$(1)/handoff/wrapper.v: $(HANDOFF)/$(1)/$(1).v scripts/handoff_model.py
+$(HANDOFF_SRC_$(1))/handoff/wrapper.v: $(HANDOFF_OUT_$(1))/$(HANDOFF_BLOCK_$(1)).v scripts/handoff_model.py
 	@mkdir -p $$(@D)
-	$(PYTHON) scripts/handoff_model.py wrapper --netlist $$< --top $(1) -o $$@
+	$(PYTHON) scripts/handoff_model.py wrapper --netlist $$< --top $(HANDOFF_BLOCK_$(1)) -o $$@
 
-$(BUILD)/$(1)/handoff/layout_%.txt: $(HANDOFF)/$(1)/$(1)_%.spef $(BUILD)/$(1)/handoff/ports.sdc flow/handoff_ports.tcl
-	$$(call run_stage,$(1),handoff_layout_$$*,$$(call handoff_env,$(1),$$*) HANDOFF_SIDE=layout \
-	  HANDOFF_SPEF=$$< HANDOFF_PORT_SDC=$(BUILD)/$(1)/handoff/ports.sdc HANDOFF_SLACKS=$$@ $$(pnr_run) flow/handoff_ports.tcl)
+$(HANDOFF_SRC_$(1))/handoff/layout_%.txt: $(HANDOFF_OUT_$(1))/$(HANDOFF_BLOCK_$(1))_%.spef $(HANDOFF_SRC_$(1))/handoff/ports.sdc flow/handoff_ports.tcl
+	$$(call run_stage,$(HANDOFF_STAGE_$(1)),handoff_layout_$$*,$$(call handoff_env,$(1),$$*) HANDOFF_SIDE=layout \
+	  HANDOFF_SPEF=$$< HANDOFF_PORT_SDC=$(HANDOFF_SRC_$(1))/handoff/ports.sdc HANDOFF_SLACKS=$$@ $$(pnr_run) flow/handoff_ports.tcl)
 
-$(BUILD)/$(1)/handoff/model_%.txt: $(HANDOFF)/$(1)/$(1)_%.lib $(BUILD)/$(1)/handoff/wrapper.v $(BUILD)/$(1)/handoff/ports.sdc \
+$(HANDOFF_SRC_$(1))/handoff/model_%.txt: $(HANDOFF_OUT_$(1))/$(HANDOFF_BLOCK_$(1))_%.lib $(HANDOFF_SRC_$(1))/handoff/wrapper.v $(HANDOFF_SRC_$(1))/handoff/ports.sdc \
   flow/handoff_ports.tcl
-	$$(call run_stage,$(1),handoff_model_$$*,$$(call handoff_env,$(1),$$*) HANDOFF_SIDE=model HANDOFF_MODEL=$$< \
-	  HANDOFF_WRAPPER=$(BUILD)/$(1)/handoff/wrapper.v HANDOFF_PORT_SDC=$(BUILD)/$(1)/handoff/ports.sdc \
+	$$(call run_stage,$(HANDOFF_STAGE_$(1)),handoff_model_$$*,$$(call handoff_env,$(1),$$*) HANDOFF_SIDE=model HANDOFF_MODEL=$$< \
+	  HANDOFF_WRAPPER=$(HANDOFF_SRC_$(1))/handoff/wrapper.v HANDOFF_PORT_SDC=$(HANDOFF_SRC_$(1))/handoff/ports.sdc \
 	  HANDOFF_SLACKS=$$@ $$(pnr_run) flow/handoff_ports.tcl)
 
-$(HANDOFF)/$(1)/reports/model_%.rpt: $(BUILD)/$(1)/handoff/layout_%.txt $(BUILD)/$(1)/handoff/model_%.txt scripts/handoff_model.py
+$(HANDOFF_OUT_$(1))/reports/model_%.rpt: $(HANDOFF_SRC_$(1))/handoff/layout_%.txt $(HANDOFF_SRC_$(1))/handoff/model_%.txt scripts/handoff_model.py
 	@mkdir -p $$(@D)
-	$(PYTHON) scripts/handoff_model.py compare --layout $$< --model $(BUILD)/$(1)/handoff/model_$$*.txt \
-	  --constraints $(BUILD)/$(1)/handoff/ports.sdc --tolerance $(HANDOFF_MODEL_TOLERANCE) \
-	  --title "$(1) at $$*, functional mode" --report $$@ \
-	  --layout-name "$(BUILD)/$(1)/final.odb with $(HANDOFF)/$(1)/$(1)_$$*.spef" --model-name $(HANDOFF)/$(1)/$(1)_$$*.lib
+	$(PYTHON) scripts/handoff_model.py compare --layout $$< --model $(HANDOFF_SRC_$(1))/handoff/model_$$*.txt \
+	  --constraints $(HANDOFF_SRC_$(1))/handoff/ports.sdc --tolerance $(HANDOFF_MODEL_TOLERANCE) \
+	  --title "$(HANDOFF_BLOCK_$(1)) at $$*, functional mode" --report $$@ \
+	  --layout-name "$(HANDOFF_SRC_$(1))/final.odb with $(HANDOFF_OUT_$(1))/$(HANDOFF_BLOCK_$(1))_$$*.spef" --model-name $(HANDOFF_OUT_$(1))/$(HANDOFF_BLOCK_$(1))_$$*.lib
 
-$(HANDOFF)/$(1)/manifest.json: $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1))) scripts/handoff_manifest.py
-	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF)/$(1) --level $(1) --run "make handoff" \
-	  --tools "$$$$($(pnr_version))" --output $$@ $(call handoff_files,$(1))
+$(HANDOFF_OUT_$(1))/manifest.json: $(addprefix $(HANDOFF_OUT_$(1))/,$(call handoff_files,$(HANDOFF_BLOCK_$(1)))) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_OUT_$(1)) --level $(HANDOFF_BLOCK_$(1)) --run "$(HANDOFF_RUN_$(1))" \
+	  --tools "$$$$($(pnr_version))" --output $$@ $(call handoff_files,$(HANDOFF_BLOCK_$(1)))
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS) $(HANDOFF_LEVELS_ECO3),$(eval $(call handoff_level,$(level))))
 
 # The model check must fail on a model that is wrong at one arc: the partition's SS model with the
 # late clock-to-output of act moved by 50 ps.

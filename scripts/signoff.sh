@@ -52,6 +52,7 @@ if make eco-bank-reset; then
   done
   make -k eco3-checks bank-pulse-eco3-netlist || status=1
   make checks-eco3 || status=1
+  make handoff-eco3 || status=1
 else
   status=1
 fi
