@@ -15,10 +15,10 @@ signed off (see the README).
 ``build/cpnc_bank_eco3/final.odb``, with ``constraints/cpnc_bank_eco3.sdc``
 read after the partition's constraints, and the top from release 1.3.2's
 database (``build/cpnc_eco3``, a byte copy) on the changed partition's views.
-Its GDS files carry the digests of the release notes. On commit ``c2d19fb``
-in the working tree both folders passed every check: the model checks differ
-from the layout by at most 0.59 ps for the partition and 1.40 ps for the top
-(both at the scan ports), and both modes' constraints read back with no
+Its GDS files carry the digests of the release notes. On commit ``44b50ab``
+both folders passed every check: the model checks differ from the layout by
+at most 0.59 ps for the partition (``out_data[7]`` at SS) and 1.40 ps for the
+top (``scan_in[16]`` at FF), and both modes' constraints read back with no
 difference.
 
 Files
