@@ -29,9 +29,36 @@ and that the first word accepted after the reset is read. Releases 1.3 to
    * - ``cpnc``, release 1.3.3
      - ``2ea0616207f30b8a06ba02d37d57a4375f41477d4eddf77d225a83b0ae5f6cbc``
 
-No release run from a fresh clone was made for 1.3.3; the runs above are of
-the working tree, whose release 1.3, 1.3.1 and 1.3.2 layouts were rebuilt to
-their recorded digests first.
+Release runs of 1.3.3
+---------------------
+
+A fresh clone of ``0234507`` with an empty build folder rebuilt, with ``make
+eco-bank-reset`` in 11 min 38 s, releases 1.3, 1.3.1 and 1.3.2 to their
+recorded digests and both levels of release 1.3.3 to the digests above. The
+runs below were made in that clone. The whole ``make signoff`` of every
+release was not run there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``signoff run signoff/cpnc_bank_eco3.toml --release``
+     - ``SIGNOFF PASS``, 30 passed, ``record`` among them (17 of 17 figures
+       as recorded)
+   * - ``signoff run signoff/cpnc_eco3.toml --release``
+     - ``SIGNOFF FAIL`` on the routing row alone (the base's 836 SRAM
+       pin-edge markers), 29 passed, ``record`` and ``levels`` among them
+   * - ``make eco3-checks``, ``make bank-pulse-eco3-netlist``
+     - every target passes, the demos fail as they must
+   * - ``make bank-pulse``
+     - OPEN on the frozen RTL through ``signoff/pending`` (10,609 of 22,848
+       trials fail)
+   * - ``make checks-eco3``
+     - every check passes (126 figures), with the working tree's figures
+   * - ``make handoff-eco3``
+     - every model and constraint check passes, with the working tree's
+       figures
 
 Release 1.3.2
 -------------

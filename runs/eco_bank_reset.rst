@@ -202,4 +202,5 @@ What was not checked
   Gray bits and the reset pin's own paths are not modelled, nor is the FF
   corner's 5.3 ps difference.
 - The netlist runs are zero-delay.
-- No release run from a fresh clone was made for 1.3.3.
+- The fresh clone's release runs (``doc/release_notes.rst``, Release runs
+  of 1.3.3) covered release 1.3.3 alone, not the whole ``make signoff``.
