@@ -39,8 +39,12 @@ SDC_cpnc_bank ?= constraints/cpnc_bank.sdc
 SDC_cpnc ?= constraints/cpnc.sdc
 BLACKBOXES_cpnc_bank :=
 BLACKBOXES_cpnc := cpnc_bank
-BANK_VIEWS := $(BUILD)/cpnc_bank/views/cpnc_bank.lef $(BUILD)/cpnc_bank/views/cpnc_bank_ss.lib
-BANK_CORNER_VIEWS := $(BUILD)/cpnc_bank/views/cpnc_bank_tt.lib $(BUILD)/cpnc_bank/views/cpnc_bank_ff.lib
+# the partition under the top: its layout, views and chain list; a later release's top run may
+# take another partition's
+BANK_BUILD ?= $(BUILD)/cpnc_bank
+BANK_CHAINS ?= $(BUILD)/cpnc_bank/scan_chains.txt
+BANK_VIEWS := $(BANK_BUILD)/views/cpnc_bank.lef $(BANK_BUILD)/views/cpnc_bank_ss.lib
+BANK_CORNER_VIEWS := $(BANK_BUILD)/views/cpnc_bank_tt.lib $(BANK_BUILD)/views/cpnc_bank_ff.lib
 
 FLOW_COMMON := flow/setup.tcl flow/checks.tcl tools/pnr_options.tcl
 FLOW_BLOCK_FILES = flow/$*/setup.tcl flow/$*/floorplan.tcl flow/$*/pdn.tcl
@@ -92,7 +96,7 @@ endef
 
 layout_env = FLOW_BLOCK=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_SDC=$(SDC_$(1)) FLOW_LIBS="$(LIBS_SS)" \
   FLOW_TECH_LEF=$(TECH_LEF) FLOW_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" FLOW_DONT_USE="$(DONT_USE)" \
-  FLOW_BANK_VIEWS="$(BANK_VIEWS) $(BUILD)/cpnc_bank/views/cpnc_bank_ff.lib" FLOW_BANK_CHAINS=$(BUILD)/cpnc_bank/scan_chains.txt
+  FLOW_BANK_VIEWS="$(BANK_VIEWS) $(BANK_BUILD)/views/cpnc_bank_ff.lib" FLOW_BANK_CHAINS=$(BANK_CHAINS)
 
 # synthesis
 $(BUILD)/%/synth.inputs: FORCE
@@ -142,7 +146,7 @@ $(BUILD)/%/3_spares.odb: $(BUILD)/%/3_spares.inputs
 # scan chains stitched by location
 $(BUILD)/%/3_stitch.inputs: $(BUILD)/%/3_spares.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< flow/setup.tcl flow/$*/setup.tcl flow/chains.tcl flow/stitch.tcl \
-	  $(if $(filter cpnc,$*),$(BUILD)/cpnc_bank/scan_chains.txt)
+	  $(if $(filter cpnc,$*),$(BANK_CHAINS))
 
 $(BUILD)/%/3_stitch.odb: $(BUILD)/%/3_stitch.inputs
 	$(call run_stage,$*,stitch,$(call layout_env,$*) $(pnr_run) flow/stitch.tcl)
@@ -187,12 +191,14 @@ include mk/eco.mk
 include mk/eco_patch.mk
 include mk/eco2_patch.mk
 include mk/eco3_patch.mk
+include mk/eco4_patch.mk
 include mk/bank_pulse.mk
 include mk/eco3_checks.mk
 include mk/eco2_checks.mk
 include mk/eco_metal.mk
 include mk/eco2_metal.mk
 include mk/eco3_metal.mk
+include mk/eco4_run.mk
 include mk/leakage.mk
 include mk/spares.mk
 include mk/probe.mk
@@ -216,11 +222,11 @@ $(BUILD)/%/final.odb: $(BUILD)/%/final.inputs
 GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_EMPTY := fakeregfile_.*
 GDS_BLOCKS_cpnc_bank :=
-GDS_BLOCKS_cpnc := $(BUILD)/cpnc_bank/final.gds
-GDS_LEFS_cpnc := $(BUILD)/cpnc_bank/views/cpnc_bank.lef
+GDS_BLOCKS_cpnc := $(BANK_BUILD)/final.gds
+GDS_LEFS_cpnc := $(BANK_BUILD)/views/cpnc_bank.lef
 
 # named as a target, so that the top's GDS can wait for the partition's through the same rule
-$(BUILD)/cpnc/final.gds: $(BUILD)/cpnc_bank/final.gds
+$(BUILD)/cpnc/final.gds: $(GDS_BLOCKS_cpnc)
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py $$(GDS_BLOCKS_$$*)
 	$(call run_stage,$*,gds,$(KLAYOUT) -zz -r flow/gds.py -rd def=$(BUILD)/$*/final.def -rd top=$* -rd out=$@ \
@@ -232,7 +238,7 @@ $(BUILD)/cpnc_bank/views.inputs: $(BUILD)/cpnc_bank/final.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_cpnc_bank) $(FLOW_COMMON) flow/views.tcl
 
 # one corner a session, or the model of one corner takes the slow corner's clock to output
-$(BANK_VIEWS) &: $(BUILD)/cpnc_bank/views.inputs
+$(BUILD)/cpnc_bank/views/cpnc_bank.lef $(BUILD)/cpnc_bank/views/cpnc_bank_ss.lib &: $(BUILD)/cpnc_bank/views.inputs
 	$(call run_stage,cpnc_bank,views,$(call layout_env,cpnc_bank) FLOW_CORNER=ss $(pnr_run) flow/views.tcl)
 
 $(BUILD)/cpnc_bank/views/cpnc_bank_tt.lib: $(BUILD)/cpnc_bank/views.inputs

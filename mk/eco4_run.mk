@@ -1,0 +1,22 @@
+# Release 1.3.4: the top laid out again from release 1.3.3's RTL with the deskew fix, over release
+# 1.3.3's partition. Clearing the training flags on a bank reset changes the next-state logic of all
+# 512 flag flops, which the top's spares cannot carry, so this is a new run of the top's flow with the
+# frozen scripts and settings, in a build folder of its own. The partition's layout, views and chain
+# list are release 1.3.3's and stay as they are.
+
+TOP4_BUILD = $(BUILD)/eco4_flow
+TOP4_LEVEL = $(TOP4_BUILD)/cpnc
+top4_make = $(MAKE) --no-print-directory BUILD=$(TOP4_BUILD) BANK_BUILD=$(BANK3_LEVEL) \
+  BANK_CHAINS=$(BUILD)/cpnc_bank/scan_chains.txt RTL_FILES="$(ECO4_RTL_FILES)"
+
+.PHONY: eco-deskew eco4-top eco4-top-%
+
+# every stage of the top up to its GDS; the partition of release 1.3.3 is built first
+eco-deskew: eco4-top
+
+eco4-top: $(ECO4_SRC)/applied $(BANK3_VIEWS) $(BANK3_CORNER_VIEWS) $(BANK3_LEVEL)/final.gds $(BUILD)/cpnc_bank/3_stitch.odb
+	+$(top4_make) $(TOP4_LEVEL)/final.gds
+
+# one stage of that run, for work on it: eco4-top-place, eco4-top-global_route and so on
+eco4-top-%: $(ECO4_SRC)/applied $(BANK3_VIEWS) $(BANK3_CORNER_VIEWS) $(BANK3_LEVEL)/final.gds $(BUILD)/cpnc_bank/3_stitch.odb
+	+$(top4_make) $*-cpnc
