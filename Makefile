@@ -194,6 +194,7 @@ include mk/eco3_patch.mk
 include mk/eco4_patch.mk
 include mk/bank_pulse.mk
 include mk/eco3_checks.mk
+include mk/eco4_checks.mk
 include mk/eco2_checks.mk
 include mk/eco_metal.mk
 include mk/eco2_metal.mk

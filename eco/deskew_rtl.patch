@@ -23,7 +23,19 @@
        end
      end
    end
-@@ -89,10 +94,21 @@
+@@ -73,8 +78,10 @@
+     end
+   end
+ 
++  // a flag read while its bank's reset holds is dropped too, since the clear comes a cycle late
++  // for the entry that the lead read addresses in the reset's first cycle
+   for (genvar b = 0; b < BANKS; b++) begin : g_lead
+-    assign lead_train_next[b] = entry_train[b][lead_address[b]];
++    assign lead_train_next[b] = entry_train[b][lead_address[b]] & !bank_reset[b];
+   end
+ 
+   always_ff @(posedge gclk) begin
+@@ -89,10 +96,21 @@
      end
    end
  

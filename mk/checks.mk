@@ -22,6 +22,8 @@ CHECK_SIGNOFF_cpnc ?= $(BUILD)/signoff/cpnc
 check_def = $(or $(CHECK_DEF_$(1)),$(wildcard $(BUILD)/$(1)/final.def),$(lastword $(sort $(wildcard $(BUILD)/$(1)/[1-9]_*.def))),$(BUILD)/$(1)/final.def)
 check_netlist = $(or $(wildcard $(CHECK_SIGNOFF_$(1))/layout/final.v),$(wildcard $(BUILD)/$(1)/final.v),$(lastword $(sort $(wildcard $(BUILD)/$(1)/[1-9]_*.v))),$(BUILD)/$(1)/final.v)
 check_lefs = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(filter cpnc,$(1)),$(CHECK_BANK_LEF))
+# the chain list that a level's stitch stage wrote
+check_chains = $(or $(CHECK_CHAINS_$(1)),$(BUILD)/$(1)/scan_chains.txt)
 # chains are judged from the stitch stage on
 check_unstitched = $(filter %/1_floorplan.def %/2_scan.def %/3_global_place.def %/3_spares.def,$(1))
 
@@ -63,6 +65,18 @@ checks-eco3:
 	  CHECK_BANK_VIEWS=$(BUILD)/cpnc_bank_eco3/views CHECK_BANK_SDCS="$(CHECK_BANK_SDC) constraints/cpnc_bank_eco3.sdc" \
 	  CHECK_SIGNOFF_cpnc=$(BUILD)/signoff/cpnc_eco3 CHECK_DEF_cpnc=$(BUILD)/cpnc_eco3/final.def \
 	  CHECK_DIR=$(BUILD)/checks_eco3 CHECK_RECORD=runs/checks_eco3.rst
+
+# Every check on release 1.3.4: release 1.3.3's partition and the top laid out again, both on
+# their sign-off output, with the top's own chain list; the four-state run is eco4-fourstate.
+.PHONY: checks-eco4
+checks-eco4:
+	$(MAKE) -k $(addprefix check-floorplan-,$(CHECK_LEVELS)) $(addprefix check-slvt-,$(CHECK_LEVELS)) \
+	  $(addprefix check-scan-,$(CHECK_LEVELS)) check-clocks check-power \
+	  CHECK_SIGNOFF_cpnc_bank=$(BUILD)/signoff/cpnc_bank_eco4 CHECK_DEF_cpnc_bank=$(BUILD)/cpnc_bank_eco3/final.def \
+	  CHECK_BANK_VIEWS=$(BUILD)/cpnc_bank_eco3/views CHECK_BANK_SDCS="$(CHECK_BANK_SDC) constraints/cpnc_bank_eco3.sdc" \
+	  CHECK_SIGNOFF_cpnc=$(BUILD)/signoff/cpnc_eco4 CHECK_DEF_cpnc=$(BUILD)/eco4_flow/cpnc/final.def \
+	  CHECK_CHAINS_cpnc=$(BUILD)/eco4_flow/cpnc/scan_chains.txt \
+	  CHECK_DIR=$(BUILD)/checks_eco4 CHECK_RECORD=runs/checks_eco4.rst
 
 # the checks of every landing, on the partition as the CI flow places it
 check-ci:
@@ -114,11 +128,11 @@ $(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%:
 	@mkdir -p $(CHECK_RESULTS)
 	@netlist=$(call check_netlist,$*); work=$(CHECK_DIR)/scan_$*; \
 	export CHECK_RESULTS=$(CHECK_RESULTS); \
-	$(PYTHON) scripts/checks/scan_shift.py prepare --level $* --netlist $$netlist --chains $(BUILD)/$*/scan_chains.txt \
+	$(PYTHON) scripts/checks/scan_shift.py prepare --level $* --netlist $$netlist --chains $(call check_chains,$*) \
 	  $(if $(filter cpnc,$*),--partition-netlist $(call check_netlist,cpnc_bank)) --work $$work; status=$$?; \
 	if [ $$status -eq 0 ]; then \
 	  bash tools/simulate.sh $$work scan_shift_tb $$work/files.f; \
-	  $(PYTHON) scripts/checks/scan_shift.py judge --level $* --netlist $$netlist --chains $(BUILD)/$*/scan_chains.txt \
+	  $(PYTHON) scripts/checks/scan_shift.py judge --level $* --netlist $$netlist --chains $(call check_chains,$*) \
 	    --work $$work --status $$?; status=$$?; \
 	fi; \
 	$(check_record) > /dev/null; exit $$status
