@@ -112,14 +112,19 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 	  $(addprefix --blackbox ,$(BLACKBOXES_$*)) --output $(BUILD)/$*/synth_cells.rpt > /dev/null
 
 # floorplan, pins, taps and power grid
+# A later run of the top may keep the pins of the top it replaces: FLOORPLAN_SCRIPT is then
+# flow/keep_pins.tcl, and FLOORPLAN_INPUTS names what it reads besides.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_INPUTS ?=
+
 $(BUILD)/%/1_floorplan.inputs: $(BUILD)/%/synth.v FORCE
-	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_$*) $(FLOW_COMMON) flow/floorplan.tcl $(FLOW_BLOCK_FILES) \
+	@$(PYTHON) scripts/stamp.py $@ $< $(SDC_$*) $(FLOW_COMMON) $(FLOORPLAN_SCRIPT) $(FLOW_BLOCK_FILES) $(FLOORPLAN_INPUTS) \
 	  $(if $(filter cpnc,$*),$(BANK_VIEWS) flow/sram_access.tcl) --value "$(DONT_USE)"
 
 $(BUILD)/cpnc/1_floorplan.inputs: $(BANK_VIEWS)
 
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.inputs
-	$(call run_stage,$*,floorplan,$(call layout_env,$*) $(pnr_run) flow/floorplan.tcl)
+	$(call run_stage,$*,floorplan,$(call layout_env,$*) $(pnr_run) $(FLOORPLAN_SCRIPT))
 
 # scan flops in place of plain ones
 $(BUILD)/%/2_scan.inputs: $(BUILD)/%/1_floorplan.odb FORCE

@@ -6,17 +6,27 @@
 
 TOP4_BUILD = $(BUILD)/eco4_flow
 TOP4_LEVEL = $(TOP4_BUILD)/cpnc
-top4_make = $(MAKE) --no-print-directory BUILD=$(TOP4_BUILD) BANK_BUILD=$(BANK3_LEVEL) \
-  BANK_CHAINS=$(BUILD)/cpnc_bank/scan_chains.txt RTL_FILES="$(ECO4_RTL_FILES)"
+# The pins are placed again as release 1.3.3's top has them, since the pin placer's choice on the
+# west edge follows the netlist, and the chip and the partitions must see the same pins.
+TOP4_PINS_FROM = $(TOP3_LEVEL)/final.def
+top4_make = FLOW_KEEP_PINS=$(abspath $(TOP4_PINS_FROM)) $(MAKE) --no-print-directory BUILD=$(TOP4_BUILD) \
+  BANK_BUILD=$(BANK3_LEVEL) BANK_CHAINS=$(BUILD)/cpnc_bank/scan_chains.txt RTL_FILES="$(ECO4_RTL_FILES)" \
+  FLOORPLAN_SCRIPT=flow/keep_pins.tcl FLOORPLAN_INPUTS=$(TOP4_PINS_FROM)
 
 .PHONY: eco-deskew eco4-top eco4-top-%
+ECO4_TOP_NEEDS = $(ECO4_SRC)/applied $(TOP3_LEVEL)/final.def $(BANK3_VIEWS) $(BANK3_CORNER_VIEWS) $(BANK3_LEVEL)/final.gds $(BUILD)/cpnc_bank/3_stitch.odb
 
 # every stage of the top up to its GDS; the partition of release 1.3.3 is built first
 eco-deskew: eco4-top
 
-eco4-top: $(ECO4_SRC)/applied $(BANK3_VIEWS) $(BANK3_CORNER_VIEWS) $(BANK3_LEVEL)/final.gds $(BUILD)/cpnc_bank/3_stitch.odb
+eco4-top: $(ECO4_TOP_NEEDS)
 	+$(top4_make) $(TOP4_LEVEL)/final.gds
 
 # one stage of that run, for work on it: eco4-top-place, eco4-top-global_route and so on
-eco4-top-%: $(ECO4_SRC)/applied $(BANK3_VIEWS) $(BANK3_CORNER_VIEWS) $(BANK3_LEVEL)/final.gds $(BUILD)/cpnc_bank/3_stitch.odb
+eco4-top-%: $(ECO4_TOP_NEEDS)
 	+$(top4_make) $*-cpnc
+
+# The run's results as files of this make, so that rules here can wait for them. The inner make
+# decides by content what to redo, so its call is cheap when nothing changed.
+$(TOP4_LEVEL)/final.gds $(TOP4_LEVEL)/final.odb &: $(ECO4_TOP_NEEDS)
+	+$(top4_make) $(TOP4_LEVEL)/final.gds

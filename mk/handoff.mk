@@ -1,7 +1,7 @@
 # The hand-off folders: $(BUILD)/handoff/<level> for release 1.3, which the later releases build on,
-# and $(BUILD)/handoff/release_1.3.3/<level> for release 1.3.3. Their rules name BUILD, the libraries
-# and the partition's views, so the Makefile includes this file after it sets them and after
-# mk/eco3_metal.mk.
+# and $(BUILD)/handoff/release_1.3.3/<level> and release_1.3.4/<level> for releases 1.3.3 and 1.3.4.
+# Their rules name BUILD, the libraries and the partition's views, so the Makefile includes this file
+# after it sets them and after mk/eco3_metal.mk and mk/eco4_run.mk.
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
@@ -46,11 +46,31 @@ HANDOFF_RUN_cpnc_eco3 := make handoff-eco3
 $(foreach key,$(HANDOFF_LEVELS) $(HANDOFF_LEVELS_ECO3),$(eval HANDOFF_SRC_$(key) := $(BUILD)/$(key)) \
   $(eval HANDOFF_STAGE_$(key) := $(key)))
 
-.PHONY: handoff handoff-eco3 handoff-check-demo $(addprefix handoff-,$(HANDOFF_LEVELS))
+# Release 1.3.4's top comes from its own run of the flow, on release 1.3.3's partition, whose
+# hand-off folder is copied unchanged.
+HANDOFF_LEVELS_ECO4 := cpnc_eco4
+HANDOFF_BLOCK_cpnc_eco4 := cpnc
+HANDOFF_SDC_cpnc_eco4 := $(SDC_cpnc)
+HANDOFF_OUT_cpnc_eco4 := $(HANDOFF)/release_1.3.4/cpnc
+HANDOFF_BANK_cpnc_eco4 := $(BUILD)/cpnc_bank_eco3/views
+HANDOFF_BANK_VIEWS_cpnc_eco4 := $(BANK3_VIEWS)
+HANDOFF_RUN_cpnc_eco4 := make handoff-eco4
+HANDOFF_SRC_cpnc_eco4 := $(TOP4_LEVEL)
+HANDOFF_STAGE_cpnc_eco4 := eco4_flow/cpnc
+
+.PHONY: handoff handoff-eco3 handoff-eco4 handoff-check-demo $(addprefix handoff-,$(HANDOFF_LEVELS))
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT_$(level))/manifest.json)
 
 handoff-eco3: $(foreach level,$(HANDOFF_LEVELS_ECO3),$(HANDOFF_OUT_$(level))/manifest.json)
+
+handoff-eco4: $(HANDOFF_OUT_cpnc_eco4)/manifest.json $(HANDOFF)/release_1.3.4/cpnc_bank/manifest.json
+
+$(HANDOFF)/release_1.3.4/cpnc_bank/manifest.json: $(HANDOFF_OUT_cpnc_bank_eco3)/manifest.json
+	@rm -rf $(@D)
+	@mkdir -p $(dir $(@D))
+	cp -r $(HANDOFF_OUT_cpnc_bank_eco3) $(@D)
+	diff -r $(HANDOFF_OUT_cpnc_bank_eco3) $(@D)
 
 $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: $(HANDOFF)/%/manifest.json
 
@@ -83,13 +103,26 @@ $(TOP3_VIEWS) &: $(TOP3_LEVEL)/final.odb $(BANK3_VIEWS) $(BANK3_CORNER_VIEWS) fl
 	$(call run_stage,cpnc_eco3,views_ff,$(top3_env) FLOW_BANK_VIEWS="$(call bank3_views_at,ff)" \
 	  FLOW_LIBS="$(LIBS_FF)" FLOW_CORNER=ff $(pnr_run) flow/views.tcl)
 
+# the same for release 1.3.4's top, from its own run
+TOP4_VIEWS = $(TOP4_LEVEL)/views/cpnc.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP4_LEVEL)/views/cpnc_$(corner).lib)
+top4_env = $(call layout_env,cpnc) FLOW_BUILD=$(TOP4_LEVEL)
+
+$(TOP4_VIEWS) &: $(TOP4_LEVEL)/final.odb $(BANK3_VIEWS) $(BANK3_CORNER_VIEWS) flow/views.tcl
+	$(call run_stage,eco4_flow/cpnc,views,$(top4_env) FLOW_BANK_VIEWS="$(call bank3_views_at,ss)" FLOW_CORNER=ss \
+	  $(pnr_run) flow/views.tcl)
+	$(call run_stage,eco4_flow/cpnc,views_tt,$(top4_env) FLOW_BANK_VIEWS="$(call bank3_views_at,tt)" \
+	  FLOW_LIBS="$(LIBS_TT)" FLOW_CORNER=tt $(pnr_run) flow/views.tcl)
+	$(call run_stage,eco4_flow/cpnc,views_ff,$(top4_env) FLOW_BANK_VIEWS="$(call bank3_views_at,ff)" \
+	  FLOW_LIBS="$(LIBS_FF)" FLOW_CORNER=ff $(pnr_run) flow/views.tcl)
+
 # The partition's views are the ones that the top was built and timed on, copied in unchanged.
 # Each corner's SPEF comes from the session that wrote that corner's model.
 $(foreach corner,$(HANDOFF_CORNERS),\
   $(eval HANDOFF_VIEW_cpnc_bank_$(corner) := $(BUILD)/cpnc_bank/views/cpnc_bank_$(corner).lib) \
   $(eval HANDOFF_VIEW_cpnc_$(corner) := $(BUILD)/cpnc/views/cpnc_$(corner).lib) \
   $(eval HANDOFF_VIEW_cpnc_bank_eco3_$(corner) := $(BANK3_LEVEL)/views/cpnc_bank_$(corner).lib) \
-  $(eval HANDOFF_VIEW_cpnc_eco3_$(corner) := $(TOP3_LEVEL)/views/cpnc_$(corner).lib))
+  $(eval HANDOFF_VIEW_cpnc_eco3_$(corner) := $(TOP3_LEVEL)/views/cpnc_$(corner).lib) \
+  $(eval HANDOFF_VIEW_cpnc_eco4_$(corner) := $(TOP4_LEVEL)/views/cpnc_$(corner).lib))
 
 # libraries of a corner for the sessions of a level: the cells, and at the top the partition's model
 handoff_env = $(call layout_env,$(HANDOFF_BLOCK_$(1))) FLOW_BUILD=$(HANDOFF_SRC_$(1)) FLOW_LIBS="$(HANDOFF_LIBS_$(2))" \
@@ -166,7 +199,7 @@ $(HANDOFF_OUT_$(1))/manifest.json: $(addprefix $(HANDOFF_OUT_$(1))/,$(call hando
 	  --tools "$$$$($(pnr_version))" --output $$@ $(call handoff_files,$(HANDOFF_BLOCK_$(1)))
 endef
 
-$(foreach level,$(HANDOFF_LEVELS) $(HANDOFF_LEVELS_ECO3),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS) $(HANDOFF_LEVELS_ECO3) $(HANDOFF_LEVELS_ECO4),$(eval $(call handoff_level,$(level))))
 
 # The model check must fail on a model that is wrong at one arc: the partition's SS model with the
 # late clock-to-output of act moved by 50 ps.
