@@ -197,6 +197,7 @@ include mk/eco_patch.mk
 include mk/eco2_patch.mk
 include mk/eco3_patch.mk
 include mk/eco4_patch.mk
+include mk/realign.mk
 include mk/bank_pulse.mk
 include mk/eco3_checks.mk
 include mk/eco4_checks.mk

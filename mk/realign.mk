@@ -1,0 +1,87 @@
+# The realign run of the top testbench (eco/deskew_tb.patch), judged by scripts/realign.py. On a copy
+# of release 1.3.3 with the testbench patch the run fails, which passes as OPEN only while
+# signoff/pending has a realign row naming every failing rule; release 1.3.4's copy must pass it, and
+# the demo copies must fail it on the rules of their own case. The Makefile includes this file after
+# mk/eco4_patch.mk.
+
+REALIGN_DIR = $(BUILD)/realign
+REALIGN_PATCH := eco/deskew_tb.patch
+REALIGN_ECO3 = $(REALIGN_DIR)/eco3
+REALIGN_TIME_LIMIT ?= 40
+
+# every bank clock at this phase in ps, with no drift
+REALIGN_PHASE ?= 300
+REALIGN_ARGS = +test=realign +period_ns=0.8889 +phase0=$(REALIGN_PHASE)
+
+# Run the bench on the copy in folder $(1) into folder $(2) and keep the exit status, with the
+# simulator on one thread. The file list is made by the shell, because a copy made in the same
+# recipe does not exist yet when make expands it.
+define realign_run
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@{ echo $(abspath $(1))/rtl/cpnc_pkg.sv; ls $(abspath $(1))/rtl/*.sv | grep -v '/cpnc_pkg\.sv$$'; \
+	  echo $(abspath $(1))/rtl/macro/fakeregfile_128x64.sv; echo $(ECO_CELLS); \
+	  echo $(abspath $(1))/tb/cpnc_tb_pkg.sv; echo $(abspath $(1))/tb/cpnc_tb.sv; } > $(2)/files.f
+	@start=$$(date +%s); \
+	timeout $(REALIGN_TIME_LIMIT) env $(bench_run) $(2)/realign.log $(2)/files.f $(REALIGN_ARGS); \
+	echo $$? > $(2)/status; \
+	echo "realign: $(1) run in $$(( $$(date +%s) - start )) s, exit status $$(cat $(2)/status)"; \
+	grep '^trial ' $(2)/realign.log > $(2)/trials.txt || true
+endef
+
+realign_judge = $(PYTHON) scripts/realign.py $(1)/realign.log --status $$(cat $(1)/status)
+
+.PHONY: realign realign-eco4 realign-demo
+
+# release 1.3.3's copy with the testbench patch alone
+$(REALIGN_ECO3)/applied: $(ECO3_SRC)/applied $(REALIGN_PATCH)
+	@rm -rf $(REALIGN_ECO3)
+	@mkdir -p $(REALIGN_ECO3)
+	@cp -r $(ECO3_SRC)/rtl $(ECO3_SRC)/tb $(REALIGN_ECO3)
+	@if ! patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(REALIGN_ECO3) \
+	  -i $(abspath $(REALIGN_PATCH)) > $(REALIGN_DIR)/patch.log 2>&1; then \
+	  cat $(REALIGN_DIR)/patch.log; rm -rf $(REALIGN_ECO3); \
+	  echo "realign: $(REALIGN_PATCH) does not apply to release 1.3.3's testbench"; exit 1; \
+	fi
+	@touch $@
+
+realign: $(REALIGN_ECO3)/applied
+	$(call realign_run,$(REALIGN_ECO3),$(REALIGN_DIR)/eco3_run)
+	@$(call realign_judge,$(REALIGN_DIR)/eco3_run) --pending signoff/pending
+
+realign-eco4: $(ECO4_SRC)/applied
+	$(call realign_run,$(ECO4_SRC),$(REALIGN_DIR)/eco4_run)
+	@$(call realign_judge,$(REALIGN_DIR)/eco4_run)
+
+# Release 1.3.4 with one half of its fix undone in each copy: the flags read in the cycle after a
+# DELAY change may set the aligned state again, or a bank reset leaves its bank's training flags.
+# Each copy must fail the rules of its own case and pass the other case's.
+REALIGN_DEMO_DIR = $(REALIGN_DIR)/demo
+REALIGN_DEMO_SETTLING := 's/^  assign in_aligned = ((&lead_train) & !delay_settling) | (aligned & !(|lead_train));$$/  assign in_aligned = (\&lead_train) | (aligned \& !(|lead_train));/'
+REALIGN_DEMO_RESET := "s/^          entry_train\[b\] <= '0;$$/          entry_train[b][write_pointer] <= raw_train[b];/"
+
+realign-demo: $(ECO4_SRC)/applied
+	@rm -rf $(REALIGN_DEMO_DIR)
+	@for demo in settling reset; do \
+	  mkdir -p $(REALIGN_DEMO_DIR)/$$demo; cp -r $(ECO4_SRC)/rtl $(ECO4_SRC)/tb $(REALIGN_DEMO_DIR)/$$demo; \
+	done
+	@sed -i -e $(REALIGN_DEMO_SETTLING) $(REALIGN_DEMO_DIR)/settling/rtl/cpnc_deskew.sv
+	@sed -i -e $(REALIGN_DEMO_RESET) $(REALIGN_DEMO_DIR)/reset/rtl/cpnc_deskew.sv
+	@for demo in settling reset; do \
+	  changed=$$(diff $(ECO4_SRC)/rtl/cpnc_deskew.sv $(REALIGN_DEMO_DIR)/$$demo/rtl/cpnc_deskew.sv | grep -c '^>'); \
+	  if [ "$$changed" != 1 ]; then echo "realign-demo: $$changed lines of the $$demo copy changed, not 1"; exit 1; fi; \
+	  diff $(ECO4_SRC)/rtl/cpnc_deskew.sv $(REALIGN_DEMO_DIR)/$$demo/rtl/cpnc_deskew.sv | grep '^>' \
+	    | sed "s/^> */realign-demo: doctored line of the $$demo copy: /"; \
+	done
+	$(call realign_run,$(REALIGN_DEMO_DIR)/settling,$(REALIGN_DEMO_DIR)/settling_run)
+	$(call realign_run,$(REALIGN_DEMO_DIR)/reset,$(REALIGN_DEMO_DIR)/reset_run)
+	@status=0; \
+	$(call realign_judge,$(REALIGN_DEMO_DIR)/settling_run) --label "realign demo settling" \
+	  --must-fail write_invalid --must-fail write_status --must-pass write_before --must-pass write_align \
+	  --must-pass reset_invalid --must-pass reset_status --must-pass recover --must-pass placement || status=1; \
+	$(call realign_judge,$(REALIGN_DEMO_DIR)/reset_run) --label "realign demo reset" \
+	  --must-fail reset_invalid --must-fail reset_status --must-pass reset_before --must-pass write_invalid \
+	  --must-pass write_status --must-pass write_align --must-pass recover --must-pass placement || status=1; \
+	if [ $$status = 0 ]; then echo "realign-demo: each copy fails the rules of its own case, as it must"; \
+	else echo "realign-demo: a copy does not fail as it must, or its run is broken"; fi; \
+	exit $$status
