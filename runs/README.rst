@@ -576,8 +576,19 @@ DRC are empty. Area is standard-cell area with taps.
      - 0
      - 836
      - 2,983.8
+   * - `Stale training flags after a DELAY write or a bank reset`_: the
+       realign run on ec36f82, release 1.3.3's RTL FAIL in 183 of 209 trials,
+       release 1.3.4's copy PASS
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. _STATUS activity fields: eco_status_patch.rst
+.. _Stale training flags after a DELAY write or a bank reset: realign.rst
 .. _Bank reset pulses on the partition: bank_pulse.rst
 .. _ECO of release 1.3.3: eco_bank_reset.rst
 .. _Root gates at the release of a core reset: gate_release.rst
