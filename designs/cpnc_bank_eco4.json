@@ -80,7 +80,8 @@
       "+test=delay",
       "+test=wrap",
       "+test=skew",
-      "+test=window"
+      "+test=window",
+      "+test=realign"
     ]
   },
   "spec": "build/eco4/src/doc/interface.rst",

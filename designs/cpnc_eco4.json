@@ -106,7 +106,8 @@
       "+test=skew",
       "+test=spread +phase0=300 +drift_ps=0 +slide_ps=800",
       "+test=retrain",
-      "+test=window"
+      "+test=window",
+      "+test=realign"
     ]
   },
   "spec": "build/eco4/src/doc/interface.rst",

@@ -109,11 +109,11 @@
 +  localparam int ALIGN_FIRST = -8;
 +  localparam int ALIGN_LAST = -6;
 +
-+  // Bank resets fall from R+1 to R+44 with every DELAY 40 higher, so the pattern is read in R+52.
-+  // A reset that falls later lets the pattern's own read leave valid.
++  // Bank resets fall from R+1 to R+46 with every DELAY 40 higher, so the pattern is read in R+52.
++  // From R+45 the top sees the reset in the cycle of the pattern's flag read, and from R+46 on its own read may leave valid.
 +  localparam int DELAY_ADDED = 40;
 +  localparam int RESET_FIRST = 1;
-+  localparam int RESET_LAST = 44;
++  localparam int RESET_LAST = 46;
 +  localparam int RESET_WIDTH = 6;
 +  localparam int RESET_VALID_READS = 6;
 +

@@ -4,7 +4,7 @@
 
 ECO4_DIR = $(BUILD)/eco4
 ECO4_SRC = $(ECO4_DIR)/src
-ECO4_PATCHES := $(ECO3_PATCHES) $(wildcard eco/deskew_rtl.patch eco/deskew_tb.patch eco/deskew_doc.patch)
+ECO4_PATCHES := $(ECO3_PATCHES) eco/deskew_rtl.patch eco/deskew_tb.patch eco/deskew_doc.patch
 ECO4_BASE = $(ECO3_BASE)
 ECO4_RTL_FILES = $(ECO4_SRC)/rtl/cpnc_pkg.sv $(filter-out %/cpnc_pkg.sv,$(sort $(wildcard $(ECO4_SRC)/rtl/*.sv)))
 

@@ -53,21 +53,25 @@ realign-eco4: $(ECO4_SRC)/applied
 	$(call realign_run,$(ECO4_SRC),$(REALIGN_DIR)/eco4_run)
 	@$(call realign_judge,$(REALIGN_DIR)/eco4_run)
 
-# Release 1.3.4 with one half of its fix undone in each copy: the flags read in the cycle after a
-# DELAY change may set the aligned state again, or a bank reset leaves its bank's training flags.
-# Each copy must fail the rules of its own case and pass the other case's.
+# Release 1.3.4 with one part of its fix undone in each copy: the flags read in the cycle after a
+# DELAY change may set the aligned state again, a bank reset leaves its bank's training flags, or
+# the flags read in the reset's first cycle in the top count. Each copy must fail the rules of its
+# own case and pass the other case's.
 REALIGN_DEMO_DIR = $(REALIGN_DIR)/demo
+REALIGN_DEMOS := settling reset lead
 REALIGN_DEMO_SETTLING := 's/^  assign in_aligned = ((&lead_train) & !delay_settling) | (aligned & !(|lead_train));$$/  assign in_aligned = (\&lead_train) | (aligned \& !(|lead_train));/'
 REALIGN_DEMO_RESET := "s/^          entry_train\[b\] <= '0;$$/          entry_train[b][write_pointer] <= raw_train[b];/"
+REALIGN_DEMO_LEAD := 's/^    assign lead_train_next\[b\] = entry_train\[b\]\[lead_address\[b\]\] & !bank_reset\[b\];$$/    assign lead_train_next[b] = entry_train[b][lead_address[b]];/'
 
 realign-demo: $(ECO4_SRC)/applied
 	@rm -rf $(REALIGN_DEMO_DIR)
-	@for demo in settling reset; do \
+	@for demo in $(REALIGN_DEMOS); do \
 	  mkdir -p $(REALIGN_DEMO_DIR)/$$demo; cp -r $(ECO4_SRC)/rtl $(ECO4_SRC)/tb $(REALIGN_DEMO_DIR)/$$demo; \
 	done
 	@sed -i -e $(REALIGN_DEMO_SETTLING) $(REALIGN_DEMO_DIR)/settling/rtl/cpnc_deskew.sv
 	@sed -i -e $(REALIGN_DEMO_RESET) $(REALIGN_DEMO_DIR)/reset/rtl/cpnc_deskew.sv
-	@for demo in settling reset; do \
+	@sed -i -e $(REALIGN_DEMO_LEAD) $(REALIGN_DEMO_DIR)/lead/rtl/cpnc_deskew.sv
+	@for demo in $(REALIGN_DEMOS); do \
 	  changed=$$(diff $(ECO4_SRC)/rtl/cpnc_deskew.sv $(REALIGN_DEMO_DIR)/$$demo/rtl/cpnc_deskew.sv | grep -c '^>'); \
 	  if [ "$$changed" != 1 ]; then echo "realign-demo: $$changed lines of the $$demo copy changed, not 1"; exit 1; fi; \
 	  diff $(ECO4_SRC)/rtl/cpnc_deskew.sv $(REALIGN_DEMO_DIR)/$$demo/rtl/cpnc_deskew.sv | grep '^>' \
@@ -75,12 +79,16 @@ realign-demo: $(ECO4_SRC)/applied
 	done
 	$(call realign_run,$(REALIGN_DEMO_DIR)/settling,$(REALIGN_DEMO_DIR)/settling_run)
 	$(call realign_run,$(REALIGN_DEMO_DIR)/reset,$(REALIGN_DEMO_DIR)/reset_run)
+	$(call realign_run,$(REALIGN_DEMO_DIR)/lead,$(REALIGN_DEMO_DIR)/lead_run)
 	@status=0; \
 	$(call realign_judge,$(REALIGN_DEMO_DIR)/settling_run) --label "realign demo settling" \
 	  --must-fail write_invalid --must-fail write_status --must-pass write_before --must-pass write_align \
 	  --must-pass reset_invalid --must-pass reset_status --must-pass recover --must-pass placement || status=1; \
 	$(call realign_judge,$(REALIGN_DEMO_DIR)/reset_run) --label "realign demo reset" \
 	  --must-fail reset_invalid --must-fail reset_status --must-pass reset_before --must-pass write_invalid \
+	  --must-pass write_status --must-pass write_align --must-pass recover --must-pass placement || status=1; \
+	$(call realign_judge,$(REALIGN_DEMO_DIR)/lead_run) --label "realign demo lead" \
+	  --must-fail reset_invalid --must-pass reset_before --must-pass write_invalid \
 	  --must-pass write_status --must-pass write_align --must-pass recover --must-pass placement || status=1; \
 	if [ $$status = 0 ]; then echo "realign-demo: each copy fails the rules of its own case, as it must"; \
 	else echo "realign-demo: a copy does not fail as it must, or its run is broken"; fi; \

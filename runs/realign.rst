@@ -8,12 +8,18 @@ before the event from setting it again. The flags read in the cycle after a
 ``DELAY`` change were addressed with the old delays, and a bank reset leaves
 the training flags that its bank wrote beside the SRAM before the reset.
 Release 1.3.4 (``eco/deskew_rtl.patch``) masks ``&lead_train`` in the cycle
-after ``delay_changed`` and clears ``entry_train`` of a bank while its
-``bank_reset`` is high.
+after ``delay_changed``, clears ``entry_train`` of a bank while its
+``bank_reset`` is high, and reads that bank's flags as zero meanwhile. The
+last part came from a reading of the first form of the fix, which cleared the
+flags a cycle after the top sees the reset: a pattern whose flags are read in
+that cycle still set the output valid for one word read in ``F+7``.
 
 The realign run of the top testbench (``+test=realign``, added by
-``eco/deskew_tb.patch``) shows both cases. Every run below is of commit
-``ec36f82``, in the four-state simulator on one thread.
+``eco/deskew_tb.patch``) shows both cases. The runs of the first form of the
+fix and the run at other phases were of commit ``ec36f82``. The counts below
+are of the working tree on the final form of both patches, where the reset
+trials reach ``R+46`` and the demo has a third copy, in the four-state
+simulator on one thread.
 
 Method
 ------
@@ -49,7 +55,7 @@ at 300 ps). The run stops unless that word and the 63 after it are the words
 sent and ``DELAY0`` to ``DELAY3`` read 6, 0, 9 and 3. From a training word on
 each bank's words carry no correction and no tone removal up to the first ramp
 of the window that starts there, so the 64 output words from a pattern are
-known from the words sent. Then come 209 trials, each of which places its
+known from the words sent. Then come 217 trials, each of which places its
 event, reads ``STATUS``, sends a fresh pattern, and judges the output from a
 record of ``eq_valid`` and ``eq_data`` by cycle:
 
@@ -62,9 +68,11 @@ record of ``eq_valid`` and ``eq_data`` by cycle:
   ``DELAY`` is written a cycle short and then set right with ``W`` at
   ``S-8``, ``S-7`` or ``S-6`` while the next pattern is in the delay line, on
   each bank.
-- 176 reset trials in the same setting, each a reset of six bank cycles that
-  falls in one cycle from ``R+1`` to ``R+44`` on one bank (the pattern is read
-  in ``R+52``).
+- 184 reset trials in the same setting, each a reset of six bank cycles that
+  falls in one cycle from ``R+1`` to ``R+46`` on one bank. The pattern is read
+  in ``R+52``, so from ``R+45`` its flags are read in the first cycle in which
+  the top sees the reset, and from ``R+46`` its own read is among the words
+  that still leave valid.
 
 The bench prints a line for each trial, the first three failing trials of
 each rule, a ``RULE`` line for each rule and the count of errors outside the
@@ -125,26 +133,27 @@ Runs
      - judgement
    * - ``make realign``
      - release 1.3.3's copy with ``eco/deskew_tb.patch``
-     - 2.3 s
+     - 2 s
      - FAIL on ``write_invalid``, ``write_status``, ``reset_invalid`` and
        ``reset_status``, OPEN through ``signoff/pending``
    * - ``make realign-eco4``
      - release 1.3.4's copy
-     - 2.3 s
+     - 2 s
      - PASS
    * - ``make realign-demo``
      - release 1.3.4 with ``assign in_aligned = (&lead_train) | (aligned &
-       !(|lead_train));`` (settling copy), and with ``entry_train[b]
-       [write_pointer] <= raw_train[b];`` in place of the clear (reset copy)
-     - 4.8 s
+       !(|lead_train));`` (settling copy), with ``entry_train[b]
+       [write_pointer] <= raw_train[b];`` in place of the clear (reset copy),
+       and with ``lead_train_next[b]`` read without ``& !bank_reset[b]`` (lead
+       copy)
+     - 7 s
      - the settling copy fails ``write_invalid`` and ``write_status`` alone,
-       the reset copy ``reset_invalid`` and ``reset_status`` alone, so the
-       target passes
+       the reset copy ``reset_invalid`` and ``reset_status`` alone, and the
+       lead copy ``reset_invalid`` alone, so the target passes
 
-The times are of the whole target. The simulator took 2 s of each run, far
-inside the bench's 40 s budget.
+The simulator took 2 s of each run, far inside the bench's 40 s budget.
 
-.. list-table:: Failing trials (and failures) by rule, of 209 trials
+.. list-table:: Failing trials (and failures) by rule, of 217 trials
    :header-rows: 1
 
    * - rule
@@ -153,8 +162,10 @@ inside the bench's 40 s budget.
      - 1.3.4
      - settling copy
      - reset copy
+     - lead copy
    * - ``write_before``
      - 91
+     - 0
      - 0
      - 0
      - 0
@@ -165,11 +176,13 @@ inside the bench's 40 s budget.
      - 0
      - 7 (271)
      - 0
+     - 0
    * - ``write_status``
      - 21 reads
      - 6 (6)
      - 0
      - 6 (6)
+     - 0
      - 0
    * - ``write_align``
      - 1,728
@@ -177,42 +190,59 @@ inside the bench's 40 s budget.
      - 0
      - 0
      - 0
+     - 0
    * - ``reset_before``
-     - 1,232 words
+     - 1,288 words
+     - 0
      - 0
      - 0
      - 0
      - 0
    * - ``reset_invalid``
-     - 19,624 words
-     - 176 (10,676)
+     - 20,332 words
+     - 180 (10,680)
      - 0
      - 0
-     - 176 (10,676)
+     - 136 (10,336)
+     - 4 (4)
    * - ``reset_status``
-     - 176 reads
+     - 184 reads
      - 140 (140)
      - 0
      - 0
-     - 140 (140)
+     - 136 (136)
+     - 0
    * - ``recover``
-     - 13,593
+     - 14,145
+     - 0
      - 0
      - 0
      - 0
      - 0
    * - ``placement``
-     - 1,033
+     - 1,073
+     - 0
      - 0
      - 0
      - 0
      - 0
    * - any rule
      -
-     - 183
+     - 187
      - 0
      - 7
-     - 176
+     - 136
+     - 4
+
+The lead copy fails the four trials that fall in ``R+45``, one on each bank,
+by one word, the training words read in ``F+7``:
+
+.. code-block:: none
+
+   trial 77: reset of bank 0 falling in R+45 (F = 17022, S = 17029): 7 of 7 words read in F to F+6 valid, 1 of 89 from F+7 up to the next pattern, STATUS 000000e0, next pattern out in cycle 17123 with 64 of 64 words right, STATUS 000000f1: FAIL (reset_invalid)
+
+The reset copy fails fewer trials than release 1.3.3 (136 of 184 against
+180), since its flags read while the reset holds count as zero.
 
 Release 1.3.3
 -------------
@@ -230,7 +260,8 @@ aligned:
 
 Raising ``DELAY1`` (trial 7) lets the training words leave valid, but bank
 1's own training flag is read again a cycle later with the new delay, which
-ends the state, so ``STATUS`` reads 0 there. Every reset trial fails. Where
+ends the state, so ``STATUS`` reads 0 there. Every reset trial up to ``R+45``
+fails. Where
 the reset falls by ``R+35``, its clear of the aligned state has ended before
 the stale flags are read, so the pattern aligns the banks, and every word from
 ``S`` on leaves valid except 13, whose entries the reset bank wrote invalid
@@ -250,6 +281,7 @@ every trial.
 Other phases
 ------------
 
+On commit ``ec36f82`` (reset trials to ``R+44``, first form of the fix),
 ``make realign REALIGN_PHASE=N`` and ``make realign-eco4 REALIGN_PHASE=N`` for
 N of 20, 444, 700 and 870 ps gave the same counts as at 300 ps, except on
 release 1.3.3 at 700 and 870 ps. There ``reset_invalid`` failed 11,120 words
@@ -273,12 +305,18 @@ Not checked
   only from a pattern's training words to the first ramp. The model is not
   run.
 - Resets falling before ``R+1``, which for the earlier banks also find their
-  training word in the delay line, and after ``R+44``, are not placed. Resets
+  training word in the delay line, and after ``R+46``, are not placed. Resets
   are six bank cycles long and start 0.41 of a period after a bank edge.
 - A ``DELAY`` written at ``W = S-5`` that sets a misaligned pattern right, a
   training result's ``DELAY`` change against flags already in flight, a
   ``DELAY`` write together with a bank reset, and a core reset are not tried.
 - The variant that moves ``bank_clk2`` 809 ps later before the reset, so that
   the restarted buffer delivers bank 2 a cycle off, is not run.
-- The run is not in the sign-off configuration of any release, and no target
-  runs it on a netlist.
+- Changes of the fix that no trial tells apart from it: a mask on the write
+  cycle itself instead of the cycle after it, a mask that works for one bank
+  alone, a clear of every bank's flags on any bank reset, a clear in the
+  reset's first cycle only, or one gated by a signal that the run never
+  changes.
+- The run is in the bench of both sign-off configurations of release 1.3.4,
+  so sign-off's gate simulation runs it on the routed netlists with zero
+  delay. No other netlist run is made.

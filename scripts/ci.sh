@@ -37,6 +37,7 @@ current=mutant_proofs; step mutant_proofs make mutant-proofs
 current=reset_word; step reset_word make reset-word
 current=reset_eco2; step reset_eco2 make -k reset-word-eco2 gate-release gate-release-eco2
 current=bank_pulse; step bank_pulse make -k bank-pulse bank-pulse-eco3 bank-pulse-demo bank-pulse-delays bank-pulse-delays-demo
+current=realign; step realign make -k realign realign-eco4 realign-demo
 current=signoff_cpnc; step signoff_cpnc signoff_partial signoff/cpnc.toml --only lock,design,bench,mutants,coverage --out "$out/signoff_cpnc"
 current=signoff_cpnc_bank; step signoff_cpnc_bank signoff_partial signoff/cpnc_bank.toml --only lock,design,bench,mutants,coverage --out "$out/signoff_cpnc_bank"
 current=flow_cpnc_bank; step flow_cpnc_bank make flow-ci
