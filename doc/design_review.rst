@@ -628,3 +628,59 @@ run that covers it. Testbench runs are named by their plusargs (see
        scanned third flop, and that a bank reset of any width flushes the
        buffer.
      - the patched copy's documents against the patched RTL
+   * - 49
+     - Releases 1.3 to 1.3.3 set the aligned state from the four flags read in
+       the cycle after a ``DELAY`` change, which were addressed with the old
+       delays. Where these are a pattern's training flags (``W = S-5``), the
+       training words leave valid and, with a ``DELAY`` lowered, every word
+       after them, misaligned, with ``STATUS.aligned`` 1 and no pattern
+       read with the new delays.
+     - serious
+     - Release 1.3.4 lays the top out again (row 52). The set term of the
+       aligned state is masked in the cycle after ``delay_changed``, by a
+       flop on the free ``core_clk``.
+     - ``+test=realign``: ``make realign`` fails on release 1.3.3,
+       ``make realign-eco4`` passes, and the settling copy of ``make
+       realign-demo`` fails the write rules alone (``runs/realign.rst``)
+   * - 50
+     - A bank reset clears the aligned state only while it lasts. The
+       training flags that the bank wrote beside its SRAM before the reset
+       stay, and when they reach the lead read with the other banks' the
+       banks are aligned again, after a restart that can move the bank by a
+       cycle.
+     - serious
+     - While a bank's reset holds in the top, its training flags beside the
+       SRAM are cleared, so none written before the reset is read after it.
+     - the reset trials of ``+test=realign`` from ``R+1`` to ``R+46`` on
+       every bank; the reset copy of ``make realign-demo``
+   * - 51
+     - The first form of the fix cleared the flags at the end of the first
+       cycle in which the top sees the reset (``F+2``). A pattern whose flags
+       the lead read addresses in that cycle still sets the output valid for
+       one word, read in ``F+7``, which the interface's Resets row rules out.
+     - moderate
+     - A bank's flags read as zero at the lead read while its reset holds
+       in the top, beside the clear.
+     - the four reset trials at ``R+45``, which the lead copy of ``make
+       realign-demo`` fails by one word each
+   * - 52
+     - Clearing 512 training flags on a bank reset changes the next-state
+       logic of every flag flop, which the top's spare cells cannot carry in
+       a metal-only change. A new run of the top moves the pins that the pin
+       placer puts by the netlist: 73 configuration, scan and reset pins
+       changed in the first run.
+     - moderate
+     - Release 1.3.4 is a new run of the top's frozen flow from the patched
+       RTL, over release 1.3.3's partition, with every signal pin drawn as
+       release 1.3's top has it (``flow/keep_pins.tcl``).
+     - ``frozen`` of ``signoff/cpnc_eco4.toml``, which keeps ports, pins,
+       pin order and outline, and its ``run_moves_a_pin`` fault
+   * - 53
+     - The interface's ``DELAY``-write row gave the exception of row 49 as
+       the design's behaviour, and the data path's alignment rule did not
+       say which training words may set the state.
+     - minor
+     - ``eco/deskew_doc.patch`` drops the exception and states the rule:
+       training words written after the latest reset of their bank and read
+       with the ``DELAY`` values in force.
+     - the patched copy's documents against ``+test=realign``

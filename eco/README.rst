@@ -496,8 +496,10 @@ core copy's first flop, after ``constraints/cpnc_bank.sdc``.
        bench, which sign-off runs in its coverage and mutant checks (its
        ``bench`` and ``gatesim`` run the design's own bench alone)
    * - ``signoff/cpnc_eco3.toml``
-     - release 1.3.2's top with the changed partition's views, with
-       ``[frozen]`` from release 1.3.2's final DEF on every layer
+     - release 1.3.2's top with the changed partition's views. It has no
+       ``[frozen]`` table, because sign-off refuses a start that is the final
+       layout itself, and make compares the copy with release 1.3.2's files
+       byte for byte instead
    * - ``eco3-checks``
      - the patched model's tests, the reset synchronizer testbench, the
        four-state run, every run of ``designs/cpnc_eco3.json`` with the
@@ -510,3 +512,77 @@ core copy's first flop, after ``constraints/cpnc_bank.sdc``.
    * - ``checks-eco3``
      - the project checks on both levels of release 1.3.3, each on its
        sign-off output (``runs/checks_eco3.rst``)
+
+Release 1.3.4
+-------------
+
+Release 1.3.4 lets only fresh training words align the banks. The aligned
+state is set only by four training words that were written after the latest
+reset of their bank and are read with the ``DELAY`` values in force. Before
+it, the flags read in the cycle after a ``DELAY`` change, which were
+addressed with the old delays, and the flags that a bank wrote before its
+reset could set the state again, so that misaligned words left valid
+(``runs/realign.rst``). ``make eco4-patch`` applies the patches below after
+release 1.3.3's to a copy under ``build/eco4/src``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - change
+   * - ``deskew_rtl.patch``
+     - ``cpnc_deskew`` masks the set term of the aligned state in the cycle
+       after ``delay_changed``, with a flop on the free ``core_clk``, clears a
+       bank's training flags beside its SRAM while its ``bank_reset`` is
+       high, and reads them as zero at the lead read meanwhile
+   * - ``deskew_tb.patch``
+     - the ``realign`` run of the top testbench: 21 ``DELAY`` writes whose
+       first cycle lies five, six or four cycles before a pattern's read, 12
+       writes that set a short ``DELAY`` right, and 184 bank resets placed
+       while a pattern is in the delay line (``mk/realign.mk``)
+   * - ``deskew_doc.patch``
+     - the data path's alignment rule, and the interface's ``DELAY``-write row
+       without its former exception
+
+The change clears 512 flag flops on a bank reset, which alters the
+next-state logic of every one of them. The top's spare cells cannot carry
+that, so release 1.3.4 is a new run of the top's frozen flow from the patched
+RTL (``make eco-deskew``, ``mk/eco4_run.mk``), in ``build/eco4_flow``, over
+release 1.3.3's partition. The run uses the base's scripts and settings,
+except that every signal pin is drawn as release 1.3's top has it
+(``flow/keep_pins.tcl``), because the pin placer puts the west edge's pins
+by the netlist. Releases 1.3.1 to 1.3.3 kept those pins. The partition's
+layout, views and hand-off folder are release 1.3.3's, built by ``make
+eco-bank-reset``'s partition stages, which now check release 1.3's digests
+alone. Release 1.3.4 needs neither the metal-only changes of the top in
+releases 1.3.1 and 1.3.2 nor release 1.3.3's copy of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target or file
+     - runs
+   * - ``signoff/cpnc_bank_eco4.toml``
+     - release 1.3.3's partition against release 1.3.4's RTL and bench, with
+       release 1.3.3's ``[frozen]`` table, goals and extra bench
+   * - ``signoff/cpnc_eco4.toml``
+     - the new top, with ``[frozen]`` from release 1.3's final top DEF on
+       ports, pins, pin order and outline, and a fault that moves a pin
+   * - ``eco4-checks``
+     - the patched model's tests, the configuration unit, clock root and
+       reset synchronizer testbenches, the four-state run, every run of
+       ``designs/cpnc_eco4.json`` with the status and reset monitors, the
+       realign runs, release 1.3.2's reset-word and gate release runs on
+       its copy, and release 1.3.3's bank pulse runs
+   * - ``eco4-netlists``
+     - the gate release and reset-word testbenches on the new top's netlist
+       beside release 1.3.3's partition netlist, and the bank pulse
+       testbench on that partition's netlist
+   * - ``checks-eco4``
+     - the project checks on both levels, each on its sign-off output, with
+       the new top's own chain list (``runs/checks_eco4.rst``)
+   * - ``handoff-eco4``
+     - ``build/handoff/release_1.3.4``: the new top's views and constraints,
+       and release 1.3.3's partition folder, copied

@@ -1,6 +1,7 @@
 # Release 1.3.3: the partition's bank reset fix as a metal-only ECO on release 1.3's final partition
 # database. The top of release 1.3.2 stays as it is and takes the changed partition's layout and
-# views. Both bases are rebuilt first and must match their recorded GDS digests.
+# views. Both bases are rebuilt first and must match their recorded GDS digests, each before the
+# level that is built on it.
 
 BANK3_LEVEL := $(BUILD)/cpnc_bank_eco3
 BANK3_WORK := $(BANK3_LEVEL)/patch
@@ -13,13 +14,21 @@ bank3_env = $(call layout_env,cpnc_bank) FLOW_BUILD=$(BANK3_LEVEL)
 .PHONY: eco-bank-reset eco3-base-check
 eco-bank-reset: $(TOP3_LEVEL)/final.gds $(BANK3_VIEWS) $(BANK3_CORNER_VIEWS)
 
-# the partition of release 1.3 and the top of release 1.3.2, as released
-$(BANK3_LEVEL)/base.check: $(ECO2_LEVEL)/base.check $(ECO2_LEVEL)/final.gds eco/base_digests.txt eco/reset_digests.txt
+# the partition's base is release 1.3, as released; release 1.3.4 takes this partition without
+# release 1.3.2's top
+$(BANK3_LEVEL)/base.check: $(BUILD)/cpnc/final.gds $(BUILD)/cpnc_bank/final.gds eco/base_digests.txt
 	@mkdir -p $(BANK3_LEVEL)
-	sha256sum --check --strict eco/base_digests.txt eco/reset_digests.txt > $@.tmp || \
-	  { cat $@.tmp; echo "the layouts differ from releases 1.3 and 1.3.2; the ECO stops"; rm -f $@.tmp; exit 1; }
+	sha256sum --check --strict eco/base_digests.txt > $@.tmp || \
+	  { cat $@.tmp; echo "the layouts differ from release 1.3; the ECO stops"; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
-eco3-base-check: $(BANK3_LEVEL)/base.check
+
+# the top's base is release 1.3.2, as released
+$(TOP3_LEVEL)/base.check: $(ECO2_LEVEL)/base.check $(ECO2_LEVEL)/final.gds eco/reset_digests.txt
+	@mkdir -p $(TOP3_LEVEL)
+	sha256sum --check --strict eco/reset_digests.txt > $@.tmp || \
+	  { cat $@.tmp; echo "the layouts differ from release 1.3.2; the ECO stops"; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+eco3-base-check: $(BANK3_LEVEL)/base.check $(TOP3_LEVEL)/base.check
 
 # synthesis of the patched partition, with the base's settings
 $(BANK3_LEVEL)/synth.inputs: $(ECO3_SRC)/applied FORCE
@@ -85,7 +94,7 @@ $(BANK3_LEVEL)/views/cpnc_bank_ff.lib: $(BANK3_LEVEL)/final.odb flow/views.tcl
 
 # The top is release 1.3.2's, cell for cell and wire for wire: its DEF, netlist and SPEF are
 # copied, and its GDS takes the changed partition's layout.
-$(TOP3_LEVEL)/final.def: $(BANK3_LEVEL)/base.check $(ECO2_LEVEL)/final.odb
+$(TOP3_LEVEL)/final.def: $(TOP3_LEVEL)/base.check $(ECO2_LEVEL)/final.odb
 	@mkdir -p $(TOP3_LEVEL)
 	cp $(ECO2_LEVEL)/final.def $(ECO2_LEVEL)/final.v $(ECO2_LEVEL)/final.spef $(ECO2_LEVEL)/synth.v $(TOP3_LEVEL)/
 	for file in final.def final.v final.spef synth.v; do cmp $(ECO2_LEVEL)/$$file $(TOP3_LEVEL)/$$file || exit 1; done

@@ -1,6 +1,6 @@
 # Checks of release 1.3.4 on the copy under build/eco4/src, as mk/eco3_checks.mk has them for
-# release 1.3.3; the realign runs are in mk/realign.mk. The partition is release 1.3.3's, whose
-# bank pulse runs stand. The Makefile includes this file after mk/eco4_patch.mk.
+# release 1.3.3; the realign runs are in mk/realign.mk. The Makefile includes this file after
+# mk/eco4_run.mk.
 
 .PHONY: eco4-bench eco4-model eco4-unit eco4-fourstate eco4-checks
 ECO4_DESIGN := designs/cpnc_eco4.json
@@ -23,15 +23,19 @@ eco4-bench: $(ECO4_SRC)/applied
 eco4-model: $(ECO4_SRC)/applied
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO4_SRC)/tests/test_model.py
 
+# the unit testbenches of the copy: the configuration unit, the clock root and the reset synchronizer
 ECO4_UNIT_DIR = $(ECO4_DIR)/unit
+ECO4_UNITS := $(ECO_UNITS) reset_sync
 
 eco4-unit: $(ECO4_SRC)/applied
 	@mkdir -p $(ECO4_UNIT_DIR)
-	@sed -e 's#^rtl/#$(ECO4_SRC)/rtl/#' -e 's#^tests/unit/#$(ECO4_SRC)/tests/unit/#' \
-	  $(ECO4_SRC)/tests/unit/reset_sync/files.f > $(ECO4_UNIT_DIR)/reset_sync.f
-	@bash tools/unit_bench.sh sim cpnc_reset_sync_tb $(ECO4_UNIT_DIR)/reset_sync.f > $(ECO4_UNIT_DIR)/reset_sync.log 2>&1; \
-	if [ $$? -eq 0 ] && [ "$$(tail -1 $(ECO4_UNIT_DIR)/reset_sync.log)" = "BENCH PASS" ]; then \
-	  echo "eco4-unit: reset_sync passes"; else echo "eco4-unit: reset_sync fails, see $(ECO4_UNIT_DIR)/reset_sync.log"; exit 1; fi
+	@status=0; for unit in $(ECO4_UNITS); do \
+	  sed -e 's#^rtl/#$(ECO4_SRC)/rtl/#' -e 's#^tests/unit/#$(ECO4_SRC)/tests/unit/#' \
+	    $(ECO4_SRC)/tests/unit/$$unit/files.f > $(ECO4_UNIT_DIR)/$$unit.f || status=1; \
+	  bash tools/unit_bench.sh sim cpnc_$${unit}_tb $(ECO4_UNIT_DIR)/$$unit.f > $(ECO4_UNIT_DIR)/$$unit.log 2>&1; \
+	  if [ $$? -eq 0 ] && [ "$$(tail -1 $(ECO4_UNIT_DIR)/$$unit.log)" = "BENCH PASS" ]; then echo "eco4-unit: $$unit passes"; \
+	  else echo "eco4-unit: $$unit fails, see $(ECO4_UNIT_DIR)/$$unit.log"; status=1; fi; \
+	done; exit $$status
 
 ECO4_FOURSTATE_DIR = $(ECO4_DIR)/fourstate
 
@@ -45,6 +49,18 @@ eco4-fourstate: $(ECO4_SRC)/applied
 	CHECK_RESULTS=$(ECO4_FOURSTATE_DIR)/results $(PYTHON) scripts/checks/fourstate.py $(ECO4_FOURSTATE_DIR)/trace.vcd \
 	  --level eco4_rtl --status $$status
 
-# every check of the copy
+# The runs of release 1.3.2's reset fixes on netlists, on the new top's netlist beside release
+# 1.3.3's partition, and the bank pulse runs on that partition's netlist.
+.PHONY: eco4-netlists
+eco4-netlists: $(TOP4_LEVEL)/final.odb $(BANK3_LEVEL)/final.odb
+	$(MAKE) -k gate-release-eco2-netlist reset-word-eco2-netlist bank-pulse-eco3-netlist \
+	  GATE_RELEASE_NETLIST=$(TOP4_LEVEL)/final.v GATE_RELEASE_BANK_NETLIST=$(BANK3_LEVEL)/final.v \
+	  RESET_WORD_ECO2_NETLIST=$(TOP4_LEVEL)/final.v RESET_WORD_ECO2_PARTITION=$(BANK3_LEVEL)/final.v
+
+# Every check of the copy, and the runs of the earlier releases' changes that release 1.3.4
+# carries: the reset fixes of release 1.3.2 on its copy and the bank pulse runs of release 1.3.3.
 eco4-checks:
-	$(MAKE) -k eco4-model eco4-unit eco4-fourstate eco4-bench realign realign-eco4 realign-demo
+	$(MAKE) -k eco4-model eco4-unit eco4-fourstate eco4-bench realign realign-eco4 realign-demo \
+	  reset-word-eco2 reset-word-eco2-demo gate-release-eco2 gate-release-demo gate-release-demo-hold \
+	  bank-pulse-eco3 bank-pulse-demo bank-pulse-unit bank-pulse-delays bank-pulse-delays-demo \
+	  bank-pulse-delays-demo-chain

@@ -6,15 +6,19 @@
 
 TOP4_BUILD = $(BUILD)/eco4_flow
 TOP4_LEVEL = $(TOP4_BUILD)/cpnc
-# The pins are placed again as release 1.3.3's top has them, since the pin placer's choice on the
-# west edge follows the netlist, and the chip and the partitions must see the same pins.
-TOP4_PINS_FROM = $(TOP3_LEVEL)/final.def
+# The pins are placed again as release 1.3's top has them, which releases 1.3.1 to 1.3.3 kept, since
+# the pin placer's choice on the west edge follows the netlist, and the chip and the partitions must
+# see the same pins. Release 1.3.4 needs neither the metal-only changes of the top nor their layouts.
+TOP4_PINS_FROM = $(BUILD)/cpnc/final.def
 top4_make = FLOW_KEEP_PINS=$(abspath $(TOP4_PINS_FROM)) $(MAKE) --no-print-directory BUILD=$(TOP4_BUILD) \
   BANK_BUILD=$(BANK3_LEVEL) BANK_CHAINS=$(BUILD)/cpnc_bank/scan_chains.txt RTL_FILES="$(ECO4_RTL_FILES)" \
-  FLOORPLAN_SCRIPT=flow/keep_pins.tcl FLOORPLAN_INPUTS=$(TOP4_PINS_FROM)
+  FLOORPLAN_SCRIPT=flow/keep_pins.tcl FLOORPLAN_INPUTS=$(TOP4_PINS_FROM) TOP4_INNER=1
+
+# the rules below belong to the outer make alone
+ifndef TOP4_INNER
 
 .PHONY: eco-deskew eco4-top eco4-top-%
-ECO4_TOP_NEEDS = $(ECO4_SRC)/applied $(TOP3_LEVEL)/final.def $(BANK3_VIEWS) $(BANK3_CORNER_VIEWS) $(BANK3_LEVEL)/final.gds $(BUILD)/cpnc_bank/3_stitch.odb
+ECO4_TOP_NEEDS = $(ECO4_SRC)/applied $(BUILD)/cpnc/final.odb $(BANK3_VIEWS) $(BANK3_CORNER_VIEWS) $(BANK3_LEVEL)/final.gds $(BUILD)/cpnc_bank/3_stitch.odb
 
 # every stage of the top up to its GDS; the partition of release 1.3.3 is built first
 eco-deskew: eco4-top
@@ -30,3 +34,5 @@ eco4-top-%: $(ECO4_TOP_NEEDS)
 # decides by content what to redo, so its call is cheap when nothing changed.
 $(TOP4_LEVEL)/final.gds $(TOP4_LEVEL)/final.odb &: $(ECO4_TOP_NEEDS)
 	+$(top4_make) $(TOP4_LEVEL)/final.gds
+
+endif

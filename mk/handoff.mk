@@ -103,10 +103,11 @@ $(TOP3_VIEWS) &: $(TOP3_LEVEL)/final.odb $(BANK3_VIEWS) $(BANK3_CORNER_VIEWS) fl
 	$(call run_stage,cpnc_eco3,views_ff,$(top3_env) FLOW_BANK_VIEWS="$(call bank3_views_at,ff)" \
 	  FLOW_LIBS="$(LIBS_FF)" FLOW_CORNER=ff $(pnr_run) flow/views.tcl)
 
-# the same for release 1.3.4's top, from its own run
+# the same for release 1.3.4's top, from its own run, in the outer make alone
 TOP4_VIEWS = $(TOP4_LEVEL)/views/cpnc.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP4_LEVEL)/views/cpnc_$(corner).lib)
 top4_env = $(call layout_env,cpnc) FLOW_BUILD=$(TOP4_LEVEL)
 
+ifndef TOP4_INNER
 $(TOP4_VIEWS) &: $(TOP4_LEVEL)/final.odb $(BANK3_VIEWS) $(BANK3_CORNER_VIEWS) flow/views.tcl
 	$(call run_stage,eco4_flow/cpnc,views,$(top4_env) FLOW_BANK_VIEWS="$(call bank3_views_at,ss)" FLOW_CORNER=ss \
 	  $(pnr_run) flow/views.tcl)
@@ -114,6 +115,7 @@ $(TOP4_VIEWS) &: $(TOP4_LEVEL)/final.odb $(BANK3_VIEWS) $(BANK3_CORNER_VIEWS) fl
 	  FLOW_LIBS="$(LIBS_TT)" FLOW_CORNER=tt $(pnr_run) flow/views.tcl)
 	$(call run_stage,eco4_flow/cpnc,views_ff,$(top4_env) FLOW_BANK_VIEWS="$(call bank3_views_at,ff)" \
 	  FLOW_LIBS="$(LIBS_FF)" FLOW_CORNER=ff $(pnr_run) flow/views.tcl)
+endif
 
 # The partition's views are the ones that the top was built and timed on, copied in unchanged.
 # Each corner's SPEF comes from the session that wrote that corner's model.

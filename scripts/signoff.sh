@@ -22,37 +22,25 @@ if ! make checks; then
   status=1
 fi
 
-# release 1.3.1: the metal-only ECO on the top just built, which stops unless that top is release 1.3's
-if make eco-status; then
-  signoff run signoff/cpnc_eco.toml -j "$jobs" $flags --out build/signoff/cpnc_eco || status=1
-  make eco-checks || status=1
-  make checks-eco || status=1
-else
-  status=1
-fi
-
-# release 1.3.2: the second metal-only ECO, which stops unless release 1.3.1's layout is the recorded one
+# The defects of the frozen releases, each open through its row in signoff/pending: the reset word
+# of releases 1.3 and 1.3.1, the root gate release of release 1.3.1, the bank reset pulse of
+# releases 1.3 to 1.3.2, and the stale training flags of releases 1.3 to 1.3.3.
 make reset-word || status=1
 make gate-release || status=1
-if make eco-reset; then
-  signoff run signoff/cpnc_eco2.toml -j "$jobs" $flags --out build/signoff/cpnc_eco2 || status=1
-  make -k eco2-checks reset-word-eco2 reset-word-eco2-demo gate-release-eco2 gate-release-demo gate-release-demo-hold \
-    gate-release-eco2-netlist reset-word-eco2-netlist || status=1
-  make checks-eco2 || status=1
-else
-  status=1
-fi
-
-# release 1.3.3: the partition's metal-only ECO under release 1.3.2's top, which stops unless release
-# 1.3's partition and release 1.3.2's top are the recorded ones
 make bank-pulse || status=1
-if make eco-bank-reset; then
-  for level in cpnc_bank_eco3 cpnc_eco3; do
+make realign || status=1
+
+# Release 1.3.4: release 1.3.3's partition, the metal-only ECO on release 1.3's partition, which
+# stops unless that partition is the recorded one, under the top laid out again from the patched
+# RTL. The metal-only changes of the top in releases 1.3.1 to 1.3.3 (make eco-status, eco-reset and
+# the top of eco-bank-reset) are not needed by this layout and are not run here.
+if make eco-deskew; then
+  for level in cpnc_bank_eco4 cpnc_eco4; do
     signoff run signoff/$level.toml -j "$jobs" $flags --out build/signoff/$level || status=1
   done
-  make -k eco3-checks bank-pulse-eco3-netlist || status=1
-  make checks-eco3 || status=1
-  make handoff-eco3 || status=1
+  make -k eco4-checks eco4-netlists || status=1
+  make checks-eco4 || status=1
+  make handoff-eco4 || status=1
 else
   status=1
 fi

@@ -93,11 +93,12 @@ stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
 # Release 1.3.4 lays the top out again from its patched RTL with the frozen flow, over release
-# 1.3.3's partition. Only the outline, the ports and the pins are kept from release 1.3.3's top.
+# 1.3.3's partition. Only the outline, the ports and the pins are kept, from release 1.3's top,
+# which releases 1.3.1 to 1.3.3 kept as they were.
 [frozen]
-start = "build/cpnc_eco3/final.def"
+start = "build/cpnc/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the deskew fix changes the next-state logic of every training flag flop beside the SRAMs, more than the top's spares carry, so the top is a new run of its flow; the partitions and the equalizer, ADC and configuration interfaces must see the same die, ports and pins as in release 1.3.3"
+reason = "the deskew fix changes the next-state logic of every training flag flop beside the SRAMs, more than the top's spares carry, so the top is a new run of its flow; the partitions and the equalizer, ADC and configuration interfaces must see the same die, ports and pins as in releases 1.3 to 1.3.3"
 
 [[fault]]
 name = "run_moves_a_pin"
