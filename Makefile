@@ -200,12 +200,12 @@ include mk/eco4_patch.mk
 include mk/realign.mk
 include mk/bank_pulse.mk
 include mk/eco3_checks.mk
-include mk/eco4_checks.mk
 include mk/eco2_checks.mk
 include mk/eco_metal.mk
 include mk/eco2_metal.mk
 include mk/eco3_metal.mk
 include mk/eco4_run.mk
+include mk/eco4_checks.mk
 include mk/leakage.mk
 include mk/spares.mk
 include mk/probe.mk
