@@ -64,3 +64,13 @@ eco4-checks:
 	  reset-word-eco2 reset-word-eco2-demo gate-release-eco2 gate-release-demo gate-release-demo-hold \
 	  bank-pulse-eco3 bank-pulse-demo bank-pulse-unit bank-pulse-delays bank-pulse-delays-demo \
 	  bank-pulse-delays-demo-chain
+
+# The phase sweep and the latency drift runs on the copy, whose deskew changed: latency over each
+# bank's phase, the deskew runs at the worst and flip points, and every word's latency in drift.
+.PHONY: eco4-sweep
+ECO4_SWEEP_FILES = $(abspath $(ECO4_RTL_FILES) $(ECO4_SRC)/rtl/macro/fakeregfile_128x64.sv $(ECO_CELLS) \
+  $(ECO4_SRC)/tb/cpnc_tb_pkg.sv $(ECO4_SRC)/tb/cpnc_tb.sv)
+
+eco4-sweep: $(ECO4_SRC)/applied
+	$(MAKE) -k phase-sweep latency-drift SWEEP_FILES="$(ECO4_SWEEP_FILES)" SWEEP_DIR=$(ECO4_DIR)/phase_sweep \
+	  LATENCY_DIR=$(ECO4_DIR)/latency_drift
