@@ -106,8 +106,7 @@
       "+test=skew",
       "+test=spread +phase0=300 +drift_ps=0 +slide_ps=800",
       "+test=retrain",
-      "+test=window",
-      "+test=realign"
+      "+test=window"
     ]
   },
   "spec": "build/eco4/src/doc/interface.rst",

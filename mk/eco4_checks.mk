@@ -49,11 +49,11 @@ eco4-fourstate: $(ECO4_SRC)/applied
 	CHECK_RESULTS=$(ECO4_FOURSTATE_DIR)/results $(PYTHON) scripts/checks/fourstate.py $(ECO4_FOURSTATE_DIR)/trace.vcd \
 	  --level eco4_rtl --status $$status
 
-# The runs of release 1.3.2's reset fixes on netlists, on the new top's netlist beside release
+# The realign run and the runs of release 1.3.2's reset fixes on the new top's netlist beside release
 # 1.3.3's partition, and the bank pulse runs on that partition's netlist.
 .PHONY: eco4-netlists
 eco4-netlists: $(TOP4_LEVEL)/final.odb $(BANK3_LEVEL)/final.odb
-	$(MAKE) -k gate-release-eco2-netlist reset-word-eco2-netlist bank-pulse-eco3-netlist \
+	$(MAKE) -k realign-eco4-netlist gate-release-eco2-netlist reset-word-eco2-netlist bank-pulse-eco3-netlist \
 	  GATE_RELEASE_NETLIST=$(TOP4_LEVEL)/final.v GATE_RELEASE_BANK_NETLIST=$(BANK3_LEVEL)/final.v \
 	  RESET_WORD_ECO2_NETLIST=$(TOP4_LEVEL)/final.v RESET_WORD_ECO2_PARTITION=$(BANK3_LEVEL)/final.v
 

@@ -93,3 +93,28 @@ realign-demo: $(ECO4_SRC)/applied
 	if [ $$status = 0 ]; then echo "realign-demo: each copy fails the rules of its own case, as it must"; \
 	else echo "realign-demo: a copy does not fail as it must, or its run is broken"; fi; \
 	exit $$status
+
+# The run on release 1.3.4's top netlist beside its partition's, with the kit's cell models and the
+# SRAM model, from X and with no delays. The design's package stays for the testbench's use of TAPS.
+REALIGN_NETLIST ?= $(TOP4_LEVEL)/final.v
+REALIGN_PARTITION ?= $(BANK3_LEVEL)/final.v
+REALIGN_NETLIST_DIR = $(REALIGN_DIR)/eco4_netlist
+
+.PHONY: realign-eco4-netlist
+realign-eco4-netlist: $(ECO4_SRC)/applied
+	@for netlist in $(REALIGN_NETLIST) $(REALIGN_PARTITION); do \
+	  if [ ! -f $$netlist ]; then echo "realign-eco4-netlist: no netlist at $$netlist"; exit 1; fi; \
+	done
+	@rm -rf $(REALIGN_NETLIST_DIR)
+	@mkdir -p $(REALIGN_NETLIST_DIR)
+	@$(PYTHON) scripts/checks/cell_models.py --output $(REALIGN_NETLIST_DIR)/cells \
+	  --list $(REALIGN_NETLIST_DIR)/cells.f > /dev/null
+	@{ cat $(REALIGN_NETLIST_DIR)/cells.f; printf '%s\n' $(abspath $(ECO4_SRC)/rtl/cpnc_pkg.sv $(REALIGN_NETLIST) \
+	  $(REALIGN_PARTITION) $(CHECK_SRAM_MODEL) $(ECO4_SRC)/tb/cpnc_tb_pkg.sv $(ECO4_SRC)/tb/cpnc_tb.sv); } \
+	  > $(REALIGN_NETLIST_DIR)/files.f
+	@echo "realign-eco4-netlist: $(REALIGN_NETLIST) with $(REALIGN_PARTITION)"
+	@start=$$(date +%s); \
+	timeout $$(( 10 * $(REALIGN_TIME_LIMIT) )) env $(bench_run) $(REALIGN_NETLIST_DIR)/realign.log $(REALIGN_NETLIST_DIR)/files.f \
+	  $(REALIGN_ARGS); echo $$? > $(REALIGN_NETLIST_DIR)/status; \
+	echo "realign-eco4-netlist: run in $$(( $$(date +%s) - start )) s, exit status $$(cat $(REALIGN_NETLIST_DIR)/status)"
+	@$(call realign_judge,$(REALIGN_NETLIST_DIR))

@@ -44,6 +44,21 @@ cpnc_bank_eco3,setup_slack_ns,0.005847
 cpnc_bank_eco3,synth_cells,22187
 cpnc_bank_eco3,timed_endpoints,11944
 cpnc_bank_eco3,wire_length_um,93166.8
+cpnc_bank_eco4,bench_latency_cycles,23
+cpnc_bank_eco4,bench_samples_per_cycle,32
+cpnc_bank_eco4,cell_area_um2,3653.09
+cpnc_bank_eco4,core_area_um2,6325.39
+cpnc_bank_eco4,die_area_um2,6549.8
+cpnc_bank_eco4,excepted_endpoints,312
+cpnc_bank_eco4,exceptions,12
+cpnc_bank_eco4,hold_slack_ns,0.011409
+cpnc_bank_eco4,max_delays_ns,1.05
+cpnc_bank_eco4,period_ns,0.8889
+cpnc_bank_eco4,power_mw,9.59195
+cpnc_bank_eco4,setup_slack_ns,0.005847
+cpnc_bank_eco4,synth_cells,22187
+cpnc_bank_eco4,timed_endpoints,11944
+cpnc_bank_eco4,wire_length_um,93166.8
 cpnc_eco,bench_latency_cycles,23
 cpnc_eco,bench_samples_per_cycle,32
 cpnc_eco,cell_area_um2,2983.78
@@ -89,3 +104,18 @@ cpnc_eco3,setup_slack_ns,0.015058
 cpnc_eco3,synth_cells,14278
 cpnc_eco3,timed_endpoints,17252
 cpnc_eco3,wire_length_um,200322
+cpnc_eco4,bench_latency_cycles,23
+cpnc_eco4,bench_samples_per_cycle,32
+cpnc_eco4,cell_area_um2,3013.54
+cpnc_eco4,core_area_um2,35984.8
+cpnc_eco4,die_area_um2,36551.8
+cpnc_eco4,excepted_endpoints,24
+cpnc_eco4,exceptions,6
+cpnc_eco4,hold_slack_ns,0.010923
+cpnc_eco4,max_delays_ns,0.75
+cpnc_eco4,period_ns,0.8889
+cpnc_eco4,power_mw,85.1515
+cpnc_eco4,setup_slack_ns,0.017093
+cpnc_eco4,synth_cells,14380
+cpnc_eco4,timed_endpoints,17264
+cpnc_eco4,wire_length_um,192531

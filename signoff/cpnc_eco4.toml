@@ -105,11 +105,13 @@ name = "run_moves_a_pin"
 build = "python3 scripts/eco/fault_pin.py build/eco4_flow/cpnc/final.def"
 fails = "frozen"
 
-# the status runs of the patched testbench at further bank clock phases
+# the status runs of the patched testbench at further bank clock phases, and the realign run,
+# since the design's bench holds its limit of twelve runs
 [[extra_bench]]
 top = "cpnc_tb"
 files = ["build/eco4/src/tb/cpnc_tb_pkg.sv", "build/eco4/src/tb/cpnc_tb.sv"]
 plusargs = [
+  "+test=realign +period_ns=0.8889 +phase0=300",
   "+test=status +drift_ps=0 +phase0=0 +phase1=310 +phase2=555 +phase3=777",
   "+test=status +drift_ps=0 +phase0=111 +phase1=444 +phase2=666 +phase3=888",
   "+test=status +drift_ps=0 +phase0=222 +phase1=600 +phase2=50 +phase3=700",
