@@ -35,4 +35,11 @@ eco4-top-%: $(ECO4_TOP_NEEDS)
 $(TOP4_LEVEL)/final.gds $(TOP4_LEVEL)/final.odb &: $(ECO4_TOP_NEEDS)
 	+$(top4_make) $(TOP4_LEVEL)/final.gds
 
+# picture of the new top
+doc/images/cpnc_eco4_routed.png: $(TOP4_LEVEL)/final.odb flow/image.tcl
+	@mkdir -p $(dir $@)
+	FLOW_DEF=$(TOP4_LEVEL)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=1200 FLOW_TECH_LEF=$(TECH_LEF) \
+	  FLOW_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(BANK3_LEVEL)/views/cpnc_bank.lef" $(viewer_run) flow/image.tcl \
+	  > $(TOP4_LEVEL)/logs/image.log 2>&1
+
 endif

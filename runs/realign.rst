@@ -317,6 +317,11 @@ Not checked
   alone, a clear of every bank's flags on any bank reset, a clear in the
   reset's first cycle only, or one gated by a signal that the run never
   changes.
-- The run is in the bench of both sign-off configurations of release 1.3.4,
-  so sign-off's gate simulation runs it on the routed netlists with zero
-  delay. No other netlist run is made.
+- Sign-off runs it in the partition's bench of release 1.3.4, and so in its
+  gate simulation, with the partition's routed netlist under the RTL top,
+  and in the top's extra bench, which only its coverage and mutant checks
+  run, since a design's bench holds at most twelve runs. ``make
+  realign-eco4-netlist`` runs it on the new top's routed netlist beside the
+  partition's, with zero delay: every trial passes in 7 s, and on release
+  1.3.3's top netlist (``REALIGN_NETLIST=build/cpnc_eco3/final.v``) the same
+  187 trials fail as on its RTL. No run has delays.
