@@ -21,6 +21,15 @@ at most 0.59 ps for the partition (``out_data[7]`` at SS) and 1.40 ps for the
 top (``scan_in[16]`` at FF), and both modes' constraints read back with no
 difference.
 
+``make handoff-eco4`` writes the folders of release 1.3.4, the release to
+integrate, under ``build/handoff/release_1.3.4``. The top comes from its own
+run of the flow (``build/eco4_flow/cpnc/final.odb``) on release 1.3.3's
+partition views, and the partition's folder is release 1.3.3's, copied and
+compared file by file. The top's pins, ports and outline are release 1.3's.
+On commit ``9e86ca7`` the top's model checks differ from the layout by at
+most 2.04 ps (``scan_in[16]`` at FF), both modes' constraints read back with
+no difference, and the top's GDS carries the digest of the release notes.
+
 Files
 -----
 

@@ -1,6 +1,37 @@
 Release notes
 =============
 
+Release 1.3.4
+-------------
+
+Release 1.3.4 lets only fresh training words align the banks (design review
+rows 49 to 53). The aligned state is set only by four training words that
+were written after the latest reset of their bank and are read with the
+``DELAY`` values in force. The deskew masks the set term in the cycle after a
+``DELAY`` change, and clears a bank's training flags and reads them as zero
+while its reset holds. Releases 1.3 to 1.3.3 keep the defect, listed under
+``realign`` in ``signoff/pending``: a ``DELAY`` write whose first cycle meets a
+training pattern's flag read, or a bank reset while a pattern is in the delay
+line, set the aligned state again and let misaligned words leave valid
+(``runs/realign.rst``). The interface's ``DELAY``-write row no longer has an
+exception.
+
+The change reaches every training flag flop beside the SRAMs, so the top is a
+new run of its frozen flow from the patched RTL, with release 1.3's pins, over
+release 1.3.3's partition, which is unchanged (``runs/eco_deskew.rst``). The
+top needs new masks for every layer. Its ports, pins and outline are release
+1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - SHA-256 of the GDS, built in the working tree from the inputs of ``43ed5e2``
+   * - ``cpnc_bank``, release 1.3.4 (release 1.3.3's)
+     - ``f94265748ef3fb3947912a78f61049c3c5f53928d08a463a600efba7ee5a108a``
+   * - ``cpnc``, release 1.3.4
+     - ``6e1e8b1a9c9475550515a9323c271246eeb9f9111c2a1149d5d6b78565565b52``
+
 Release 1.3.3
 -------------
 

@@ -577,8 +577,8 @@ DRC are empty. Area is standard-cell area with taps.
      - 836
      - 2,983.8
    * - `Stale training flags after a DELAY write or a bank reset`_: the
-       realign run on ec36f82, release 1.3.3's RTL FAIL in 183 of 209 trials,
-       release 1.3.4's copy PASS
+       realign run, resets to R+46 and three demo copies, release 1.3.3's RTL
+       FAIL in 187 of 217 trials, release 1.3.4's RTL and netlist PASS
      - testbench
      -
      -
@@ -586,8 +586,27 @@ DRC are empty. Area is standard-cell area with taps.
      -
      -
      -
+   * - `Release 1.3.4 top`_: new run of the top over release 1.3.3's
+       partition, 73 pins moved, frozen FAIL
+     - final
+     - +14.1 (flow)
+     - 0
+     - +11.1 (flow)
+     - 0
+     - 840 (router)
+     -
+   * - `Release 1.3.4 top`_: release 1.3's pins kept, on 43ed5e2, sign-off
+       OPEN on the SRAM pin-edge row alone, partition PASS
+     - final
+     - +17.1 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 0
+     - 836
+     - 3,013.5
 
 .. _STATUS activity fields: eco_status_patch.rst
+.. _Release 1.3.4 top: eco_deskew.rst
 .. _Stale training flags after a DELAY write or a bank reset: realign.rst
 .. _Bank reset pulses on the partition: bank_pulse.rst
 .. _ECO of release 1.3.3: eco_bank_reset.rst

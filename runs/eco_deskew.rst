@@ -133,7 +133,7 @@ clock trees, the Gray pointer buses (115.9 ps, spread 9.1 ps at SS), flat
 timing in both modes at SS and FF, and the idle power. ``make eco4-checks``,
 ``make eco4-netlists`` and ``make eco4-sweep`` passed, the demos failing as
 they must, and ``make handoff-eco4`` wrote the hand-off folder with every
-model check within 2.71 ps and both modes' constraints read back exactly.
+model check within 2.04 ps and both modes' constraints read back exactly.
 
 Not checked
 -----------
