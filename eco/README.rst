@@ -569,7 +569,11 @@ releases 1.3.1 and 1.3.2 nor release 1.3.3's copy of the top.
        release 1.3.3's ``[frozen]`` table, goals and extra bench
    * - ``signoff/cpnc_eco4.toml``
      - the new top, with ``[frozen]`` from release 1.3's final top DEF on
-       ports, pins, pin order and outline, and a fault that moves a pin
+       ports, pins, pin order and outline, a fault that moves a pin, and the
+       realign run among its extra benches, since the design's bench holds
+       sign-off's limit of twelve runs
+   * - ``eco4-sweep``
+     - the phase sweep and the latency drift runs on the copy
    * - ``eco4-checks``
      - the patched model's tests, the configuration unit, clock root and
        reset synchronizer testbenches, the four-state run, every run of
@@ -577,9 +581,9 @@ releases 1.3.1 and 1.3.2 nor release 1.3.3's copy of the top.
        realign runs, release 1.3.2's reset-word and gate release runs on
        its copy, and release 1.3.3's bank pulse runs
    * - ``eco4-netlists``
-     - the gate release and reset-word testbenches on the new top's netlist
-       beside release 1.3.3's partition netlist, and the bank pulse
-       testbench on that partition's netlist
+     - the realign run, and the gate release and reset-word testbenches, on
+       the new top's netlist beside release 1.3.3's partition netlist, and
+       the bank pulse testbench on that partition's netlist
    * - ``checks-eco4``
      - the project checks on both levels, each on its sign-off output, with
        the new top's own chain list (``runs/checks_eco4.rst``)
