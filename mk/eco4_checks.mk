@@ -74,3 +74,8 @@ ECO4_SWEEP_FILES = $(abspath $(ECO4_RTL_FILES) $(ECO4_SRC)/rtl/macro/fakeregfile
 eco4-sweep: $(ECO4_SRC)/applied
 	$(MAKE) -k phase-sweep latency-drift SWEEP_FILES="$(ECO4_SWEEP_FILES)" SWEEP_DIR=$(ECO4_DIR)/phase_sweep \
 	  LATENCY_DIR=$(ECO4_DIR)/latency_drift
+
+# the table of the new top's spare cells, for later metal-only changes of release 1.3.4
+doc/spares_cpnc_eco4.rst: $(TOP4_LEVEL)/final.odb scripts/spare_table.py
+	$(PYTHON) scripts/spare_table.py --level cpnc --spares $(TOP4_LEVEL)/reports/spares.txt \
+	  --def $(TOP4_LEVEL)/final.def --output $@ --make "make $@"

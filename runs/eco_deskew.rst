@@ -138,6 +138,8 @@ model check within 2.04 ps and both modes' constraints read back exactly.
 Not checked
 -----------
 
-- The spares of the new top were placed by the flow as in release 1.3 and
-  were not tabled again (``make spare-tables`` writes the base's tables).
+- The new top's spares were placed by the base's spares stage, and
+  ``make doc/spares_cpnc_eco4.rst`` tables them (401 cells in 20 clusters,
+  none more than 3.19 um from its planned place). No change was tried on
+  them.
 - The SRAM pin-edge markers are the base's and were not worked on.
