@@ -32,6 +32,48 @@ top needs new masks for every layer. Its ports, pins and outline are release
    * - ``cpnc``, release 1.3.4
      - ``6e1e8b1a9c9475550515a9323c271246eeb9f9111c2a1149d5d6b78565565b52``
 
+Release runs of 1.3.4
+---------------------
+
+A fresh clone of ``fd69ac7`` with an empty build folder ran ``make signoff``
+with ``SIGNOFF_FLAGS=--release`` and ``SIGNOFF_JOBS=8`` in 67 min 39 s. It
+rebuilt release 1.3's partition and top, release 1.3.3's partition and
+release 1.3.4's top to the digests above and those of release 1.3. The
+command ends with status 1 because the tops fail in release mode on their
+routing row. Every other target passed, and every project check gave the
+working tree's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``signoff run signoff/cpnc_bank.toml --release``
+     - ``SIGNOFF PASS``, 28 passed
+   * - ``signoff run signoff/cpnc.toml --release``
+     - ``SIGNOFF FAIL`` on the routing row alone (the 836 SRAM pin-edge
+       markers), 29 passed
+   * - ``make checks``
+     - every check passes, with release 1.3's figures
+   * - ``make reset-word``, ``make gate-release``, ``make bank-pulse``,
+       ``make realign``
+     - OPEN on the frozen releases through ``signoff/pending``
+   * - ``signoff run signoff/cpnc_bank_eco4.toml --release``
+     - ``SIGNOFF PASS``, 30 passed, ``record`` among them
+   * - ``signoff run signoff/cpnc_eco4.toml --release``
+     - ``SIGNOFF FAIL`` on the routing row alone, 31 passed, ``record``,
+       ``levels``, ``frozen`` and ``faults`` among them
+   * - ``make eco4-checks``, ``make eco4-netlists``
+     - every target passes, the demos fail as they must
+   * - ``make checks-eco4``
+     - every check passes, with the working tree's figures
+   * - ``make handoff-eco4``
+     - every model and constraint check passes, with the working tree's
+       figures (at most 2.04 ps at the top, 0.59 ps at the partition)
+
+``make eco4-sweep`` is not part of ``make signoff`` and was run in the working
+tree only.
+
 Release 1.3.3
 -------------
 
