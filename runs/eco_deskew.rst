@@ -6,9 +6,10 @@ Release 1.3.4 makes the deskew's aligned state take only fresh training words
 term is masked in the cycle after ``delay_changed``, a bank's training flags
 beside its SRAM are cleared while its ``bank_reset`` is high, and they read as
 zero at the lead read meanwhile. The clear reaches the next-state logic of all
-512 flag flops. The top's spares are a few clusters of about five flops and
-twenty gates, placed for small changes, so a metal-only change cannot carry it,
-and the top is laid out again from the patched RTL.
+512 flag flops. Release 1.3's top holds 402 spare cells, 362 gates and 18
+flops in 20 clusters (``doc/spares_cpnc.rst``), placed for changes of a few
+cells, so a metal-only change cannot carry 512 new next-state terms, and the
+top is laid out again from the patched RTL.
 
 Run
 ---
@@ -50,7 +51,7 @@ and 1,436 registers to 5,155 and 1,437. The figures below are the flow's own
      - 22,977, 50.7%, 2.7% SLVT
 
 The router left 840 markers, as on release 1.3's top, and the ECO stage
-changed nothing. The stages took 3 min 2 s on eight threads.
+changed nothing. ``make eco4-top`` took 3 min 2 s.
 
 Pins
 ----
