@@ -1,6 +1,6 @@
 --- a/tb/cpnc_tb.sv
 +++ b/tb/cpnc_tb.sv
-@@ -253,6 +253,17 @@
+@@ -253,6 +253,18 @@
    int bank_edge_index [BANK_COUNT] = '{default: 0};
    int burst_words [BANK_COUNT] = '{default: 0};
  
@@ -10,6 +10,7 @@
 +  localparam int HISTORY_DEPTH = 1024;
 +  longint pattern_edge [BANK_COUNT] = '{default: -1};
 +  longint pattern_cycle [BANK_COUNT] = '{default: -1};
++  int pattern_release [BANK_COUNT] = '{default: -1};
 +  logic [63:0] sent_word [BANK_COUNT][HISTORY_DEPTH];
 +  bit output_valid_history [HISTORY_DEPTH];
 +  logic [255:0] output_data_history [HISTORY_DEPTH];
@@ -18,7 +19,7 @@
    function automatic void fail(string message);
      error_count++;
      if (error_count <= ERROR_LIMIT) begin
-@@ -331,11 +342,13 @@
+@@ -331,11 +343,13 @@
        logic [31:0] junk_random;
        logic [67:0] line;
        real edge_time;
@@ -32,18 +33,19 @@
          edges_since_release[b] = bank_rst_n[b] ? edges_since_release[b] + 1 : 0;
          note_bank_edge(b, edge_time, adc_valid[b] === 1'b1 && edges_since_release[b] > RELEASE_DROPPED_EDGES);
          #(drive_delay);
-@@ -358,6 +371,10 @@
+@@ -358,6 +372,11 @@
            if (adc_data[b] == TRAINING_WORD) begin
              adc_data[b][0] = !adc_data[b][0];
            end
 +          if (pattern_edge[b] == edge_index) begin
 +            adc_data[b] = TRAINING_WORD;
 +            pattern_cycle[b] = cycle;
++            pattern_release[b] = edges_since_release[b];
 +          end
          end else if (stream_run && line_index[b] < stream_lines) begin
            line = stream_memory[b * STREAM_DEPTH + line_index[b]];
            line_index[b]++;
-@@ -371,6 +388,7 @@
+@@ -371,6 +390,7 @@
            adc_valid[b] = 1'b0;
            adc_data[b] = {next_random(junk_random), next_random(junk_random)};
          end
@@ -51,7 +53,7 @@
        end
      end
  
-@@ -468,7 +486,7 @@
+@@ -468,7 +488,7 @@
    endfunction
  
    function automatic void check_output();
@@ -60,7 +62,7 @@
        compare_word();
      end
      if (drop_pending) begin
-@@ -855,6 +873,15 @@
+@@ -855,6 +875,15 @@
      check_output();
    endfunction
  
@@ -76,7 +78,7 @@
    // outputs are sampled at the falling edge, half a cycle away from the
    // rising edge, so that the order in which the simulator runs the design's
    // flops and this process at the rising edge cannot change what is seen;
-@@ -2310,6 +2337,515 @@
+@@ -2310,6 +2339,631 @@
      check_measured();
    endtask
  
@@ -117,6 +119,14 @@
 +  localparam int RESET_WIDTH = 6;
 +  localparam int RESET_VALID_READS = 6;
 +
++  // Fresh trials: each bank in turn sends its training word at a skew of 32, the largest that the
++  // specification allows, with the other banks at the run's skews. Its reset ends before that word
++  // is captured, the word being the first to the 32nd that the bank captures after the release,
++  // while the other banks' training words are already in the delay line.
++  localparam int FRESH_SKEW = 32;
++  localparam int FRESH_FIRST = 0;
++  localparam int FRESH_LAST = 31;
++
 +  localparam int RULE_WRITE_BEFORE = 0;
 +  localparam int RULE_WRITE_INVALID = 1;
 +  localparam int RULE_WRITE_STATUS = 2;
@@ -125,12 +135,13 @@
 +  localparam int RULE_RESET_INVALID = 5;
 +  localparam int RULE_RESET_STATUS = 6;
 +  localparam int RULE_RECOVER = 7;
-+  localparam int RULE_PLACEMENT = 8;
-+  localparam int RULE_COUNT = 9;
++  localparam int RULE_FRESH = 8;
++  localparam int RULE_PLACEMENT = 9;
++  localparam int RULE_COUNT = 10;
 +  localparam int MISSES_SHOWN = 3;
 +
 +  string rule_name [RULE_COUNT] = '{"write_before", "write_invalid", "write_status", "write_align", "reset_before",
-+                                    "reset_invalid", "reset_status", "recover", "placement"};
++                                    "reset_invalid", "reset_status", "recover", "fresh", "placement"};
 +  int rule_checks [RULE_COUNT] = '{default: 0};
 +  int rule_failures [RULE_COUNT] = '{default: 0};
 +  int rule_trials [RULE_COUNT] = '{default: 0};
@@ -218,26 +229,30 @@
 +    return misses;
 +  endfunction
 +
-+  // One training word on every bank at the run's skews. Launch is the cycle in which the latest bank
-+  // sends its word, or -1 if the banks did not send at the skews. Every bank clock has bank 0's phase
-+  // in this run, so bank 0's edge count serves them all.
-+  task automatic send_pattern(output longint launch);
-+    longint base;
-+    @(negedge core_clk);
-+    base = longint'(bank_edge_index[0]) + 4;
++  // One training word on every bank, sent after bank edge base plus the bank's skew. Launch is the
++  // cycle in which the latest bank sends its word, or -1 if the banks did not send at the skews.
++  // Every bank clock has bank 0's phase in this run, so bank 0's edge count serves them all.
++  task automatic send_skewed_pattern(int skew [BANK_COUNT], int latest, longint base, output longint launch);
 +    for (int b = 0; b < BANK_COUNT; b++) begin
 +      pattern_cycle[b] = -1;
-+      pattern_edge[b] = base + longint'(REALIGN_SKEW[b]);
++      pattern_release[b] = -1;
++      pattern_edge[b] = base + longint'(skew[b]);
 +    end
-+    while (pattern_cycle[REALIGN_LATEST] < 0) begin
++    while (pattern_cycle[latest] < 0) begin
 +      @(negedge core_clk);
 +    end
-+    launch = pattern_cycle[REALIGN_LATEST];
++    launch = pattern_cycle[latest];
 +    for (int b = 0; b < BANK_COUNT; b++) begin
-+      if (pattern_cycle[b] != launch - longint'(REALIGN_SKEW[REALIGN_LATEST] - REALIGN_SKEW[b])) begin
++      if (pattern_cycle[b] != launch - longint'(skew[latest] - skew[b])) begin
 +        launch = -1;
 +      end
 +    end
++  endtask
++
++  // the run's skews
++  task automatic send_pattern(output longint launch);
++    @(negedge core_clk);
++    send_skewed_pattern(REALIGN_SKEW, REALIGN_LATEST, longint'(bank_edge_index[0]) + 4, launch);
 +  endtask
 +
 +  // STATUS without its activity fields
@@ -481,12 +496,98 @@
 +    $display("%s", result);
 +  endtask
 +
++  // A pattern at the trial's skews aligns the banks. The late bank is then reset, and the next
++  // pattern, whose late training word is captured after the release with captured words before it,
++  // must align them again. The reset falls 28 bank edges after the aligning pattern goes out, after
++  // that pattern's read.
++  task automatic fresh_trial(int late, int captured, int skew [BANK_COUNT], logic [31:0] delays [BANK_COUNT],
++                             longint output_delay);
++    longint align_launch;
++    longint base;
++    longint fall_edge;
++    longint fall;
++    longint launch;
++    longint output_cycle;
++    longint read_cycle;
++    logic [31:0] status;
++    logic [31:0] now_delays [BANK_COUNT];
++    int release_edges;
++    int leading;
++    int trailing;
++    int misses;
++    int span;
++    string what;
++    string result;
++
++    watchdog_limit = cycle + 64'd2000;
++    @(negedge core_clk);
++    send_skewed_pattern(skew, late, longint'(bank_edge_index[0]) + 4, align_launch);
++    realign_rule(RULE_PLACEMENT, 1, int'(align_launch < 0), "the banks did not send the aligning pattern at its skews");
++
++    // late bank's word after its edge RELEASE_DROPPED_EDGES + captured from the release
++    @(negedge core_clk);
++    base = longint'(bank_edge_index[0]) + 4 + longint'(captured);
++    fall_edge = base + longint'(skew[late] - RESET_WIDTH - RELEASE_DROPPED_EDGES - captured);
++    fall = -1;
++    fork
++      send_skewed_pattern(skew, late, base, launch);
++      begin
++        wait (longint'(bank_edge_index[late]) == fall_edge);
++        pulse_bank_reset(late, RESET_WIDTH);
++      end
++      begin
++        wait (bank_rst_n[late] === 1'b0);
++        fall = cycle;
++      end
++    join
++    release_edges = pattern_release[late];
++    realign_rule(RULE_PLACEMENT, 1, int'(launch < 0), "the banks did not send the pattern at its skews");
++    realign_rule(RULE_PLACEMENT, 1, int'(release_edges != RELEASE_DROPPED_EDGES + captured),
++                 $sformatf("bank %0d sent its training word %0d edges after the release, not %0d", late, release_edges,
++                           RELEASE_DROPPED_EDGES + captured));
++    realign_rule(RULE_PLACEMENT, 1, int'(fall <= align_launch + output_delay - READ_TO_OUTPUT),
++                 $sformatf("bank_rst_n%0d fell in cycle %0d, before the aligning pattern's read", late, fall));
++    output_cycle = launch + output_delay;
++    read_cycle = output_cycle - READ_TO_OUTPUT;
++
++    wait_for_cycle(output_cycle + PLAIN_WORDS);
++    span = int'(output_cycle + PLAIN_WORDS - (fall + READ_TO_OUTPUT));
++    realign_rule(RULE_PLACEMENT, 1, int'(span > HISTORY_DEPTH - 8), $sformatf("the trial spans %0d cycles", span));
++
++    leading = valid_words_between(fall + READ_TO_OUTPUT, fall + RESET_VALID_READS + READ_TO_OUTPUT);
++    realign_rule(RULE_RESET_BEFORE, RESET_VALID_READS + 1, RESET_VALID_READS + 1 - leading,
++                 $sformatf("%0d of the %0d words read in F to F+%0d leave valid", leading, RESET_VALID_READS + 1,
++                           RESET_VALID_READS));
++    span = int'(output_cycle - (fall + RESET_VALID_READS + 1 + READ_TO_OUTPUT));
++    trailing = valid_words_between(fall + RESET_VALID_READS + 1 + READ_TO_OUTPUT, output_cycle - 1);
++    realign_rule(RULE_RESET_INVALID, span, trailing,
++                 $sformatf("%0d of the %0d words read from F+%0d up to the pattern leave valid", trailing, span,
++                           RESET_VALID_READS + 1));
++
++    misses = pattern_misses(output_cycle, what);
++    realign_rule(RULE_FRESH, PLAIN_WORDS, misses, what);
++    read_status(status);
++    realign_rule(RULE_FRESH, 1, int'(status !== 32'hF1), $sformatf("STATUS %08h after the pattern", status));
++    read_delays(now_delays);
++    for (int b = 0; b < BANK_COUNT; b++) begin
++      realign_rule(RULE_FRESH, 1, int'(now_delays[b] !== delays[b]),
++                   $sformatf("DELAY%0d is %0d after the pattern, expected %0d", b, now_delays[b], delays[b]));
++    end
++    result = $sformatf("trial %0d: reset of bank %0d with %0d words captured between the release and its training word at a skew of %0d (F = %0d, S = %0d): %0d of %0d words read in F to F+%0d valid, %0d of %0d from F+%0d up to the pattern, pattern out in cycle %0d with %0d of %0d words right, STATUS %08h: %s",
++                       trial_index, late, captured, skew[late], fall, read_cycle, leading, RESET_VALID_READS + 1,
++                       RESET_VALID_READS, trailing, span, RESET_VALID_READS + 1, output_cycle, PLAIN_WORDS - misses,
++                       PLAIN_WORDS, status, end_trial());
++    $display("%s", result);
++  endtask
++
 +  task automatic run_realign();
 +    longint launch;
 +    longint first;
 +    longint output_delay;
 +    logic [31:0] measured [BANK_COUNT];
 +    logic [31:0] raised [BANK_COUNT];
++    logic [31:0] fresh_delays [BANK_COUNT];
++    int fresh_skew [BANK_COUNT];
 +    logic [31:0] payload [$];
 +    logic [31:0] status;
 +    string what;
@@ -494,7 +595,7 @@
 +    int trials;
 +
 +    trials = WRITE_CHANGES * (WRITE_LAST - WRITE_FIRST + 1) + BANK_COUNT * (ALIGN_LAST - ALIGN_FIRST + 1)
-+             + BANK_COUNT * (RESET_LAST - RESET_FIRST + 1);
++             + BANK_COUNT * (RESET_LAST - RESET_FIRST + 1) + BANK_COUNT * (FRESH_LAST - FRESH_FIRST + 1);
 +    $display("run: realign, %0d trials, bank phase %0.3f ns", trials, phase[0]);
 +    if (cpnc_pkg::TAPS != 4) begin
 +      fail($sformatf("realign: the output latency is known for TAPS = 4, the design has %0d", cpnc_pkg::TAPS));
@@ -579,6 +680,23 @@
 +      end
 +    end
 +
++    // bank resets that end before the late bank's training word, each bank late in turn with its DELAY at 0
++    for (int late = 0; late < BANK_COUNT; late++) begin
++      watchdog_limit = cycle + 64'd2000;
++      payload.delete();
++      for (int b = 0; b < BANK_COUNT; b++) begin
++        fresh_skew[b] = b == late ? FRESH_SKEW : REALIGN_SKEW[b];
++        fresh_delays[b] = 32'(FRESH_SKEW - fresh_skew[b]);
++        payload.push_back(fresh_delays[b]);
++      end
++      awaited = responses_completed + 1;
++      send_request(OP_WRITE, REG_DELAY, BANK_COUNT, payload);
++      receive_response(OP_WRITE, REG_DELAY, BANK_COUNT, awaited);
++      for (int captured = FRESH_FIRST; captured <= FRESH_LAST; captured++) begin
++        fresh_trial(late, captured, fresh_skew, fresh_delays, output_delay);
++      end
++    end
++
 +    for (int rule = 0; rule < RULE_COUNT; rule++) begin
 +      $display("RULE %s checks %0d failures %0d trials %0d", rule_name[rule], rule_checks[rule], rule_failures[rule],
 +               rule_trials[rule]);
@@ -592,7 +710,7 @@
    initial begin : control
      int value;
      real period_value;
-@@ -2343,6 +2879,17 @@
+@@ -2343,6 +2997,17 @@
      if ($value$plusargs("seed=%d", value)) begin
        seed = value;
      end
@@ -610,7 +728,7 @@
      $display("run %s: period %0.4f ns, bank phases %0.3f %0.3f %0.3f %0.3f ns, drift %0.3f ns, slide %0.3f ns, seed %0d",
               test_name, period, phase[0], phase[1], phase[2], phase[3], drift_amplitude, slide_total, seed);
  
-@@ -2380,6 +2927,7 @@
+@@ -2380,6 +3045,7 @@
        "delay": run_delay();
        "skew": run_skew();
        "window": run_window();

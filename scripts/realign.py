@@ -16,7 +16,7 @@ import sys
 
 KEY = "realign"
 RULES = ("write_before", "write_invalid", "write_status", "write_align", "reset_before", "reset_invalid",
-         "reset_status", "recover", "placement")
+         "reset_status", "recover", "fresh", "placement")
 RUN_LINE = re.compile(r"^run: realign, (\d+) trials, bank phase ([\d.]+) ns$")
 TRIAL_LINE = re.compile(r"^trial (\d+): .*: (pass|FAIL \(([a-z_ ]+)\))$")
 RULE_LINE = re.compile(r"^RULE (\w+) checks (\d+) failures (\d+) trials (\d+)$")
