@@ -53,15 +53,26 @@ realign-eco4: $(ECO4_SRC)/applied
 	$(call realign_run,$(ECO4_SRC),$(REALIGN_DIR)/eco4_run)
 	@$(call realign_judge,$(REALIGN_DIR)/eco4_run)
 
-# Release 1.3.4 with one part of its fix undone in each copy: the flags read in the cycle after a
-# DELAY change may set the aligned state again, a bank reset leaves its bank's training flags, or
-# the flags read in the reset's first cycle in the top count. Each copy must fail the rules of its
-# own case and pass the other case's.
+# Release 1.3.4 with one change of its fix in each copy, which must fail the rules of its own case
+# and pass every other rule:
+#   settling  the flags read in the cycle after a DELAY change may set the aligned state again
+#   reset     a bank reset leaves its bank's training flags
+#   lead      the flags read in the reset's first cycle in the top count
+#   early     the mask falls on the cycle of delay_changed instead of the cycle after it
+#   twice     the mask falls on both cycles
+#   delay0    the mask follows a change of DELAY0 alone, found from bank 0's lead address
+#   every     a reset of any bank clears every bank's training flags
 REALIGN_DEMO_DIR = $(REALIGN_DIR)/demo
-REALIGN_DEMOS := settling reset lead
+REALIGN_DEMOS := settling reset lead early twice delay0 every
 REALIGN_DEMO_SETTLING := 's/^  assign in_aligned = ((&lead_train) & !delay_settling) | (aligned & !(|lead_train));$$/  assign in_aligned = (\&lead_train) | (aligned \& !(|lead_train));/'
 REALIGN_DEMO_RESET := "s/^          entry_train\[b\] <= '0;$$/          entry_train[b][write_pointer] <= raw_train[b];/"
 REALIGN_DEMO_LEAD := 's/^    assign lead_train_next\[b\] = entry_train\[b\]\[lead_address\[b\]\] & !bank_reset\[b\];$$/    assign lead_train_next[b] = entry_train[b][lead_address[b]];/'
+REALIGN_DEMO_EARLY := 's/^  assign in_aligned = ((&lead_train) & !delay_settling) | (aligned & !(|lead_train));$$/  assign in_aligned = ((\&lead_train) \& !delay_changed) | (aligned \& !(|lead_train));/'
+REALIGN_DEMO_TWICE := 's/^  assign in_aligned = ((&lead_train) & !delay_settling) | (aligned & !(|lead_train));$$/  assign in_aligned = ((\&lead_train) \& !(delay_settling | delay_changed)) | (aligned \& !(|lead_train));/'
+REALIGN_DEMO_DELAY0 := "s/^      delay_settling <= delay_changed;$$/      delay_settling <= delay_changed \& (lead_address[0] != write_pointer - SRAM_ADDR_BITS'(delay[0 +: DELAY_BITS]) - SRAM_ADDR_BITS'(LEAD));/"
+REALIGN_DEMO_EVERY := 's/^        if (bank_reset\[b\]) begin$$/        if (|bank_reset) begin/'
+
+realign_demo_judge = $(call realign_judge,$(REALIGN_DEMO_DIR)/$(1)_run) --label "realign demo $(1)" --others-pass
 
 realign-demo: $(ECO4_SRC)/applied
 	@rm -rf $(REALIGN_DEMO_DIR)
@@ -71,6 +82,10 @@ realign-demo: $(ECO4_SRC)/applied
 	@sed -i -e $(REALIGN_DEMO_SETTLING) $(REALIGN_DEMO_DIR)/settling/rtl/cpnc_deskew.sv
 	@sed -i -e $(REALIGN_DEMO_RESET) $(REALIGN_DEMO_DIR)/reset/rtl/cpnc_deskew.sv
 	@sed -i -e $(REALIGN_DEMO_LEAD) $(REALIGN_DEMO_DIR)/lead/rtl/cpnc_deskew.sv
+	@sed -i -e $(REALIGN_DEMO_EARLY) $(REALIGN_DEMO_DIR)/early/rtl/cpnc_deskew.sv
+	@sed -i -e $(REALIGN_DEMO_TWICE) $(REALIGN_DEMO_DIR)/twice/rtl/cpnc_deskew.sv
+	@sed -i -e $(REALIGN_DEMO_DELAY0) $(REALIGN_DEMO_DIR)/delay0/rtl/cpnc_deskew.sv
+	@sed -i -e $(REALIGN_DEMO_EVERY) $(REALIGN_DEMO_DIR)/every/rtl/cpnc_deskew.sv
 	@for demo in $(REALIGN_DEMOS); do \
 	  changed=$$(diff $(ECO4_SRC)/rtl/cpnc_deskew.sv $(REALIGN_DEMO_DIR)/$$demo/rtl/cpnc_deskew.sv | grep -c '^>'); \
 	  if [ "$$changed" != 1 ]; then echo "realign-demo: $$changed lines of the $$demo copy changed, not 1"; exit 1; fi; \
@@ -80,16 +95,18 @@ realign-demo: $(ECO4_SRC)/applied
 	$(call realign_run,$(REALIGN_DEMO_DIR)/settling,$(REALIGN_DEMO_DIR)/settling_run)
 	$(call realign_run,$(REALIGN_DEMO_DIR)/reset,$(REALIGN_DEMO_DIR)/reset_run)
 	$(call realign_run,$(REALIGN_DEMO_DIR)/lead,$(REALIGN_DEMO_DIR)/lead_run)
+	$(call realign_run,$(REALIGN_DEMO_DIR)/early,$(REALIGN_DEMO_DIR)/early_run)
+	$(call realign_run,$(REALIGN_DEMO_DIR)/twice,$(REALIGN_DEMO_DIR)/twice_run)
+	$(call realign_run,$(REALIGN_DEMO_DIR)/delay0,$(REALIGN_DEMO_DIR)/delay0_run)
+	$(call realign_run,$(REALIGN_DEMO_DIR)/every,$(REALIGN_DEMO_DIR)/every_run)
 	@status=0; \
-	$(call realign_judge,$(REALIGN_DEMO_DIR)/settling_run) --label "realign demo settling" \
-	  --must-fail write_invalid --must-fail write_status --must-pass write_before --must-pass write_align \
-	  --must-pass reset_invalid --must-pass reset_status --must-pass recover --must-pass placement || status=1; \
-	$(call realign_judge,$(REALIGN_DEMO_DIR)/reset_run) --label "realign demo reset" \
-	  --must-fail reset_invalid --must-fail reset_status --must-pass reset_before --must-pass write_invalid \
-	  --must-pass write_status --must-pass write_align --must-pass recover --must-pass placement || status=1; \
-	$(call realign_judge,$(REALIGN_DEMO_DIR)/lead_run) --label "realign demo lead" \
-	  --must-fail reset_invalid --must-pass reset_before --must-pass write_invalid \
-	  --must-pass write_status --must-pass write_align --must-pass recover --must-pass placement || status=1; \
+	$(call realign_demo_judge,settling) --must-fail write_invalid --must-fail write_status || status=1; \
+	$(call realign_demo_judge,reset) --must-fail reset_invalid --must-fail reset_status || status=1; \
+	$(call realign_demo_judge,lead) --must-fail reset_invalid || status=1; \
+	$(call realign_demo_judge,early) --must-fail write_before --must-fail write_invalid --must-fail write_status || status=1; \
+	$(call realign_demo_judge,twice) --must-fail write_before || status=1; \
+	$(call realign_demo_judge,delay0) --must-fail write_invalid --must-fail write_status || status=1; \
+	$(call realign_demo_judge,every) --must-fail fresh || status=1; \
 	if [ $$status = 0 ]; then echo "realign-demo: each copy fails the rules of its own case, as it must"; \
 	else echo "realign-demo: a copy does not fail as it must, or its run is broken"; fi; \
 	exit $$status

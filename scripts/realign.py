@@ -7,7 +7,8 @@ unparsed log, an exit status other than 0 or 1 (a crash, or 124 from the time li
 contradiction makes the run broken. Exits 0 when every rule passes, 1 when a rule fails, 2 when the
 run is broken. With --pending a failing run exits 0 as OPEN while the list has a row under realign
 that names every failing rule and no passing one. With --must-fail and --must-pass it exits 0 only
-when each rule named fails, or passes, as given."""
+when each rule named fails, or passes, as given; --others-pass makes every rule not named by
+--must-fail a rule that must pass."""
 
 import argparse
 import pathlib
@@ -91,6 +92,7 @@ def main():
     parser.add_argument("--pending", type=pathlib.Path, help="a failing run passes as OPEN while this list has a realign row")
     parser.add_argument("--must-fail", action="append", default=[], choices=RULES, help="a rule that must fail")
     parser.add_argument("--must-pass", action="append", default=[], choices=RULES, help="a rule that must pass")
+    parser.add_argument("--others-pass", action="store_true", help="every rule not given as --must-fail must pass")
     parser.add_argument("--label", default="realign", help="the name that starts each line")
     args = parser.parse_args()
     label = args.label
@@ -119,6 +121,8 @@ def main():
     if outside:
         print(f"{label}: {outside} errors of the bench outside the rules, see {args.log}")
 
+    if args.others_pass:
+        args.must_pass = [name for name in RULES if name not in args.must_fail]
     if args.must_fail or args.must_pass:
         wrong = [name for name in args.must_fail if name not in failed_rules]
         wrong += [name for name in args.must_pass if name in failed_rules]
