@@ -652,7 +652,9 @@ run that covers it. Testbench runs are named by their plusargs (see
      - While a bank's reset holds in the top, its training flags beside the
        SRAM are cleared, so none written before the reset is read after it.
      - the reset trials of ``+test=realign`` from ``R+1`` to ``R+46`` on
-       every bank; the reset copy of ``make realign-demo``
+       every bank, and its fresh trials, in which a pattern whose late bank
+       is reset before its training word must align; the reset and every
+       copies of ``make realign-demo``
    * - 51
      - The first form of the fix cleared the flags at the end of the first
        cycle in which the top sees the reset (``F+2``). A pattern whose flags

@@ -539,8 +539,9 @@ release 1.3.3's to a copy under ``build/eco4/src``.
    * - ``deskew_tb.patch``
      - the ``realign`` run of the top testbench: 21 ``DELAY`` writes whose
        first cycle lies five, six or four cycles before a pattern's read, 12
-       writes that set a short ``DELAY`` right, and 184 bank resets placed
-       while a pattern is in the delay line (``mk/realign.mk``)
+       writes that set a short ``DELAY`` right, 184 bank resets placed while
+       a pattern is in the delay line, and 128 fresh patterns whose late
+       bank is reset before its training word (``mk/realign.mk``)
    * - ``deskew_doc.patch``
      - the data path's alignment rule, and the interface's ``DELAY``-write row
        without its former exception

@@ -577,8 +577,9 @@ DRC are empty. Area is standard-cell area with taps.
      - 836
      - 2,983.8
    * - `Stale training flags after a DELAY write or a bank reset`_: the
-       realign run, resets to R+46 and three demo copies, release 1.3.3's RTL
-       FAIL in 187 of 217 trials, release 1.3.4's RTL and netlist PASS
+       realign run, resets to R+46, fresh patterns and seven demo copies,
+       release 1.3.3's RTL FAIL in 187 of 345 trials, release 1.3.4's RTL and
+       netlist PASS
      - testbench
      -
      -

@@ -496,8 +496,7 @@ Not checked
   and in the top's extra bench, which only its coverage and mutant checks
   run, since a design's bench holds at most twelve runs. ``make
   realign-eco4-netlist`` runs it on the new top's routed netlist beside the
-  partition's, with zero delay. On the earlier form of the run every one of
-  its 217 trials passed there in 7 s, and on release 1.3.3's top netlist
-  (``REALIGN_NETLIST=build/cpnc_eco3/final.v``) the same 187 trials failed as
-  on its RTL. The fresh trials have not been run on a netlist, nor in
-  sign-off. No run has delays.
+  partition's, with zero delay: all 345 trials pass there in 6 s (working
+  tree of ``e2123fc``). On the earlier form of the run (217 trials), release
+  1.3.3's top netlist (``REALIGN_NETLIST=build/cpnc_eco3/final.v``) failed the
+  same 187 trials as its RTL. No run has delays.
