@@ -84,6 +84,9 @@ Both whole runs were made on commit ``43ed5e2`` in the working tree, with
    PASS  faults       1 of 1 items passed, 99 s
    SIGNOFF OPEN cpnc_eco4 (not signed off): 30 passed; open: routing; not applicable: antenna, rebuilt, record
 
+Both runs were made again on ``98bcde1`` in the working tree, whose realign
+run holds 345 trials, with the same verdicts and figures.
+
 The first whole run of the top failed ``design``: with the realign run its
 bench held 13 runs, and sign-off allows 12. The run now stands in the top's
 extra bench, beside the status runs, and in the partition's bench, which
